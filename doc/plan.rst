@@ -1,0 +1,324 @@
+Chlorite-BTP plan
+=================
+
+Chlorite-BTP is the beam acquisition and tracking processor of a phased-array
+satellite terminal. It forms the 32 x 32 element-space covariance over a dwell
+of 128 snapshots, scans a 256-beam grid on the frozen covariance, and tracks the
+dominant source by power iteration. It is built in IHP SG13G2 at 135 MHz as a top
+level, ``chlorite_btp``, with four identical hardened covariance partitions,
+``cov_partition``. What you see at its ports and registers, and the arithmetic of
+every result, are in the interface document. This document gives the structure,
+the schedules, the budgets and the floorplan behind them.
+
+Units
+-----
+
+Partition ``cov_partition`` (instances ``u_part0`` to ``u_part3``, partition ``p``
+holding rows ``8p`` to ``8p + 7``):
+
+======================= ========================================================================
+Unit                    Function
+======================= ========================================================================
+accumulation lane       One read-modify-write of one complex entry per cycle into the half that
+                        ``cfg_bank`` selects. The first snapshot of a dwell writes without reading.
+covariance bank         Four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros: I0 and Q0 form half 0,
+                        I1 and Q1 half 1. Port A reads, port B writes.
+diagonal monitor        Running maximum of the eight diagonal entries of the dwell.
+block scaler            Rounds each frozen 32-bit component to 12 bits with the group's exponent.
+scan array              ``BEAMS`` lanes, each a 12 x 12 complex multiply and a row accumulator.
+beam power              One shared multiplier forms ``Re(conj(w) y)`` for each lane at each row end
+                        and sums it over the eight rows.
+======================= ========================================================================
+
+Top ``chlorite_btp``:
+
+======================= ========================================================================
+Unit                    Function
+======================= ========================================================================
+snapshot buffer         Two 512-bit slots. One streams to the partitions over 256 cycles while
+                        the other accepts the next snapshot.
+dwell sequencer         Counts snapshots, swaps the halves, computes the exponent, starts beam
+                        groups and sweeps, keeps the FIFO reservation and the drop status.
+weight generator        ``BEAMS`` phase accumulators, the calibration phase of each element and a
+                        sine unit. Writes the next group's weights, or a run's starting vector,
+                        into the idle weight-store buffer.
+weight store            Four ``RM_IHPSG13_1P_64x64_c2_bm_bist`` macros. Two macros form one buffer
+                        with a 128-bit word, so the buffers are read and written independently.
+reduction and peak      Sums the four partial powers of each beam and tracks the grid's peak.
+normalize unit          Squared norm, inverse square root, and one scaling multiply per element.
+angle estimator         Calibration removal, phase gradient, 16-step CORDIC.
+register port           Request/acknowledge handshake on ``clk_reg``, register file on ``clk_core``.
+result FIFO             16 words of 64 bits in front of the result port.
+spine                   One pipeline register stage beside each partition, in both directions.
+======================= ========================================================================
+
+Data flow and pipeline
+----------------------
+
+Accumulation
+~~~~~~~~~~~~
+
+The snapshot buffer streams entry ``a = 32r + j`` in cycle ``a`` of a snapshot,
+with the column sample ``x(j)`` to every partition and the row sample ``x(8p + r)``
+to partition ``p``. Every signal to a partition passes one hub register and one
+spine register, so all four partitions run in lockstep. Inside the partition the
+entry is registered at the pin, the product ``x(i) conj(x(j))`` is formed in two
+stages while port A reads the old value, and the sum is written on port B. An
+entry is written about five cycles after it is read. The entries of one snapshot
+are distinct and the next read of an entry comes 256 cycles after its write, so
+there is no read-after-write hazard and no bypass.
+
+Scan read and row products
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beam group or a sweep reads all 256 entries of the frozen half in consecutive
+cycles, each read carrying its half and exponent. Counted from the cycle in which
+the address is at the partition pins:
+
+======= ===================================================================
+Cycle   Step
+======= ===================================================================
+0       address at the pin, captured by the input register
+1       RAM address (the RAM captures at the end of the cycle)
+2       RAM output (about 5.4 ns at the slow corner), captured by the output register
+3       block scaler
+4       first multiply stage (weights arrive at the pin in cycle 3)
+5       second multiply stage
+6       row accumulate
+7       port register
+8       ``row_valid`` and ``row_data`` at the pin
+======= ===================================================================
+
+The beam-power multiplier works through the lanes one after another at each row
+end, so the partial powers leave the partition 12 to 11 + ``BEAMS`` cycles after
+the last address of a group. Each RAM output is registered directly, without a
+mux, because the clock-to-output delay leaves under 2 ns of the period.
+
+Weight store schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+Each buffer is a pair of single-port 64 x 64 macros. A buffer is either read
+every cycle (the broadcast) or written (the weight generator, the row products or
+the normalized vector), never both in one cycle. Word ``j`` of a grid buffer
+holds the ``BEAMS`` weights of element ``j``, 24 bits each. In a tracking run, row
+product ``y(i)`` is 60 bits and goes to the low macro at address ``i`` when
+``floor(i / 8)`` is even and to the high macro otherwise.
+
+In a grid, group ``g`` is broadcast from buffer ``g mod 2`` while the weight
+generator writes group ``g + 1`` into the other buffer. Its 32 words take at most
+``32 BEAMS / 2`` cycles of the sine unit, well inside the 256 cycles of a group,
+so the groups follow each other without a gap.
+
+In a tracking run one buffer holds the vector (V) and the other the row products
+(Y) for the whole run. With ``P`` the cycle in which address 0 of a sweep is at
+the partition pins:
+
+=================== =============================================================================
+Cycles              Weight store access
+=================== =============================================================================
+P + 2 + i           pass 1: ``v(i)`` leaves the normalize unit onto the broadcast and is written
+                    into V at address ``i`` (sweep 1 reads V instead, after the weight generator
+                    has written the steering vector)
+P + 32 ... P + 255  passes 2 to 8 read V, except ``v(0)`` and ``v(1)``, which are served from two
+                    registers loaded in pass 1, so the first read of pass 2 follows the last
+                    write of pass 1
+P + 41 + 32 r       the four row products of row ``r`` arrive at the hub; two are written into Y
+                    at once, one per macro, and the other two one cycle later from a holding
+                    register; all four also enter the squarer one after another
+after the sweep     the normalize unit reads ``y(0)`` to ``y(31)`` back from Y, one a cycle
+=================== =============================================================================
+
+Power iteration budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bound is 330 cycles from the first covariance read of one sweep to the first
+read of the next. The sweep itself is 256 reads, which leaves 74 cycles.
+
+=========================================================== ======
+Segment                                                     Cycles
+=========================================================== ======
+last read to last row product at the partition pin          7
+partition pin to hub (spine register, hub register)         2
+square the last row's four products and add them into N     8
+inverse square root (seed and two Newton-Raphson steps)     16
+read back ``y(0)``, scale multiply, round                   5
+hub to the partition multiplier (hub, spine, input register) 3
+next sweep's first read ahead of ``v(0)`` (RAM, output, scaler) -3
+total beyond the sweep                                      38
+=========================================================== ======
+
+A sweep therefore repeats every 294 cycles, with 36 cycles of margin. None of
+the loop can be absorbed by more pipelining, because each stage waits for the
+last product of the previous sweep.
+
+Sizes
+-----
+
+A dwell is ``256 L`` cycles for ``L`` snapshots, 32,768 at the default 128. A
+grid takes ``256 ceil(256 / BEAMS)`` read cycles (16,384 at ``BEAMS`` = 4), and at
+every ``BEAMS`` from 2 to 5 it fits in a dwell: ``grid_cycles x BEAMS`` is at most
+66,560. ``BEAMS`` is limited to 5 by the 128-bit weight word (``24 BEAMS`` bits).
+
+Word widths follow from the arithmetic. A covariance component after 128
+snapshots is below 2^23, so 32 bits leave room. Row products are 30 bits (a 25-bit
+complex product summed over 32 columns), partial powers 46 bits in a 48-bit field,
+and the squared norm 66 bits.
+
+============== ================================= ==============================
+Level          Planned                           Measured
+============== ================================= ==============================
+cov_partition  19,000 cells, 4 macros            see ``runs/``
+chlorite_btp   14,000 cells, 4 macros            see ``runs/``
+============== ================================= ==============================
+
+The top's registers alone (snapshot slots 1,024, result FIFO 1,024, hub and
+spine stages about 1,900, calibration 384) suggest nearer 18,000 cells than
+14,000. The first synthesis settles it.
+
+Clocks, resets and modes
+------------------------
+
+============ ========== ========== ===============================================
+Clock        Port       Period     Domain
+============ ========== ========== ===============================================
+clk_core     clk_core   7.41 ns    everything but the register-port handshake
+clk_reg      clk_reg    20 ns      register-port handshake, held request, read-data register
+============ ========== ========== ===============================================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 20 ns in
+phase, with ``scan_en`` and ``test_mode`` at 1.
+
+Each reset asserts asynchronously and releases through a two-flop synchronizer
+in its own domain, bypassed in test mode. The partitions take the synchronized
+core reset.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+The crossing is a four-phase level handshake with a two-flop synchronizer in
+each direction.
+
+* On ``clk_reg``, the port takes a request when ``reg_req`` is high, the
+  crossing is idle and the core is out of reset. It captures ``reg_write``,
+  ``reg_addr`` and ``reg_wdata`` into flops without reset, loaded only when it
+  issues the inner request, and raises the inner request. The core uses only
+  these copies, so a register-port reset in mid-access can neither change nor
+  invent a write.
+* On ``clk_core``, the synchronized inner request starts the access. Read data
+  is held in core flops without reset, and the core raises its acknowledge.
+* On ``clk_reg``, the synchronized acknowledge loads the read-data register and
+  raises ``reg_ack``. After ``reg_req`` falls, the inner request falls, the core
+  drops its acknowledge, and the crossing is idle again once the synchronized
+  acknowledge is low.
+* The core reset sets a flag in the core that it holds for 8 cycles after the
+  reset's release. The flag crosses into ``clk_reg`` through a two-flop
+  synchronizer, so both of its edges are synchronized and no ``clk_reg`` flop is
+  cleared asynchronously by the core reset. While the synchronized flag is high,
+  the port lowers the inner request and waits, unless the acknowledge had
+  already been seen, in which case the access completes with its held data.
+
+Partition ports and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition input is captured in the first flop behind its pin, and every
+output comes straight from a flop. The top drives each partition's clock pin
+early by the partition's own insertion delay, so the partition's flops and the
+top's spine registers see the same clock edge. The period is then shared as 60%
+for the top and 40% for the partition:
+
+================ ===================== ==================================================
+Direction        Budget in the SDC     Inside the partition
+================ ===================== ==================================================
+inputs           4.45 ns input delay   pin to the first flop, about 3 ns less setup
+outputs          4.45 ns output delay  flop to the pin, about 3 ns
+================ ===================== ==================================================
+
+The top's side is a spine register next to the partition's port edge, so its
+4.45 ns covers a clock-to-output delay and at most a few hundred micrometres of
+buffered wire.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle of about 1,480 x 1,000 um, sized at first placement
+for 53% utilization (standard cells and macros over the core, after scan, tree
+and repair). Growth goes into the width, because the height sets the edge of the
+arm. The four macros (702.83 x 136.97 um each) sit in two strips: I0 and Q0 abut
+the north edge in R0, I1 and Q1 abut the south edge in MX, so every macro's pins
+face the logic band between the strips. The I macros are on the west half and
+the Q macros on the east half, so each component's adder and scaler sit between
+its two macros, with the complex multipliers in the middle. A placement keep-out
+band, free for routing, runs along each macro pin edge. The ports are on the
+west edge, at the end of the band.
+
+The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5
+straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps,
+which carry the partition's supply pins.
+
+Top
+~~~
+
+The top is an L of about 3,240 x 3,520 um with a 1,480 x 2,030 um notch at the
+northeast corner for the beam-steering controller.
+
+* The west column holds ``u_part0`` (bottom), the arm, ``u_part2`` and ``u_part3``,
+  all in MY so that their port edges face east. The arm is at least 400 um tall,
+  touches the west edge and holds the snapshot buffer next to the 514 ``snap_*``
+  pins, which sit on Metal3 and Metal5 every second track with no Metal5 strap in
+  that band.
+* The spine, about 200 um wide, runs the full height east of the column. Every
+  partition's port edge faces it, and each partition's spine registers sit in it
+  beside the partition.
+* ``u_part1`` sits in R0 at the bottom right, with its port edge facing the spine.
+* The hub, above ``u_part1`` and taking in the spine at that height, holds the
+  weight store (two rows of two macros, pins facing inward) and the rest of the
+  top. ``res_*`` and ``reg_*`` are on its north edge, the notch's south inner edge.
+* The channel between ``u_part2`` and ``u_part3`` is a plain 40 um channel.
+
+The top routes signals up to TopMetal1 and uses TopMetal2 only for power. Its
+grid is TopMetal2 straps over TopMetal1, joined to the partitions' TopMetal1
+pins, with Metal1 rails and Metal5 straps in its own standard-cell areas and over
+the weight-store SRAMs. The static drop limit of 2.5% is split as 1.5% inside a
+partition and 1.0% at the top.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters on the notch edge next to the spine, and its trunk runs down
+the spine. Each partition's clock pin is driven early by that partition's
+insertion delay from its timing view. The weight-store SRAMs hang on the
+register tree. The tree is built for the kit's fanout limit of 8.
+
+Test
+----
+
+Muxed-D scan with four chains in each partition and four at the top. Top chain
+``k`` runs from ``scan_in[k]`` through the top's own segment ``k``, chain ``k`` of
+``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, and ends in a top-level flop
+beside ``scan_out[k]``. Every partition chain ends in a lockup latch. The
+``clk_reg`` flops are at the head of top chain 3, with a lockup latch before the
+core flops. Clock gates use the kit's scan-enabled gate cell behind a wrapper, and
+``test_mode`` forces them on and bypasses the reset synchronizers.
+
+Setup margins by stage
+----------------------
+
+Each stage of the flow must show at least the setup slack below at the slow
+corner, on both levels, so that the final extracted timing closes. The margins
+come from the estimates that each stage lacks: synthesis sees no wire, placement
+sees no clock tree, and global routing reads about 0.6 ns pessimistic against the
+extracted result on this kit.
+
+=================== ======================== =========================================
+Stage               Least setup slack        Reason
+=================== ======================== =========================================
+synthesis           +0.75 ns (10%)           wires and scan muxes still to come
+floorplan           +0.50 ns                 port buffers in, no placement
+global placement    -0.37 ns (5%)            repaired after the tree
+clock tree          0.00 ns                  after repair with the propagated clock
+global route        -0.20 ns                 estimates read pessimistic here
+detailed route      0.00 ns                  extracted, as at sign-off
+=================== ======================== =========================================
