@@ -128,7 +128,10 @@ TRACK_BEAM
 
 NORM_FLOOR
   A sweep whose squared norm ``N`` satisfies ``floor(N / 2^24) < max(NORM_FLOOR, 1)``
-  ends the tracking run with a low-norm status word.
+  ends the tracking run with a low-norm status word. Note that the first sweep
+  of a run starts from a steering vector of element magnitude 2047, and later
+  sweeps from a normalized vector of about 1024, so for the same covariance the
+  first sweep's ``N`` is about four times that of the later ones.
 
 CAL_PHASE
   The calibration phase ``c(j)`` of element ``j``, in units of 2 pi / 4096.
@@ -183,8 +186,8 @@ A low-norm status word takes the place of the angle word of the sweep whose
 norm was low, and has bit 0 set. A drop status word has bit 1 and bit 2 set as
 described in `Dropped work`_, and its drop count is the number of swaps that
 dropped work since the last drop status word, saturating at 255. Its dwell tag
-and tracked beam are those of the last dwell whose work was dropped, and its
-sweep field is 0.
+is that of the last dwell whose work was dropped, its tracked beam is the value
+of ``TRACK_BEAM`` at that swap, and its sweep field is 0.
 
 Computation
 -----------
@@ -271,8 +274,9 @@ Each sweep forms ``y = s v`` as above and then:
    If ``floor(N / 2^24) < max(NORM_FLOOR, 1)`` the sweep gives a low-norm status
    word and the run ends.
 2. ``t`` is the integer for which ``m = N / 4^t`` lies in [2^30, 2^32)
-   (``m = N >> 2t``, or ``N << -2t`` for negative ``t``). ``t`` lies between -3
-   and 17.
+   (``m = N >> 2t``, or ``N << -2t`` for negative ``t``). Because every row
+   product component is below 2^28, ``N`` is below 2^62 and ``t`` lies between
+   -3 and 15.
 3. The inverse square root of ``m / 2^32`` is formed in units of 2^-14. The seed
    is ``R = S[m >> 26]`` with ``S[k] = floor(2^14 / sqrt((k + 0.5) / 64) + 0.5)``,
    and two Newton-Raphson steps follow, each with ``M = m >> 16``:
@@ -284,7 +288,7 @@ Each sweep forms ``y = s v`` as above and then:
       h  = 49152 - p
       R  = (R h) >> 15
 
-4. ``F = (R 46341) >> 16``, and the shift is ``sh = 17 + t`` (14 to 34).
+4. ``F = (R 46341) >> 16``, and the shift is ``sh = 17 + t`` (14 to 32).
 5. Each element becomes ``v(i) = sat12((y(i) F + 2^(sh-1)) >> sh)`` for each
    component. The vector then has a norm of about 1024 sqrt(32).
 
@@ -334,12 +338,15 @@ other half. The dwell number then increases by 1.
 After each swap the block computes the exponent of the new frozen half and, if
 ``GRID_EN`` is set, scans its grid. When the grid is finished (its peak word is
 produced), or directly if ``GRID_EN`` is clear, it starts a tracking run on the
-same half if ``TRACK_EN`` is set. A grid or run that is still in progress at the
-next swap continues on its own half, but no group or sweep starts on a half
-once a new dwell has begun to write it.
+same half if ``TRACK_EN`` is set. At the next swap, the groups and sweeps that
+have started finish on their own half, and those that have not started are
+dropped (see `Dropped work`_), because the new dwell then begins to write the
+half that they would read.
 
-With ``BEAMS`` = 4 and ``res_ready`` high, a grid takes 16,384 read cycles and
-starts within 100 cycles of the swap. The sweeps of a run follow each other
+With ``res_ready`` high, the groups of a grid follow each other with no gap, so a
+grid takes ``256 ceil(256 / BEAMS)`` read cycles (16,384 at ``BEAMS`` = 4). A grid
+starts within 100 cycles of its swap, or, if the previous grid is still running
+then, within 100 cycles of that grid's last read. The sweeps of a run follow each other
 with at most 330 cycles from the first covariance read of one sweep to the
 first read of the next.
 

@@ -1,0 +1,221 @@
+# Test case generator
+
+import argparse
+import math
+import os
+import random
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import chlorite_model as model
+
+CONTINUOUS_CASES = {"workload", "span"}
+CASE_ORDER = ["workload", "short", "calibration", "zero", "fullscale", "span", "reset"]
+
+
+def round_half_up(value):
+    return math.floor(value + 0.5)
+
+
+def on_beam(n):
+    return 2 * math.pi * n / 256
+
+
+def between_beams(n):
+    return 2 * math.pi * (n + 0.5) / 256
+
+
+def source_snapshots(rng, count, psi, amplitude, noise, calibration):
+    snapshots = []
+    for _ in range(count):
+        symbol = rng.uniform(0, 2 * math.pi)
+        x = []
+        for j in range(model.ELEMENTS):
+            phase = psi * j + 2 * math.pi * calibration[j] / 4096 + symbol
+            x_i = round_half_up(amplitude * math.cos(phase))
+            x_q = round_half_up(amplitude * math.sin(phase))
+            if noise:
+                x_i += round_half_up(rng.gauss(0, noise))
+                x_q += round_half_up(rng.gauss(0, noise))
+            x.append((model.sat8(x_i), model.sat8(x_q)))
+        snapshots.append(x)
+    return snapshots
+
+
+def zero_snapshots(count):
+    return [[(0, 0)] * model.ELEMENTS for _ in range(count)]
+
+
+def register_writes(ctrl, dwell_len, iterations, track_beam, norm_floor, calibration):
+    writes = [(model.CTRL, ctrl), (model.DWELL_LEN, dwell_len), (model.ITERATIONS, iterations),
+              (model.TRACK_BEAM, track_beam), (model.NORM_FLOOR, norm_floor)]
+    writes += [(model.CAL_PHASE + j, phase) for j, phase in enumerate(calibration)]
+    return writes
+
+
+# Cases
+
+def case_workload(beams):
+    rng = random.Random(101)
+    calibration = [0] * model.ELEMENTS
+    snapshots = source_snapshots(rng, 128 + 96, on_beam(37), 48, 3, calibration)
+    return {"config": register_writes(0x7, 128, 8, 0, 1, calibration), "snapshots": snapshots,
+            "sources": [("on", 37)]}
+
+
+def case_short(beams):
+    rng = random.Random(102)
+    calibration = [0] * model.ELEMENTS
+    snapshots = source_snapshots(rng, 8, between_beams(200), 60, 4, calibration)
+    return {"config": register_writes(0x7, 8, 4, 0, 1, calibration), "snapshots": snapshots,
+            "sources": [("between", 200)]}
+
+
+def case_calibration(beams):
+    rng = random.Random(103)
+    calibration = [rng.randrange(4096) for _ in range(model.ELEMENTS)]
+    snapshots = source_snapshots(rng, 8, on_beam(90), 60, 4, calibration)
+    snapshots += source_snapshots(rng, 8, between_beams(150), 60, 4, calibration)
+    return {"config": register_writes(0x7, 8, 4, 0, 1, calibration), "snapshots": snapshots,
+            "sources": [("on", 90), ("between", 150)]}
+
+
+def case_zero(beams):
+    rng = random.Random(104)
+    calibration = [0] * model.ELEMENTS
+    snapshots = zero_snapshots(8) + source_snapshots(rng, 8, on_beam(12), 60, 4, calibration)
+    # Write NORM_FLOOR as 0 so that the floor of 1 it acts as is covered too
+    return {"config": register_writes(0x7, 8, 4, 0, 0, calibration), "snapshots": snapshots,
+            "sources": [("zero", 0), ("on", 12)]}
+
+
+def case_fullscale(beams):
+    rng = random.Random(105)
+    calibration = [0] * model.ELEMENTS
+    # Drive every sample into the 8-bit limits with a huge amplitude
+    snapshots = source_snapshots(rng, 128, on_beam(220), 1 << 20, 0, calibration)
+    return {"config": register_writes(0x7, 128, 2, 0, 1, calibration), "snapshots": snapshots,
+            "sources": [("on", 220)]}
+
+
+def case_span(beams):
+    rng = random.Random(106)
+    calibration = [0] * model.ELEMENTS
+    length = math.ceil(256 / beams)
+    # Preset TRACK_BEAM to the source beam so that the dropped run's status
+    # carries the same beam whether or not FOLLOW_PEAK has acted before the swap
+    snapshots = source_snapshots(rng, 2 * length, on_beam(64), 50, 3, calibration)
+    return {"config": register_writes(0x7, length, 2, 64, 1, calibration), "snapshots": snapshots,
+            "sources": [("on", 64), ("on", 64)]}
+
+
+def case_reset(beams):
+    rng = random.Random(107)
+    calibration = [0] * model.ELEMENTS
+    snapshots = source_snapshots(rng, 8, on_beam(171), 60, 4, calibration)
+    # Every other register keeps its reset value, which is what the core reset must restore
+    return {"config": [(model.DWELL_LEN, 8)], "snapshots": snapshots, "sources": [("on", 171)]}
+
+
+CASES = {name: globals()["case_" + name] for name in CASE_ORDER}
+
+
+# Checks on the generated behaviour
+
+def check_case(name, case, result):
+    faults = []
+    complete = [d for d in result["dwells"] if d["complete"]]
+    for dwell, (kind, beam) in zip(complete, case["sources"]):
+        if kind == "zero":
+            continue
+        if dwell["e"] < 3:
+            faults.append(f"exponent {dwell['e']} is not well above 0")
+        if "peak" not in dwell:
+            continue
+        if kind == "on" and dwell["peak"] != beam:
+            faults.append(f"peak {dwell['peak']} is not the source beam {beam}")
+        if kind == "between" and dwell["peak"] not in (beam, beam + 1):
+            faults.append(f"peak {dwell['peak']} is not next to the source at {beam}.5")
+
+    for record in result["sweeps"]:
+        if record["low_norm"]:
+            continue
+        kind = case["sources"][record["dwell"]][0]
+        if kind == "on" and abs(record["error"]) > 64:
+            faults.append(f"angle error {record['error']} of an on-beam source is not near 0")
+        if kind == "between" and not 0 < abs(record["error"]) < 512:
+            faults.append(f"angle error {record['error']} of a between-beam source is 0 or large")
+
+    if name == "zero" and not any(word & 1 for word in result["status"]):
+        faults.append("the all-zero dwell gave no low-norm status")
+    if name == "span":
+        expected = [model.status_word(0, 64, 0, 1, tracking_dropped=True)]
+        if result["status"] != expected:
+            faults.append(f"span status {[hex(w) for w in result['status']]} is not the dropped run of dwell 0")
+    return faults
+
+
+# Output files
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        handle.write(f"{len(values):0{digits}x}\n")
+        for value in values:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def write_case(folder, beams, case, result):
+    os.makedirs(folder, exist_ok=True)
+    write_hex(os.path.join(folder, "config.hex"), [(index << 32) | data for index, data in case["config"]], 10)
+    write_hex(os.path.join(folder, "snap.hex"), [model.pack_snapshot(x) for x in case["snapshots"]], 128)
+    write_hex(os.path.join(folder, "dwells.hex"),
+              [(len(d["snapshots"]) << 16) | d["words"] for d in result["dwells"]], 8)
+    write_hex(os.path.join(folder, "expect.hex"), result["words"], 16)
+    write_hex(os.path.join(folder, "status.hex"), result["status"], 16)
+    with open(os.path.join(folder, "GENERATED"), "w") as handle:
+        handle.write(f"Generated by python3 model/gen_cases.py for BEAMS {beams}. "
+                     "Edit the generator, not these files.\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases into tests/cases.")
+    parser.add_argument("--beams", type=int, help="override BEAMS read from rtl/cov_partition.v")
+    parser.add_argument("--out", default=os.path.join(model.REPO, "tests", "cases"), help="output folder")
+    parser.add_argument("cases", nargs="*", default=CASE_ORDER, help="cases to write")
+    args = parser.parse_args()
+
+    beams = args.beams or model.read_beams()
+    print(f"BEAMS {beams}, writing into {args.out}")
+    failures = 0
+    for name in args.cases:
+        started = time.time()
+        case = CASES[name](beams)
+        block = model.Block(beams)
+        for index, data in case["config"]:
+            block.write(index, data)
+        result = block.run(case["snapshots"], name in CONTINUOUS_CASES)
+        write_case(os.path.join(args.out, name), beams, case, result)
+
+        # Report the case
+        summary = []
+        for k, dwell in enumerate(result["dwells"]):
+            if dwell["complete"]:
+                summary.append(f"dwell {k} e {dwell['e']} peak {dwell.get('peak', '-')}")
+        errors = [r["error"] for r in result["sweeps"] if not r["low_norm"]]
+        print(f"{name}: {len(case['snapshots'])} snapshots, {len(result['words'])} words, "
+              f"{len(result['status'])} status, {'; '.join(summary)}, angle errors {errors}, "
+              f"{time.time() - started:.1f} s")
+        faults = check_case(name, case, result)
+        for fault in faults:
+            print(f"  FAULT {name}: {fault}")
+        failures += len(faults)
+
+    if failures:
+        print(f"{failures} faults")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
