@@ -1,0 +1,97 @@
+// Vector scaler
+module vector_scaler (
+  input  wire        clk_core,
+  input  wire        rst_core_n,
+  input  wire        y_valid,
+  input  wire [59:0] y_data,
+  input  wire [15:0] factor,
+  input  wire [5:0]  shift,
+  output wire        v_valid,
+  output wire [23:0] v_data
+);
+
+  reg [2:0] valid_pipe;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      valid_pipe <= 3'd0;
+    else
+      valid_pipe <= {valid_pipe[1:0], y_valid};
+  end
+
+  assign v_valid = valid_pipe[2];
+
+  // Add 2^(sh-1) for rounding as one more row
+  wire [45:0] rounding = 46'd1 << (shift - 6'd1);
+
+  genvar part;
+  generate
+    for (part = 0; part < 2; part = part + 1) begin : component
+      wire [29:0] y = y_data[30*part +: 30];
+
+      // Multiply y F in carry-save form, F being below 2^15
+      wire [46*9-1:0] product_rows;
+      wire [91:0] product_pair;
+
+      booth_products #(
+        .A_WIDTH (30),
+        .B_WIDTH (16),
+        .WIDTH   (46)
+      ) u_products (
+        .a    (y),
+        .b    (factor),
+        .rows (product_rows)
+      );
+
+      carry_save_tree #(
+        .WIDTH    (46),
+        .IN_ROWS  (10),
+        .OUT_ROWS (2)
+      ) u_tree (
+        .rows   ({rounding, product_rows}),
+        .result (product_pair)
+      );
+
+      reg [45:0] partial_sum;
+      reg [45:0] partial_carry;
+
+      always @(posedge clk_core) begin
+        partial_sum <= product_pair[45:0];
+        partial_carry <= product_pair[91:46];
+      end
+
+      // Resolve the rounded product
+      wire [45:0] rounded_sum;
+      reg  [45:0] rounded;
+
+      prefix_adder #(
+        .WIDTH (46)
+      ) u_adder (
+        .a        (partial_sum),
+        .b        (partial_carry),
+        .carry_in (1'b0),
+        .sum      (rounded_sum)
+      );
+
+      always @(posedge clk_core) begin
+        rounded <= rounded_sum;
+      end
+
+      // Shift right by sh and saturate to 12 bits
+      wire signed [31:0] window = rounded[45:14];
+      wire signed [31:0] shifted = window >>> (shift - 6'd14);
+      wire in_range = (&shifted[31:11]) | ~(|shifted[31:11]);
+      reg [11:0] element;
+
+      always @(posedge clk_core) begin
+        if (in_range)
+          element <= shifted[11:0];
+        else
+          element <= shifted[31] ? 12'h800 : 12'h7ff;
+      end
+
+      assign v_data[12*part +: 12] = element;
+    end
+  endgenerate
+
+endmodule
