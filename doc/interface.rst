@@ -80,7 +80,7 @@ The register port is a four-phase request/acknowledge port on ``clk_reg``.
 4. The block lowers ``reg_ack``. You can raise the next request in the cycle
    after ``reg_ack`` is seen low.
 
-An access takes about 12 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``,
+An access takes 5 to 10 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``,
 because the request and the acknowledge each cross a two-flop synchronizer.
 Input and output delays are 9 ns against the 20 ns ``clk_reg`` period.
 
@@ -392,8 +392,9 @@ Core reset (``rst_core_n``)
   access that the core has performed is acknowledged once, with its original
   read data, even if the reset asserts before ``reg_ack`` rises. If the reset
   asserts within three ``clk_reg`` cycles of the core performing the access, the
-  access can also be performed a second time after the reset. In every case
-  ``reg_ack`` rises exactly once for the request.
+  access can also be performed a second time after the reset, and a read then
+  returns the data of that second access. In every case ``reg_ack`` rises
+  exactly once for the request.
 
 Register-port reset (``rst_reg_n``)
   Clears ``reg_ack`` and the handshake state on ``clk_reg``. The core keeps
@@ -465,5 +466,9 @@ which an input is presented:
   ``sum over r of wI(8p+r) yI(8p+r) + wQ(8p+r) yQ(8p+r)`` for that lane. The
   partition takes ``w(8p + r)`` from the weights of address ``32r + 8p + r``.
 * The top never starts a group or sweep on a half after the first entry of a
-  new dwell's first snapshot on that half, and never sends a snapshot entry and
-  a read of the same half and address in one cycle.
+  new dwell's first snapshot on that half. Port A of a half serves either the
+  accumulation read or the scan read in one cycle, so the top never sends an
+  accumulation entry that reads a half (any snapshot but the first) in a cycle
+  in which a group or sweep reads that half. The sequencing above guarantees
+  this, because work that started before a swap reads at most 255 more entries
+  while the new dwell's first snapshot only writes.

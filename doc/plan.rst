@@ -216,6 +216,10 @@ each direction.
   cleared asynchronously by the core reset. While the synchronized flag is high,
   the port lowers the inner request and waits, unless the acknowledge had
   already been seen, in which case the access completes with its held data.
+* The core also keeps a flag that the core reset sets. A request that is still
+  high when the core leaves reset is performed only after the core has seen it
+  low once, so a request held across a core reset is performed at most once
+  more.
 
 Partition ports and budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

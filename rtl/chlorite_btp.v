@@ -1,6 +1,7 @@
 // Chlorite-BTP top level
 module chlorite_btp #(
-  parameter BEAMS = 4
+  // Equal to the partitions' own BEAMS, which the top does not override
+  parameter BEAMS = 3
 ) (
   input  wire         clk_core,
   input  wire         rst_core_n,
@@ -643,9 +644,7 @@ module chlorite_btp #(
   );
 
   // Covariance partitions
-  cov_partition #(
-    .BEAMS (BEAMS)
-  ) u_part0 (
+  cov_partition u_part0 (
     .clk_core     (clk_core),
     .rst_core_n   (core_reset_n),
     .acc_valid    (acc_valid[0]),
@@ -674,9 +673,7 @@ module chlorite_btp #(
     .scan_out     (part0_scan_out)
   );
 
-  cov_partition #(
-    .BEAMS (BEAMS)
-  ) u_part1 (
+  cov_partition u_part1 (
     .clk_core     (clk_core),
     .rst_core_n   (core_reset_n),
     .acc_valid    (acc_valid[1]),
@@ -705,9 +702,7 @@ module chlorite_btp #(
     .scan_out     (part1_scan_out)
   );
 
-  cov_partition #(
-    .BEAMS (BEAMS)
-  ) u_part2 (
+  cov_partition u_part2 (
     .clk_core     (clk_core),
     .rst_core_n   (core_reset_n),
     .acc_valid    (acc_valid[2]),
@@ -736,9 +731,7 @@ module chlorite_btp #(
     .scan_out     (part2_scan_out)
   );
 
-  cov_partition #(
-    .BEAMS (BEAMS)
-  ) u_part3 (
+  cov_partition u_part3 (
     .clk_core     (clk_core),
     .rst_core_n   (core_reset_n),
     .acc_valid    (acc_valid[3]),

@@ -1,6 +1,6 @@
 // Covariance partition
 module cov_partition #(
-  parameter BEAMS = 4
+  parameter BEAMS = 3
 ) (
   input  wire                  clk_core,
   input  wire                  rst_core_n,
