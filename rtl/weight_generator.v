@@ -43,6 +43,8 @@ module weight_generator #(
 
   reg        sine_valid;
   reg [2:0]  sine_lane;
+
+  genvar word_lane;
   reg [4:0]  sine_element;
   reg        sine_word_end;
 
@@ -137,11 +139,20 @@ module weight_generator #(
   );
 
   // Assemble the word lane by lane and write it after its last lane
-  always @(posedge clk_core) begin
-    if (sine_valid) begin
-      write_data[24*sine_lane +: 24] <= {sin_value, cos_value};
-      write_word <= sine_element;
+  // Each lane has its own decoded load, because Verilator misreads the
+  // part-select that Yosys writes for a variable-offset store.
+  generate
+    for (word_lane = 0; word_lane < BEAMS; word_lane = word_lane + 1) begin : g_lane_word
+      always @(posedge clk_core) begin
+        if (sine_valid & (sine_lane == word_lane))
+          write_data[24*word_lane +: 24] <= {sin_value, cos_value};
+      end
     end
+  endgenerate
+
+  always @(posedge clk_core) begin
+    if (sine_valid)
+      write_word <= sine_element;
   end
 
   always @(posedge clk_core or negedge rst_core_n) begin

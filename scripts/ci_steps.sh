@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "ci: step $name: $*"
+    local start=$SECONDS
+    if "$@" >"build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: step $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
+        tail -n 25 "build/ci/$name.log"
+    fi
+}
+
+step model-test python3 model/test_model.py
+step tables-rebuilt make check-generated
+step bench make bench
+step place-cov_partition make ci-place-cov_partition
+step floorplan-check make check-floorplan
+step floorplan-check-fails make check-floorplan-bad
+step early-cov_partition make early-cov_partition
+step early-chlorite_btp make early-chlorite_btp
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
