@@ -1,17 +1,16 @@
 // Complex squarer in carry-save form
 module complex_squarer (
-  input  wire [59:0]  product,
+  input  wire [59:0]  magnitude,
   output wire [119:0] square
 );
 
-  wire [29:0] product_i = product[29:0];
-  wire [29:0] product_q = product[59:30];
-
-  // Take the ones' complement of negative parts, y^2 = a^2 + s (2a + 1)
-  wire [28:0] magnitude_i = product_i[28:0] ^ {29{product_i[29]}};
-  wire [28:0] magnitude_q = product_q[28:0] ^ {29{product_q[29]}};
-  wire [59:0] correction_i = product_i[29] ? {30'd0, magnitude_i, 1'b1} : 60'd0;
-  wire [59:0] correction_q = product_q[29] ? {30'd0, magnitude_q, 1'b1} : 60'd0;
+  // Each part comes as a 29-bit ones' complement a and a sign s, y^2 = a^2 + s (2a + 1)
+  wire [28:0] magnitude_i = magnitude[28:0];
+  wire [28:0] magnitude_q = magnitude[58:30];
+  wire        negative_i = magnitude[29];
+  wire        negative_q = magnitude[59];
+  wire [59:0] correction_i = negative_i ? {30'd0, magnitude_i, 1'b1} : 60'd0;
+  wire [59:0] correction_q = negative_q ? {30'd0, magnitude_q, 1'b1} : 60'd0;
 
   // Form row i of a^2, bit a(i) at 2i and a(i) a(j) at i + j + 1 for j > i
   wire [60*29-1:0] rows_i;

@@ -1,18 +1,21 @@
-// Iterative CORDIC arctangent
+// Gradient sum and iterative CORDIC arctangent
 module cordic_atan #(
-  parameter INPUT_WIDTH = 29,
+  parameter TERM_WIDTH = 29,
   parameter WIDTH = 30
 ) (
-  input  wire                   clk_core,
-  input  wire                   rst_core_n,
-  input  wire                   start,
-  input  wire [INPUT_WIDTH-1:0] vector_i,
-  input  wire [INPUT_WIDTH-1:0] vector_q,
-  input  wire [15:0]            start_angle,
-  output reg                    done,
-  output reg  [15:0]            angle
+  input  wire                    clk_core,
+  input  wire                    rst_core_n,
+  input  wire                    term_valid,
+  input  wire                    term_first,
+  input  wire                    term_last,
+  input  wire [2*TERM_WIDTH-1:0] term_i,
+  input  wire [2*TERM_WIDTH-1:0] term_q,
+  input  wire [15:0]             start_angle,
+  output reg                     done,
+  output reg  [15:0]             angle
 );
 
+  reg             fold;
   reg             busy;
   reg [3:0]       step;
   reg [WIDTH-1:0] x;
@@ -42,15 +45,17 @@ module cordic_atan #(
     endcase
   end
 
-  // Count the load and sixteen steps
+  // Sum the terms, fold g into the right half-plane, then take sixteen steps
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      fold <= 1'b0;
       busy <= 1'b0;
       step <= 4'd0;
       done <= 1'b0;
     end else begin
+      fold <= term_valid & term_last;
       done <= busy & (step == 4'd15);
-      if (start) begin
+      if (fold) begin
         busy <= 1'b1;
         step <= 4'd0;
       end else if (busy) begin
@@ -60,51 +65,87 @@ module cordic_atan #(
     end
   end
 
-  // Load |gI| through the step adders as 0 +/- g, otherwise rotate towards y = 0
-  wire [WIDTH-1:0] wide_i = {{(WIDTH-INPUT_WIDTH){vector_i[INPUT_WIDTH-1]}}, vector_i};
-  wire [WIDTH-1:0] wide_q = {{(WIDTH-INPUT_WIDTH){vector_q[INPUT_WIDTH-1]}}, vector_q};
-  wire             flip = vector_i[INPUT_WIDTH-1];
-  wire             y_negative = y[WIDTH-1];
+  // Add the carry-save term
+  wire [2*TERM_WIDTH-1:0] x_pair;
+  wire [2*TERM_WIDTH-1:0] y_pair;
+
+  carry_save_tree #(
+    .WIDTH    (TERM_WIDTH),
+    .IN_ROWS  (3),
+    .OUT_ROWS (2)
+  ) u_x_tree (
+    .rows   ({x[TERM_WIDTH-1:0], term_i}),
+    .result (x_pair)
+  );
+
+  carry_save_tree #(
+    .WIDTH    (TERM_WIDTH),
+    .IN_ROWS  (3),
+    .OUT_ROWS (2)
+  ) u_y_tree (
+    .rows   ({y[TERM_WIDTH-1:0], term_q}),
+    .result (y_pair)
+  );
+
+  // Negate both parts when gI < 0, otherwise rotate towards y = 0
+  wire flip = x[WIDTH-1];
+  wire y_negative = y[WIDTH-1];
 
   wire [WIDTH-1:0] shifted_x = $signed(x) >>> step;
   wire [WIDTH-1:0] shifted_y = $signed(y) >>> step;
 
-  wire [WIDTH-1:0] x_base = start ? {WIDTH{1'b0}} : x;
-  wire [WIDTH-1:0] y_base = start ? {WIDTH{1'b0}} : y;
-  wire [WIDTH-1:0] x_term = start ? wide_i : shifted_y;
-  wire [WIDTH-1:0] y_term = start ? wide_q : shifted_x;
-  wire             x_subtract = start ? flip : y_negative;
-  wire             y_subtract = start ? flip : ~y_negative;
+  wire             x_invert = fold ? flip : y_negative;
+  wire             y_invert = fold ? flip : ~y_negative;
+  wire [WIDTH-1:0] x_rotate = busy ? shifted_y ^ {WIDTH{x_invert}} : {WIDTH{1'b0}};
+  wire [WIDTH-1:0] y_rotate = busy ? shifted_x ^ {WIDTH{y_invert}} : {WIDTH{1'b0}};
+  wire [WIDTH-1:0] x_base = fold ? x ^ {WIDTH{flip}} : x;
+  wire [WIDTH-1:0] y_base = fold ? y ^ {WIDTH{flip}} : y;
 
-  wire [WIDTH-1:0] x_next;
-  wire [WIDTH-1:0] y_next;
+  wire [WIDTH-1:0] x_a = term_valid ? {{(WIDTH-TERM_WIDTH){1'b0}}, x_pair[TERM_WIDTH-1:0]} : x_base;
+  wire [WIDTH-1:0] x_b = term_valid ? {{(WIDTH-TERM_WIDTH){1'b0}}, x_pair[2*TERM_WIDTH-1:TERM_WIDTH]} : x_rotate;
+  wire [WIDTH-1:0] y_a = term_valid ? {{(WIDTH-TERM_WIDTH){1'b0}}, y_pair[TERM_WIDTH-1:0]} : y_base;
+  wire [WIDTH-1:0] y_b = term_valid ? {{(WIDTH-TERM_WIDTH){1'b0}}, y_pair[2*TERM_WIDTH-1:TERM_WIDTH]} : y_rotate;
+
+  wire [WIDTH-1:0] x_sum;
+  wire [WIDTH-1:0] y_sum;
 
   prefix_adder #(
     .WIDTH (WIDTH)
   ) u_x_adder (
-    .a        (x_base),
-    .b        (x_term ^ {WIDTH{x_subtract}}),
-    .carry_in (x_subtract),
-    .sum      (x_next)
+    .a        (x_a),
+    .b        (x_b),
+    .carry_in (~term_valid & x_invert & (fold | busy)),
+    .sum      (x_sum)
   );
 
   prefix_adder #(
     .WIDTH (WIDTH)
   ) u_y_adder (
-    .a        (y_base),
-    .b        (y_term ^ {WIDTH{y_subtract}}),
-    .carry_in (y_subtract),
-    .sum      (y_next)
+    .a        (y_a),
+    .b        (y_b),
+    .carry_in (~term_valid & y_invert & (fold | busy)),
+    .sum      (y_sum)
   );
+
+  // Clear the sum at the first term, whose predecessor is not in the vector, and
+  // sign-extend later sums from the term width, since the terms wrap there
+  always @(posedge clk_core) begin
+    if (term_valid & term_first) begin
+      x <= {WIDTH{1'b0}};
+      y <= {WIDTH{1'b0}};
+    end else if (term_valid) begin
+      x <= {{(WIDTH-TERM_WIDTH){x_sum[TERM_WIDTH-1]}}, x_sum[TERM_WIDTH-1:0]};
+      y <= {{(WIDTH-TERM_WIDTH){y_sum[TERM_WIDTH-1]}}, y_sum[TERM_WIDTH-1:0]};
+    end else if (fold | busy) begin
+      x <= x_sum;
+      y <= y_sum;
+    end
+  end
 
   wire [15:0] z_term = {2'b00, step_angle} ^ {16{y_negative}};
 
   always @(posedge clk_core) begin
-    if (start | busy) begin
-      x <= x_next;
-      y <= y_next;
-    end
-    if (start)
+    if (fold)
       angle <= {start_angle[15] ^ flip, start_angle[14:0]};
     else if (busy)
       angle <= angle + z_term + {15'd0, y_negative};

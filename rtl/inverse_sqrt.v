@@ -18,12 +18,15 @@ module inverse_sqrt (
   reg [31:0] partial_sum;
   reg [31:0] partial_carry;
 
-  // Seven multiplies, each issued on an even step and finished on the next odd step
-  wire [2:0] operation = step[3:1];
-  wire square = (operation == 3'd0) | (operation == 3'd3);
-  wire scale = (operation == 3'd1) | (operation == 3'd4);
-  wire update = (operation == 3'd2) | (operation == 3'd5);
-  wire last = (operation == 3'd6);
+  // Seven multiplies, each started on an even step and finished on the next odd step.
+  // The kind of each multiply is decoded a cycle ahead to drive the wide muxes from flops.
+  reg square;
+  reg scale;
+  reg update;
+  reg last;
+
+  wire [3:0] next_step = start ? 4'd0 : step + 4'd1;
+  wire [2:0] next_operation = next_step[3:1];
 
   assign done = busy & (step == 4'd13);
 
@@ -39,12 +42,17 @@ module inverse_sqrt (
     if (!rst_core_n) begin
       busy <= 1'b0;
       step <= 4'd0;
-    end else if (start) begin
-      busy <= 1'b1;
-      step <= 4'd0;
-    end else if (busy) begin
+      square <= 1'b0;
+      scale <= 1'b0;
+      update <= 1'b0;
+      last <= 1'b0;
+    end else if (start | busy) begin
       busy <= ~done;
-      step <= step + 4'd1;
+      step <= next_step;
+      square <= (next_operation == 3'd0) | (next_operation == 3'd3);
+      scale <= (next_operation == 3'd1) | (next_operation == 3'd4);
+      update <= (next_operation == 3'd2) | (next_operation == 3'd5);
+      last <= next_operation == 3'd6;
     end
   end
 
@@ -74,24 +82,25 @@ module inverse_sqrt (
     .result (product_pair)
   );
 
+  // Form h = 49152 - (P >> 16) as (49152 * 2^16 + 65535 - P) >> 16, with -P = ~sum + ~carry + 2
+  wire [31:0] pair_sum = product_pair[31:0];
+  wire [31:0] pair_carry = product_pair[63:32];
+  wire [31:0] offset_sum = ~pair_sum ^ ~pair_carry ^ THREE_HALVES_OFFSET;
+  wire [31:0] offset_carry = (~pair_sum & ~pair_carry) | (~pair_sum & THREE_HALVES_OFFSET)
+                           | (~pair_carry & THREE_HALVES_OFFSET);
+
   always @(posedge clk_core) begin
-    partial_sum <= product_pair[31:0];
-    partial_carry <= product_pair[63:32];
+    partial_sum <= scale ? offset_sum : pair_sum;
+    partial_carry <= scale ? {offset_carry[30:0], 1'b0} : pair_carry;
   end
 
-  // Form h = 49152 - (P >> 16) as (49152 * 2^16 + 65535 - P) >> 16, with -P = ~sum + ~carry + 2
-  wire [31:0] offset_sum = ~partial_sum ^ ~partial_carry ^ THREE_HALVES_OFFSET;
-  wire [31:0] offset_carry = (~partial_sum & ~partial_carry) | (~partial_sum & THREE_HALVES_OFFSET)
-                           | (~partial_carry & THREE_HALVES_OFFSET);
-  wire [31:0] add_a = scale ? offset_sum : partial_sum;
-  wire [31:0] add_b = scale ? {offset_carry[30:0], 1'b0} : partial_carry;
   wire [31:0] product;
 
   prefix_adder #(
     .WIDTH (32)
   ) u_adder (
-    .a        (add_a),
-    .b        (add_b),
+    .a        (partial_sum),
+    .b        (partial_carry),
     .carry_in (1'b0),
     .sum      (product)
   );

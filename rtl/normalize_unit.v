@@ -13,37 +13,39 @@ module normalize_unit (
   output reg  [5:0]  norm_shift
 );
 
-  // Register the product
-  reg        input_valid;
+  // Register the product as ones' complement magnitudes and signs, zero when idle
   reg        input_first;
   reg        input_last;
   reg [59:0] input_data;
 
+  wire [29:0] product_i = prod_data[29:0];
+  wire [29:0] product_q = prod_data[59:30];
+
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      input_valid <= 1'b0;
       input_first <= 1'b0;
       input_last <= 1'b0;
     end else begin
-      input_valid <= prod_valid;
       input_first <= prod_valid & prod_first;
       input_last <= prod_valid & prod_last;
     end
   end
 
   always @(posedge clk_core) begin
-    input_data <= prod_data;
+    if (prod_valid)
+      input_data <= {product_q[29], product_q[28:0] ^ {29{product_q[29]}}, product_i[29], product_i[28:0] ^ {29{product_i[29]}}};
+    else
+      input_data <= 60'd0;
   end
 
   // Square the product
   wire [119:0] square;
 
   complex_squarer u_squarer (
-    .product (input_data),
-    .square  (square)
+    .magnitude (input_data),
+    .square    (square)
   );
 
-  reg        square_valid;
   reg        square_first;
   reg        square_last;
   reg [59:0] square_sum;
@@ -51,11 +53,9 @@ module normalize_unit (
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      square_valid <= 1'b0;
       square_first <= 1'b0;
       square_last <= 1'b0;
     end else begin
-      square_valid <= input_valid;
       square_first <= input_first;
       square_last <= input_last;
     end
@@ -66,58 +66,63 @@ module normalize_unit (
     square_carry <= square[119:60];
   end
 
-  // Add the square into the norm, restarting at the first product
-  reg [65:0] norm;
-  reg        norm_ready;
+  // Add the square into the norm, restarting at the first product. The upper half
+  // takes the lower half's carries one cycle late to keep each add at 33 bits, so
+  // a sweep's first product must follow the previous sweep's last by two cycles.
+  reg [32:0] norm_low_half;
+  reg [32:0] norm_high_half;
+  reg [1:0]  pending_carry;
+  reg [1:0]  ready_pipe;
 
-  wire [65:0] previous = square_first ? 66'd0 : norm;
-  wire [65:0] addend_sum = previous ^ {6'd0, square_sum} ^ {6'd0, square_carry};
-  wire [65:0] addend_carry = {(previous[64:0] & {5'd0, square_sum}) | (previous[64:0] & {5'd0, square_carry})
-                             | ({5'd0, square_sum} & {5'd0, square_carry}), 1'b0};
-
-  // Select the upper half by the lower half's carry to keep the 66-bit add in one cycle
-  wire [33:0] low_sum;
-  wire [32:0] high_sum_clear;
-  wire [32:0] high_sum_set;
+  wire [32:0] low_previous = square_first ? 33'd0 : norm_low_half;
+  wire [32:0] low_sum_in = square_sum[32:0];
+  wire [32:0] low_carry_in = square_carry[32:0];
+  wire [32:0] low_partial = low_previous ^ low_sum_in ^ low_carry_in;
+  wire [32:0] low_majority = (low_previous & low_sum_in) | (low_previous & low_carry_in) | (low_sum_in & low_carry_in);
+  wire [33:0] low_total;
 
   prefix_adder #(
     .WIDTH (34)
   ) u_low_adder (
-    .a        ({1'b0, addend_sum[32:0]}),
-    .b        ({1'b0, addend_carry[32:0]}),
+    .a        ({1'b0, low_partial}),
+    .b        ({1'b0, low_majority[31:0], 1'b0}),
     .carry_in (1'b0),
-    .sum      (low_sum)
+    .sum      (low_total)
   );
+
+  wire [32:0] high_previous = square_first ? 33'd0 : norm_high_half;
+  wire [32:0] high_sum_in = {6'd0, square_sum[59:33]};
+  wire [32:0] high_carry_in = {6'd0, square_carry[59:33]};
+  wire [32:0] high_partial = high_previous ^ high_sum_in ^ high_carry_in;
+  wire [32:0] high_majority = (high_previous & high_sum_in) | (high_previous & high_carry_in) | (high_sum_in & high_carry_in);
+  wire [32:0] high_total;
 
   prefix_adder #(
     .WIDTH (33)
-  ) u_high_adder_clear (
-    .a        (addend_sum[65:33]),
-    .b        (addend_carry[65:33]),
-    .carry_in (1'b0),
-    .sum      (high_sum_clear)
-  );
-
-  prefix_adder #(
-    .WIDTH (33)
-  ) u_high_adder_set (
-    .a        (addend_sum[65:33]),
-    .b        (addend_carry[65:33]),
-    .carry_in (1'b1),
-    .sum      (high_sum_set)
+  ) u_high_adder (
+    .a        (high_partial),
+    .b        ({high_majority[31:0], pending_carry[1]}),
+    .carry_in (pending_carry[0]),
+    .sum      (high_total)
   );
 
   always @(posedge clk_core) begin
-    if (square_valid)
-      norm <= {low_sum[33] ? high_sum_set : high_sum_clear, low_sum[32:0]};
+    norm_low_half <= low_total[32:0];
+    norm_high_half <= high_total;
   end
 
   always @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n)
-      norm_ready <= 1'b0;
-    else
-      norm_ready <= square_valid & square_last;
+    if (!rst_core_n) begin
+      pending_carry <= 2'd0;
+      ready_pipe <= 2'd0;
+    end else begin
+      pending_carry <= {low_majority[32], low_total[33]};
+      ready_pipe <= {ready_pipe[0], square_last};
+    end
   end
+
+  wire [65:0] norm = {norm_high_half, norm_low_half};
+  wire        norm_ready = ready_pipe[1];
 
   // Compare floor(N / 2^24) with max(NORM_FLOOR, 1)
   wire [31:0] floor_limit = {norm_floor[31:1], norm_floor[0] | ~|norm_floor[31:1]};
@@ -142,7 +147,7 @@ module normalize_unit (
         pair = index[4:0];
   end
 
-  // Take M = N >> (2t + 16), the 16 bits below and including the leading pair
+  // Take M = N >> (2t + 16), the 16 bits from the highest nonzero pair down
   wire [55:0] window = norm[65:10] >> {pair, 1'b0};
 
   reg        mantissa_low;

@@ -29,7 +29,7 @@ module vector_scaler (
     for (part = 0; part < 2; part = part + 1) begin : component
       wire [29:0] y = y_data[30*part +: 30];
 
-      // Multiply y F in carry-save form, F being below 2^15
+      // Multiply y F in carry-save form. F is below 2^15, so bit 15 can act as a sign.
       wire [46*9-1:0] product_rows;
       wire [91:0] product_pair;
 
