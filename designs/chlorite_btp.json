@@ -84,6 +84,7 @@
       "+test=zero",
       "+test=fullscale",
       "+test=span",
+      "+test=norms",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers"

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import chlorite_model as model
 
 CONTINUOUS_CASES = {"workload", "span"}
-CASE_ORDER = ["workload", "short", "calibration", "zero", "fullscale", "span", "reset"]
+CASE_ORDER = ["workload", "short", "calibration", "zero", "fullscale", "span", "reset", "norms"]
 
 
 def round_half_up(value):
@@ -40,6 +40,25 @@ def source_snapshots(rng, count, psi, amplitude, noise, calibration):
                 x_i += round_half_up(rng.gauss(0, noise))
                 x_q += round_half_up(rng.gauss(0, noise))
             x.append((model.sat8(x_i), model.sat8(x_q)))
+        snapshots.append(x)
+    return snapshots
+
+
+def mixed_snapshots(rng, count, sources, noise):
+    snapshots = []
+    for _ in range(count):
+        symbols = [rng.uniform(0, 2 * math.pi) for _ in sources]
+        x = []
+        for j in range(model.ELEMENTS):
+            x_i = 0.0
+            x_q = 0.0
+            for (psi, amplitude), symbol in zip(sources, symbols):
+                x_i += amplitude * math.cos(psi * j + symbol)
+                x_q += amplitude * math.sin(psi * j + symbol)
+            if noise:
+                x_i += rng.gauss(0, noise)
+                x_q += rng.gauss(0, noise)
+            x.append((model.sat8(round_half_up(x_i)), model.sat8(round_half_up(x_q))))
         snapshots.append(x)
     return snapshots
 
@@ -119,6 +138,62 @@ def case_reset(beams):
     return {"config": [(model.DWELL_LEN, 8)], "snapshots": snapshots, "sources": [("on", 171)]}
 
 
+def floor_snapshots(elements):
+    snapshots = zero_snapshots(2)
+    for element in elements:
+        snapshots[0][element] = (1, 0)
+    return snapshots
+
+
+def case_norms(beams):
+    rng = random.Random(114)
+    calibration = [0] * model.ELEMENTS
+
+    # Spread the squared norm from the floor to full scale, so that t, the seed
+    # index and F take many values. Each dwell is (kind, sources as (beam,
+    # amplitude), noise), and a floor dwell puts one count on the listed
+    # elements of its first snapshot, which is about the least input whose norm
+    # clears the floor.
+    dwells = [
+        ("on", [(40, 60)], 3),
+        ("full", [(40, 1 << 20)], 0),
+        ("off", [(168, 50)], 4),
+        ("off", [(45.5, 12)], 2),
+        ("off", [(120, 100)], 20),
+        ("two", [(40, 40), (168, 38)], 2),
+        ("two", [(90, 40), (100, 25)], 3),
+        ("two", [(60, 30), (64, 30)], 1),
+        ("two", [(10, 6), (30, 4)], 1),
+        ("noise", [], 30),
+        ("noise", [], 8),
+        ("noise", [], 3),
+        ("noise", [], 1.5),
+        ("noise", [], 0.7),
+        ("noise", [], 0.4),
+        ("noise", [], 0.3),
+        ("weak", [(20, 1)], 0.5),
+        ("weak", [(100, 1.4)], 0.5),
+        ("weak", [(200, 2)], 0.5),
+        ("weak", [(70, 2.8)], 0.5),
+        ("weak", [(150, 4)], 0.5),
+        ("floor", [8, 9], 0),
+        ("floor", [8, 9, 10], 0),
+    ]
+    snapshots = []
+    sources = []
+    for kind, waves, noise in dwells:
+        if kind == "floor":
+            snapshots += floor_snapshots(waves)
+            sources.append((kind, None))
+            continue
+        snapshots += mixed_snapshots(rng, 2, [(on_beam(n), amplitude) for n, amplitude in waves], noise)
+        sources.append((kind, waves[0][0] if waves else None))
+
+    # Track beam 40 with no grid, so that every dwell starts from the same vector
+    return {"config": register_writes(0x2, 2, 4, 40, 1, calibration), "snapshots": snapshots,
+            "sources": sources}
+
+
 CASES = {name: globals()["case_" + name] for name in CASE_ORDER}
 
 
@@ -128,7 +203,7 @@ def check_case(name, case, result):
     faults = []
     complete = [d for d in result["dwells"] if d["complete"]]
     for dwell, (kind, beam) in zip(complete, case["sources"]):
-        if kind == "zero":
+        if kind not in ("on", "between"):
             continue
         if dwell["e"] < 3:
             faults.append(f"exponent {dwell['e']} is not well above 0")
@@ -154,6 +229,31 @@ def check_case(name, case, result):
         expected = [model.status_word(0, 64, 0, 1, tracking_dropped=True)]
         if result["status"] != expected:
             faults.append(f"span status {[hex(w) for w in result['status']]} is not the dropped run of dwell 0")
+    if name == "norms":
+        faults += check_norm_spread(result)
+    return faults
+
+
+def norm_spread(result):
+    records = [record for record in result["sweeps"] if not record["low_norm"]]
+    shifts = sorted({record["t"] for record in records})
+    seeds = {record["m"] >> 26 for record in records}
+    factors = {record["F"] for record in records}
+    return shifts, seeds, factors
+
+
+def check_norm_spread(result):
+    # A covariance of 8-bit samples keeps N below 2^60, so t stops at 14
+    faults = []
+    shifts, seeds, factors = norm_spread(result)
+    if shifts != list(range(-3, 15)):
+        faults.append(f"t takes {shifts}, not every value from -3 to 14")
+    if len(seeds) < 36:
+        faults.append(f"the seed index takes {len(seeds)} of its 48 values, fewer than 36")
+    if len(factors) < 64:
+        faults.append(f"F takes {len(factors)} values, fewer than 64")
+    if any(record["low_norm"] for record in result["sweeps"]):
+        faults.append("a sweep fell below the norm floor")
     return faults
 
 
@@ -204,6 +304,11 @@ def main():
             if dwell["complete"]:
                 summary.append(f"dwell {k} e {dwell['e']} peak {dwell.get('peak', '-')}")
         errors = [r["error"] for r in result["sweeps"] if not r["low_norm"]]
+        if name == "norms":
+            shifts, seeds, factors = norm_spread(result)
+            summary = [f"{len(result['dwells'])} dwells, t {shifts[0]} to {shifts[-1]}, "
+                       f"{len(seeds)} seed indices, {len(factors)} values of F"]
+            errors = errors[:8] + ["..."]
         print(f"{name}: {len(case['snapshots'])} snapshots, {len(result['words'])} words, "
               f"{len(result['status'])} status, {'; '.join(summary)}, angle errors {errors}, "
               f"{time.time() - started:.1f} s")

@@ -581,6 +581,11 @@ module chlorite_btp_tb;
     run_case("span", 1'b1, READY_HIGH);
   endtask
 
+  task automatic test_norms();
+    watchdog_cycles = 120000;
+    run_case("norms", 1'b0, READY_TOGGLE);
+  endtask
+
   // Clock edges from the edge at which the design first sees a request to the edge at which the bench sees reg_ack
   int register_latency = 0;
 
@@ -1046,6 +1051,7 @@ module chlorite_btp_tb;
       "zero": test_zero();
       "fullscale": test_fullscale();
       "span": test_span();
+      "norms": test_norms();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "registers": test_registers();
