@@ -88,8 +88,7 @@
   "flow": {
     "config": "flow/cov_partition/config.mk",
     "sdc": [
-      "constraints/cov_partition.func.sdc",
-      "constraints/cov_partition.shift.sdc"
+      "constraints/cov_partition.func.sdc"
     ]
   },
   "goal": {

@@ -23,3 +23,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four scan chains and their lockup latches are stitched by the flow after synthesis"
+
+# Partition ports in the functional mode: every input is registered in the
+# first flop and every output comes from a flop, and the top owns 60% of the
+# 7.41 ns period outside the partition
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.45]
+output_ns = [0.0, 4.45]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Partition ports in scan shift, a quarter of the 20 ns period on each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_2"
+load_ff = 10

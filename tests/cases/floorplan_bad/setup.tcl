@@ -6,6 +6,8 @@ set die_height 997.92
 set core_margin_x 4.8
 set core_margin_y 3.78
 set target_utilization 0.53
+# Rebuffering, the tree and repair added 14% to the cell area of the scan
+# netlist on the first full run, from synthesis to hold repair.
 set tree_and_repair_growth 0.15
 
 # SRAM strips
@@ -18,7 +20,9 @@ set macro_slots {
 }
 set strip_orientation {north R0 south R0}
 
-# Placement keep-out in front of each SRAM pin edge, three rows deep
+# Placement keep-out in front of each SRAM pin edge
+# Three rows leave 27 Metal3 tracks for the escapes of the SRAM's Metal2 pins
+# and keep cell pins off them, while the read-data registers stay close.
 set keepout_depth 11.34
 
 # Ports on the west edge
