@@ -2,7 +2,7 @@
 
 SIGNOFF_THREADS := 8
 
-.PHONY: all ci cases tables check-generated check-generated-bad model-test bench
+.PHONY: all ci cases tables check-generated check-generated-bad model-test bench early-cov_partition
 
 all: bench
 
@@ -25,10 +25,15 @@ check-generated-bad:
 model-test:
 	python3 model/test_model.py
 
-# Testbench on the RTL, with mutants, through the sign-off command
+# Testbench on the RTL, with coverage and mutants, through the sign-off command
 bench:
-	signoff run signoff/chlorite_btp.toml --only lock,design,bench,mutants \
+	signoff run signoff/chlorite_btp.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/bench -j $(SIGNOFF_THREADS)
+
+# Constraints of each level before routing
+early-cov_partition: place-cov_partition
+	signoff run signoff/cov_partition.toml --early $(cov_partition_RESULTS)/3_place.odb \
+	  --out build/signoff/cov_partition.early -j 4
 
 # Continuous integration, the README's test command
 ci:

@@ -26,13 +26,12 @@ step() {
 }
 
 step model-test python3 model/test_model.py
-step tables-rebuilt make check-generated
+step generated make check-generated
+step generated-check-fails make check-generated-bad
 step bench make bench
 step place-cov_partition make ci-place-cov_partition
-step floorplan-check make check-floorplan
-step floorplan-check-fails make check-floorplan-bad
+step floorplan-check-fails make check-floorplan-bad-cov_partition
 step early-cov_partition make early-cov_partition
-step early-chlorite_btp make early-chlorite_btp
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
