@@ -10,6 +10,10 @@ gds = "build/flow/cov_partition/results/ihp-sg13g2/cov_partition/base/6_final.gd
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The weight store of the top, which the partition's bench simulates around it
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cov_partition.func.sdc"]
@@ -17,6 +21,11 @@ sdc = ["constraints/cov_partition.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cov_partition.shift.sdc"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch, open on the low phase, that holds scan_out for the next segment"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

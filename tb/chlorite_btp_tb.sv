@@ -24,6 +24,8 @@ module chlorite_btp_tb;
   localparam int READY_LOW = 1;
   localparam int READY_TOGGLE = 2;
   localparam int READY_STRETCHES = 3;
+  localparam int READY_PACED = 4;
+  localparam int READY_COUNTED = 5;
 
   // A request that waits longer than this many clk_reg cycles, with the core out of reset, has timed out
   localparam int REGISTER_TIMEOUT = 64;
@@ -282,11 +284,33 @@ module chlorite_btp_tb;
   int stretch_left = 0;
   bit stretch_toggles = 1'b0;
 
+  // READY_PACED spaces transfers ready_gap cycles apart, READY_COUNTED lets release_left more words out
+  int ready_gap = 100;
+  int gap_left = 0;
+  int release_left = 0;
+
+  always @(posedge clk_core) begin
+    if (res_valid && res_ready) begin
+      gap_left = ready_gap - 1;
+      if (release_left > 0)
+        release_left--;
+    end
+  end
+
   always @(negedge clk_core) begin
     case (ready_mode)
       READY_HIGH: res_ready <= 1'b1;
       READY_LOW: res_ready <= 1'b0;
       READY_TOGGLE: res_ready <= next_random() % 3 != 0;
+      READY_PACED: begin
+        if (gap_left > 0) begin
+          gap_left--;
+          res_ready <= 1'b0;
+        end else begin
+          res_ready <= 1'b1;
+        end
+      end
+      READY_COUNTED: res_ready <= release_left > 0;
       default: begin
         if (stretch_left > 0) begin
           stretch_left--;
@@ -584,6 +608,268 @@ module chlorite_btp_tb;
   task automatic test_norms();
     watchdog_cycles = 120000;
     run_case("norms", 1'b0, READY_TOGGLE);
+  endtask
+
+  // Drain run
+  localparam int FIFO_DEPTH = 16;
+  localparam int SETTLE_CYCLES = 600;
+  localparam int SWEEP_WAIT_CYCLES = 2000;
+
+  int drain_fed = 0;
+  int dwell_base = 0;
+  int dwell_total = 0;
+  int last_group_start = 0;
+  int last_group_need = 0;
+
+  function automatic int dwell_taken();
+    return u_results.expect_seen + u_results.status_seen - dwell_base;
+  endfunction
+
+  task automatic read_fifo_words(output int count);
+    logic [31:0] value;
+    register_read(STATUS, value);
+    count = int'(value[28:24]);
+  endtask
+
+  // Wait until the FIFO count holds for SETTLE_CYCLES, which is longer than a group or a sweep takes to land
+  task automatic settle_fifo(output int count);
+    int previous;
+    int rounds;
+    read_fifo_words(count);
+    rounds = 0;
+    do begin
+      previous = count;
+      repeat (SETTLE_CYCLES) @(posedge clk_core);
+      read_fifo_words(count);
+      rounds++;
+      if (rounds > 20)
+        fail($sformatf("FIFO count still moving %0d cycles after res_ready fell", rounds * SETTLE_CYCLES));
+    end while (count != previous);
+  endtask
+
+  // Let exactly count words out, then hold res_ready low
+  task automatic release_words(input int count);
+    if (count > 0) begin
+      release_left = count;
+      ready_mode = READY_COUNTED;
+      wait (release_left == 0);
+    end
+  endtask
+
+  // Count the words that the reservation rule starts from word produced on, given free entries and no transfers
+  function automatic int words_started(input int produced, input int free);
+    int need;
+    int started;
+    started = 0;
+    while (produced + started < dwell_total) begin
+      if (produced + started < last_group_start)
+        need = beams;
+      else if (produced + started == last_group_start)
+        need = last_group_need;
+      else
+        need = 1;
+      if (need > free)
+        break;
+      free -= need;
+      started += need;
+    end
+    return started;
+  endfunction
+
+  task automatic start_drain_case(input string name);
+    int groups;
+    load_case(name);
+    reset_both();
+    register_read(BEAMS, beams);
+    groups = (256 + beams - 1) / beams;
+    last_group_start = beams * (groups - 1);
+    last_group_need = 256 - last_group_start + 1;
+    $display("BEAMS reads %0d: the last group starts at beam %0d and reserves %0d entries", beams, last_group_start,
+             last_group_need);
+    apply_config();
+    u_results.mode = CHECK;
+    ready_mode = READY_HIGH;
+    drain_fed = 0;
+  endtask
+
+  // Feed one dwell and count its words, status words included
+  task automatic feed_drain_dwell(input int dwell);
+    int statuses;
+    dwell_base = u_results.expect_seen + u_results.status_seen;
+    statuses = 0;
+    for (int entry = 1; entry <= u_results.status_count; entry++)
+      if (u_results.status_words[entry][61:56] == dwell[5:0])
+        statuses++;
+    dwell_total = int'(dwell_entries[dwell + 1][15:0]) + statuses;
+    if (dwell_total <= 257)
+      fail($sformatf("dwell %0d of the case has %0d words, no grid followed by a tracking run", dwell, dwell_total));
+    drain_fed += int'(dwell_entries[dwell + 1][31:16]);
+    if (dwell == 0)
+      start_feed(0, snapshot_count, drain_fed);
+    else
+      extend_feed(drain_fed);
+    wait (feed_accepted == drain_fed);
+  endtask
+
+  // Hold res_ready low until the grid stalls, and return the words produced so far
+  task automatic stall_grid(input int dwell, input int words_before, output int count, output int produced);
+    while (dwell_taken() < words_before)
+      @(posedge clk_core);
+    release_left = 0;
+    ready_mode = READY_COUNTED;
+    settle_fifo(count);
+    produced = dwell_taken() + count;
+    $display("dwell %0d: grid stalled by cycle %0d, %0d words in the FIFO, %0d of %0d words produced",
+             dwell, core_cycle, count, produced, dwell_total);
+    if (produced % beams != 0 || produced >= last_group_start)
+      fail($sformatf("dwell %0d: a stalled grid with res_ready low left %0d words produced, not whole groups short of the last",
+                     dwell, produced));
+  endtask
+
+  task automatic finish_drain_dwell(input int dwell);
+    ready_mode = READY_HIGH;
+    while (dwell_taken() < dwell_total)
+      @(posedge clk_core);
+    $display("dwell %0d: all %0d words taken by cycle %0d", dwell, dwell_total, core_cycle);
+  endtask
+
+  // Time the refill of the FIFO after entries were freed at word produced
+  task automatic wait_full(input int dwell, input int produced, output longint full_cycle);
+    int count;
+    longint freed_cycle;
+    freed_cycle = core_cycle;
+    do
+      read_fifo_words(count);
+    while (count < FIFO_DEPTH && core_cycle - freed_cycle < SWEEP_WAIT_CYCLES);
+    if (count != FIFO_DEPTH)
+      fail($sformatf("dwell %0d: the FIFO not full again within %0d cycles of the entries freed at word %0d",
+                     dwell, SWEEP_WAIT_CYCLES, produced));
+    full_cycle = core_cycle;
+    $display("dwell %0d: FIFO full again by cycle %0d, %0d cycles after entries were freed at word %0d",
+             dwell, full_cycle, full_cycle - freed_cycle, produced);
+  endtask
+
+  // Give the last groups window_free entries from a stalled grid at word stop_at, then one entry per sweep
+  task automatic drain_window(input int dwell, input int stop_at, input int window_free);
+    int count;
+    int produced;
+    int expected;
+    longint full_cycle;
+    feed_drain_dwell(dwell);
+    stall_grid(dwell, stop_at - FIFO_DEPTH - 3 * beams, count, produced);
+
+    // Let one group through at a time up to stop_at
+    while (produced < stop_at) begin
+      release_words(beams - (FIFO_DEPTH - count));
+      settle_fifo(count);
+      if (dwell_taken() + count != produced + beams)
+        fail($sformatf("dwell %0d: %0d free entries at word %0d let %0d words in, not one group",
+                       dwell, beams, produced, dwell_taken() + count - produced));
+      produced += beams;
+    end
+
+    // Free window_free entries with no word in flight
+    expected = produced + words_started(produced, window_free);
+    release_words(window_free - (FIFO_DEPTH - count));
+    wait_full(dwell, produced, full_cycle);
+    settle_fifo(count);
+    if (dwell_taken() + count != expected || count != FIFO_DEPTH)
+      fail($sformatf("dwell %0d: %0d free entries at word %0d should start words up to %0d and fill the FIFO, %0d produced with %0d in the FIFO",
+                     dwell, window_free, produced, expected, dwell_taken() + count, count));
+    $display("dwell %0d: %0d entries freed at word %0d started words %0d to %0d, and the FIFO held %0d words for %0d cycles",
+             dwell, window_free, produced, produced, expected - 1, count, core_cycle - full_cycle);
+    produced = expected;
+
+    // Free one entry per sweep
+    while (produced < dwell_total) begin
+      release_words(1);
+      wait_full(dwell, produced, full_cycle);
+      settle_fifo(count);
+      if (dwell_taken() + count != produced + 1)
+        fail($sformatf("dwell %0d: one entry freed at word %0d let %0d words in", dwell, produced,
+                       dwell_taken() + count - produced));
+      produced++;
+    end
+    finish_drain_dwell(dwell);
+  endtask
+
+  // Let words out every pace cycles from a stalled grid, and note the FIFO count as the peak and first sweep words enter
+  task automatic drain_paced(input int dwell, input int pace);
+    int count;
+    int produced;
+    int taken_before;
+    int peak_count;
+    int track_count;
+    longint peak_cycle;
+    longint track_cycle;
+    feed_drain_dwell(dwell);
+    stall_grid(dwell, last_group_start - FIFO_DEPTH - 8 * beams, count, produced);
+    ready_gap = pace;
+    gap_left = 0;
+    ready_mode = READY_PACED;
+    peak_count = -1;
+    track_count = -1;
+    peak_cycle = 0;
+    track_cycle = 0;
+    // Words 256 and 257 of a dwell are the peak and the first sweep's word
+    while (dwell_taken() < dwell_total) begin
+      taken_before = dwell_taken();
+      read_fifo_words(count);
+      if (dwell_taken() == taken_before) begin
+        produced = taken_before + count;
+        if (peak_count < 0 && produced > 256) begin
+          peak_count = count;
+          peak_cycle = core_cycle;
+        end
+        if (track_count < 0 && produced > 257) begin
+          track_count = count;
+          track_cycle = core_cycle;
+        end
+      end
+    end
+    $display("dwell %0d, one word every %0d cycles: peak word in at cycle %0d with %0d words in the FIFO, first sweep word at cycle %0d with %0d",
+             dwell, pace, peak_cycle, peak_count, track_cycle, track_count);
+    finish_drain_dwell(dwell);
+  endtask
+
+  task automatic end_drain_case();
+    finish_words();
+    $display("all %0d words and %0d status words matched by cycle %0d", u_results.expect_count, u_results.status_count,
+             core_cycle);
+    stop_feed();
+    check_end_state(snapshot_count);
+  endtask
+
+  task automatic test_drain();
+    watchdog_cycles = 400000;
+
+    // Last group given exactly its reservation, so the first sweep finds every free entry reserved
+    start_drain_case("short");
+    drain_window(0, last_group_start, last_group_need);
+    end_drain_case();
+
+    // Low-norm status in the same window, then a sweep that takes the last free entry
+    start_drain_case("zero");
+    drain_window(0, last_group_start, last_group_need);
+    drain_window(1, last_group_start, last_group_need + 1);
+    end_drain_case();
+
+    // Last two groups back to back, then a steady slow drain
+    start_drain_case("calibration");
+    drain_window(0, last_group_start - beams, beams + last_group_need);
+    drain_paced(1, 150);
+    end_drain_case();
+
+    // Steady drain just slower than the grid produces words
+    start_drain_case("short");
+    drain_paced(0, 100);
+    end_drain_case();
+
+    // Any transfer during the last group's reads frees a spare entry for the first sweep, so only a
+    // drain slower than a group and a sweep together leaves that sweep's check with every free entry reserved
+    start_drain_case("short");
+    drain_paced(0, 700);
+    end_drain_case();
   endtask
 
   // Clock edges from the edge at which the design first sees a request to the edge at which the bench sees reg_ack
@@ -1052,6 +1338,7 @@ module chlorite_btp_tb;
       "fullscale": test_fullscale();
       "span": test_span();
       "norms": test_norms();
+      "drain": test_drain();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "registers": test_registers();
