@@ -7,6 +7,7 @@ SIGNOFF_THREADS := 8
 all: bench
 
 include flow/flow.mk
+include flow/chlorite_btp.mk
 
 # Generators
 cases:
@@ -27,7 +28,7 @@ model-test:
 
 # Testbench on the RTL, with coverage and mutants, through the sign-off command
 bench:
-	signoff run signoff/chlorite_btp.toml --only lock,design,bench,coverage,mutants \
+	signoff run signoff/chlorite_btp.toml --only lock,design,bench,coverage,mutants,goals \
 	  --out build/signoff/bench -j $(SIGNOFF_THREADS)
 
 # Constraints of each level before routing

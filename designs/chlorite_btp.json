@@ -99,8 +99,10 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "flow/chlorite_btp/config.mk",
+    "sdc": [
+      "constraints/chlorite_btp.func.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_iteration_cycles",

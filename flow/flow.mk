@@ -14,56 +14,111 @@ orfs = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_THREADS)
 
+# Content hash of a stage's inputs, the recipe of its .hash file
+# The file is rewritten only when the hash changes, so a stage reruns on new
+# contents and not on new dates, as in a fresh checkout over a kept build.
+hash_inputs = @mkdir -p $(@D); sha1sum $(filter-out FORCE,$^) | cut -c1-40 | sha1sum > $@.new; \
+  cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # Platform, generated from the installed kit
-$(PLATFORM_DIR)/config.mk: $(addprefix $(FLOW_DIR)/tech/, make_platform.sh make_tracks.tcl fastroute.tcl tech.tcl)
+PLATFORM_HASH := $(FLOW_BUILD)/platform.hash
+$(PLATFORM_HASH): $(addprefix $(FLOW_DIR)/tech/, make_platform.sh make_tracks.tcl fastroute.tcl tech.tcl) FORCE
+	$(hash_inputs)
+$(PLATFORM_DIR)/config.mk: $(PLATFORM_HASH)
 	$(FLOW_DIR)/tech/make_platform.sh $(PLATFORM_DIR)
 
 .PHONY: platform FORCE
 platform: $(PLATFORM_DIR)/config.mk
 FORCE:
 
-# Stages of one block, each rerun when its inputs change
+# Stages of one block, each rerun when the contents of its inputs change
+# A stage's stamp holds the hash it was run from, and so enters the next hash.
 define block_stages
 $(1)_STAMPS := $(FLOW_BUILD)/$(1)/stamps
 $(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
-$(1)_SETTINGS := $(PLATFORM_DIR)/config.mk $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/setup.tcl
-
-# The RTL list is sign-off's for the block, rewritten only when it changes
+$(1)_SETTINGS := $(PLATFORM_HASH) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/setup.tcl
 $(1)_RTL := $$(addprefix $(PROJECT_DIR)/, $$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/$(1).json))
-$$($(1)_STAMPS)/rtl_list: FORCE
-	@mkdir -p $$(@D)
-	@echo "$$($(1)_RTL)" | cmp -s - $$@ || echo "$$($(1)_RTL)" > $$@
 
-$$($(1)_STAMPS)/synth: $$($(1)_SETTINGS) $$($(1)_STAMPS)/rtl_list $$($(1)_RTL) \
-    $(PROJECT_DIR)/constraints/$(1).func.sdc
-	@mkdir -p $$(@D)
+$$($(1)_STAMPS)/synth.hash: $$($(1)_SETTINGS) $$($(1)_RTL) $(PROJECT_DIR)/constraints/$(1).func.sdc FORCE
+	$$(hash_inputs)
+$$($(1)_STAMPS)/floorplan.hash: $$($(1)_STAMPS)/synth $(wildcard $(FLOW_DIR)/$(1)/die_area.tcl \
+    $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/pdn.tcl) $(FLOW_DIR)/tech/scan.tcl FORCE
+	$$(hash_inputs)
+$$($(1)_STAMPS)/place.hash: $$($(1)_STAMPS)/floorplan $(wildcard $(FLOW_DIR)/$(1)/place.tcl $(FLOW_DIR)/$(1)/resize.tcl) \
+    $(FLOW_DIR)/tech/after_repair.tcl FORCE
+	$$(hash_inputs)
+$$($(1)_STAMPS)/cts.hash: $$($(1)_STAMPS)/place $(wildcard $(FLOW_DIR)/$(1)/clock.tcl \
+    $(FLOW_DIR)/$(1)/hold.tcl) $(PROJECT_DIR)/constraints/$(1).shift.sdc FORCE
+	$$(hash_inputs)
+$$($(1)_STAMPS)/grt.hash: $$($(1)_STAMPS)/cts $(wildcard $(FLOW_DIR)/$(1)/route.tcl) FORCE
+	$$(hash_inputs)
+$$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/grt FORCE
+	$$(hash_inputs)
+$$($(1)_STAMPS)/final.hash: $$($(1)_STAMPS)/route FORCE
+	$$(hash_inputs)
+
+# Run each stage through ORFS's do- targets, which skip ORFS's own date checks
+# Synthesis starts from a clean folder, where ORFS remakes every step anyway.
+$$($(1)_STAMPS)/synth: $$($(1)_STAMPS)/synth.hash
 	$$(call orfs,$(1)) clean_synth
 	$$(call orfs,$(1)) synth
-	@touch $$@
+	cp $$< $$@
 
-$$($(1)_STAMPS)/floorplan: $$($(1)_STAMPS)/synth $(wildcard $(FLOW_DIR)/$(1)/die_area.tcl \
-    $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/pdn.tcl) $(FLOW_DIR)/tech/scan.tcl
+$$($(1)_STAMPS)/floorplan: $$($(1)_STAMPS)/floorplan.hash
 	$$(call orfs,$(1)) clean_floorplan
-	$$(call orfs,$(1)) floorplan
-	@touch $$@
+	$$(call orfs,$(1)) do-floorplan
+	cp $$< $$@
 
-$$($(1)_STAMPS)/place: $$($(1)_STAMPS)/floorplan $(wildcard $(FLOW_DIR)/$(1)/place.tcl) \
-    $(FLOW_DIR)/tech/after_repair.tcl
+$$($(1)_STAMPS)/place: $$($(1)_STAMPS)/place.hash
 	$$(call orfs,$(1)) clean_place
-	$$(call orfs,$(1)) place
-	@touch $$@
+	$$(call orfs,$(1)) do-place
+	cp $$< $$@
 
-$$($(1)_STAMPS)/cts: $$($(1)_STAMPS)/place $(wildcard $(FLOW_DIR)/$(1)/clock.tcl)
+$$($(1)_STAMPS)/cts: $$($(1)_STAMPS)/cts.hash
 	$$(call orfs,$(1)) clean_cts
-	$$(call orfs,$(1)) cts
-	@touch $$@
+	$$(call orfs,$(1)) do-cts
+	cp $$< $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) elapsed-$(1) report-place-$(1) ci-place-$(1) check-floorplan-bad-$(1)
+$$($(1)_STAMPS)/grt: $$($(1)_STAMPS)/grt.hash
+	$$(call orfs,$(1)) clean_route
+	$$(call orfs,$(1)) do-grt
+	cp $$< $$@
+
+$$($(1)_STAMPS)/route: $$($(1)_STAMPS)/route.hash
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $$< $$@
+
+$$($(1)_STAMPS)/final: $$($(1)_STAMPS)/final.hash
+	$$(call orfs,$(1)) do-finish
+	$$(call orfs,$(1)) do-gds
+	cp $$< $$@
+
+# Timing views, one session a corner, and the abstract
+# With several corners loaded, a view gets the slow corner's clock-to-output.
+$(1)_VIEWS := $(FLOW_BUILD)/$(1)/views
+$$($(1)_STAMPS)/views.hash: $$($(1)_STAMPS)/final $(FLOW_DIR)/$(1)/views.tcl FORCE
+	$$(hash_inputs)
+$$($(1)_STAMPS)/views: $$($(1)_STAMPS)/views.hash
+	rm -rf $$($(1)_VIEWS)
+	for corner in slow fast typ; do \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/$(1)/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
+	    CORNERS=$$$$corner VIEWS_DIR=$$($(1)_VIEWS); \
+	  test -s $$($(1)_VIEWS)/$(1)_$$$$corner.lib || exit 1; \
+	done
+	test -s $$($(1)_VIEWS)/$(1).lef
+	cp $$< $$@
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1)
+.PHONY: elapsed-$(1) report-place-$(1) ci-place-$(1) check-floorplan-bad-$(1)
 synth-$(1): $$($(1)_STAMPS)/synth
 floorplan-$(1): $$($(1)_STAMPS)/floorplan
 place-$(1): $$($(1)_STAMPS)/place
 cts-$(1): $$($(1)_STAMPS)/cts
+grt-$(1): $$($(1)_STAMPS)/grt
+route-$(1): $$($(1)_STAMPS)/route
+final-$(1): $$($(1)_STAMPS)/final
+views-$(1): $$($(1)_STAMPS)/views
 
 elapsed-$(1):
 	@$$(call orfs,$(1)) elapsed

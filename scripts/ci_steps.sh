@@ -32,6 +32,7 @@ step bench make bench
 step place-cov_partition make ci-place-cov_partition
 step floorplan-check-fails make check-floorplan-bad-cov_partition
 step early-cov_partition make early-cov_partition
+step early-chlorite_btp make early-chlorite_btp
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -4,6 +4,7 @@
 # SRAMs a macro tree of their own. After, they are hung on the register tree.
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/hold.tcl
 set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
@@ -86,7 +87,7 @@ dict for {inst pins} $sram_clocks {
     error "clock: no leaf buffer with a free fanout for [$inst getName]"
   }
   set twin [odb::dbInst_create $block [$chosen getMaster] "[$chosen getName]_sram"]
-  set net [odb::dbNet_create $block "[$chosen getName]_sram"]
+  set net [odb::dbNet_create $block "[$chosen getName]_sram_clock"]
   $net setSigType CLOCK
   [$twin findITerm A] connect [[$chosen findITerm A] getNet]
   [$twin findITerm X] connect $net
@@ -105,7 +106,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper -setup
-repair_hold_with_delay_cells -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_hold_in_both_modes
 keep_port_drives
 detailed_placement
 check_placement -verbose

@@ -20,6 +20,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/cov_partition.func.sdc
 
 # ORFS unsets SDC_FILE before the clock tree, so clock.tcl reads the constraints under this name
 export FLOW_SDC_FILE = $(SDC_FILE)
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/cov_partition.shift.sdc
 
 # Corners, with the SRAM views in both
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -28,6 +29,8 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
@@ -48,6 +51,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export PRE_RESIZE_TCL = $(BLOCK_DIR)/resize.tcl
 export POST_RESIZE_TCL = $(TECH_DIR)/after_repair.tcl
 
 # Clock tree
@@ -60,3 +64,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
+
+# Global route
+# Repair and antenna repair run in route.tcl, with hold in both modes.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+
+# Fill
+# Decap cells break Metal1 spacing here, so the rows get plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -45,9 +45,9 @@ set placed_area [expr { ($cell_area + $scan_growth) * (1.0 + $tree_and_repair_gr
 set core_height [expr { $die_height - 2 * $core_margin_y }]
 set core_width [expr { $placed_area / $target_utilization / $core_height }]
 
-# Keep each strip wide enough for its two SRAMs side by side
+# Keep each strip wide enough for its two SRAMs side by side, with their gap
 set sram [$db findMaster $sram_master]
-set strip_width [expr { 2.0 * [$sram getWidth] / $dbu }]
+set strip_width [expr { 2.0 * [$sram getWidth] / $dbu + $sram_gap }]
 if { $core_width < $strip_width } {
   puts [format "die_area: core widened from %.2f um to the SRAM strip's %.2f um" $core_width $strip_width]
   set core_width $strip_width

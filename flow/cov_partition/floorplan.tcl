@@ -35,6 +35,25 @@ foreach {slot position} $macro_slots {
   $macro setPlacementStatus FIRM
 }
 
+# Keep cells out of the gap between the two SRAMs of each strip
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+foreach west $macros {
+  foreach east $macros {
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    if { [$west_box yMin] == [$east_box yMin] && [$west_box xMax] < [$east_box xMin] } {
+      create_blockage -region [list [expr { [$west_box xMax] / double($dbu) }] \
+        [expr { [$west_box yMin] / double($dbu) }] [expr { [$east_box xMin] / double($dbu) }] \
+        [expr { [$west_box yMax] / double($dbu) }]]
+    }
+  }
+}
+
 # Keep cells out of a band in front of each SRAM's pin edge
 # The band blocks placement only, because the SRAM pins are Metal2 shapes on
 # that edge and must stay reachable by the router.

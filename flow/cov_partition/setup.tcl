@@ -20,6 +20,11 @@ set macro_slots {
 }
 set strip_orientation {north R0 south MX}
 
+# Gap between the two SRAMs of a strip
+# Their NWells reach the macro edges, and the deck wants 1.8 um of PWell
+# between them (NW.b1).
+set sram_gap 2.4
+
 # Placement keep-out in front of each SRAM pin edge
 # Three rows leave 27 Metal3 tracks for the escapes of the SRAM's Metal2 pins
 # and keep cell pins off them, while the read-data registers stay close.

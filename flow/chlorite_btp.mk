@@ -1,0 +1,48 @@
+# Top-level flow stages
+
+# Folders of the top, included after flow/flow.mk, whose block stages it reuses
+TOP_RESULTS := $(FLOW_BUILD)/chlorite_btp/results/ihp-sg13g2/chlorite_btp/base
+TOP_PROVISIONAL := $(FLOW_BUILD)/chlorite_btp/partition_provisional
+PARTITION_BASE := $(FLOW_BUILD)/cov_partition/results/ihp-sg13g2/cov_partition/base
+
+# Partition views for the top
+# The routed partition's own abstract and models (make views-cov_partition) are used once they exist.
+# Until then partition_views.tcl writes provisional ones from its clock-tree database.
+TOP_PARTITION_VIEWS := $(if $(wildcard $(FLOW_BUILD)/cov_partition/views/cov_partition.lef), \
+  $(FLOW_BUILD)/cov_partition/stamps/views, \
+  $(addprefix $(TOP_PROVISIONAL)/, cov_partition.lef cov_partition_slow.lib cov_partition_fast.lib))
+
+$(TOP_PROVISIONAL)/cov_partition.lef: $(FLOW_BUILD)/cov_partition/stamps/cts $(FLOW_DIR)/chlorite_btp/partition_views.tcl
+	@mkdir -p $(@D)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    VIEW_ODB=$(PARTITION_BASE)/4_cts.odb VIEW_SDC=$(PROJECT_DIR)/constraints/cov_partition.func.sdc \
+	    openroad -no_init -no_splash -exit $(FLOW_DIR)/chlorite_btp/partition_views.tcl \
+	    > $(@D)/views_$$corner.log 2>&1 || exit 1; \
+	done
+$(TOP_PROVISIONAL)/cov_partition_slow.lib $(TOP_PROVISIONAL)/cov_partition_fast.lib: $(TOP_PROVISIONAL)/cov_partition.lef
+
+# Weight-store SRAM Liberty with its output load limit in the file's unit
+# The kit's view gives A_DOUT max_capacitance "6.4e-14", farads read as pF.
+TOP_SRAM_VIEWS := $(FLOW_BUILD)/chlorite_btp/sram_views
+TOP_SRAM_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C, \
+  $(TOP_SRAM_VIEWS)/RM_IHPSG13_1P_64x64_c2_bm_bist_$(corner).lib)
+$(TOP_SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6\.4e-14" *;/max_capacitance : 0.064 ;/' $< > $@
+	! grep -q '"6.4e-14"' $@
+
+# Stages of the top, with the block stages' rules
+$(eval $(call block_stages,chlorite_btp))
+
+# Extra inputs of the top's stages, which enter their hashes
+$(chlorite_btp_STAMPS)/synth.hash: $(TOP_PARTITION_VIEWS) $(TOP_SRAM_LIBS) $(FLOW_DIR)/chlorite_btp/top_files.py \
+  $(PROJECT_DIR)/designs/cov_partition.json
+$(chlorite_btp_STAMPS)/floorplan.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, util.tcl spine.tcl pdn_done.tcl)
+$(chlorite_btp_STAMPS)/place.hash: $(FLOW_DIR)/chlorite_btp/resize.tcl
+
+# Constraints of the top on its synthesized netlist, before placement
+.PHONY: early-chlorite_btp
+early-chlorite_btp: synth-chlorite_btp
+	cd $(PROJECT_DIR) && signoff run signoff/chlorite_btp.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	  --out build/signoff/chlorite_btp.early -j 4

@@ -1,0 +1,80 @@
+# Chlorite-BTP top-level flow settings
+
+BLOCK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(BLOCK_DIR)/../..)
+TECH_DIR := $(PROJECT_DIR)/flow/tech
+
+export DESIGN_NAME = chlorite_btp
+export DESIGN_NICKNAME = chlorite_btp
+export PLATFORM = ihp-sg13g2
+
+# Sources and constraints
+# The RTL files are the ones that sign-off reads for the top, less the files
+# that only the partition uses: the partition is read from its Liberty view.
+DESIGN_JSON = $(PROJECT_DIR)/designs/chlorite_btp.json
+PARTITION_JSON = $(PROJECT_DIR)/designs/cov_partition.json
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/, $(shell python3 $(BLOCK_DIR)/top_files.py \
+  $(DESIGN_JSON) $(PARTITION_JSON) $(PROJECT_DIR)))
+ifeq ($(strip $(VERILOG_FILES)),)
+  $(error no RTL files read from $(DESIGN_JSON))
+endif
+export SDC_FILE = $(PROJECT_DIR)/constraints/chlorite_btp.func.sdc
+
+# ORFS unsets SDC_FILE before the clock tree, so later hooks read the constraints under this name
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Partition views
+# The routed partition's abstract and models are used once its flow has
+# written them. Until then the top uses the provisional views that
+# partition_views.tcl writes from the partition's clock-tree database.
+PARTITION_ROUTED = $(PROJECT_DIR)/build/flow/cov_partition/views
+PARTITION_PROVISIONAL = $(PROJECT_DIR)/build/flow/chlorite_btp/partition_provisional
+export PARTITION_VIEWS ?= $(if $(wildcard $(PARTITION_ROUTED)/cov_partition.lef),$(PARTITION_ROUTED),$(PARTITION_PROVISIONAL))
+
+# Weight-store SRAM views
+# The kit's Liberty gives A_DOUT a max_capacitance of "6.4e-14", in farads
+# against a unit of 1 pF, which stops repair (RSZ-0169). The flow reads a copy
+# with 0.064 pF, which flow/chlorite_btp.mk writes.
+SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_VIEWS = $(PROJECT_DIR)/build/flow/chlorite_btp/sram_views
+
+# Corners, with the macros' views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib \
+  $(PARTITION_VIEWS)/cov_partition_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib \
+  $(PARTITION_VIEWS)/cov_partition_fast.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib \
+  $(PARTITION_VIEWS)/cov_partition_slow.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/cov_partition.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Keep the four spine stages apart. Flattened, they share every register
+# whose input is the same hub register, and one flop then serves all four
+# partitions from one place.
+export SYNTH_KEEP_MODULES = $(foreach stage,0 1 2 3,spine_stage$$chlorite_btp.u_spine$(stage))
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/die_area.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export POST_TAPCELL_TCL = $(BLOCK_DIR)/spine.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_DIR)/pdn_done.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+export PRE_RESIZE_TCL = $(BLOCK_DIR)/resize.tcl
+export POST_RESIZE_TCL = $(TECH_DIR)/after_repair.tcl

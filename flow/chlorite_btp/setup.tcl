@@ -1,0 +1,42 @@
+# Chlorite-BTP top-level settings
+
+# Die
+# The die is the west column, one partition wide, plus the spine and the
+# notch. Its height is rounded up to whole rows.
+set die_height_target 3520.0
+set core_margin_x 4.8
+set core_margin_y 3.78
+set spine_width 200.0
+
+# Notch for the beam-steering controller, at the northeast corner
+set notch_width 1480.0
+set notch_height 2030.0
+
+# West column from the south: u_part0, the arm, u_part2, a plain channel and u_part3
+set partition_master cov_partition
+set arm_min_height 400.0
+set channel_height 40.0
+
+# Weight store, two rows of two macros at the east end of the hub
+set sram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set sram_rows {
+  upper {u_weight_store.u_ram0_low u_weight_store.u_ram0_high}
+  lower {u_weight_store.u_ram1_low u_weight_store.u_ram1_high}
+}
+set sram_gap 20.16
+
+# Placement keep-out in front of each SRAM pin edge, as in the partition
+set keepout_depth 11.34
+
+# Pins
+# The snapshot pins alternate between the two layers, each on every second track.
+set snapshot_layers {Metal3 Metal5}
+set side_pin_layer Metal3
+set end_pin_layer Metal4
+set pin_pitch_tracks 2
+
+# Spine register stages, each beside its partition
+set spine_stages {u_spine0 u_part0 u_spine1 u_part1 u_spine2 u_part2 u_spine3 u_part3}
+
+# Spine flops start this far from their partition's port edge
+set spine_edge_gap 2.4
