@@ -60,7 +60,8 @@ $$($(1)_STAMPS)/final.hash: $$($(1)_STAMPS)/route FORCE
 
 # Run each stage through ORFS's do- targets, which skip ORFS's own date checks
 # Synthesis starts from a clean folder, where ORFS remakes every step anyway.
-$$($(1)_STAMPS)/synth: $$($(1)_STAMPS)/synth.hash
+# The platform is made before ORFS reads it; its hash is in the synthesis hash.
+$$($(1)_STAMPS)/synth: $$($(1)_STAMPS)/synth.hash | $(PLATFORM_DIR)/config.mk
 	$$(call orfs,$(1)) clean_synth
 	$$(call orfs,$(1)) synth
 	cp $$< $$@
