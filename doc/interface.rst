@@ -375,9 +375,12 @@ between sweeps, and no word is lost.
 Resets
 ------
 
-Both resets assert asynchronously and are released through a two-flop
-synchronizer in their own clock domain. A reset of one domain alone leaves the
-other domain running.
+Both resets assert asynchronously. Each is released through a two-flop
+synchronizer in its own clock domain, so the logic of that domain leaves reset
+at the second rising edge of its own clock after the reset input rises. The
+clock must therefore run for a release to take effect. Below, edge ``n`` of a
+clock is its ``n``-th rising edge after the reset input rises. A reset of one
+domain alone leaves the other domain running.
 
 Core reset (``rst_core_n``)
   Clears the register file to its reset values, the snapshot buffer, the
@@ -386,6 +389,10 @@ Core reset (``rst_core_n``)
   ``snap_ready`` and ``res_valid`` are low, and a register request is held
   without ``reg_ack``. The covariance memories are not cleared, and the first
   dwell after the reset starts in half 0 with dwell number 0.
+
+  The core leaves reset at edge 2 of ``clk_core``. ``snap_ready`` rises at
+  edge 3, so a snapshot that you hold on ``snap_valid`` across the release is
+  taken at edge 4.
 
   A register access that the core has not performed when the reset asserts is
   issued again after the reset and performed on the reset register file. An
@@ -401,9 +408,22 @@ Register-port reset (``rst_reg_n``)
   running with its registers unchanged. A request whose crossing into the core
   had already begun is performed once, with the address and data that were
   captured when it was issued, or not at all. It is never performed with the
-  values that the requester drives during or after the reset. Requests are
-  accepted again once the crossing has returned to idle, within 8 ``clk_reg``
-  cycles of the release.
+  values that the requester drives during or after the reset.
+
+  The port leaves reset at edge 2 of ``clk_reg`` and then lets the crossing
+  settle for four cycles. If ``rst_reg_n`` was low for at least two ``clk_reg``
+  cycles and the core is out of reset, a request that you hold high across the
+  release is taken at edge 7, which means that its ``reg_write``, ``reg_addr``
+  and ``reg_wdata`` are captured at that edge.
+
+  A request raised while no access is in progress is taken at the first
+  ``clk_reg`` rising edge at which ``reg_req`` is high. In both cases ``reg_ack``
+  rises 3 or 4 cycles after the edge that took the request, because the request
+  and the acknowledge each cross a two-flop synchronizer. With ideal clocks the
+  count depends only on the time from that edge to the next ``clk_core`` rising
+  edge, so two requests taken at edges with the same ``clk_core`` phase are
+  acknowledged after the same number of cycles. The held request's ``reg_ack``
+  therefore rises at edge 10 or 11.
 
 Partition ports
 ---------------

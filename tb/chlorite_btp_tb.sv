@@ -237,10 +237,14 @@ module chlorite_btp_tb;
   int feed_accepted = 0;
   longint accept_cycle [0:SNAPSHOT_SIZE-1];
 
+  realtime first_accept_time = 0.0;
+
   always @(posedge clk_core) begin
     if (snap_valid && snap_ready) begin
       if (feed_accepted < SNAPSHOT_SIZE)
         accept_cycle[feed_accepted] = core_cycle;
+      if (feed_accepted == 0)
+        first_accept_time = $realtime;
       feed_accepted++;
     end
   end
@@ -332,6 +336,9 @@ module chlorite_btp_tb;
   // Register port driver, four-phase on clk_reg
   longint register_accesses = 0;
   int last_wait = 0;
+  realtime ack_rise_time = 0.0;
+
+  always @(posedge reg_ack) ack_rise_time = $realtime;
 
   // Move off a clk_reg edge before an input changes between edges
   task automatic leave_register_edge();
@@ -993,10 +1000,20 @@ module chlorite_btp_tb;
     u_results.restart();
   endtask
 
+  // Count the rising edges of a clock from the last edge before a release to an event on an edge
+  function automatic int edges_after(input realtime release_edge, input realtime event_time, input real period);
+    return int'((event_time - release_edge) / period);
+  endfunction
+
   // Raise a snapshot and a read for the first cycles after the release
   task automatic first_accesses_after_core_reset();
     logic [31:0] value;
     int release_cycle;
+    realtime release_edge;
+    realtime release_time;
+    realtime ready_time;
+    int ready_edges;
+    int accept_edges;
     u_results.mode = FORBID;
     to_quarter_cycle();
     feed_accepted = 0;
@@ -1005,9 +1022,15 @@ module chlorite_btp_tb;
     #(core_period_ns * 0.35);
     release_cycle = int'(core_cycle);
     leave_register_edge();
+    release_edge = core_edge_time;
     rst_core_n = 1'b1;
+    release_time = $realtime;
     fork
       register_access(1'b0, DWELL_LEN, 32'd0, value, 1'b1);
+      begin
+        @(posedge snap_ready);
+        ready_time = $realtime;
+      end
       begin
         repeat (8) @(posedge clk_core);
         if (feed_accepted == 0)
@@ -1016,6 +1039,15 @@ module chlorite_btp_tb;
     join
     if (value !== 32'h80)
       fail($sformatf("read of DWELL_LEN raised in the first cycle after the core reset returned %h, not the reset value 80", value));
+
+    // Check the release edge of the core reset at the snapshot port
+    ready_edges = edges_after(release_edge, ready_time, core_period_ns);
+    accept_edges = edges_after(release_edge, first_accept_time, core_period_ns);
+    $display("core reset released %0.3f ns after a clk_core edge: snap_ready rose at edge %0d and the first snapshot was taken at edge %0d",
+             release_time - release_edge, ready_edges, accept_edges);
+    if (ready_edges != 3 || accept_edges != 4)
+      fail($sformatf("after the core reset snap_ready rose at edge %0d of clk_core and the held snapshot was taken at edge %0d, not at edges 3 and 4",
+                     ready_edges, accept_edges));
     $display("first snapshot after the reset taken at cycle %0d, release at %0d; read returned the reset value",
              accept_cycle[0], release_cycle);
     check_register(STATUS, 32'h0, "after the core reset and a first snapshot");
@@ -1131,6 +1163,87 @@ module chlorite_btp_tb;
     $display("register-port reset in %0d writes: %0d landed, %0d did not", steps, landed, lost);
   endtask
 
+  // Cycles of clk_reg after which both clocks repeat their phase exactly, in the simulator's picoseconds
+  function automatic int phase_repeat_cycles();
+    longint core_ps;
+    longint register_ps;
+    core_ps = 2 * longint'(core_period_ns * 500.0);
+    register_ps = 2 * longint'(register_period_ns * 500.0);
+    for (int cycles = 1; cycles <= 4000; cycles++)
+      if ((cycles * register_ps) % core_ps == 0)
+        return cycles;
+    return 0;
+  endfunction
+
+  // Time from a clk_reg edge to the next clk_core rising edge
+  function automatic real core_delay(input realtime edge_time);
+    real offset;
+    offset = edge_time - core_edge_time;
+    offset = offset - core_period_ns * $floor(offset / core_period_ns);
+    return core_period_ns - offset;
+  endfunction
+
+  // Hold a read across the release of a register-port reset, and compare its acknowledge with a read
+  // taken at an edge of the same clk_core phase
+  task automatic register_release_trial(input real target_delay, input int repeat_cycles);
+    logic [31:0] value;
+    logic [31:0] reference_value;
+    realtime release_edge;
+    realtime taken_edge;
+    realtime reference_edge;
+    int release_edges;
+    int reference_edges;
+    repeat (12) @(posedge clk_reg);
+
+    // Reset with the clock running, raise the read during the reset, and release after an edge
+    // whose seventh successor lies target_delay ahead of a clk_core edge
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    #(register_period_ns / 4.0);
+    fork
+      register_access(1'b0, DWELL_LEN, 32'd0, value, 1'b1);
+      begin
+        repeat (3) @(posedge clk_reg);
+        do
+          @(posedge clk_reg);
+        while (core_delay($realtime + 7 * register_period_ns) < target_delay - 0.4
+               || core_delay($realtime + 7 * register_period_ns) > target_delay + 0.4);
+        release_edge = $realtime;
+        #(register_period_ns * 0.31);
+        rst_reg_n = 1'b1;
+      end
+    join
+    release_edges = edges_after(release_edge, ack_rise_time, register_period_ns);
+    taken_edge = release_edge + 7 * register_period_ns;
+
+    // Raise the same read half a cycle before an edge with the same clk_core phase
+    reference_edge = taken_edge + repeat_cycles * register_period_ns;
+    #(reference_edge - register_period_ns / 2.0 - $realtime);
+    register_access(1'b0, DWELL_LEN, 32'd0, reference_value, 1'b1);
+    reference_edges = edges_after(reference_edge, ack_rise_time, register_period_ns);
+    $display("register-port reset released with clk_core %0.2f ns after the seventh edge: reg_ack at edge %0d, a read taken at an edge of that phase acknowledged %0d edges later",
+             core_delay(taken_edge), release_edges, reference_edges);
+    if (reference_edges < 3 || reference_edges > 4)
+      fail($sformatf("read raised on an idle port acknowledged %0d clk_reg edges after the edge that took it, not 3 or 4",
+                     reference_edges));
+    if (value !== reference_value)
+      fail($sformatf("read of DWELL_LEN held across the register-port release returned %h, another read %h", value, reference_value));
+    if (release_edges != 7 + reference_edges)
+      fail($sformatf("read held across the register-port release acknowledged at edge %0d of clk_reg after the release, not at edge %0d (taken at the seventh edge, then %0d edges as for a read taken at that clk_core phase)",
+                     release_edges, 7 + reference_edges, reference_edges));
+  endtask
+
+  // Release the register-port reset at three clk_core phases, a third of a period apart
+  task automatic register_release_timing();
+    int repeat_cycles;
+    repeat_cycles = phase_repeat_cycles();
+    if (repeat_cycles == 0)
+      fail($sformatf("clk_core at %0.3f ns never repeats its phase against clk_reg within 4000 cycles", core_period_ns));
+    $display("clk_core and clk_reg repeat their phase every %0d clk_reg cycles", repeat_cycles);
+    for (int trial = 0; trial < 3; trial++)
+      register_release_trial(core_period_ns * (trial + 0.5) / 3.0, repeat_cycles);
+  endtask
+
   task automatic test_reg_reset();
     int target;
     watchdog_cycles = 80000;
@@ -1146,6 +1259,7 @@ module chlorite_btp_tb;
     repeat (300) @(posedge clk_core);
     measure_register_latency();
     register_reset_during_writes();
+    register_release_timing();
     $display("register-port resets done at cycle %0d with %0d words checked", core_cycle, u_results.expect_seen);
     wait (feed_accepted == target);
     finish_words();
