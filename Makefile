@@ -39,3 +39,9 @@ early-cov_partition: place-cov_partition
 # Continuous integration, the README's test command
 ci:
 	scripts/ci_steps.sh
+
+include scripts/margin_checks.mk
+
+include scripts/netlist_checks.mk
+
+include scripts/layout_checks.mk

@@ -1,0 +1,77 @@
+# Checks on the routed levels
+
+# Both checks read the flow's results as they stand and build none of them.
+# Run them after final-cov_partition, and flat timing after final-chlorite_btp.
+
+.PHONY: rc-correlation rc-correlation-bad flat-timing flat-timing-bad
+
+# Wire RC correlation
+RC_OUT := $(PROJECT_DIR)/build/rc
+RC_ODB ?= $(cov_partition_RESULTS)/6_final.odb
+RC_RUN ?=
+rc_check = RC_ODB=$(RC_ODB) RC_RUN="$(RC_RUN)" RC_PLATFORM=$(PLATFORM_DIR) RC_SETTINGS=$(1) RC_OUT=$(2) \
+  openroad -no_init -no_splash -exit $(PROJECT_DIR)/scripts/rc_correlation.tcl
+
+# Hold the platform's settings to OpenRCX on the routed partition
+rc-correlation:
+	$(call rc_check,$(PLATFORM_DIR)/setRC.tcl,$(RC_OUT))
+
+# The correlation must fail on settings with one wrong layer
+rc-correlation-bad:
+	@echo "rc-correlation-bad: checking tests/cases/rc_settings_bad, which must fail on Metal3"
+	@mkdir -p $(RC_OUT)/bad
+	@rm -f $(RC_OUT)/bad/passed
+	@{ $(call rc_check,$(PROJECT_DIR)/tests/cases/rc_settings_bad/setRC.tcl,$(RC_OUT)/bad) && \
+	  touch $(RC_OUT)/bad/passed; } 2>&1 | tee $(RC_OUT)/bad/check.log
+	@if [ -e $(RC_OUT)/bad/passed ]; then echo "rc-correlation-bad: the check passed bad settings"; exit 1; fi
+	@grep -q '^rc_correlation: FAIL Metal3 ' $(RC_OUT)/bad/check.log || \
+	  { echo "rc-correlation-bad: the check failed, but not on Metal3"; exit 1; }
+	@echo "rc-correlation-bad: the check failed on Metal3, as it must"
+
+# Flat timing
+FLAT_OUT := $(PROJECT_DIR)/build/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_INSTANCES := u_part0 u_part1 u_part2 u_part3
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_BLOCK_SPEF ?= $(cov_partition_RESULTS)/6_final.spef
+flat_liberty_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(TOP_SRAM_VIEWS)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+flat_liberty_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(TOP_SRAM_VIEWS)/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+FLAT_NETLISTS := $(FLAT_OUT)/netlists/chlorite_btp.v $(FLAT_OUT)/netlists/cov_partition.v
+
+# Final netlists that keep the antenna diodes, which the SPEF files name
+final_netlist = NETLIST_ODB=$(1) NETLIST_OUT=$(2) openroad -no_init -no_splash -exit $(PROJECT_DIR)/scripts/final_netlist.tcl
+$(FLAT_OUT)/netlists/chlorite_btp.v: $(TOP_RESULTS)/6_final.odb
+	$(call final_netlist,$<,$@)
+$(FLAT_OUT)/netlists/cov_partition.v: $(cov_partition_RESULTS)/6_final.odb
+	$(call final_netlist,$<,$@)
+
+# One mode at one corner: $(call flat_run,MODE,CORNER,PARTITION_SPEF,OUT)
+flat_run = mkdir -p $(4); { FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY="$(flat_liberty_$(2))" \
+  FLAT_SDC=$(PROJECT_DIR)/constraints/chlorite_btp.$(1).sdc \
+  FLAT_TOP=chlorite_btp FLAT_TOP_NETLIST=$(FLAT_OUT)/netlists/chlorite_btp.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_BLOCK=cov_partition FLAT_BLOCK_NETLIST=$(FLAT_OUT)/netlists/cov_partition.v FLAT_BLOCK_SPEF=$(3) \
+  FLAT_BLOCK_VIEW=$(cov_partition_VIEWS)/cov_partition_$(2).lib FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_OUT=$(4) \
+  sta -no_init -no_splash -exit $(PROJECT_DIR)/scripts/flat_timing.tcl || touch $(4)/failed; } 2>&1 | tee $(4)/$(1)_$(2).log
+
+# Time the top with its partitions as logic, in every mode and corner
+flat-timing: $(FLAT_NETLISTS) $(TOP_SRAM_LIBS)
+	@rm -f $(FLAT_OUT)/failed
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_run,$(mode),$(corner),$(FLAT_BLOCK_SPEF),$(FLAT_OUT));))
+	@if [ -e $(FLAT_OUT)/failed ]; then echo "flat-timing: FAILED, logs in $(FLAT_OUT)"; exit 1; fi
+	@echo "flat-timing: passed in every mode and corner"
+
+# Flat timing must fail when a partition's parasitics are missing
+flat-timing-bad: $(FLAT_NETLISTS) $(TOP_SRAM_LIBS)
+	@echo "flat-timing-bad: timing with tests/cases/flat_spef_one_net, which must fail"
+	@rm -f $(FLAT_OUT)/bad/failed
+	@$(call flat_run,func,slow,$(PROJECT_DIR)/tests/cases/flat_spef_one_net/cov_partition.spef,$(FLAT_OUT)/bad)
+	@if [ ! -e $(FLAT_OUT)/bad/failed ]; then echo "flat-timing-bad: the check passed bad parasitics"; exit 1; fi
+	@grep -q '^flat_timing: FAIL .* driven nets have no parasitics' $(FLAT_OUT)/bad/func_slow.log || \
+	  { echo "flat-timing-bad: the check failed, but not on the missing parasitics"; exit 1; }
+	@echo "flat-timing-bad: the check failed on the missing parasitics, as it must"
