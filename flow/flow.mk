@@ -22,7 +22,7 @@ hash_inputs = @mkdir -p $(@D); sha1sum $(filter-out FORCE,$^) | cut -c1-40 | sha
 
 # Platform, generated from the installed kit
 PLATFORM_HASH := $(FLOW_BUILD)/platform.hash
-$(PLATFORM_HASH): $(addprefix $(FLOW_DIR)/tech/, make_platform.sh make_tracks.tcl fastroute.tcl tech.tcl) FORCE
+$(PLATFORM_HASH): $(addprefix $(FLOW_DIR)/tech/, make_platform.sh make_tracks.tcl fastroute.tcl tech.tcl setRC.tcl) FORCE
 	$(hash_inputs)
 $(PLATFORM_DIR)/config.mk: $(PLATFORM_HASH)
 	$(FLOW_DIR)/tech/make_platform.sh $(PLATFORM_DIR)

@@ -18,4 +18,40 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEWS_DIR)
 write_timing_model -scene $corner -library_name cov_partition_$corner $::env(VIEWS_DIR)/cov_partition_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/cov_partition.lef
+
+# Open TopMetal1 between the supply straps
+# The partition routes signals on Metal1 to Metal5 only, so its TopMetal1
+# shapes are the supply pins, which the abstract keeps as pins. The bloated
+# obstruction would close the layer over the whole block to the top's buses.
+set lef_path $::env(VIEWS_DIR)/cov_partition.lef
+set lef_file [open $lef_path]
+set lef_lines [split [read $lef_file] "\n"]
+close $lef_file
+set in_obs 0
+set skip 0
+set kept {}
+set removed 0
+foreach line $lef_lines {
+  set word [lindex $line 0]
+  if { $word eq "OBS" } {
+    set in_obs 1
+  } elseif { $in_obs && $word eq "END" } {
+    set in_obs 0
+    set skip 0
+  } elseif { $in_obs && $word eq "LAYER" } {
+    set skip [expr { [lindex $line 1] eq "TopMetal1" }]
+  }
+  if { $in_obs && $skip } {
+    incr removed
+    continue
+  }
+  lappend kept $line
+}
+if { $removed == 0 } {
+  error "views: no TopMetal1 obstruction found in $lef_path"
+}
+set lef_file [open $lef_path w]
+puts -nonewline $lef_file [join $kept "\n"]
+close $lef_file
+puts "views: $removed TopMetal1 obstruction lines taken out of the abstract"
 puts "views: $corner view written to $::env(VIEWS_DIR)"

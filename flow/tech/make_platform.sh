@@ -72,8 +72,8 @@ export PLATFORM_TCL = \$(PLATFORM_DIR)/tech.tcl
 MAKE
 } > "$target/config.mk"
 
-# Replace the stock tracks and global-route settings
-rm "$target/make_tracks.tcl" "$target/fastroute.tcl"
-cp "$here/make_tracks.tcl" "$here/fastroute.tcl" "$here/tech.tcl" "$target/"
+# Replace the stock tracks, global-route settings and wire parasitics
+rm "$target/make_tracks.tcl" "$target/fastroute.tcl" "$target/setRC.tcl"
+cp "$here/make_tracks.tcl" "$here/fastroute.tcl" "$here/tech.tcl" "$here/setRC.tcl" "$target/"
 
 echo "make_platform: done"
