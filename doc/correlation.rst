@@ -104,9 +104,23 @@ OpenRCX uses. Metal1 and TopMetal1 take the rules' resistance and the tech
 LEF's capacitance, and are not correlated.
 
 The differences above are on the same routed database, so the capacitance
-matches by construction. The partition must be routed again with the new
-values, and ``make rc-correlation`` run on that database, before the target
-counts as met. Timing at global route is expected to read closer to the
-extracted timing on that run, so check the plan's setup margins by stage there
-too. Before the values on TopMetal1 are trusted, check the top's routed
-database with ``RC_ODB``.
+matches by construction. The partition was then routed again with the new
+values (run part-route-4, commit 6b9b4c3), and the check was run on that
+database:
+
+=========== ====== ========== ========== ========== ========== ========== ==========
+Row         Share  Flow R     OpenRCX R  Difference Flow C     OpenRCX C  Difference
+=========== ====== ========== ========== ========== ========== ========== ==========
+Metal2      27.2%  0.4600     0.4601     -0.0%      0.1372     0.1373     -0.1%
+Metal3      41.4%  0.4400     0.4496     -2.1%      0.1655     0.1655     +0.0%
+Metal4      15.8%  0.4400     0.4371     +0.7%      0.1223     0.1236     -1.1%
+Metal5      15.7%  0.4400     0.4410     -0.2%      0.1444     0.1438     +0.4%
+signal nets 95.4%  0.4450     0.4492     -0.9%      0.1480     0.1482     -0.1%
+clock nets  4.6%   0.4450     0.4472     -0.5%      0.1417     0.1407     +0.7%
+=========== ====== ========== ========== ========== ========== ========== ==========
+
+Every row is within 5%, and the check passed. Setup slack at placement rose
+from +0.26 ns to +0.41 ns and after the tree from +0.01 ns to +0.18 ns, and the
+final extracted slack from +0.28 ns to +0.31 ns, so the estimates now track
+the extracted result more closely. The values on TopMetal1 have not been
+checked against a routed top.

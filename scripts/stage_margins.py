@@ -130,7 +130,7 @@ def worst_paths(path):
     for block in blocks:
         start = re.search(r"^Startpoint: (\S+)", block, re.MULTILINE)
         end = re.search(r"^Endpoint: (\S+)", block, re.MULTILINE)
-        group = re.search(r"^Path Group: (\S+)", block, re.MULTILINE)
+        group = re.search(r"^Path Group: (.+?)\s*$", block, re.MULTILINE)
         slack = re.search(r"^\s*(\S+)\s+slack \(", block, re.MULTILINE)
         if not (start and end and group and slack):
             continue
@@ -148,6 +148,13 @@ def worst_paths(path):
         found.append({"group": group.group(1), "slack": float(slack.group(1)), "start": start.group(1),
                       "end": end.group(1), "depth": len(inner)})
     return found
+
+
+def removes_abc_buffers(block):
+    """Whether the block's flow settings remove the synthesis buffers at the floorplan."""
+    config = os.path.join(PROJECT, "flow", block, "config.mk")
+    with open(config) as handle:
+        return any(re.match(r"^export\s+REMOVE_ABC_BUFFERS\s*=\s*1\s*$", line) for line in handle)
 
 
 def estimated_slack(block, stage, where, results, logs, sdc, scratch, dont_use):
@@ -190,6 +197,10 @@ def estimated_slack(block, stage, where, results, logs, sdc, scratch, dont_use):
         if dont_use["cells"]:
             handle.write(f"set_dont_use {{{' '.join(dont_use['cells'])}}}\n")
         handle.write("report_worst_slack -max -digits 3\n")
+
+        # Strip the synthesis buffers, as the flow's floorplan does with REMOVE_ABC_BUFFERS
+        if stage == "synthesis" and removes_abc_buffers(block):
+            handle.write("remove_buffers\n")
 
         # The flow buffers high-fanout nets at placement. Plain repair_design
         # builds its buffer trees on pin locations, which unplaced cells lack,
