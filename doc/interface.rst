@@ -54,6 +54,10 @@ so two snapshots can be taken back to back after an idle period, and with
 ``snap_valid`` held high the steady interval between accepted snapshots is 256
 cycles. ``snap_ready`` does not depend on ``snap_valid`` in the same cycle.
 
+You can hold ``snap_valid`` low between snapshots for any number of cycles,
+also within a dwell. The covariance depends only on the snapshots and their
+order, not on when they arrive.
+
 Result port
 ~~~~~~~~~~~
 

@@ -124,7 +124,7 @@ P + 32 ... P + 255  passes 2 to 8 read V, except ``v(0)`` and ``v(1)``, which ar
                     write of pass 1
 P + 41 + 32 r       the four row products of row ``r`` arrive at the hub; two are written into Y
                     at once, one per macro, and the other two one cycle later from a holding
-                    register; all four also enter the squarer one after another
+                    register; all four also enter the squarer, one every second cycle
 after the sweep     the normalize unit reads ``y(0)`` to ``y(31)`` back from Y, one a cycle
 =================== =============================================================================
 
@@ -134,22 +134,28 @@ Power iteration budget
 The bound is 330 cycles from the first covariance read of one sweep to the first
 read of the next. The sweep itself is 256 reads, which leaves 74 cycles.
 
-=========================================================== ======
-Segment                                                     Cycles
-=========================================================== ======
-last read to last row product at the partition pin          7
-partition pin to hub (spine register, hub register)         2
-square the last row's four products and add them into N     8
-inverse square root (seed and two Newton-Raphson steps)     16
-read back ``y(0)``, scale multiply, round                   5
-hub to the partition multiplier (hub, spine, input register) 3
+=============================================================== ======
+Segment                                                         Cycles
+=============================================================== ======
+last read to last row product at the partition pin              7
+partition pin to hub (spine register, hub register)             2
+square the last row's four products and add them into N         12
+inverse square root (seed and two Newton-Raphson steps)         16
+read back ``y(0)``, scale multiply, round                       5
+hub to the partition multiplier (hub, spine, input register)    3
 next sweep's first read ahead of ``v(0)`` (RAM, output, scaler) -3
-total beyond the sweep                                      38
-=========================================================== ======
+total beyond the sweep                                          42
+=============================================================== ======
 
-A sweep therefore repeats every 294 cycles, with 36 cycles of margin. None of
+A sweep therefore repeats every 298 cycles, with 32 cycles of margin. None of
 the loop can be absorbed by more pipelining, because each stage waits for the
 last product of the previous sweep.
+
+The squarer squares one part of a row product per cycle, the in-phase part and
+then the quadrature part, and the four products of a row take eight cycles.
+Because the rows arrive 32 cycles apart, only the last row's four extra cycles
+enter the loop. A squarer for both parts at once would take about 3,300 more
+cells to save them.
 
 Sizes
 -----
@@ -300,11 +306,15 @@ Test
 ----
 
 Muxed-D scan with four chains in each partition and four at the top. Top chain
-``k`` runs from ``scan_in[k]`` through the top's own segment ``k``, chain ``k`` of
-``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, and ends in a top-level flop
-beside ``scan_out[k]``. Every partition chain ends in a lockup latch. The
-``clk_reg`` flops are at the head of top chain 3, with a lockup latch before the
-core flops. Clock gates use the kit's scan-enabled gate cell behind a wrapper, and
+``k`` runs from ``scan_in[k]`` through chain ``k`` of ``u_part0``, ``u_part1``,
+``u_part2`` and ``u_part3``, then through the top's own segment ``k``, and ends in
+a plain top-level flop beside ``scan_out[k]``. Every partition chain ends in a
+lockup latch. The top's segments are stitched by location after global
+placement. Chains 0 and 1 run west from the spine through the arm and end on
+the west edge, below and above the snapshot port. Chains 2 and 3 run east
+through the hub and end on the east edge, below and above the result and
+register ports. The ``clk_reg`` flops are at the head of top segment 3, with a
+lockup latch before its core flops. Clock gates use the kit's scan-enabled gate cell behind a wrapper, and
 ``test_mode`` forces them on and bypasses the reset synchronizers.
 
 Setup margins by stage
@@ -326,3 +336,11 @@ clock tree          0.00 ns                  after repair with the propagated cl
 global route        -0.20 ns                 estimates read pessimistic here
 detailed route      0.00 ns                  extracted, as at sign-off
 =================== ======================== =========================================
+
+The synthesis and floorplan figures are estimates. The flow removes the
+synthesis buffers at the floorplan and buffers high-fanout nets only at
+placement, so the synthesized netlist first loses its synthesis buffers, and
+each of these databases is then buffered for fanout, slew and capacitance by ``repair_design`` in a separate
+session, without placement and so without wire, and then timed at the slow
+corner with the functional constraints over every path group, recovery checks
+included.

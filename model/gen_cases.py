@@ -145,6 +145,49 @@ def floor_snapshots(elements):
     return snapshots
 
 
+def two_square_table():
+    table = {}
+    for a in range(-128, 128):
+        for b in range(-128, 128):
+            table.setdefault(a * a + b * b, []).append((a, b))
+    return table
+
+
+TWO_SQUARES = two_square_table()
+
+
+def step_snapshots(rng, element, diagonal):
+    # Split the diagonal entry between the element's samples in the two
+    # snapshots, over weak noise on the other elements
+    firsts = sorted(s for s in TWO_SQUARES if s <= diagonal and diagonal - s in TWO_SQUARES)
+    first = rng.choice(firsts)
+    snapshots = mixed_snapshots(rng, 2, [], 4)
+    snapshots[0][element] = rng.choice(TWO_SQUARES[first])
+    snapshots[1][element] = rng.choice(TWO_SQUARES[diagonal - first])
+    return snapshots
+
+
+def exponent_steps():
+    # The largest diagonal maximum of each exponent from 0 to 3 and the one
+    # above it, then every maximum of exponent 4 that is 15 bits of ones with
+    # one bit from 3 up cleared, and the first one of exponent 5. Each bit of
+    # the maximum from 3 to 14 then decides the exponent of some dwell.
+    steps = []
+    for e in range(4):
+        top = max(d for d in range(2048 << e) if model.block_exponent(d) == e)
+        steps += [(top, e), (top + 1, e + 1)]
+    steps += [(0x7FFF & ~(1 << k), 4) for k in range(3, 15)]
+    steps.append((0x7FF8, 5))
+    return steps
+
+
+def sample_snapshots(samples):
+    snapshots = zero_snapshots(2)
+    for element, sample in samples:
+        snapshots[0][element] = sample
+    return snapshots
+
+
 def case_norms(beams):
     rng = random.Random(114)
     calibration = [0] * model.ELEMENTS
@@ -153,7 +196,8 @@ def case_norms(beams):
     # index and F take many values. Each dwell is (kind, sources as (beam,
     # amplitude), noise), and a floor dwell puts one count on the listed
     # elements of its first snapshot, which is about the least input whose norm
-    # clears the floor.
+    # clears the floor. A sample dwell puts the listed (element, sample) pairs
+    # into its first snapshot.
     dwells = [
         ("on", [(40, 60)], 3),
         ("full", [(40, 1 << 20)], 0),
@@ -178,6 +222,9 @@ def case_norms(beams):
         ("weak", [(150, 4)], 0.5),
         ("floor", [8, 9], 0),
         ("floor", [8, 9, 10], 0),
+        # Put N of the first sweep 33,829 above 2^32, so that a wrong sign in
+        # one square moves t from 1 to 0
+        ("sample", [(0, (1, 2)), (16, (-4, -2))], 0),
     ]
     snapshots = []
     sources = []
@@ -186,8 +233,17 @@ def case_norms(beams):
             snapshots += floor_snapshots(waves)
             sources.append((kind, None))
             continue
+        if kind == "sample":
+            snapshots += sample_snapshots(waves)
+            sources.append((kind, None))
+            continue
         snapshots += mixed_snapshots(rng, 2, [(on_beam(n), amplitude) for n, amplitude in waves], noise)
         sources.append((kind, waves[0][0] if waves else None))
+
+    # Put the diagonal maximum at each exponent step, in a partition that moves from dwell to dwell
+    for number, (diagonal, e) in enumerate(exponent_steps()):
+        snapshots += step_snapshots(rng, (5 + 9 * number) % model.ELEMENTS, diagonal)
+        sources.append(("step", e))
 
     # Track beam 40 with no grid, so that every dwell starts from the same vector
     return {"config": register_writes(0x2, 2, 4, 40, 1, calibration), "snapshots": snapshots,
@@ -203,6 +259,8 @@ def check_case(name, case, result):
     faults = []
     complete = [d for d in result["dwells"] if d["complete"]]
     for dwell, (kind, beam) in zip(complete, case["sources"]):
+        if kind == "step" and dwell["e"] != beam:
+            faults.append(f"diagonal maximum {dwell['D']} gives exponent {dwell['e']}, not {beam}")
         if kind not in ("on", "between"):
             continue
         if dwell["e"] < 3:

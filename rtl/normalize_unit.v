@@ -13,8 +13,13 @@ module normalize_unit (
   output reg  [5:0]  norm_shift
 );
 
-  // Register the product as ones' complement magnitudes and signs, zero when idle
+  // Register the product as ones' complement magnitudes and signs, zero when idle. The
+  // squarer takes its in-phase part in the next cycle and its quadrature part in the
+  // cycle after, so products must arrive at least two cycles apart.
+  reg        in_phase_turn;
+  reg        quadrature_turn;
   reg        input_first;
+  reg        last_product;
   reg        input_last;
   reg [59:0] input_data;
 
@@ -23,26 +28,33 @@ module normalize_unit (
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      in_phase_turn <= 1'b0;
+      quadrature_turn <= 1'b0;
       input_first <= 1'b0;
+      last_product <= 1'b0;
       input_last <= 1'b0;
     end else begin
+      in_phase_turn <= prod_valid;
+      quadrature_turn <= in_phase_turn;
       input_first <= prod_valid & prod_first;
-      input_last <= prod_valid & prod_last;
+      last_product <= prod_valid & prod_last;
+      input_last <= last_product;
     end
   end
 
   always @(posedge clk_core) begin
     if (prod_valid)
       input_data <= {product_q[29], product_q[28:0] ^ {29{product_q[29]}}, product_i[29], product_i[28:0] ^ {29{product_i[29]}}};
-    else
+    else if (!in_phase_turn)
       input_data <= 60'd0;
   end
 
-  // Square the product
+  // Square one part of the product
   wire [119:0] square;
 
   complex_squarer u_squarer (
     .magnitude (input_data),
+    .part      (quadrature_turn),
     .square    (square)
   );
 

@@ -46,7 +46,7 @@ module track_controller (
   reg [59:0]  held3;
 
   reg         feed_active;
-  reg [1:0]   feed_step;
+  reg [2:0]   feed_step;
   reg         feed_final;
   wire        prod_valid;
   wire [59:0] prod_data;
@@ -130,28 +130,28 @@ module track_controller (
   assign product_low = second_write ? held2 : hub_rows[59:0];
   assign product_high = second_write ? held3 : hub_rows[119:60];
 
-  // Feed the four products of a row to the squarer one after another
+  // Feed the four products of a row to the squarer, one every second cycle
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       feed_active <= 1'b0;
-      feed_step <= 2'd0;
+      feed_step <= 3'd0;
       feed_final <= 1'b0;
     end else if (taking) begin
       feed_active <= 1'b1;
-      feed_step <= 2'd1;
+      feed_step <= 3'd1;
       feed_final <= (row_index == 3'd7);
     end else if (feed_active) begin
-      feed_step <= feed_step + 2'd1;
-      if (feed_step == 2'd3) begin
+      feed_step <= feed_step + 3'd1;
+      if (feed_step == 3'd6) begin
         feed_active <= 1'b0;
       end
     end
   end
 
-  assign prod_valid = taking | feed_active;
+  assign prod_valid = taking | (feed_active & ~feed_step[0]);
   assign prod_first = taking & (row_index == 3'd0);
-  assign prod_last = feed_active & feed_final & (feed_step == 2'd3);
-  assign prod_data = ~feed_active ? hub_rows[59:0] : (feed_step == 2'd1 ? held1 : (feed_step == 2'd2 ? held2 : held3));
+  assign prod_last = feed_active & feed_final & (feed_step == 3'd6);
+  assign prod_data = ~feed_active ? hub_rows[59:0] : (feed_step[2:1] == 2'd1 ? held1 : (feed_step[2:1] == 2'd2 ? held2 : held3));
 
   normalize_unit u_normalize (
     .clk_core    (clk_core),

@@ -237,6 +237,10 @@ module chlorite_btp_tb;
   int feed_accepted = 0;
   longint accept_cycle [0:SNAPSHOT_SIZE-1];
 
+  // The source holds snap_valid low for feed_pause cycles after each accepted snapshot
+  int feed_pause = 0;
+  int pause_left = 0;
+
   realtime first_accept_time = 0.0;
 
   always @(posedge clk_core) begin
@@ -246,11 +250,15 @@ module chlorite_btp_tb;
       if (feed_accepted == 0)
         first_accept_time = $realtime;
       feed_accepted++;
+      pause_left = feed_pause;
     end
   end
 
   always @(negedge clk_core) begin
-    if (feed_on && (feed_target < 0 || feed_accepted < feed_target)) begin
+    if (pause_left > 0) begin
+      pause_left--;
+      snap_valid <= 1'b0;
+    end else if (feed_on && (feed_target < 0 || feed_accepted < feed_target)) begin
       snap_valid <= 1'b1;
       snap_data <= snapshot_entries[1 + feed_first + feed_accepted % feed_wrap];
     end else begin
@@ -612,8 +620,11 @@ module chlorite_btp_tb;
     run_case("span", 1'b1, READY_HIGH);
   endtask
 
+  // Pause the source for longer than a snapshot streams, so that the accumulation idles between the
+  // two snapshots of every dwell
   task automatic test_norms();
-    watchdog_cycles = 120000;
+    watchdog_cycles = 200000;
+    feed_pause = 300;
     run_case("norms", 1'b0, READY_TOGGLE);
   endtask
 
