@@ -140,14 +140,14 @@ Segment                                                         Cycles
 last read to last row product at the partition pin              7
 partition pin to hub (spine register, hub register)             2
 square the last row's four products and add them into N         12
-inverse square root (seed and two Newton-Raphson steps)         16
+inverse square root (seed and two Newton-Raphson steps)         24
 read back ``y(0)``, scale multiply, round                       5
 hub to the partition multiplier (hub, spine, input register)    3
 next sweep's first read ahead of ``v(0)`` (RAM, output, scaler) -3
-total beyond the sweep                                          42
+total beyond the sweep                                          50
 =============================================================== ======
 
-A sweep therefore repeats every 298 cycles, with 32 cycles of margin. None of
+A sweep therefore repeats every 306 cycles, with 24 cycles of margin. None of
 the loop can be absorbed by more pipelining, because each stage waits for the
 last product of the previous sweep.
 
@@ -156,6 +156,38 @@ then the quadrature part, and the four products of a row take eight cycles.
 Because the rows arrive 32 cycles apart, only the last row's four extra cycles
 enter the loop. A squarer for both parts at once would take about 3,300 more
 cells to save them.
+
+The inverse square root registers its table seed, and then takes seven multiplies
+of three cycles each: the partial products, the carry out of the low 14 bits, and
+the upper 18 bits. The 32-bit carry of each product would otherwise take about 32
+gate levels in one cycle. The scaler, the beam-power reduction and the CORDIC
+split their adds in the same way, outside the loop or without adding cycles, as
+described under `Pipeline depth`_.
+
+Pipeline depth
+~~~~~~~~~~~~~~
+
+Each stage of the tracking arithmetic and of the beam-power reduction is held to
+about 25 gate levels. Synthesis maps an adder whose result is not critical to the
+whole design as a ripple carry, about one gate level per bit, so a wide add is
+split at a register rather than left to a fast adder structure.
+
+===================== ========================================================== ======================
+Unit                  Split                                                      Cycles added
+===================== ========================================================== ======================
+vector scaler         46-bit rounding add: the low 23 bits, and the high 23 bits none
+                      for both values of their carry, chosen in the shift stage
+beam-power reduction  48-bit sum in 16-bit thirds: the low and the high third      none
+                      (for both carries) in the first stage, the middle third in
+                      the second
+inverse square root   seed registered; each product resolved as the carry out    8, in the loop
+                      of its low 14 bits and then its upper 18 bits
+CORDIC                terms summed in carry-save form; x and y added in five     73 from the last
+                      6-bit parts, one a cycle, lowest first                     term to the angle
+===================== ========================================================== ======================
+
+The CORDIC's extra cycles lie outside the loop, since the next vector comes at
+least 256 cycles later.
 
 Sizes
 -----

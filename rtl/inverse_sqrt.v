@@ -12,47 +12,69 @@ module inverse_sqrt (
   localparam [31:0] THREE_HALVES_OFFSET = 32'hC001_0001;
 
   reg        busy;
-  reg  [3:0] step;
+  reg  [1:0] phase;
+  reg  [2:0] operation;
   reg [14:0] root;
   reg [15:0] operand;
   reg [31:0] partial_sum;
   reg [31:0] partial_carry;
+  reg        low_carry;
 
-  // Seven multiplies, each started on an even step and finished on the next odd step.
-  // The kind of each multiply is decoded a cycle ahead to drive the wide muxes from flops.
+  // Register the seed, so that the table does not share a cycle with the search for the mantissa
+  reg  [14:0] seed;
+  reg         seeded;
+  wire [14:0] table_seed;
+
+  rsqrt_seed_table u_seed_table (
+    .index (mantissa[15:10]),
+    .seed  (table_seed)
+  );
+
+  always @(posedge clk_core) begin
+    seed <= table_seed;
+  end
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      seeded <= 1'b0;
+    else
+      seeded <= start;
+  end
+
+  // Seven multiplies of three cycles each: the partial products, the carry out of the
+  // low 14 bits, then the upper bits. The operands hold for all three, so the partial
+  // products need no enable. The kind of each multiply is decoded a cycle ahead to
+  // drive the wide muxes from flops.
   reg square;
   reg scale;
   reg update;
   reg last;
 
-  wire [3:0] next_step = start ? 4'd0 : step + 4'd1;
-  wire [2:0] next_operation = next_step[3:1];
+  wire       finish = busy & (phase == 2'd2);
+  wire [2:0] next_operation = seeded ? 3'd0 : operation + 3'd1;
 
-  assign done = busy & (step == 4'd13);
-
-  wire [14:0] seed;
-
-  rsqrt_seed_table u_seed_table (
-    .index (mantissa[15:10]),
-    .seed  (seed)
-  );
+  assign done = finish & (operation == 3'd6);
 
   // Step through the Newton-Raphson sequence
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       busy <= 1'b0;
-      step <= 4'd0;
+      phase <= 2'd0;
+      operation <= 3'd0;
       square <= 1'b0;
       scale <= 1'b0;
       update <= 1'b0;
       last <= 1'b0;
-    end else if (start | busy) begin
+    end else if (seeded | finish) begin
       busy <= ~done;
-      step <= next_step;
+      phase <= 2'd0;
+      operation <= next_operation;
       square <= (next_operation == 3'd0) | (next_operation == 3'd3);
       scale <= (next_operation == 3'd1) | (next_operation == 3'd4);
       update <= (next_operation == 3'd2) | (next_operation == 3'd5);
       last <= next_operation == 3'd6;
+    end else if (busy) begin
+      phase <= phase + 2'd1;
     end
   end
 
@@ -94,29 +116,44 @@ module inverse_sqrt (
     partial_carry <= scale ? {offset_carry[30:0], 1'b0} : pair_carry;
   end
 
-  wire [31:0] product;
+  // Resolve the product in two cycles, since only bits 14 and up are used
+  wire [14:0] low_total;
+  wire [17:0] high_total;
 
   prefix_adder #(
-    .WIDTH (32)
-  ) u_adder (
-    .a        (partial_sum),
-    .b        (partial_carry),
+    .WIDTH (15)
+  ) u_low_adder (
+    .a        ({1'b0, partial_sum[13:0]}),
+    .b        ({1'b0, partial_carry[13:0]}),
     .carry_in (1'b0),
-    .sum      (product)
+    .sum      (low_total)
+  );
+
+  always @(posedge clk_core) begin
+    low_carry <= low_total[14];
+  end
+
+  prefix_adder #(
+    .WIDTH (18)
+  ) u_high_adder (
+    .a        (partial_sum[31:14]),
+    .b        (partial_carry[31:14]),
+    .carry_in (low_carry),
+    .sum      (high_total)
   );
 
   // Keep sq or h for the next multiply, and the new root
   always @(posedge clk_core) begin
-    if (start)
+    if (seeded)
       root <= seed;
-    else if (busy & step[0] & update)
-      root <= product[29:15];
-    if (busy & step[0] & square)
-      operand <= product[29:14];
-    else if (busy & step[0] & scale)
-      operand <= product[31:16];
+    else if (finish & update)
+      root <= high_total[15:1];
+    if (finish & square)
+      operand <= high_total[15:0];
+    else if (finish & scale)
+      operand <= high_total[17:2];
   end
 
-  assign factor = product[30:16];
+  assign factor = high_total[16:2];
 
 endmodule

@@ -27,14 +27,19 @@ module power_reduction (
   wire [47:0] partial_carry;
   wire [47:0] reduced_sum;
   wire [47:0] reduced_carry;
-  wire [24:0] low_total;
+  wire [16:0] low_total;
+  wire [15:0] high_total;
+  wire [15:0] high_total_carry;
+  wire [16:0] middle_total;
 
   reg         split_valid;
   reg [2:0]   split_lane;
-  reg [23:0]  split_low;
+  reg [15:0]  split_low;
   reg         split_carry;
-  reg [23:0]  split_sum;
-  reg [23:0]  split_carries;
+  reg [15:0]  split_sum;
+  reg [15:0]  split_carries;
+  reg [15:0]  split_high;
+  reg [15:0]  split_high_carry;
 
   // Take the partial powers at the hub
   always @(posedge clk_core or negedge rst_core_n) begin
@@ -60,14 +65,42 @@ module power_reduction (
   assign reduced_sum = partial_sum ^ partial_carry ^ power3;
   assign reduced_carry = {(partial_sum[46:0] & partial_carry[46:0]) | (partial_sum[46:0] & power3[46:0]) | (partial_carry[46:0] & power3[46:0]), 1'b0};
 
-  // Add the low halves in the first stage and the high halves in the second, so that no carry runs over more than 24 bits
-  assign low_total = {1'b0, reduced_sum[23:0]} + {1'b0, reduced_carry[23:0]};
+  // Add the low third, and the high third for both values of the carry into it, in the first
+  // stage and the middle third in the second, so that no carry runs over more than 16 bits
+  prefix_adder #(
+    .WIDTH (17)
+  ) u_low_adder (
+    .a        ({1'b0, reduced_sum[15:0]}),
+    .b        ({1'b0, reduced_carry[15:0]}),
+    .carry_in (1'b0),
+    .sum      (low_total)
+  );
+
+  prefix_adder #(
+    .WIDTH (16)
+  ) u_high_adder (
+    .a        (reduced_sum[47:32]),
+    .b        (reduced_carry[47:32]),
+    .carry_in (1'b0),
+    .sum      (high_total)
+  );
+
+  prefix_adder #(
+    .WIDTH (16)
+  ) u_high_carry_adder (
+    .a        (reduced_sum[47:32]),
+    .b        (reduced_carry[47:32]),
+    .carry_in (1'b1),
+    .sum      (high_total_carry)
+  );
 
   always @(posedge clk_core) begin
-    split_low <= low_total[23:0];
-    split_carry <= low_total[24];
-    split_sum <= reduced_sum[47:24];
-    split_carries <= reduced_carry[47:24];
+    split_low <= low_total[15:0];
+    split_carry <= low_total[16];
+    split_sum <= reduced_sum[31:16];
+    split_carries <= reduced_carry[31:16];
+    split_high <= high_total;
+    split_high_carry <= high_total_carry;
   end
 
   // Count the lanes of the group
@@ -84,6 +117,15 @@ module power_reduction (
   end
 
   // Finish the sum and name the beam, dropping lanes past beam 255
+  prefix_adder #(
+    .WIDTH (17)
+  ) u_middle_adder (
+    .a        ({1'b0, split_sum}),
+    .b        ({1'b0, split_carries}),
+    .carry_in (split_carry),
+    .sum      (middle_total)
+  );
+
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       beam_valid <= 1'b0;
@@ -97,7 +139,7 @@ module power_reduction (
   end
 
   always @(posedge clk_core) begin
-    beam_power <= {split_sum + split_carries + {23'd0, split_carry}, split_low};
+    beam_power <= {middle_total[16] ? split_high_carry : split_high, middle_total[15:0], split_low};
     beam_tag <= group_tag;
     beam_number <= group_base + {5'd0, split_lane};
   end

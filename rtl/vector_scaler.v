@@ -60,25 +60,53 @@ module vector_scaler (
         partial_carry <= product_pair[91:46];
       end
 
-      // Resolve the rounded product
-      wire [45:0] rounded_sum;
-      reg  [45:0] rounded;
+      // Add the low half, and the high half for both values of the carry out of the low half, so
+      // that no carry runs over more than 24 bits. Bits below 14 only give the carry.
+      wire [23:0] low_total;
+      wire [22:0] high_total;
+      wire [22:0] high_total_carry;
 
       prefix_adder #(
-        .WIDTH (46)
-      ) u_adder (
-        .a        (partial_sum),
-        .b        (partial_carry),
+        .WIDTH (24)
+      ) u_low_adder (
+        .a        ({1'b0, partial_sum[22:0]}),
+        .b        ({1'b0, partial_carry[22:0]}),
         .carry_in (1'b0),
-        .sum      (rounded_sum)
+        .sum      (low_total)
       );
 
+      prefix_adder #(
+        .WIDTH (23)
+      ) u_high_adder (
+        .a        (partial_sum[45:23]),
+        .b        (partial_carry[45:23]),
+        .carry_in (1'b0),
+        .sum      (high_total)
+      );
+
+      prefix_adder #(
+        .WIDTH (23)
+      ) u_high_carry_adder (
+        .a        (partial_sum[45:23]),
+        .b        (partial_carry[45:23]),
+        .carry_in (1'b1),
+        .sum      (high_total_carry)
+      );
+
+      reg [8:0]  rounded_low;
+      reg        rounded_carry;
+      reg [22:0] rounded_high;
+      reg [22:0] rounded_high_carry;
+
       always @(posedge clk_core) begin
-        rounded <= rounded_sum;
+        rounded_low <= low_total[22:14];
+        rounded_carry <= low_total[23];
+        rounded_high <= high_total;
+        rounded_high_carry <= high_total_carry;
       end
 
       // Shift right by sh and saturate to 12 bits
-      wire signed [31:0] window = rounded[45:14];
+      wire signed [31:0] window = {rounded_carry ? rounded_high_carry : rounded_high, rounded_low};
       wire signed [31:0] shifted = window >>> (shift - 6'd14);
       wire in_range = (&shifted[31:11]) | ~(|shifted[31:11]);
       reg [11:0] element;
