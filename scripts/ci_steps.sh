@@ -33,6 +33,11 @@ step place-cov_partition make ci-place-cov_partition
 step floorplan-check-fails make check-floorplan-bad-cov_partition
 step early-cov_partition make early-cov_partition
 step early-chlorite_btp make early-chlorite_btp
+step four-state make four-state-rtl
+step four-state-check-fails make four-state-bad
+step scan-flush-check-fails make scan-flush-bad
+step margins-check-fails make margins-bad
+step measure-check-fails make measure-bad
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
