@@ -54,6 +54,12 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/resize.tcl
 export POST_RESIZE_TCL = $(TECH_DIR)/after_repair.tcl
 
+# Repair slew with a fifth in hand
+# Sign-off's slow corner reads 12% more wire capacitance than the flow's
+# nominal extraction, and two SRAM address pins came out 10.6% over their
+# slew limit there while the flow saw none.
+export SLEW_MARGIN = 20
+
 # Clock tree
 # The kit's fanout limit of 8 binds the tree's leaves as well as the logic.
 export CTS_CLUSTER_SIZE = 8
