@@ -45,3 +45,5 @@ include scripts/margin_checks.mk
 include scripts/netlist_checks.mk
 
 include scripts/layout_checks.mk
+
+include scripts/proof_checks.mk
