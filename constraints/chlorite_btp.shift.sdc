@@ -53,3 +53,15 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
+
+# Register crossing during shift
+# With scan_en high every flop takes its scan input, so the functional paths
+# between clk_reg and clk_core end on data inputs that nothing captures. The
+# tester drives both clocks on one edge, and the two trees differ by about
+# 2.8 ns at the register file, so hold repair would fill these paths with
+# delay cells that break the functional crossing's bound. The same holds for
+# the enables of the register file's clock gates, which test_mode forces open.
+# Scan chain 3 crosses on scan inputs, through a lockup latch, and stays timed.
+set functional_data [get_pins {*/D */GATE}]
+set_false_path -from [get_clocks clk_reg] -to [get_clocks clk_core] -through $functional_data
+set_false_path -from [get_clocks clk_core] -to [get_clocks clk_reg] -through $functional_data

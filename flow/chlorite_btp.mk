@@ -39,7 +39,8 @@ $(eval $(call block_stages,chlorite_btp))
 $(chlorite_btp_STAMPS)/synth.hash: $(TOP_PARTITION_VIEWS) $(TOP_SRAM_LIBS) $(FLOW_DIR)/chlorite_btp/top_files.py \
   $(PROJECT_DIR)/designs/cov_partition.json
 $(chlorite_btp_STAMPS)/floorplan.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, util.tcl spine.tcl pdn_done.tcl)
-$(chlorite_btp_STAMPS)/place.hash: $(FLOW_DIR)/chlorite_btp/resize.tcl
+$(chlorite_btp_STAMPS)/place.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, resize.tcl scan.tcl)
+$(chlorite_btp_STAMPS)/grt.hash: $(FLOW_DIR)/chlorite_btp/partition_diodes.tcl
 
 # Constraints of the top on its synthesized netlist, before placement
 .PHONY: early-chlorite_btp

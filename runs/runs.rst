@@ -24,4 +24,11 @@ part-route-2       work tree global rt  -0.07    -0.14    +0.05     0        -  
 part-route-3       work tree clock tree +0.01    0.00     +0.05     -        -   731,606    part_route.rst
 part-route-3       work tree global rt  -0.07    -0.21    +0.05     0        -   736,694    part_route.rst
 part-route-3       work tree final      +0.28    0.00     +0.04     -        0   737,514    part_route.rst
+part-signoff-1     f19ba0b   sign-off  +0.370   0.00     +0.032    -        0   737,514    part_signoff.rst
+part-route-4       6b9b4c3   placement +0.409   0.00     -         -        -   -          part_signoff.rst
+part-route-4       6b9b4c3   clock tree +0.180  0.00     -         -        -   -          part_signoff.rst
+part-route-4       6b9b4c3   global rt  -0.050  -         -        0        -   -          part_signoff.rst
+part-signoff-2     6b9b4c3   sign-off  +0.170   0.00     +0.053    -        0   -          part_signoff.rst
+part-signoff-3     e51b1c8   sign-off  +0.152   0.00     +0.043    -        0   736,013    part_signoff.rst
+top-place-4        e51b1c8   placement +0.541   0.00     -         -        -   -          top_place.rst
 ================== ========= ========= ======== ========== ========= ======== === ========== =================

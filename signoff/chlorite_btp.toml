@@ -4,6 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/chlorite_btp/results/ihp-sg13g2/chlorite_btp/base/1_2_yosys.v"
+odb = "build/flow/chlorite_btp/results/ihp-sg13g2/chlorite_btp/base/6_final.odb"
+gds = "build/flow/chlorite_btp/results/ihp-sg13g2/chlorite_btp/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -11,9 +13,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# Hardened partition, four instances; its views follow once it is routed
+# Hardened partition, four instances, from its routed layout
+# Each timing view is written in a session with one corner loaded.
 [[macro]]
 name = "cov_partition"
+lef = "build/flow/cov_partition/views/cov_partition.lef"
+gds = "build/flow/cov_partition/results/ihp-sg13g2/cov_partition/base/6_final.gds"
+lib = { slow = "build/flow/cov_partition/views/cov_partition_slow.lib", typical = "build/flow/cov_partition/views/cov_partition_typ.lib", fast = "build/flow/cov_partition/views/cov_partition_fast.lib" }
 
 [[mode]]
 name = "func"

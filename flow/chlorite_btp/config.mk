@@ -78,3 +78,35 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/resize.tcl
 export POST_RESIZE_TCL = $(TECH_DIR)/after_repair.tcl
+
+# Repair buffers on the long nets between the arm and the upper spine can land
+# over a partition, more than 500 um from the nearest row, where the detailed
+# placer's default search gives up (DPL-0036). Every legalization of the top
+# searches further. The flow clears DETAIL_PLACEMENT_ARGS outside placement,
+# so the hooks read LEGALIZE_ARGS.
+export LEGALIZE_ARGS = -max_displacement {1000 600}
+export DETAIL_PLACEMENT_ARGS = $(LEGALIZE_ARGS)
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree's leaves as well as the logic.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Repair after the tree runs in clock.tcl, once the port budgets follow the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/chlorite_btp.shift.sdc
+
+# Global route
+# Diodes go beside the partitions' pins first. Repair and antenna repair run
+# in route.tcl, with hold in both modes.
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/partition_diodes.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
+
+# Fill
+# Decap cells break Metal1 spacing here, so the rows get plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -248,9 +248,24 @@ foreach layer_name $snapshot_layers offset [list 0.0 $track] {
 set hub_ports [ports_of {res_valid res_ready res_data* reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* clk_reg rst_reg_n}]
 place_edge_pins $hub_ports east $side_pin_layer [expr { ($hub_bottom + $hub_top) / 2.0 }]
 
-# Put the core clock and reset at the head of the spine, next to the notch, with the scan outputs
+# Put the core clock and reset at the head of the spine, next to the notch
 set spine_centre [expr { ($column_right + $notch_left) / 2.0 }]
-place_edge_pins [ports_of {clk_core rst_core_n scan_out*}] north $end_pin_layer $spine_centre
+place_edge_pins [ports_of {clk_core rst_core_n}] north $end_pin_layer $spine_centre
+
+# Put the scan outputs where their chains end, two beside each side port band
+# Chains 0 and 1 end at the west end of the arm, below and above the
+# snapshot ports, and chains 2 and 3 at the east end of the hub, below and
+# above the result and register ports.
+set side_track [track_pitch $side_pin_layer]
+set band_gap [expr { 8 * $side_track }]
+set snapshot_low [expr { $arm_centre - [llength $snapshot_ports] * $side_track }]
+set snapshot_high [expr { $arm_centre + [llength $snapshot_ports] * $side_track }]
+set hub_centre [expr { ($hub_bottom + $hub_top) / 2.0 }]
+set hub_half [expr { [llength $hub_ports] * $pin_pitch_tracks * $side_track / 2.0 }]
+place_edge_pins {scan_out[0]} west $side_pin_layer [expr { $snapshot_low - $band_gap }]
+place_edge_pins {scan_out[1]} west $side_pin_layer [expr { $snapshot_high + $band_gap }]
+place_edge_pins {scan_out[2]} east $side_pin_layer [expr { $hub_centre - $hub_half - $band_gap }]
+place_edge_pins {scan_out[3]} east $side_pin_layer [expr { $hub_centre + $hub_half + $band_gap }]
 
 # Put the scan inputs and test controls at the foot of the spine
 place_edge_pins [ports_of {scan_en test_mode scan_in*}] south $end_pin_layer $spine_centre

@@ -1,5 +1,7 @@
 # Chlorite-BTP placement hook
 
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -11,6 +13,9 @@ foreach port {scan_en test_mode} {
   insert_buffer -net $port -buffer_cell sg13g2_buf_2 -buffer_name ${port}_buffer \
     -location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]]
 }
+
+# Stitch the chains on the global placement, ahead of repair and legalization
+stitch_top_scan_chains $scan_chains $lockup_master $scan_end_master
 
 # Join the new cells' supply pins
 global_connect

@@ -2,8 +2,12 @@
 
 # Die
 # The die is the west column, one partition wide, plus the spine and the
-# notch. Its height is rounded up to whole rows.
-set die_height_target 3520.0
+# notch. Its height is rounded up to whole rows. The top's logic came out at
+# three times its estimate, and the first placement spread it over the arm
+# and the spine at 45% of the free area, with global-route overflow in the
+# spine. The die is 300 um taller than planned, which adds that height to
+# both the arm and the hub and leaves the notch as planned.
+set die_height_target 3820.0
 set core_margin_x 4.8
 set core_margin_y 3.78
 set spine_width 200.0
@@ -40,3 +44,9 @@ set spine_stages {u_spine0 u_part0 u_spine1 u_part1 u_spine2 u_part2 u_spine3 u_
 
 # Spine flops start this far from their partition's port edge
 set spine_edge_gap 2.4
+
+# Scan
+# Each top chain ends in a plain flop beside its scan_out pin.
+set scan_chains 4
+set lockup_master sg13g2_dllrq_1
+set scan_end_master sg13g2_dfrbpq_2

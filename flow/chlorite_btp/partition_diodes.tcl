@@ -1,0 +1,53 @@
+# Antenna diodes at the partitions' edges
+
+# Put a diode beside every partition input and every gate that a partition drives
+# The partition's abstract has no antenna values, so the router's antenna
+# check cannot see a long top-level wire that ends on a partition input, or
+# one that a partition output drives to a gate. The diodes are placed before
+# global routing and legalized with the rest.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set diode_master [$db findMaster sg13g2_antennanp]
+if { $diode_master eq "NULL" } {
+  error "partition_diodes: no sg13g2_antennanp in the libraries"
+}
+
+proc add_diode { block master net x y name } {
+  set diode [odb::dbInst_create $block $master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+
+set inputs 0
+set sinks 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    set box [$iterm getBBox]
+    if { [$iterm isInputSignal] } {
+      add_diode $block $diode_master $net [$box xMin] [$box yMin] "partition_diode_[incr inputs]"
+    } elseif { [$iterm isOutputSignal] } {
+      foreach sink [$net getITerms] {
+        if { ![$sink isInputSignal] || [[$sink getInst] getMaster] eq $diode_master
+             || [[[$sink getInst] getMaster] isBlock] } {
+          continue
+        }
+        lassign [[$sink getInst] getLocation] x y
+        add_diode $block $diode_master $net $x $y "partition_sink_diode_[incr sinks]"
+      }
+    }
+  }
+}
+puts "partition_diodes: $inputs diodes at partition inputs, $sinks beside gates that partitions drive"
+
+# Legalize the diodes and join their supplies
+global_connect
+detailed_placement {*}$::env(LEGALIZE_ARGS)
+check_placement -verbose
