@@ -62,6 +62,5 @@ set_false_path -hold -from [get_ports rst_reg_n]
 # delay cells that break the functional crossing's bound. The same holds for
 # the enables of the register file's clock gates, which test_mode forces open.
 # Scan chain 3 crosses on scan inputs, through a lockup latch, and stays timed.
-set functional_data [get_pins {*/D */GATE}]
-set_false_path -from [get_clocks clk_reg] -to [get_clocks clk_core] -through $functional_data
-set_false_path -from [get_clocks clk_core] -to [get_clocks clk_reg] -through $functional_data
+set_false_path -from [get_clocks clk_reg] -to [get_pins {u_register_file.*/D u_register_file.*/GATE}]
+set_false_path -from [get_clocks clk_core] -to [get_pins {u_register_port.*/D u_register_port.*/GATE}]

@@ -32,8 +32,8 @@ R6   medium   ``scan_out`` driven from inside a partition, whose clock is       
               beyond the port-clock check.
 R7   medium   514 snapshot pins on a 200 to 280 um arm take 83 to 90% of the     The arm is at least 400 um tall, growth goes into width, and  top floorplan and global route (not yet run)
               pin slots.                                                        no Metal5 strap runs in the pin band.
-R8   medium   Eight 30-bit squarers for the norm would add about 12,000 cells.  One complex squarer takes the four products in turn, within   top cell count at first synthesis,
-                                                                               the 8 cycles of the budget.                                   ``FIGURE iteration_cycles``
+R8   medium   Eight 30-bit squarers for the norm would add about 12,000 cells.  One squarer takes the eight parts of a row's four products in   top cell count at first synthesis,
+                                                                               turn, within the 12 cycles of the budget.                     ``FIGURE iteration_cycles``
 R9   medium   A ``grid_cycles`` goal of 32,768 alone passes a grid at half       The bench reports ``beams``, and ``grid_cycles x beams`` is     goal ``grid_rate`` on ``workload``
               rate at ``BEAMS`` = 4.                                             held to 66,560.
 R10  low      Four row products arrive at once against a 128-bit write.        Two are written at once and two a cycle later.                ``calibration``, ``workload``
