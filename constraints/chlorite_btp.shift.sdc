@@ -61,6 +61,11 @@ set_false_path -hold -from [get_ports rst_reg_n]
 # 2.8 ns at the register file, so hold repair would fill these paths with
 # delay cells that break the functional crossing's bound. The same holds for
 # the enables of the register file's clock gates, which test_mode forces open.
-# Scan chain 3 crosses on scan inputs, through a lockup latch, and stays timed.
-set_false_path -from [get_clocks clk_reg] -to [get_pins {u_register_file.*/D u_register_file.*/GATE}]
-set_false_path -from [get_clocks clk_core] -to [get_pins {u_register_port.*/D u_register_port.*/GATE}]
+# Bound them to one shift period and drop their hold check. Scan chain 3
+# crosses on scan inputs, through a lockup latch, and stays timed.
+set core_side [get_pins {u_register_file.*/D u_register_file.*/GATE}]
+set register_side [get_pins {u_register_port.*/D u_register_port.*/GATE}]
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_reg] -to $core_side
+set_false_path -hold -from [get_clocks clk_reg] -to $core_side
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_core] -to $register_side
+set_false_path -hold -from [get_clocks clk_core] -to $register_side

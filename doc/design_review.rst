@@ -10,58 +10,110 @@ argument.
 First review
 ------------
 
-==== ======== ================================================================ ============================================================= ============================================
-ID   Severity Failing case                                                     Fix                                                           Covered by
-==== ======== ================================================================ ============================================================= ============================================
-R1   high     ``res_ready`` low from the start of a grid at ``BEAMS`` = 4: the   The sequencer reserves FIFO entries before each group and     ``backpressure``
-              FIFO fills at the fourth group boundary and later beam words     sweep starts.
-              and the peak word are lost, since ``pwr_`` has no ready.
-R2   high     Calibration of 90 degrees on odd elements: the eigenvector        The angle estimator multiplies each element by                ``calibration``
-              carries the calibration pattern, and a source on a grid beam     ``exp(-i c(j))`` before the phase gradient.
-              reads 90 degrees of error.
-R3   high     Pass 2 of a sweep reads ``v(0)`` and ``v(1)`` from the single-port  ``v(0)`` and ``v(1)`` are also held in registers, and buffer    ``calibration`` (bit-exact tracking over
-              buffer in the cycles that write ``v(30)`` and ``v(31)``.           reads of pass 2 start at ``v(2)``.                            several sweeps), ``workload``
-R4   medium   At ``BEAMS`` = 2 the grid fills the dwell and could never start    Each group and sweep carries its half and exponent and        ``span``, goals ``bench_grid_cycles`` and
-              after the exponent is known; at 3 and 5 the grid is              finishes after a swap. The grid length uses the ceiling.       ``grid_rate``
-              ``ceil(256/BEAMS)`` groups; at 6 the weight word overflows.       ``BEAMS`` is limited to 5.
-R5   medium   A core reset while the acknowledge is in the ``clk_reg``          The handshake and ``reg_ack`` live on ``clk_reg``; a           ``core_reset``
-              synchronizer raises ``reg_ack`` inside the reset and serves the  synchronized core-reset flag clears the inner request, so
-              request twice.                                                   an unacknowledged request is issued again once.
-R6   medium   ``scan_out`` driven from inside a partition, whose clock is       Every top chain ends in a top-level flop beside its           top ``shift`` timing in the sign-off run
-              early by its insertion delay, spreads the test-port registers    ``scan_out`` pin.                                             and the scan shift simulation (not yet run)
-              beyond the port-clock check.
-R7   medium   514 snapshot pins on a 200 to 280 um arm take 83 to 90% of the     The arm is at least 400 um tall, growth goes into width, and  top floorplan and global route (not yet run)
-              pin slots.                                                        no Metal5 strap runs in the pin band.
-R8   medium   Eight 30-bit squarers for the norm would add about 12,000 cells.  One squarer takes the eight parts of a row's four products in   top cell count at first synthesis,
-                                                                               turn, within the 12 cycles of the budget.                     ``FIGURE iteration_cycles``
-R9   medium   A ``grid_cycles`` goal of 32,768 alone passes a grid at half       The bench reports ``beams``, and ``grid_cycles x beams`` is     goal ``grid_rate`` on ``workload``
-              rate at ``BEAMS`` = 4.                                             held to 66,560.
-R10  low      Four row products arrive at once against a 128-bit write.        Two are written at once and two a cycle later.                ``calibration``, ``workload``
-R11  low      An all-zero dwell gives a CORDIC of (0, 0) that reads as an       A squared norm below the floor gives a status word and ends   ``zero``
-              angle.                                                            the run.
-R12  low      A routing blockage along the SRAM pin edge would make the Metal2  The band is a placement keep-out only.                        floorplan check in CI (routing not yet run)
-              pins unreachable.
-R13  low      The read lead in the loop budget was counted as five cycles.      The budget counts three.                                      ``FIGURE iteration_cycles``
-==== ======== ================================================================ ============================================================= ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - ``res_ready`` low from the start of a grid at ``BEAMS`` = 4: the FIFO fills at the fourth group boundary and later beam words and the peak word are lost, since ``pwr_`` has no ready.
+     - The sequencer reserves FIFO entries before each group and sweep starts.
+     - ``backpressure``
+   * - R2
+     - high
+     - Calibration of 90 degrees on odd elements: the eigenvector carries the calibration pattern, and a source on a grid beam reads 90 degrees of error.
+     - The angle estimator multiplies each element by ``exp(-i c(j))`` before the phase gradient.
+     - ``calibration``
+   * - R3
+     - high
+     - Pass 2 of a sweep reads ``v(0)`` and ``v(1)`` from the single-port buffer in the cycles that write ``v(30)`` and ``v(31)``.
+     - ``v(0)`` and ``v(1)`` are also held in registers, and buffer reads of pass 2 start at ``v(2)``.
+     - ``calibration`` (bit-exact tracking over several sweeps), ``workload``
+   * - R4
+     - medium
+     - At ``BEAMS`` = 2 the grid fills the dwell and could never start after the exponent is known; at 3 and 5 the grid is ``ceil(256/BEAMS)`` groups; at 6 the weight word overflows.
+     - Each group and sweep carries its half and exponent and finishes after a swap. The grid length uses the ceiling. ``BEAMS`` is limited to 5.
+     - ``span``, goals ``bench_grid_cycles`` and ``grid_rate``
+   * - R5
+     - medium
+     - A core reset while the acknowledge is in the ``clk_reg`` synchronizer raises ``reg_ack`` inside the reset and serves the request twice.
+     - The handshake and ``reg_ack`` live on ``clk_reg``; a synchronized core-reset flag clears the inner request, so an unacknowledged request is issued again once.
+     - ``core_reset``
+   * - R6
+     - medium
+     - ``scan_out`` driven from inside a partition, whose clock is early by its insertion delay, spreads the test-port registers beyond the port-clock check.
+     - Every top chain ends in a top-level flop beside its ``scan_out`` pin.
+     - top ``shift`` timing in the sign-off run and the scan shift simulation (not yet run)
+   * - R7
+     - medium
+     - 514 snapshot pins on a 200 to 280 um arm take 83 to 90% of the pin slots.
+     - The arm is at least 400 um tall, growth goes into width, and no Metal5 strap runs in the pin band.
+     - top floorplan and global route (not yet run)
+   * - R8
+     - medium
+     - Eight 30-bit squarers for the norm would add about 12,000 cells.
+     - One squarer takes the eight parts of a row's four products in turn, within the 12 cycles of the budget.
+     - top cell count at first synthesis, ``FIGURE iteration_cycles``
+   * - R9
+     - medium
+     - A ``grid_cycles`` goal of 32,768 alone passes a grid at half rate at ``BEAMS`` = 4.
+     - The bench reports ``beams``, and ``grid_cycles x beams`` is held to 66,560.
+     - goal ``grid_rate`` on ``workload``
+   * - R10
+     - low
+     - Four row products arrive at once against a 128-bit write.
+     - Two are written at once and two a cycle later.
+     - ``calibration``, ``workload``
+   * - R11
+     - low
+     - An all-zero dwell gives a CORDIC of (0, 0) that reads as an angle.
+     - A squared norm below the floor gives a status word and ends the run.
+     - ``zero``
+   * - R12
+     - low
+     - A routing blockage along the SRAM pin edge would make the Metal2 pins unreachable.
+     - The band is a placement keep-out only.
+     - floorplan check in CI (routing not yet run)
+   * - R13
+     - low
+     - The read lead in the loop budget was counted as five cycles.
+     - The budget counts three.
+     - ``FIGURE iteration_cycles``
 
 Second review
 -------------
 
-==== ======== ================================================================ ============================================================= ============================================
-ID   Severity Failing case                                                     Fix                                                           Covered by
-==== ======== ================================================================ ============================================================= ============================================
-S1   high     ``BEAMS`` = 4, 11 words in the FIFO under back-pressure: the last  One reservation count serves every writer, and a sweep needs  ``backpressure``, ``span``
-              grid group starts with 5 free entries, then a sweep also sees 5  an entry beyond those reserved. A drop status is a pending
-              free and starts, so its angle word or low-norm status has no     flag written when an entry is free.
-              entry. A drop status had no reserved entry at all.
-S2   high     A sweep that starts 100 cycles before a swap must read its last   ``swp_`` carries the half select and exponent with every      ``span``
-              156 entries from the old half with the old exponent, but the     address. ``cfg_bank`` controls accumulation only, and
-              partition ports carried only the active half and one exponent.   ``cfg_exponent`` is removed.
-S3   medium   A register-port reset during a write lets the core perform the   The request's write flag, address and data are captured in    ``reg_reset``
-              captured write with the values that the requester drives during  ``clk_reg`` flops without reset, loaded only when a request is
-              its reset.                                                        issued, and the core uses only these copies.
-S4   medium   A core reset just as the read acknowledge reaches the ``clk_reg``  Read data is held in core flops without reset, and the core  ``core_reset``
-              synchronizer can hand the requester reset or half-captured data  reset crosses into ``clk_reg`` as a stretched flag through a
-              with a valid ``reg_ack``.                                         two-flop synchronizer, so no ``clk_reg`` flop is cleared
-                                                                               asynchronously by it.
-==== ======== ================================================================ ============================================================= ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - ``BEAMS`` = 4, 11 words in the FIFO under back-pressure: the last grid group starts with 5 free entries, then a sweep also sees 5 free and starts, so its angle word or low-norm status has no entry. A drop status had no reserved entry at all.
+     - One reservation count serves every writer, and a sweep needs an entry beyond those reserved. A drop status is a pending flag written when an entry is free.
+     - ``backpressure``, ``span``
+   * - S2
+     - high
+     - A sweep that starts 100 cycles before a swap must read its last 156 entries from the old half with the old exponent, but the partition ports carried only the active half and one exponent.
+     - ``swp_`` carries the half select and exponent with every address. ``cfg_bank`` controls accumulation only, and ``cfg_exponent`` is removed.
+     - ``span``
+   * - S3
+     - medium
+     - A register-port reset during a write lets the core perform the captured write with the values that the requester drives during its reset.
+     - The request's write flag, address and data are captured in ``clk_reg`` flops without reset, loaded only when a request is issued, and the core uses only these copies.
+     - ``reg_reset``
+   * - S4
+     - medium
+     - A core reset just as the read acknowledge reaches the ``clk_reg`` synchronizer can hand the requester reset or half-captured data with a valid ``reg_ack``.
+     - Read data is held in core flops without reset, and the core reset crosses into ``clk_reg`` as a stretched flag through a two-flop synchronizer, so no ``clk_reg`` flop is cleared asynchronously by it.
+     - ``core_reset``
