@@ -88,3 +88,36 @@ repair over the whole design. ``route.tcl`` now gives every SRAM input whose
 driver stands more than 300 um from its pin a ``sg13g2_buf_4`` of its own
 beside the pin, at the start of the repair at global route (156 inputs on
 this layout).
+
+Fourth run (part-signoff-4): SIGNOFF PASS
+-----------------------------------------
+
+The partition was routed with the SRAM input buffers (run part-route-6, commit
+7de0e00, RTL frozen at e51b1c8) and signed off with ``--record``, which wrote
+its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cov_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+===================================== =========== =========== =========== ===========
+Figure                                Signoff-1   Signoff-2   Signoff-3   Signoff-4
+===================================== =========== =========== =========== ===========
+setup slack, slow corner (ns)         +0.370      +0.170      +0.152      +0.138
+hold slack, fast corner (ns)          +0.032      +0.053      +0.043      +0.037
+worst SRAM input slew, slow (ns)      0.427       0.658       0.659       0.553
+static drop, VDD                      0.088%      -           0.085%      0.085%
+workload power, typical (mW)          35.5        35.6        35.4        35.6
+mutants caught, all                   25 of 30    26 of 30    26 of 30    26 of 30
+verdict                               FAIL        FAIL        FAIL        PASS
+===================================== =========== =========== =========== ===========
+
+The slack figures are sign-off's, with its own extraction at each corner. The
+worst setup path runs inside a scan lane, from a product register to the
+lane's sum, and the worst hold path from the ``acc_row`` port to its first
+flop. The port skew of clk_core is 0.132 ns against 0.5 ns. The seven mutant
+survivors are the ones explained above.

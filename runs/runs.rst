@@ -31,4 +31,7 @@ part-route-4       6b9b4c3   global rt  -0.050  -         -        0        -   
 part-signoff-2     6b9b4c3   sign-off  +0.170   0.00     +0.053    -        0   -          part_signoff.rst
 part-signoff-3     e51b1c8   sign-off  +0.152   0.00     +0.043    -        0   736,013    part_signoff.rst
 top-place-4        e51b1c8   placement +0.541   0.00     -         -        -   -          top_place.rst
+part-signoff-4     7de0e00   sign-off  +0.138   0.00     +0.037    -        0   353,637    part_signoff.rst
+top-place-5        7de0e00   placement +0.396   0.00     -         -        -   -          top_route.rst
+top-route-1        7de0e00   clock tree +0.21   -        +0.05     -        -   -          top_route.rst
 ================== ========= ========= ======== ========== ========= ======== === ========== =================
