@@ -5,6 +5,13 @@
 # check cannot see a long top-level wire that ends on a partition input, or
 # one that a partition output drives to a gate. The diodes are placed before
 # global routing and legalized with the rest.
+# Derate the lower layers less than the platform does
+# The top's cells take a seventh of its core, but its buses crowd the spine,
+# where the platform's derating of Metal2 and Metal3 for quick detailed
+# routing left too few tracks.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set diode_master [$db findMaster sg13g2_antennanp]

@@ -10,7 +10,11 @@
 set die_height_target 3820.0
 set core_margin_x 4.8
 set core_margin_y 3.78
-set spine_width 200.0
+# The spine is 320 um wide, against about 200 planned, because the first global
+# route of the top overflowed in it: about 600 buses and the clock trunk run up
+# past u_part2, and the derated vertical layers held about 530 tracks there.
+set spine_width 320.0
+set upper_spine_density 0.3
 
 # Notch for the beam-steering controller, at the northeast corner
 set notch_width 1480.0

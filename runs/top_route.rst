@@ -1,0 +1,73 @@
+chlorite_btp through the clock tree and global route
+====================================================
+
+The top was taken past placement for the first time with the routed
+partition's own views (``build/flow/cov_partition/views``, written one corner
+a session, with TopMetal1 open between the partition's supply straps).
+
+Placement (top-place-4 and top-place-5)
+---------------------------------------
+
+With the pipelined tracking loop (RTL frozen at e51b1c8), the correlated wire
+values and a die 300 um taller than planned, placement closed with margin:
+
+====================================== ============= ============= =============
+Figure                                 top-place-3   top-place-4   top-place-5
+====================================== ============= ============= =============
+commit                                 b6aaafb       e51b1c8       7de0e00
+partition views                        provisional   part-route-5  part-route-6
+die (um)                               3,102 x 3,523 3,103 x 3,822 3,103 x 3,822
+setup WNS, slow corner (ns)            -1.88         +0.541        +0.396
+setup TNS (ns)                         -163.01       0.00          0.00
+standard cells                         59,984        53,447        53,442
+logic cells at synthesis               42,652        40,107        40,107
+====================================== ============= ============= =============
+
+The top's own logic is 40,107 cells at synthesis, under the 42,000 that the
+size limit allows.
+
+First clock tree and global route (top-route-1)
+-----------------------------------------------
+
+The tree met the period after repair, with hold repaired in both modes:
+
+.. code-block:: text
+
+   hold: shift mode before repair
+   worst slack min 0.05
+   hold: functional mode after repair
+   worst slack min 0.05
+   worst slack max 0.21
+
+Two earlier attempts on top-place-3's database had shown two faults, both
+fixed before this run. The weight store's SRAMs were hung on a buffer that
+fed only clock gates, a subtree above the flops, so the search for a leaf now
+accepts only buffers that drive flop clock pins. In the shift mode the tester
+runs ``clk_reg`` and ``clk_core`` on one edge, and their trees differ by about
+2.8 ns at the register file, so hold repair filled the functional crossing
+with delay cells, 994 in one pass, which then missed the functional crossing's
+7.41 ns bound by 3.38 ns. No flop captures those data inputs while scan_en is
+high, so the shift constraints now bound them to 20 ns without a hold check,
+by their endpoints in the register file and the register port.
+
+Global routing of top-route-1 did not converge. After 25 of its 30 extra
+passes the router's congestion reports still held 7,400 to 13,100 overflow,
+swinging from pass to pass:
+
+============== ========= ========= ========= ========= =========
+Region         Pass 5    Pass 10   Pass 15   Pass 20   Pass 25
+============== ========= ========= ========= ========= =========
+upper spine    1,712     5,157     2,062     4,936     2,577
+west column    4,831     1,403     4,840     1,757     1,650
+notch          3,819     400       937       211       5,348
+hub            532       409       446       371       3,352
+arm, u_part1   659       134       188       163       184
+============== ========= ========= ========= ========= =========
+
+The spine carries every bus between the hub and ``u_part2`` and ``u_part3``,
+and the clock trunk, past the notch's inner corner, and the nets that do not
+fit there spill over the partitions and the notch, where there is no
+capacity in their direction. The run was stopped. The next run widens the
+spine from 200 um to 320 um, holds the upper spine's placement density to
+30%, and derates Metal2 and Metal3 less at the top (0.4 and 0.3, against the
+platform's 0.65 and 0.5).

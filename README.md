@@ -8,40 +8,49 @@ source by power iteration, reporting its angle error. It is built in IHP SG13G2
 at 135 MHz as a top level, `chlorite_btp`, with four identical hardened
 covariance partitions, `cov_partition`, and 20 SRAM macros.
 
-![Placed cov_partition](runs/cov_partition_place.png)
+![Placed chlorite_btp](runs/chlorite_btp_place.png)
 
-The design is **not signed off**. The RTL, the testbench and the partition's
-placement are done. The partition has been routed to a GDS with no router
-violation and +0.28 ns of setup slack (runs/part_route.rst, from uncommitted
-flow files that this commit holds). The top is floorplanned and placed on
-provisional partition views, 1.7 to 1.9 ns short of the core period. The
-full sign-off runs of both levels are open.
+The placed top: the four partitions (dark), the arm with the snapshot buffer
+(red) on the west, the spine with the spine stages (orange), and the hub with
+the tracking loop (blue), the weight store (purple) and the result FIFO
+(green), under the notch (yellow) that the beam-steering controller takes.
+The partition alone is in [runs/cov_partition_place.png](runs/cov_partition_place.png).
+
+The design is **not signed off** at the top. `cov_partition` gives SIGNOFF
+PASS (run part-signoff-4, commit 7de0e00). The RTL is frozen at commit
+e51b1c8 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The top is placed with
+margin and went through its clock tree, but its first global route did not
+converge, and its routing, GDS and full sign-off run are open
+([runs/top_route.rst](runs/top_route.rst)).
 
 ## Targets and measured results
 
-Figures name the commit and run they come from (runs are in
-[runs/runs.rst](runs/runs.rst)). Closed means met by the figure at the stage
-named, not signed off.
+Figures name the run and commit they come from (runs are in
+[runs/runs.rst](runs/runs.rst)). Closed means met by a sign-off run, or by the
+named run where sign-off does not measure the target.
 
-| Target | Specification | Measured | Commit, run | State |
+| Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty | 7.41 ns | partition routed: WNS +0.28 ns, hold +0.04 ns; top placed: WNS -1.88 ns (estimate, provisional partition views) | work tree, part-route-3 and top-place-3 | open: no sign-off timing |
-| Register-port clock | 20 ns | not timed | - | open |
-| Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | f4307ba, bench workload | closed |
-| Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | f4307ba, bench workload | closed |
-| Full-rate grid (`grid_rate`) | at most 66,560 | 66,048 | f4307ba, bench workload | closed |
-| Power iteration (`bench_iteration_cycles`) | at most 330 | 293 | f4307ba, bench workload | closed |
-| `BEAMS` | 2 to 6 accepted (5 with this weight store), nearest 19,000 partition cells | 3 (19,879 logic cells) | 969274a, beams | closed |
-| Partition cells | 19,000 planned, 57,000 allowed at synthesis | 19,879 logic cells, 21,322 in all | 969274a, beams-3 | closed |
-| Top cells | 14,000 planned, 42,000 allowed at synthesis | 42,652 logic cells, 86,451 in all (tracking arithmetic about three quarters) | b6aaafb, top-synth | open: 652 cells over the size limit |
-| Partition utilization | 53% | 50.9% placed, 52.7% after a trial tree | 4a20470, part-place-b3 | open: final figure after routing |
-| Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 (floorplan only) | work tree, top-floorplan | open: top not routed |
-| Static IR drop | 1.5% partition, 1.0% top | not run | - | open |
-| Scan chains | four per partition, four at the top | partition: four chains of 463 to 464 flops, each ending in a lockup latch; top: not stitched | 4a20470, part-place-b3 | open |
-| Testbench on the RTL | every run passes | 10 of 10 runs pass | f4307ba, make bench | closed |
-| Coverage | 90% of lines and branches | 96.8% lines, 94.0% branches | f4307ba, make bench | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | f4307ba, make bench | closed, one survivor listed below |
-| Sign-off | SIGNOFF PASS at both levels | not run in full | - | open |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.138 ns, hold +0.037 ns; top: +0.396 ns placed, +0.21 ns after the tree (estimates before routing) | part-signoff-4, 7de0e00; top-place-5, top-route-1 | partition closed; top open |
+| Register-port clock | 20 ns | timed at the top's placement and tree only | top-route-1 | open |
+| Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
+| Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
+| Full-rate grid (`grid_rate`) | at most 66,560 | 66,048 | CI bench, df6e027 | closed |
+| Power iteration (`bench_iteration_cycles`) | at most 330 | 305 | CI bench, df6e027 | closed |
+| `BEAMS` | 2 to 6 accepted, nearest 19,000 partition cells | 3 (19,879 logic cells) | beams-3, 969274a | closed |
+| Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-4, 7de0e00 | closed |
+| Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters) | top-place-4, e51b1c8 | closed at synthesis; `size` not yet run at the top |
+| Partition utilization | 53% | 52.96% after routing | part-route-6, 7de0e00 (`make measure-cov_partition`) | closed |
+| Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | top-place-5 (`make measure-chlorite_btp`) | closed at placement |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.085% VDD, 0.075% VSS | part-signoff-4 | partition closed; top open |
+| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | worst 2.1% (Metal3 R) | part-route-4, 6b9b4c3 (`make rc-correlation`, [doc/correlation.rst](doc/correlation.rst)) | closed |
+| Setup margin of each stage | table in doc/plan.rst | partition: every stage met; top: met to placement | part-route-4 (`make margins-cov_partition`) | partition closed; top open |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 4 chains stitched, flushed on the placed netlist only | `make scan-flush-cov_partition` on part-route-4 | partition closed; top open |
+| Four-state simulation | no control output unknown after reset | 10,615 checks on the top's RTL, 7,160 on the partition's netlist, none unknown | `make four-state`, 63c1383 | closed |
+| Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
+| Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top not run in full | part-signoff-4 | open |
 
 ## Documents
 
@@ -61,17 +70,30 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's self-test, the generated-file check and its
 failing twin, the testbench with mutants and coverage through `signoff`, the
 partition's flow through global placement with its constraint, macro, supply and
-floorplan checks, and `signoff run --early` on both levels. It ends with a line
-`N passed, N failed`.
+floorplan checks, `signoff run --early` on both levels, the four-state
+simulation of the top's RTL, and the must-fail cases of the project's own
+checks. It ends with a line `N passed, N failed`.
 
 Other targets:
 
 | Target | Does |
 |---|---|
-| `make bench` | `signoff run signoff/chlorite_btp.toml --only lock,design,bench,coverage,mutants` |
+| `make bench` | `signoff run signoff/chlorite_btp.toml --only lock,design,bench,coverage,mutants,goals` |
 | `make cases` | Regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make tables` | Regenerates `rtl/sine_table.v` and `rtl/rsqrt_seed_table.v` from `scripts/gen_tables.py` |
-| `make place-cov_partition` | Synthesis, floorplan and placement of the partition; each stage saves its database under `build/flow/` |
+| `make place-cov_partition`, `make final-cov_partition` | The partition's flow to placement or to the GDS; each stage saves its database under `build/flow/` and reruns when the contents of its inputs change |
+| `make views-cov_partition` | The partition's abstract and its slow, typical and fast timing views, one corner a session |
+| `make place-chlorite_btp`, `make grt-chlorite_btp`, `make final-chlorite_btp` | The top's flow, on the partition's views |
+| `signoff run signoff/NAME.toml` | The full sign-off run of a level, after its flow has reached the GDS |
+| `make scan-flush-cov_partition`, `make scan-flush-chlorite_btp` | Scan shift simulation through every chain of the final netlist |
+| `make four-state` | Four-state simulation in Icarus of the top's RTL and the partition's netlist |
+| `make margins-BLOCK`, `make measure-BLOCK` | Setup slack of every stage against its margin; utilization, channels, clock skew and insertion |
+| `make rc-correlation` | Pre-route wire R and C against OpenRCX on the routed partition |
+| `make flat-timing` | Flat timing of the top with the partitions' netlists and parasitics |
+| `make prove-scan-out` | Structural proof of the partition's false path to `scan_out` |
+
+Each of the project's own checks has a `-bad` twin that runs it on a bad input
+from `tests/cases/` and passes only if the check fails.
 
 `build/` holds every generated database and log. It is never committed.
 
@@ -87,16 +109,22 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
 
 ## Known weaknesses and tool issues
 
-- The mutant that leaves the first stage of the register-port reset
-  synchronizer without reset survives. It only releases the register port one
-  `clk_reg` cycle earlier, and the first access after a release then takes 10
-  or 11 cycles instead of 11 or 12, inside the range that the interface
-  document gives. No test from the specification can see it.
 - Verilator misreads the out-of-range part-select that Yosys writes for a store
   at a variable offset (`x[24*lane +: 24] <= ...`), and `signoff`'s mutants check
   simulates the RTL as Yosys writes it. The weight generator therefore loads
   each lane of its word by a decoded enable. Avoid that construct in new RTL.
-- The partition's functional SDC has a false path to `scan_out`, whose only
-  loads at the top are scan inputs that the functional mode's `scan_en = 0`
-  deselects. The proof that the path is false is a top-level timing run with
-  `scan_en` held at 0, which has not been run yet.
+- The partition's functional SDC has a false path to `scan_out`. Static timing
+  cannot prove it, since OpenSTA keeps a scan flop's SCD check with its scan
+  enable held at 0, so `make prove-scan-out` proves it on the layouts: every
+  partition `scan_out` reaches only scan inputs of flops whose enable comes
+  from `scan_en`. It has been run on the placed top only.
+- Seven partition mutants survive, each without an effect at the top's ports
+  under legal inputs (runs/part_signoff.rst). The block scaler's saturation
+  constants, among them, are unreachable, since no covariance component can
+  exceed the diagonal maximum that sets the exponent.
+- The top's result and register ports sit on the die's east edge at the hub's
+  height, not on the notch's inner edge, and its scan outputs on the west and
+  east edges where the chains end.
+- The top's die is 3,223 x 3,822 um against about 3,240 x 3,520 planned: the
+  top's logic is three times its estimate, and the spine is 320 um wide for
+  the buses that run up it.
