@@ -71,3 +71,20 @@ capacity in their direction. The run was stopped. The next run widens the
 spine from 200 um to 320 um, holds the upper spine's placement density to
 30%, and derates Metal2 and Metal3 less at the top (0.4 and 0.3, against the
 platform's 0.65 and 0.5).
+
+Wider spine (top-place-6, failed)
+---------------------------------
+
+Global placement honoured the 30% density limit of the upper spine, but the
+detailed placer treats a partial blockage as a full one. It searched for 17
+minutes and then gave up on the 458 cells that global placement had left
+there, among them the sequencer's hub registers:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 458 instances:
+   [INFO DPL-0035]  u_sequencer.diag_hub\[81\]$_DFF_P_
+   [ERROR DPL-0036] Detailed placement failed.
+
+The density limit was taken out again. The wider spine and the lighter
+derating stay.

@@ -124,14 +124,6 @@ puts [format "floorplan: notch (%.2f, %.2f) to (%.2f, %.2f) blocked for placemen
 # Keep cells out of the plain channel between u_part2 and u_part3
 create_blockage -region [list $core_left [expr { $part2_y + $partition_height }] $column_right $part3_y]
 
-# Hold the upper spine's logic to a low density
-# Every bus between the hub and u_part2 or u_part3 runs up this stretch of the
-# spine, and the first global route overflowed there and at the notch's inner
-# corner. Only the spine stages' flops, placed by spine.tcl, belong here.
-create_blockage -region [list $column_right $hub_top $notch_left $core_top] -max_density $upper_spine_density
-puts [format "floorplan: upper spine (%.2f, %.2f) to (%.2f, %.2f) held to %.0f%% density" \
-  $column_right $hub_top $notch_left $core_top [expr { 100 * $upper_spine_density }]]
-
 # Place the weight store at the east end of the hub
 # The upper row stays unmirrored and the lower row is flipped, so that the pin
 # edges of both rows face the band between them.

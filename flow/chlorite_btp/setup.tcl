@@ -14,7 +14,6 @@ set core_margin_y 3.78
 # route of the top overflowed in it: about 600 buses and the clock trunk run up
 # past u_part2, and the derated vertical layers held about 530 tracks there.
 set spine_width 320.0
-set upper_spine_density 0.3
 
 # Notch for the beam-steering controller, at the northeast corner
 set notch_width 1480.0
