@@ -88,3 +88,32 @@ there, among them the sequencer's hub registers:
 
 The density limit was taken out again. The wider spine and the lighter
 derating stay.
+
+Second clock tree and global route (top-route-2)
+------------------------------------------------
+
+With the 320 um spine (top-place-7, die 3,223 x 3,822 um, commit 09b7acc) the
+placement read WNS +0.308 ns. The tree repaired to +0.06 ns with hold +0.05 ns
+in both modes, and global routing converged with no overflow. Repair at global
+route left setup at 0.00 ns and hold at +0.04 ns, and antenna repair cleared
+all 551 violations in five passes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          569689        179023           31.42%             0 /  0 /  0
+   Metal3          745387        204463           27.43%             0 /  0 /  0
+   Metal4          776137        126465           16.29%             0 /  0 /  0
+   Metal5          898634         57072            6.35%             0 /  0 /  0
+   TopMetal1       136302          8164            5.99%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 5196664 um
+   worst slack max 0.00
+   worst slack min 0.04
+
+=============== ============ =========== ============ ==============
+Stage           Setup (ns)   TNS (ns)    Hold (ns)    Margin (ns)
+=============== ============ =========== ============ ==============
+placement       +0.308       0.00        -            -0.37
+clock tree      +0.06        0.00        +0.05        0.00
+global route    0.00         0.00        +0.04        -0.20
+=============== ============ =========== ============ ==============
