@@ -48,12 +48,12 @@ First review
      - medium
      - ``scan_out`` driven from inside a partition, whose clock is early by its insertion delay, spreads the test-port registers beyond the port-clock check.
      - Every top chain ends in a top-level flop beside its ``scan_out`` pin.
-     - top ``shift`` timing in the sign-off run and the scan shift simulation (not yet run)
+     - the partition's chains flushed on its routed netlist (``make scan-flush-cov_partition``); the top's shift timing met at its global route (top-route-2); the top's sign-off run and its flush on the final netlist are still open
    * - R7
      - medium
      - 514 snapshot pins on a 200 to 280 um arm take 83 to 90% of the pin slots.
      - The arm is at least 400 um tall, growth goes into width, and no Metal5 strap runs in the pin band.
-     - top floorplan and global route (not yet run)
+     - top floorplan and global route, with no overflow in the arm (top-route-2)
    * - R8
      - medium
      - Eight 30-bit squarers for the norm would add about 12,000 cells.
@@ -78,7 +78,7 @@ First review
      - low
      - A routing blockage along the SRAM pin edge would make the Metal2 pins unreachable.
      - The band is a placement keep-out only.
-     - floorplan check in CI (routing not yet run)
+     - floorplan check in CI, and the partition's sign-off routing check (part-signoff-4)
    * - R13
      - low
      - The read lead in the loop budget was counted as five cycles.

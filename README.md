@@ -19,8 +19,9 @@ The partition alone is in [runs/cov_partition_place.png](runs/cov_partition_plac
 The design is **not signed off** at the top. `cov_partition` gives SIGNOFF
 PASS (run part-signoff-4, commit 7de0e00). The RTL is frozen at commit
 e51b1c8 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The top is placed with
-margin and went through its clock tree, but its first global route did not
-converge, and its routing, GDS and full sign-off run are open
+margin, and with a spine widened to 320 um it passed its clock tree and global
+route with no overflow and every stage margin met (top-route-2, commit
+09b7acc). Its detailed routing, GDS and full sign-off run are open
 ([runs/top_route.rst](runs/top_route.rst)).
 
 ## Targets and measured results
@@ -31,7 +32,7 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.138 ns, hold +0.037 ns; top: +0.396 ns placed, +0.21 ns after the tree (estimates before routing) | part-signoff-4, 7de0e00; top-place-5, top-route-1 | partition closed; top open |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.138 ns, hold +0.037 ns; top: +0.308 ns placed, 0.00 ns and hold +0.04 ns at global route (estimates before routing) | part-signoff-4, 7de0e00; top-place-7, top-route-2, 09b7acc | partition closed; top open |
 | Register-port clock | 20 ns | timed at the top's placement and tree only | top-route-1 | open |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
@@ -44,7 +45,7 @@ named run where sign-off does not measure the target.
 | Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | top-place-5 (`make measure-chlorite_btp`) | closed at placement |
 | Static IR drop | 1.5% partition, 1.0% top | partition 0.085% VDD, 0.075% VSS | part-signoff-4 | partition closed; top open |
 | Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | worst 2.1% (Metal3 R) | part-route-4, 6b9b4c3 (`make rc-correlation`, [doc/correlation.rst](doc/correlation.rst)) | closed |
-| Setup margin of each stage | table in doc/plan.rst | partition: every stage met; top: met to placement | part-route-4 (`make margins-cov_partition`) | partition closed; top open |
+| Setup margin of each stage | table in doc/plan.rst | partition: every stage met; top: placement +0.308, tree +0.06, global route 0.00 ns, all met | part-route-4 (`make margins-cov_partition`); top-route-2 | partition closed; top open past global route |
 | Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 4 chains stitched, flushed on the placed netlist only | `make scan-flush-cov_partition` on part-route-4 | partition closed; top open |
 | Four-state simulation | no control output unknown after reset | 10,615 checks on the top's RTL, 7,160 on the partition's netlist, none unknown | `make four-state`, 63c1383 | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
