@@ -117,3 +117,37 @@ placement       +0.308       0.00        -            -0.37
 clock tree      +0.06        0.00        +0.05        0.00
 global route    0.00         0.00        +0.04        -0.20
 =============== ============ =========== ============ ==============
+
+The scan flush was run on a netlist written from the global-routed database
+(``5_1_grt.odb``) with the routed partition's netlist, since the final
+netlist did not exist yet:
+
+.. code-block:: text
+
+   scan_flush: chain 0: netlist 3579, measured 3579
+   scan_flush: chain 1: netlist 3579, measured 3579
+   scan_flush: chain 2: netlist 3579, measured 3579
+   scan_flush: chain 3: netlist 3667, measured 3667
+   scan_flush: PASS, 4 chains of 3579, 3579, 3579, 3667 flops
+
+Each top chain runs through the four partitions' chain of the same index and
+then through the top's own segment, as the plan describes. Chain 3 is longer
+by the 84 register-port flops and its lockup latch.
+
+Clock figures of top-route-2 at global route, from ``make
+measure-chlorite_btp MEASURE_STAGE=grt`` (propagated clocks, global-route
+estimates):
+
+============================================ ================= =================
+Figure                                       Slow corner       Fast corner
+============================================ ================= =================
+clk_core insertion, top registers (ns)       4.158 to 4.647    1.975 to 2.193
+clk_core spread, top registers (ns)          0.489             0.218
+partition flops after the top's mean (ns)    +0.077 to +0.185  +0.105 to +0.202
+weight-store SRAM clocks after the mean (ns) +0.051 to +0.064  +0.014 to +0.052
+clk_reg insertion (ns)                       1.138 to 1.249    0.495 to 0.548
+============================================ ================= =================
+
+The tree builder balanced each partition's clock pin by the insertion delay
+of its timing view, so the partitions' flops land within 0.2 ns of the top's.
+The plain channel between ``u_part2`` and ``u_part3`` measures 37.80 um.
