@@ -7,36 +7,37 @@ global router's, and DRC counts the detailed router's markers. Area is the
 placed standard cells and macros. A dash means the stage does not give the
 figure. Each run that decided something has its own record in this folder.
 
-================== ========= ============ ======== ========== ========= ======== === ========== =================
-Run                Commit    Stage        WNS (ns) TNS (ns)   Hold (ns) Overflow DRC Area (um2) Record
-================== ========= ============ ======== ========== ========= ======== === ========== =================
-beams-2 to beams-5 969274a   synthesis    -        -          -         -        -   see record beams.rst
-part-place-b3      4a20470   placement    +0.219   0.00       -         -        -   709,568    part_place.rst
-top-synth          work tree synthesis    -        -          -         -        -   see record top_synth.rst
-top-floorplan      work tree floorplan    -17.27   -17,923.51 -         -        -   6,669,696  top_floorplan.rst
-top-place-1        work tree placement    -1.72    -135.47    -         -        -   6,752,113  top_place.rst
-top-place-2        work tree placement    -1.70    -134.33    -         -        -   6,761,069  top_place.rst
-top-place-3        work tree placement    -1.88    -163.01    -         44,781   -   6,761,442  top_place.rst
-part-route-1       work tree clock tree   +0.09    0.00       +0.05     -        -   729,819    part_route.rst
-part-route-1       work tree global route -0.16    -0.36      +0.05     0        -   734,453    part_route.rst
-part-route-1       work tree final        +0.202   0.00       -0.072    -        0   735,618    part_route.rst
-part-route-2       work tree global route -0.07    -0.14      +0.05     0        -   -          part_route.rst
-part-route-3       work tree clock tree   +0.01    0.00       +0.05     -        -   731,606    part_route.rst
-part-route-3       work tree global route -0.07    -0.21      +0.05     0        -   736,694    part_route.rst
-part-route-3       work tree final        +0.28    0.00       +0.04     -        0   737,514    part_route.rst
-part-signoff-1     f19ba0b   sign-off     +0.370   0.00       +0.032    -        0   737,514    part_signoff.rst
-part-route-4       6b9b4c3   placement    +0.409   0.00       -         -        -   -          part_signoff.rst
-part-route-4       6b9b4c3   clock tree   +0.180   0.00       -         -        -   -          part_signoff.rst
-part-route-4       6b9b4c3   global route -0.050   -          -         0        -   -          part_signoff.rst
-part-signoff-2     6b9b4c3   sign-off     +0.170   0.00       +0.053    -        0   -          part_signoff.rst
-part-signoff-3     e51b1c8   sign-off     +0.152   0.00       +0.043    -        0   736,013    part_signoff.rst
-top-place-4        e51b1c8   placement    +0.541   0.00       -         -        -   -          top_place.rst
-part-signoff-4     7de0e00   sign-off     +0.138   0.00       +0.037    -        0   353,637    part_signoff.rst
-top-place-5        7de0e00   placement    +0.396   0.00       -         -        -   -          top_route.rst
-top-route-1        7de0e00   clock tree   +0.21    -          +0.05     -        -   -          top_route.rst
-top-route-1        7de0e00   global route -        -          -         13,111   -   -          top_route.rst
-top-place-6        5e3caa3   placement    failed   -          -         -        -   -          top_route.rst
-top-place-7        09b7acc   placement    +0.308   0.00       -         -        -   -          top_route.rst
-top-route-2        09b7acc   clock tree   +0.06    0.00       +0.05     -        -   -          top_route.rst
-top-route-2        09b7acc   global route 0.00     0.00       +0.04     0        -   -          top_route.rst
-================== ========= ============ ======== ========== ========= ======== === ========== =================
+================== ========= ============== ======== ========== ========= ======== === ========== =================
+Run                Commit    Stage          WNS (ns) TNS (ns)   Hold (ns) Overflow DRC Area (um2) Record
+================== ========= ============== ======== ========== ========= ======== === ========== =================
+beams-2 to beams-5 969274a   synthesis      -        -          -         -        -   see record beams.rst
+part-place-b3      4a20470   placement      +0.219   0.00       -         -        -   709,568    part_place.rst
+top-synth          work tree synthesis      -        -          -         -        -   see record top_synth.rst
+top-floorplan      work tree floorplan      -17.27   -17,923.51 -         -        -   6,669,696  top_floorplan.rst
+top-place-1        work tree placement      -1.72    -135.47    -         -        -   6,752,113  top_place.rst
+top-place-2        work tree placement      -1.70    -134.33    -         -        -   6,761,069  top_place.rst
+top-place-3        work tree placement      -1.88    -163.01    -         44,781   -   6,761,442  top_place.rst
+part-route-1       work tree clock tree     +0.09    0.00       +0.05     -        -   729,819    part_route.rst
+part-route-1       work tree global route   -0.16    -0.36      +0.05     0        -   734,453    part_route.rst
+part-route-1       work tree final          +0.202   0.00       -0.072    -        0   735,618    part_route.rst
+part-route-2       work tree global route   -0.07    -0.14      +0.05     0        -   -          part_route.rst
+part-route-3       work tree clock tree     +0.01    0.00       +0.05     -        -   731,606    part_route.rst
+part-route-3       work tree global route   -0.07    -0.21      +0.05     0        -   736,694    part_route.rst
+part-route-3       work tree final          +0.28    0.00       +0.04     -        0   737,514    part_route.rst
+part-signoff-1     f19ba0b   sign-off       +0.370   0.00       +0.032    -        0   737,514    part_signoff.rst
+part-route-4       6b9b4c3   placement      +0.409   0.00       -         -        -   -          part_signoff.rst
+part-route-4       6b9b4c3   clock tree     +0.180   0.00       -         -        -   -          part_signoff.rst
+part-route-4       6b9b4c3   global route   -0.050   -          -         0        -   -          part_signoff.rst
+part-signoff-2     6b9b4c3   sign-off       +0.170   0.00       +0.053    -        0   -          part_signoff.rst
+part-signoff-3     e51b1c8   sign-off       +0.152   0.00       +0.043    -        0   736,013    part_signoff.rst
+top-place-4        e51b1c8   placement      +0.541   0.00       -         -        -   -          top_place.rst
+part-signoff-4     7de0e00   sign-off       +0.138   0.00       +0.037    -        0   353,637    part_signoff.rst
+top-place-5        7de0e00   placement      +0.396   0.00       -         -        -   -          top_route.rst
+top-route-1        7de0e00   clock tree     +0.21    -          +0.05     -        -   -          top_route.rst
+top-route-1        7de0e00   global route   -        -          -         13,111   -   -          top_route.rst
+top-place-6        5e3caa3   placement      failed   -          -         -        -   -          top_route.rst
+top-place-7        09b7acc   placement      +0.308   0.00       -         -        -   -          top_route.rst
+top-route-2        09b7acc   clock tree     +0.06    0.00       +0.05     -        -   -          top_route.rst
+top-route-2        09b7acc   global route   0.00     0.00       +0.04     0        -   -          top_route.rst
+top-route-2        09b7acc   detailed route -        -          -         -        4   -          top_route.rst
+================== ========= ============== ======== ========== ========= ======== === ========== =================

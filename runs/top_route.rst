@@ -151,3 +151,26 @@ clk_reg insertion (ns)                       1.138 to 1.249    0.495 to 0.548
 The tree builder balanced each partition's clock pin by the insertion delay
 of its timing view, so the partitions' flops land within 0.2 ns of the top's.
 The plain channel between ``u_part2`` and ``u_part3`` measures 37.80 um.
+
+Detailed routing (top-route-2)
+------------------------------
+
+Detailed routing of top-route-2 (8 threads) converged in 29 minutes, from
+26,191 violations after the first pass through 10,369, 9,359, 254 and 54 to 4,
+which the router's last passes did not remove. The flow's antenna check then
+found 107 violations on the routed layout, which the global router's repair
+met with 170 diodes, and every round of repair reroutes:
+
+========================= ============= =========== ================
+Round                     Antenna found Diodes      DRC after reroute
+========================= ============= =========== ================
+detailed route            -             -           4
+antenna repair 1          107           170         5
+antenna repair 2          17            21          7
+antenna repair 3          5             7           (running)
+========================= ============= =========== ================
+
+The run was still in its antenna rounds when this record was written, so the
+top has no final database, GDS or extracted timing yet, and its sign-off run,
+flat timing and final-netlist scan flush have not been made. The router's
+remaining markers have not been read.

@@ -21,8 +21,11 @@ PASS (run part-signoff-4, commit 7de0e00). The RTL is frozen at commit
 e51b1c8 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The top is placed with
 margin, and with a spine widened to 320 um it passed its clock tree and global
 route with no overflow and every stage margin met (top-route-2, commit
-09b7acc). Its detailed routing, GDS and full sign-off run are open
-([runs/top_route.rst](runs/top_route.rst)).
+09b7acc). Its detailed routing converged to 4 router markers and was in
+its antenna-repair rounds when this was written, so the top has no GDS and no
+sign-off run yet ([runs/top_route.rst](runs/top_route.rst)). These are the
+next work, with the top's flat timing and its scan flush on the final
+netlist.
 
 ## Targets and measured results
 
@@ -40,18 +43,18 @@ named run where sign-off does not measure the target.
 | Power iteration (`bench_iteration_cycles`) | at most 330 | 305 | CI bench, df6e027 | closed |
 | `BEAMS` | 2 to 6 accepted, nearest 19,000 partition cells | 3 (19,879 logic cells) | beams-3, 969274a | closed |
 | Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-4, 7de0e00 | closed |
-| Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters) | top-place-4, e51b1c8 | closed at synthesis; `size` not yet run at the top |
+| Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
 | Partition utilization | 53% | 52.96% after routing | part-route-6, 7de0e00 (`make measure-cov_partition`) | closed |
 | Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | top-place-5 (`make measure-chlorite_btp`) | closed at placement |
 | Static IR drop | 1.5% partition, 1.0% top | partition 0.085% VDD, 0.075% VSS | part-signoff-4 | partition closed; top open |
 | Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | worst 2.1% (Metal3 R) | part-route-4, 6b9b4c3 (`make rc-correlation`, [doc/correlation.rst](doc/correlation.rst)) | closed |
 | Setup margin of each stage | table in doc/plan.rst | partition: every stage met; top: placement +0.308, tree +0.06, global route 0.00 ns, all met | part-route-4 (`make margins-cov_partition`); top-route-2 | partition closed; top open past global route |
-| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 4 chains stitched, flushed on the placed netlist only | `make scan-flush-cov_partition` on part-route-4 | partition closed; top open |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed on the global-routed netlist | `make scan-flush-cov_partition`, part-route-4; scan flush of top-route-2 | partition closed; top open until the final netlist |
 | Four-state simulation | no control output unknown after reset | 10,615 checks on the top's RTL, 7,160 on the partition's netlist, none unknown | `make four-state`, 63c1383 | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top not run in full | part-signoff-4 | open |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top: `size` PASS (51,044 synthesized cells with buffers, 40,107 logic), the rest not run | part-signoff-4; top-place-7 | open at the top |
 
 ## Documents
 
