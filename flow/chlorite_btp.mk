@@ -33,6 +33,12 @@ $(TOP_SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	! grep -q '"6.4e-14"' $@
 
 # Stages of the top, with the block stages' rules
+# The top's route stage ends with the metal-only ECO of the router's last markers.
+chlorite_btp_ROUTE_ECO := 1
+# The GDS merge takes the routed partition's GDS beside the weight store's SRAM.
+# Its content enters the hash of the top's final stage.
+TOP_MERGED_GDS := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(PARTITION_BASE)/6_final.gds
+chlorite_btp_GDS_ARGS = ADDITIONAL_GDS="$(TOP_MERGED_GDS)"
 $(eval $(call block_stages,chlorite_btp))
 
 # Extra inputs of the top's stages, which enter their hashes
@@ -40,7 +46,9 @@ $(chlorite_btp_STAMPS)/synth.hash: $(TOP_PARTITION_VIEWS) $(TOP_SRAM_LIBS) $(FLO
   $(PROJECT_DIR)/designs/cov_partition.json
 $(chlorite_btp_STAMPS)/floorplan.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, util.tcl spine.tcl pdn_done.tcl)
 $(chlorite_btp_STAMPS)/place.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, resize.tcl scan.tcl)
-$(chlorite_btp_STAMPS)/grt.hash: $(FLOW_DIR)/chlorite_btp/partition_diodes.tcl
+$(chlorite_btp_STAMPS)/grt.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, partition_diodes.tcl sram_edges.tcl)
+$(chlorite_btp_STAMPS)/route.hash: $(FLOW_DIR)/tech/eco_drc.tcl
+$(chlorite_btp_STAMPS)/final.hash: $(TOP_MERGED_GDS)
 
 # Constraints of the top on its synthesized netlist, before placement
 .PHONY: early-chlorite_btp

@@ -86,13 +86,20 @@ $$($(1)_STAMPS)/grt: $$($(1)_STAMPS)/grt.hash
 	$$(call orfs,$(1)) do-grt
 	cp $$< $$@
 
+# A level that sets $(1)_ROUTE_ECO mends the router's last markers by a
+# metal-only ECO (flow/tech/eco_drc.tcl) before fill.
 $$($(1)_STAMPS)/route: $$($(1)_STAMPS)/route.hash
-	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call orfs,$(1)) do-5_2_route
+	$$(if $$($(1)_ROUTE_ECO),$$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/tech/eco_drc.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	  ECO_ODB=$$($(1)_RESULTS)/5_2_route.odb \
+	  ECO_DRC=$(FLOW_BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base/5_route_drc.rpt)
+	$$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $$< $$@
 
+# A level that sets $(1)_GDS_ARGS gives the GDS merge its own inputs.
 $$($(1)_STAMPS)/final: $$($(1)_STAMPS)/final.hash
 	$$(call orfs,$(1)) do-finish
-	$$(call orfs,$(1)) do-gds
+	$$(call orfs,$(1)) do-gds $$($(1)_GDS_ARGS)
 	cp $$< $$@
 
 # Timing views, one session a corner, and the abstract

@@ -58,3 +58,6 @@ puts "partition_diodes: $inputs diodes at partition inputs, $sinks beside gates 
 global_connect
 detailed_placement {*}$::env(LEGALIZE_ARGS)
 check_placement -verbose
+
+# Keep Metal4 signal wires clear of the SRAMs' supply stripes at their back edges
+source [file dirname [info script]]/sram_edges.tcl

@@ -15,7 +15,10 @@ detailed_placement {*}$::env(LEGALIZE_ARGS)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # Add diodes where the global routes break the antenna rules
-repair_antennas -iterations 5
+# The margin of 30% leaves fewer violations for the rounds after detailed
+# routing: without it, run top-route-2 found 107 after its first detailed
+# route and still 5 after the third round of repair, each round 8 minutes.
+repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
