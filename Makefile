@@ -2,6 +2,9 @@
 
 SIGNOFF_THREADS := 8
 
+# Python with the klayout module, for the layout generators
+PYTHON_EXE ?= python3
+
 .PHONY: all ci cases tables check-generated check-generated-bad model-test bench early-cov_partition
 
 all: bench

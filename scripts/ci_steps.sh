@@ -38,6 +38,7 @@ step four-state-check-fails make four-state-bad
 step scan-flush-check-fails make scan-flush-bad
 step margins-check-fails make margins-bad
 step measure-check-fails make measure-bad
+step antenna-check-fails make strict-antenna-bad
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -75,3 +75,27 @@ flat-timing-bad: $(FLAT_NETLISTS) $(TOP_SRAM_LIBS)
 	@grep -q '^flat_timing: FAIL .* driven nets have no parasitics' $(FLAT_OUT)/bad/func_slow.log || \
 	  { echo "flat-timing-bad: the check failed, but not on the missing parasitics"; exit 1; }
 	@echo "flat-timing-bad: the check failed on the missing parasitics, as it must"
+
+# Strict antenna check of a level's GDS
+# A copy of the kit's antenna deck, made at run time, counts a diode for a
+# layer only when the layers up to that one join it (scripts/strict_antenna.py).
+ANTENNA_OUT := $(PROJECT_DIR)/build/antenna
+ANTENNA_THREADS := 4
+.PHONY: strict-antenna-cov_partition strict-antenna-chlorite_btp strict-antenna-bad
+strict-antenna-cov_partition strict-antenna-chlorite_btp: strict-antenna-%:
+	python3 $(PROJECT_DIR)/scripts/strict_antenna.py --gds $($*_RESULTS)/6_final.gds --top $* \
+	  --out $(ANTENNA_OUT)/$* --threads $(ANTENNA_THREADS)
+
+# The check must fail on a gate whose diode only Metal3 joins
+strict-antenna-bad:
+	@echo "strict-antenna-bad: checking tests/cases/antenna_bad, which must fail on gate B at Metal2"
+	@mkdir -p $(ANTENNA_OUT)/bad
+	@rm -f $(ANTENNA_OUT)/bad/passed
+	$(PYTHON_EXE) $(PROJECT_DIR)/tests/cases/antenna_bad/make_gds.py $(ANTENNA_OUT)/bad/antenna_bad.gds
+	@{ python3 $(PROJECT_DIR)/scripts/strict_antenna.py --gds $(ANTENNA_OUT)/bad/antenna_bad.gds \
+	  --top ANTENNA_BAD --out $(ANTENNA_OUT)/bad --threads 2 && touch $(ANTENNA_OUT)/bad/passed; } \
+	  2>&1 | tee $(ANTENNA_OUT)/bad/check.log
+	@if [ -e $(ANTENNA_OUT)/bad/passed ]; then echo "strict-antenna-bad: the check passed a bad layout"; exit 1; fi
+	@grep -q '^FAIL  Ant.b_Metal2 .* polygon: (60.25,0;' $(ANTENNA_OUT)/bad/strict_antenna.txt || \
+	  { echo "strict-antenna-bad: the check failed, but not on gate B at Metal2"; exit 1; }
+	@echo "strict-antenna-bad: the check failed on gate B at Metal2, as it must"
