@@ -217,7 +217,6 @@ module chlorite_btp #(
   ) u_register_file (
     .clk_core         (clk_core),
     .rst_core_n       (core_reset_n),
-    .rst_core_raw_n   (rst_core_n),
     .test_mode        (test_mode),
     .req_level        (req_level),
     .hold_write       (hold_write),

@@ -4,7 +4,6 @@ module register_file #(
 ) (
   input  wire         clk_core,
   input  wire         rst_core_n,
-  input  wire         rst_core_raw_n,
   input  wire         test_mode,
   input  wire         req_level,
   input  wire         hold_write,
@@ -61,9 +60,8 @@ module register_file #(
   );
 
   // Hold the reset flag for eight cycles after the release
-  // The raw reset sets the flag so that it rises with the reset itself. Its
-  // asynchronous release is harmless, because the flop's input stays 1 until
-  // the counter, held by the synchronized reset, has run.
+  // The synchronized reset sets the flag, and asserts with the reset pin
+  // itself; the counter and the flag are released on the same clk_core edge.
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n)
       release_count <= 3'd0;
@@ -71,8 +69,8 @@ module register_file #(
       release_count <= release_count + 3'd1;
   end
 
-  always @(posedge clk_core or negedge rst_core_raw_n) begin
-    if (!rst_core_raw_n)
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
       core_reset_flag <= 1'b1;
     else if (release_count == 3'd7)
       core_reset_flag <= 1'b0;
