@@ -21,6 +21,19 @@ lef = "build/flow/cov_partition/views/cov_partition.lef"
 gds = "build/flow/cov_partition/results/ihp-sg13g2/cov_partition/base/6_final.gds"
 lib = { slow = "build/flow/cov_partition/views/cov_partition_slow.lib", typical = "build/flow/cov_partition/views/cov_partition_typ.lib", fast = "build/flow/cov_partition/views/cov_partition_fast.lib" }
 
+# Scan stitched by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's four chains, their end flops beside scan_out and the lockup latch of chain 3 are stitched by the flow after synthesis, through the partitions' chains"
+
+# Scan lockup latch of the top
+[[allow]]
+what = "latch"
+names = ["scan_lockup_register_*"]
+reason = "top chain 3 passes from the register-port flops on clk_reg to the core flops on clk_core through a lockup latch, open on the low phase of the last clk_reg flop's clock"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chlorite_btp.func.sdc"]

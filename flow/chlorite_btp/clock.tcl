@@ -105,6 +105,13 @@ dict for {inst pins} $sram_clocks {
 }
 global_connect
 
+# Buffer the clock wires that the tree builder left long
+# In run top-route-3 a net of the tree's eighth level ran 600 um from the hub
+# into the spine to two flops, whose clock pins then had 286 ps of slew at the
+# typical corner, against sign-off's 150 ps.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 300
+
 # Time with the built tree and repair from the committed constraints
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

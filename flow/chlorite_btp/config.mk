@@ -52,6 +52,9 @@ export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib \
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/cov_partition.lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 
+# Wire parasitics before routing, scaled for each corner as sign-off extracts them
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/rc_corners.tcl
+
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
@@ -96,8 +99,17 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Hold margin: run top-route-3 left +0.05 ns in the flow and missed by up to
+# 0.010 ns at sign-off, on a path from a partition output into a spine flop.
+export HOLD_SLACK_MARGIN = 0.08
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/chlorite_btp.shift.sdc
+
+# Slew and capacitance margins of every repair
+# Detailed routing lengthens the long spine and weight-store wires beyond
+# their global routes: in run top-route-3, 30 pins ended over their slew
+# limit and 5 over their capacitance limit in the flow's own final report.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 15
 
 # Global route
 # Diodes go beside the partitions' pins first. Repair and antenna repair run

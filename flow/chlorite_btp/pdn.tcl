@@ -13,9 +13,13 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Keep the Metal5 straps out of the snapshot pin band across the arm
+# Keep the Metal5 straps out of the snapshot pins' escape, at the arm's west edge
 # The obstruction stands only while the grid is built. pdn_done.tcl removes
-# it, so that the snapshot wires can leave their Metal5 pins eastwards.
+# it, so that the snapshot wires can leave their Metal5 pins eastwards. It
+# blocks the stacked vias from the rails to TopMetal1 as well, so it covers
+# only the first 60 um, up to the second column of TopMetal1 straps: run
+# top-route-3, with the band clear across the whole arm, left its rails there
+# without vias and fed from the spine, and dropped 3.4% of VDD.
 set band_bottom {}
 set band_top {}
 foreach term [$block getBTerms] {
@@ -28,11 +32,11 @@ foreach term [$block getBTerms] {
 if { [llength $band_bottom] == 0 } {
   error "pdn: no snap_* port found"
 }
-set arm_right [[[$block findInst u_part0] getBBox] xMax]
+set escape_right [expr { [[$block getCoreArea] xMin] + 60 * [$block getDbUnitsPerMicron] }]
 set margin [expr { 5 * [$block getDbUnitsPerMicron] }]
 set ::snapshot_strap_gap [odb::dbObstruction_create $block [$tech findLayer Metal5] \
   [[$block getCoreArea] xMin] [expr { [tcl::mathfunc::min {*}$band_bottom] - $margin }] \
-  $arm_right [expr { [tcl::mathfunc::max {*}$band_top] + $margin }]]
+  $escape_right [expr { [tcl::mathfunc::max {*}$band_top] + $margin }]]
 
 # Give TopMetal2 tracks while the grid is built
 # pdngen puts every strap on a track, and the platform gives TopMetal2 none

@@ -1,6 +1,54 @@
 # Chlorite-BTP repair at global route
 
 source [file dirname [info script]]/hold.tcl
+source [file dirname [info script]]/setup.tcl
+
+# Buffer every SRAM input whose driver stands far from its pin
+# Run top-route-3 drove the weight store's data and enable pins from up to
+# 700 um away, and its final layout had 13 SRAM pins over the macro's slew
+# limit at the fast corner (0.38 ns) and A_REN at 1.33 ns against 0.60 at the
+# slow one. As in the partition, a buffer beside the pin, just beyond the
+# placement keep-out in front of the pin edge, takes the macro's load off the
+# long wire.
+set sram_input_reach 300.0
+set sram_input_buffer sg13g2_buf_4
+set sram_input_offset [expr { $keepout_depth + 5.0 }]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Legalize once first, so that insert_buffer finds the detailed placer's grid
+detailed_placement {*}$::env(LEGALIZE_ARGS)
+set far_input [expr { round($sram_input_reach * $dbu) }]
+set buffered 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $sram_master } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set driver_box [$driver getBBox]
+    set distance [expr { abs([$pin_box xCenter] - [$driver_box xCenter]) + abs([$pin_box yCenter] - [$driver_box yCenter]) }]
+    if { $distance <= $far_input } {
+      continue
+    }
+    # Start the buffer beyond the keep-out, since the legalizer stops on a point inside the macro
+    set macro_box [$inst getBBox]
+    set step [expr { [$pin_box yCenter] < ([$macro_box yMin] + [$macro_box yMax]) / 2 ? -$sram_input_offset : $sram_input_offset }]
+    incr buffered
+    insert_buffer -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+      -buffer_cell $sram_input_buffer -buffer_name sram_input_buffer_$buffered -net_name sram_input_net_$buffered \
+      -location [list [expr { [$pin_box xCenter] / double($dbu) }] [expr { [$pin_box yCenter] / double($dbu) + $step }]]
+  }
+}
+puts "route: $buffered SRAM inputs buffered beside their pins"
 
 # Repair with global-route parasitics, hold in both modes
 estimate_parasitics -global_routing

@@ -1,0 +1,58 @@
+# Wire parasitics of the top before routing, one set for each corner
+
+# Sign-off times the slow corner on extracted capacitance 12% above nominal
+# and the fast corner on 12% below (the kit's maximum and minimum RC, its SPEF
+# C_UNIT of 1.12 and 0.88 pF), while the platform's values, correlated with
+# OpenRCX's nominal extraction (flow/tech/setRC.tcl), serve every corner. At
+# the partition's scale the difference fit in the margins. At the top's, run
+# top-route-3 met setup by +0.05 ns in the flow and missed it by -0.43 ns at
+# sign-off, with 32 pins over their capacitance limit that the flow saw under
+# it. The platform's values are read here, and set again for each corner with
+# the capacitance scaled; resistance is the same in every corner.
+
+set rc_corner_scale [dict create slow 1.12 fast 0.88]
+set platform_rc $::env(PLATFORM_DIR)/setRC.tcl
+if { ![file exists $platform_rc] } {
+  error "rc_corners: no platform RC file $platform_rc"
+}
+
+# Read the platform's calls without applying them
+set ::rc_corner_calls {}
+rename set_layer_rc rc_corners_set_layer_rc
+rename set_wire_rc rc_corners_set_wire_rc
+proc set_layer_rc { args } { lappend ::rc_corner_calls [list rc_corners_set_layer_rc $args] }
+proc set_wire_rc { args } { lappend ::rc_corner_calls [list rc_corners_set_wire_rc $args] }
+set read_error [catch { source $platform_rc } message]
+rename set_layer_rc {}
+rename set_wire_rc {}
+rename rc_corners_set_layer_rc set_layer_rc
+rename rc_corners_set_wire_rc set_wire_rc
+if { $read_error } {
+  error "rc_corners: $platform_rc: $message"
+}
+if { [llength $::rc_corner_calls] == 0 } {
+  error "rc_corners: $platform_rc sets no wire parasitics"
+}
+
+# Apply them for each corner, with the capacitance scaled
+set scaled 0
+foreach call $::rc_corner_calls {
+  lassign $call command arguments
+  set command [string map {rc_corners_ {}} $command]
+  dict for {corner scale} $rc_corner_scale {
+    set corner_args {}
+    set next_is_cap 0
+    foreach word $arguments {
+      if { $next_is_cap } {
+        set word [expr { $word * $scale }]
+        set next_is_cap 0
+        incr scaled
+      } elseif { $word in {-capacitance -h_capacitance -v_capacitance} } {
+        set next_is_cap 1
+      }
+      lappend corner_args $word
+    }
+    $command {*}$corner_args -corner $corner
+  }
+}
+puts "rc_corners: [llength $::rc_corner_calls] platform settings applied per corner, $scaled capacitances scaled ([join [dict values $rc_corner_scale] {, }])"
