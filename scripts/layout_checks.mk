@@ -33,8 +33,14 @@ FLAT_OUT := $(PROJECT_DIR)/build/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_INSTANCES := u_part0 u_part1 u_part2 u_part3
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
-FLAT_BLOCK_SPEF ?= $(cov_partition_RESULTS)/6_final.spef
+# Parasitics of each corner as sign-off extracts them (maximum RC at the slow
+# corner, minimum at the fast), from each level's last full sign-off run. The
+# flow's own 6_final.spef is nominal, and timed the top's slow corner 0.48 ns
+# better than sign-off in run top-signoff-1.
+FLAT_TOP_PARASITICS ?= $(PROJECT_DIR)/build/signoff/chlorite_btp/parasitics
+FLAT_BLOCK_PARASITICS ?= $(PROJECT_DIR)/build/signoff/cov_partition/parasitics
+flat_spef_name_slow := slow_1p08V_125C.spef
+flat_spef_name_fast := fast_1p32V_m40C.spef
 flat_liberty_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(TOP_SRAM_VIEWS)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -53,7 +59,8 @@ $(FLAT_OUT)/netlists/cov_partition.v: $(cov_partition_RESULTS)/6_final.odb
 # One mode at one corner: $(call flat_run,MODE,CORNER,PARTITION_SPEF,OUT)
 flat_run = mkdir -p $(4); { FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY="$(flat_liberty_$(2))" \
   FLAT_SDC=$(PROJECT_DIR)/constraints/chlorite_btp.$(1).sdc \
-  FLAT_TOP=chlorite_btp FLAT_TOP_NETLIST=$(FLAT_OUT)/netlists/chlorite_btp.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_TOP=chlorite_btp FLAT_TOP_NETLIST=$(FLAT_OUT)/netlists/chlorite_btp.v \
+  FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(flat_spef_name_$(2)) \
   FLAT_BLOCK=cov_partition FLAT_BLOCK_NETLIST=$(FLAT_OUT)/netlists/cov_partition.v FLAT_BLOCK_SPEF=$(3) \
   FLAT_BLOCK_VIEW=$(cov_partition_VIEWS)/cov_partition_$(2).lib FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_OUT=$(4) \
   sta -no_init -no_splash -exit $(PROJECT_DIR)/scripts/flat_timing.tcl || touch $(4)/failed; } 2>&1 | tee $(4)/$(1)_$(2).log
@@ -62,7 +69,7 @@ flat_run = mkdir -p $(4); { FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY="$(flat
 flat-timing: $(FLAT_NETLISTS) $(TOP_SRAM_LIBS)
 	@rm -f $(FLAT_OUT)/failed
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	  $(call flat_run,$(mode),$(corner),$(FLAT_BLOCK_SPEF),$(FLAT_OUT));))
+	  $(call flat_run,$(mode),$(corner),$(FLAT_BLOCK_PARASITICS)/$(flat_spef_name_$(corner)),$(FLAT_OUT));))
 	@if [ -e $(FLAT_OUT)/failed ]; then echo "flat-timing: FAILED, logs in $(FLAT_OUT)"; exit 1; fi
 	@echo "flat-timing: passed in every mode and corner"
 
