@@ -1,0 +1,145 @@
+chlorite_btp to GDS and its first sign-off run
+==============================================
+
+Detailed routing to GDS (top-route-3)
+-------------------------------------
+
+Run top-route-3 (commit f49451f) restarted the top from top-route-2's clock
+tree database, with two changes at global route.
+
+Every marker that top-route-2's router had left lay within 50 um of the
+lower-west SRAM's back edge (``u_weight_store.u_ram1_low``), where the macro
+overhangs the spine and abuts ``u_part1``. The SRAM's supply pins are Metal4
+stripes that run to both of its horizontal edges, and the router ended
+Metal4 wires and via landings 0.145 um inside them:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:net18932 net:VDD
+     bbox = (1779.2600, 1001.7000) - (1779.4600, 1001.8450) on Layer Metal4
+
+``flow/chlorite_btp/sram_edges.tcl`` now puts a 1 um Metal4 obstruction
+along every SRAM back edge. Global-route antenna repair also keeps a 30%
+ratio margin (``route.tcl``), since top-route-2 had found 107 violations
+after its first detailed route.
+
+================================= ============ ============ =========== =========
+Step                              top-route-2  top-route-3  Diodes (3)  Time (3)
+================================= ============ ============ =========== =========
+global route, setup / hold (ns)   0.00 / +0.04 +0.01 / +0.04 17         7 min
+first detailed route, markers     4            0            -           23 min
+antenna rounds after routing      107, 17, 5,  116, 36, 9,  173, 52,    49 min
+                                  5, ...       1, 0         16, 1
+markers after the last round      14 (running) 0            -           -
+================================= ============ ============ =========== =========
+
+The route stage now ends with ``flow/tech/eco_drc.tcl``, a metal-only ECO of
+any markers that the router leaves. On top-route-3 it found none and left
+the database as it was. The GDS merge first stopped because the partition's
+GDS was not among its inputs (``LEF Cell 'cov_partition' has no matching
+GDS/OAS cell``); the final stage now passes the routed partition's GDS, and
+its content enters the stage's hash.
+
+First sign-off run of the top (top-signoff-1)
+---------------------------------------------
+
+``signoff run signoff/chlorite_btp.toml`` on top-route-3's database, every
+check but ``drc``, ``bench``, ``coverage`` and ``mutants`` (run separately,
+``-j 6``, configuration of commit 5450418). Most FAIL lines were the pending
+rows written before the top had a database ("nothing fails under the pending
+row"); the checks that found something:
+
+============ ==================================================================
+Check        Finding
+============ ==================================================================
+slack        setup -0.430 ns at the slow corner, 99 endpoints, TNS -14.75 ns,
+             worst ``u_track.hub_valid`` to ``u_track.u_normalize.input_data``;
+             hold -0.010 ns at the slow corner (``u_part1/pwr_data[24]`` to
+             ``u_spine1``) and -0.005 ns at the fast (weight generator to SRAM
+             ``A_DIN[0]``)
+electrical   52 pins over their slew limit at the slow corner (SRAM ``A_REN``
+             1.334 ns against 0.595), 32 pins over the capacitance limit
+             (``u_spine3/hub_pwr_data[24]`` Q 498 fF against 300)
+clocks       clock-pin slew 286.5 ps at the typical corner against 150, on two
+             flops at the end of a 600 um tree net
+ir           VDD drop 3.37%, VSS 2.83% (limit 1.0%), over the snapshot band of
+             the arm
+crossings    reset scheme of ``rst_core_n``: the core reset flag took the raw
+             pin as its asynchronous set
+structure    the top's lockup latch ``scan_lockup_register_3`` not listed
+equiv, rtl   scan not listed as inserted, so the scan flops' next states and
+             ``scan_out`` differed from the synthesized netlist and the RTL
+levels       the partition's PASS predates the RTL change of commit dd20e36
+============ ==================================================================
+
+Sign-off's slow-corner extraction carries 12% more capacitance than nominal
+and its fast one 12% less (``C_UNIT`` 1.12 and 0.88 pF in its SPEF files),
+while the flow had estimated and extracted every corner at nominal. The
+flow's own final report read setup +0.05 ns on the same database. The same
+net shows it: ``u_track.hub_valid`` carries 293 fF nominal and 336 fF at
+sign-off's slow corner, over the flop's 300 fF limit.
+
+What changed for the next run (commits dd20e36, 01457d1, 025758c):
+
+- RTL: the core reset flag is set by the synchronized reset, which asserts
+  with the pin, so its flop is no longer a first synchronizer stage
+  (runs/rtl_freeze.rst).
+- Wire RC for each corner (``flow/chlorite_btp/rc_corners.tcl``): the
+  platform's values with capacitance scaled by 1.12 at the slow corner and
+  0.88 at the fast one. Slew and capacitance margins of 20% and 15%.
+- A buffer beside every SRAM input driven from more than 300 um, as in the
+  partition.
+- The Metal5 keep-out that clears the snapshot pins' escape also kept the
+  rail-to-TopMetal1 via stacks out of the whole band across the arm (no
+  Via1 to TopVia1 between y = 1,300 and 1,500 um west of the spine), so the
+  rails there were fed from the spine. It now covers the pins' first 60 um.
+- ``repair_clock_nets -max_wire_length 300`` after the tree; hold margin
+  0.08 ns.
+- The spine flops, FIRM for global placement, are ordinary placed cells from
+  repair on, since an upsized FIRM flop overlapped its abutting neighbour
+  (DPL-0033).
+- ``[[inserted]]`` scan and ``[[allow]]`` for the top's lockup latch in the
+  sign-off configuration.
+
+Project checks on top-route-3
+-----------------------------
+
+Scan flush on the final netlists (``make scan-flush-chlorite_btp``):
+
+.. code-block:: text
+
+   scan_flush: PASS, 4 chains of 3579, 3579, 3579, 3667 flops
+
+Flat timing (``make flat-timing``), worst slack in ns by capture clock, the
+partitions' netlists and parasitics read under each instance, against the
+same top timed on the partitions' Liberty views. Run flat-1 read the flow's
+nominal SPEF of both levels, run flat-2 sign-off's extraction of each corner:
+
+=================== ========= ========= ========= ========= ======================
+Mode, corner, clock flat-1    flat-2    flat-2    views     Note
+                    setup     setup     hold      hold
+=================== ========= ========= ========= ========= ======================
+func slow clk_core  +0.054    -0.430    +0.147    -0.010    views' hold pessimistic
+func fast clk_core  +1.394    +1.406    -0.005    -0.005    top-only path
+func slow clk_reg   +4.973    +4.800    +0.247    +0.247
+shift slow clk_core +6.035    +5.851    +0.147    -0.010
+shift fast clk_core +7.642    +7.750    -0.005    -0.005
+=================== ========= ========= ========= ========= ======================
+
+With sign-off's parasitics, flat setup equals sign-off's (-0.430 ns). The
+slow-corner hold miss on the path out of ``u_part1`` is the partition view's:
+timed through the partition's netlist the path holds by +0.147 ns. The
+fast-corner miss is on a top-only path and reads the same both ways.
+The flat timing script now reads sign-off's extraction of each corner.
+
+Strict antenna check of the GDS (``make strict-antenna-chlorite_btp``, about
+20 minutes on one core): 60 markers, 52 of them within 1.1 times the rule's
+ratio of 200 (at most 214.5), and one net over it, a gate inside ``u_part2``
+beside its port edge at (1412.4, 2405.0), ratio 408 from Metal4 up, reached
+by a top wire whose partition diode only a higher metal joins. The routed
+partition alone gives no marker.
+
+The DRC deck run of top-route-3's GDS was still running when the database
+was replaced; its finished parts had found one Metal4 minimum-area marker
+(M4.d, 0.114 um2) at (1801.8, 524.6), at ``u_part1``'s port edge.
