@@ -58,8 +58,37 @@ repair_hold_in_both_modes
 keep_port_drives
 
 # Legalize the new cells and route their nets
+# Repair with the slow corner's wire capacitance buffers long nets along
+# their routes, and run top-route-4 put three such buffers where no row lay
+# within the placement's search window (DPL-0036 on wire28006, wire28013 and
+# wire28014). They are listed, and this legalization searches the whole die.
+set block [ord::get_db_block]
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set on_row 0
+  if { [dict exists $row_spans $y] } {
+    foreach span [dict get $row_spans $y] {
+      if { [lindex $span 0] <= $x && $x < [lindex $span 1] } {
+        set on_row 1
+        break
+      }
+    }
+  }
+  if { !$on_row } {
+    puts [format "route: %s off the rows at (%.1f, %.1f)" [$inst getName] \
+      [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  }
+}
 global_route -start_incremental
-detailed_placement {*}$::env(LEGALIZE_ARGS)
+detailed_placement -max_displacement {7000 1100}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # Add diodes where the global routes break the antenna rules
