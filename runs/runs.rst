@@ -40,4 +40,13 @@ top-place-7        09b7acc   placement      +0.308   0.00       -         -     
 top-route-2        09b7acc   clock tree     +0.06    0.00       +0.05     -        -   -          top_route.rst
 top-route-2        09b7acc   global route   0.00     0.00       +0.04     0        -   -          top_route.rst
 top-route-2        09b7acc   detailed route -        -          -         -        4   -          top_route.rst
+top-route-3        f49451f   global route   +0.01    0.00       +0.04     0        -   -          top_signoff.rst
+top-route-3        f49451f   detailed route -        -          -         -        0   -          top_signoff.rst
+top-route-3        f49451f   final          +0.05    0.00       -         -        0   -          top_signoff.rst
+part-signoff-5     dd20e36   sign-off       +0.138   0.00       +0.037    -        0   353,637    top_signoff.rst
+top-signoff-1      f49451f   sign-off       -0.430   -14.75     -0.010    -        -   996,750    top_signoff.rst
+top-drc-1          f49451f   sign-off drc   -        -          -         -        0   -          top_signoff.rst
+top-route-4        2972055   placement      +0.28    0.00       -         -        -   -          top_signoff.rst
+top-route-4        2972055   clock tree     +0.05    0.00       +0.07     -        -   -          top_signoff.rst
+top-route-4        2972055   global route   0.00     0.00       +0.06     0        -   -          top_signoff.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

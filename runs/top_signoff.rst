@@ -111,6 +111,11 @@ Scan flush on the final netlists (``make scan-flush-chlorite_btp``):
 
    scan_flush: PASS, 4 chains of 3579, 3579, 3579, 3667 flops
 
+Structural proof of the partitions' ``scan_out`` false path on the final
+database (``PROVE_TOP_ODB=... make prove-scan-out``, the database that
+top-signoff-1 read): PASS, every partition ``scan_out`` reaches only the next
+partition's scan input or a top scan input, through diodes and repeaters.
+
 Flat timing (``make flat-timing``), worst slack in ns by capture clock, the
 partitions' netlists and parasitics read under each instance, against the
 same top timed on the partitions' Liberty views. Run flat-1 read the flow's
@@ -140,6 +145,11 @@ beside its port edge at (1412.4, 2405.0), ratio 408 from Metal4 up, reached
 by a top wire whose partition diode only a higher metal joins. The routed
 partition alone gives no marker.
 
-The DRC deck run of top-route-3's GDS was still running when the database
-was replaced; its finished parts had found one Metal4 minimum-area marker
-(M4.d, 0.114 um2) at (1801.8, 524.6), at ``u_part1``'s port edge.
+The kit's DRC deck through sign-off (run top-drc-1, ``signoff run
+signoff/chlorite_btp.toml --only drc``, 47 minutes on 4 cores) passed on
+top-route-3's GDS; its only failing item was the pending row written before
+the top had a GDS. It checks the partitions and SRAMs as black boxes and
+notes that density was not checked. One of its intermediate reports held a
+Metal4 minimum-area marker (M4.d, 0.114 um2) at (1801.8, 524.6), a via
+landing of ``u_part1`` beside its port edge whose via cells the black box
+leaves out; it did not reach the verdict.

@@ -17,15 +17,16 @@ the tracking loop (blue), the weight store (purple) and the result FIFO
 The partition alone is in [runs/cov_partition_place.png](runs/cov_partition_place.png).
 
 The design is **not signed off** at the top. `cov_partition` gives SIGNOFF
-PASS (run part-signoff-4, commit 7de0e00). The RTL is frozen at commit
-e51b1c8 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The top is placed with
-margin, and with a spine widened to 320 um it passed its clock tree and global
-route with no overflow and every stage margin met (top-route-2, commit
-09b7acc). Its detailed routing converged to 4 router markers and was in
-its antenna-repair rounds when this was written, so the top has no GDS and no
-sign-off run yet ([runs/top_route.rst](runs/top_route.rst)). These are the
-next work, with the top's flat timing and its scan flush on the final
-netlist.
+PASS (part-signoff-5, repeated on the layout of commit 7de0e00 after the RTL
+change of commit dd20e36). The RTL is frozen at commit e51b1c8, with one
+later change recorded in [runs/rtl_freeze.rst](runs/rtl_freeze.rst). The top
+was routed to GDS with no router marker and no antenna violation
+(top-route-3, commit f49451f), and its first sign-off run (top-signoff-1)
+failed on setup (-0.430 ns at the slow corner), slew and capacitance, clock
+slew, static drop and four configuration or RTL items, each listed in
+[runs/top_signoff.rst](runs/top_signoff.rst) with the change it led to. The
+run with those changes (top-route-4) is described there with its state at
+landing. Open items are in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -35,8 +36,8 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.138 ns, hold +0.037 ns; top: +0.308 ns placed, 0.00 ns and hold +0.04 ns at global route (estimates before routing) | part-signoff-4, 7de0e00; top-place-7, top-route-2, 09b7acc | partition closed; top open |
-| Register-port clock | 20 ns | timed at the top's placement and tree only | top-route-1 | open |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.138 ns, hold +0.037 ns; top at sign-off: setup -0.430 ns (slow), hold -0.010 ns (slow, on the partition view; +0.147 ns flat) and -0.005 ns (fast) | part-signoff-5, 7de0e00; top-signoff-1 on top-route-3, f49451f | partition closed; top open |
+| Register-port clock | 20 ns | top at sign-off's extraction: setup +3.33 ns, hold +0.061 ns (fast) | flat-2 on top-route-3 (views column), f49451f | met; closed with the top's sign-off |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
 | Full-rate grid (`grid_rate`) | at most 66,560 | 66,048 | CI bench, df6e027 | closed |
@@ -46,15 +47,15 @@ named run where sign-off does not measure the target.
 | Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
 | Partition utilization | 53% | 52.96% after routing | part-route-6, 7de0e00 (`make measure-cov_partition`) | closed |
 | Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | top-place-5 (`make measure-chlorite_btp`) | closed at placement |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.085% VDD, 0.075% VSS | part-signoff-4 | partition closed; top open |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.085% VDD, 0.075% VSS; top 3.37% VDD, 2.83% VSS over the snapshot band | part-signoff-5; top-signoff-1 | partition closed; top open (grid changed in 01457d1) |
 | Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | worst 2.1% (Metal3 R) | part-route-4, 6b9b4c3 (`make rc-correlation`, [doc/correlation.rst](doc/correlation.rst)) | closed |
-| Setup margin of each stage | table in doc/plan.rst | partition: every stage met; top: placement +0.308, tree +0.06, global route 0.00 ns, all met | part-route-4 (`make margins-cov_partition`); top-route-2 | partition closed; top open past global route |
-| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed on the global-routed netlist | `make scan-flush-cov_partition`, part-route-4; scan flush of top-route-2 | partition closed; top open until the final netlist |
+| Setup margin of each stage | table in doc/plan.rst | partition: every stage met; top: placement +0.28, tree +0.05, global route 0.00 ns with corner-scaled wires (top-route-4); detailed route +0.05 ns nominal, -0.430 ns at sign-off (top-route-3) | part-route-4 (`make margins-cov_partition`); top-route-3, top-route-4 | partition closed; top open at detailed route |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed on the final netlists | `make scan-flush-cov_partition`, part-route-4; `make scan-flush-chlorite_btp` on top-route-3 | closed |
 | Four-state simulation | no control output unknown after reset | 10,615 checks on the top's RTL, 7,160 on the partition's netlist, none unknown | `make four-state`, 63c1383 | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top: `size` PASS (51,044 synthesized cells with buffers, 40,107 logic), the rest not run | part-signoff-4; top-place-7 | open at the top |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL: slack, electrical, clocks, ir, crossings, structure, equiv, rtl and levels found misses, `drc` passed on its own run | part-signoff-5; top-signoff-1 and top-drc-1 on top-route-3 | open at the top |
 
 ## Documents
 
@@ -95,6 +96,7 @@ Other targets:
 | `make rc-correlation` | Pre-route wire R and C against OpenRCX on the routed partition |
 | `make flat-timing` | Flat timing of the top with the partitions' netlists and parasitics |
 | `make prove-scan-out` | Structural proof of the partition's false path to `scan_out` |
+| `make strict-antenna-BLOCK` | A copy of the kit's antenna deck, made at run time, that counts a diode only from the layer that joins it, on the level's GDS |
 
 Each of the project's own checks has a `-bad` twin that runs it on a bad input
 from `tests/cases/` and passes only if the check fails.
@@ -108,7 +110,8 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
 - `signoff`, the machine's sign-off command, which judges every level;
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`;
 - Verilator 5 and Icarus Verilog;
-- Python 3 (standard library only);
+- Python 3 (standard library only), and KLayout with its Python module
+  (`$PYTHON_EXE`) for the strict antenna check and its test layout;
 - the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Known weaknesses and tool issues
@@ -121,7 +124,8 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   cannot prove it, since OpenSTA keeps a scan flop's SCD check with its scan
   enable held at 0, so `make prove-scan-out` proves it on the layouts: every
   partition `scan_out` reaches only scan inputs of flops whose enable comes
-  from `scan_en`. It has been run on the placed top only.
+  from `scan_en`. It passed on the partition's routed layout and on the
+  top's final database of top-route-3.
 - Seven partition mutants survive, each without an effect at the top's ports
   under legal inputs (runs/part_signoff.rst). The block scaler's saturation
   constants, among them, are unreachable, since no covariance component can
@@ -132,3 +136,17 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
 - The top's die is 3,223 x 3,822 um against about 3,240 x 3,520 planned: the
   top's logic is three times its estimate, and the spine is 320 um wide for
   the buses that run up it.
+- Sign-off's `antenna` check cannot see the partitions' inputs, whose abstract
+  has no antenna gate area, and its DRC run checks the partitions and SRAMs as
+  black boxes. The top places a diode beside every partition input and every
+  gate that a partition drives; `make strict-antenna-chlorite_btp` then found
+  one net on top-route-3's GDS at a ratio of 408 against 200, a partition
+  input whose diode only a higher metal joins (runs/top_signoff.rst).
+- The partition's slow Liberty view is pessimistic for hold on paths out of
+  the partition: -0.010 ns on the view against +0.147 ns flat (flat-2).
+- The half-rate squarer of the normalize unit relies on the products of a row
+  arriving at least two cycles apart, which no assertion checks.
+- Sign-off extracts the slow corner with 12% more wire capacitance than
+  nominal and the fast one with 12% less. The partition's flow estimates
+  every corner at nominal and closed within its margins; the top's flow
+  scales each corner (`flow/chlorite_btp/rc_corners.tcl`).
