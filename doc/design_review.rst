@@ -48,12 +48,12 @@ First review
      - medium
      - ``scan_out`` driven from inside a partition, whose clock is early by its insertion delay, spreads the test-port registers beyond the port-clock check.
      - Every top chain ends in a top-level flop beside its ``scan_out`` pin.
-     - the partition's chains flushed on its routed netlist (``make scan-flush-cov_partition``); the top's shift timing met at its global route (top-route-2); the top's sign-off run and its flush on the final netlist are still open
+     - the partition's chains flushed on its routed netlist (``make scan-flush-cov_partition``); the top's four chains flushed on its final netlists and the partitions' ``scan_out`` false path proved on its final database (top-route-3, ``make scan-flush-chlorite_btp``, ``make prove-scan-out``); the top's sign-off is still open
    * - R7
      - medium
      - 514 snapshot pins on a 200 to 280 um arm take 83 to 90% of the pin slots.
-     - The arm is at least 400 um tall, growth goes into width, and no Metal5 strap runs in the pin band.
-     - top floorplan and global route, with no overflow in the arm (top-route-2)
+     - The arm is at least 400 um tall, growth goes into width, and no Metal5 strap runs over the pins' first 60 um. Beyond that the band has the full grid: top-signoff-1 showed 3.4% of drop where the band had no rail vias.
+     - top floorplan and global route with no overflow in the arm (top-route-2, top-route-4); snapshot pins routed with no marker (top-route-3)
    * - R8
      - medium
      - Eight 30-bit squarers for the norm would add about 12,000 cells.
