@@ -24,15 +24,15 @@ along every SRAM back edge. Global-route antenna repair also keeps a 30%
 ratio margin (``route.tcl``), since top-route-2 had found 107 violations
 after its first detailed route.
 
-================================= ============ ============ =========== =========
-Step                              top-route-2  top-route-3  Diodes (3)  Time (3)
-================================= ============ ============ =========== =========
-global route, setup / hold (ns)   0.00 / +0.04 +0.01 / +0.04 17         7 min
-first detailed route, markers     4            0            -           23 min
-antenna rounds after routing      107, 17, 5,  116, 36, 9,  173, 52,    49 min
-                                  5, ...       1, 0         16, 1
-markers after the last round      14 (running) 0            -           -
-================================= ============ ============ =========== =========
+================================= ============== ============== =========== =========
+Step                              top-route-2    top-route-3    Diodes (3)  Time (3)
+================================= ============== ============== =========== =========
+global route, setup / hold (ns)   0.00 / +0.04   +0.01 / +0.04  17          7 min
+first detailed route, markers     4              0              -           23 min
+antenna rounds after routing      107, 17, 5,    116, 36, 9,    173, 52,    49 min
+                                  5, ...         1, 0           16, 1
+markers after the last round      14 (running)   0              -           -
+================================= ============== ============== =========== =========
 
 The route stage now ends with ``flow/tech/eco_drc.tcl``, a metal-only ECO of
 any markers that the router leaves. On top-route-3 it found none and left
@@ -153,3 +153,30 @@ notes that density was not checked. One of its intermediate reports held a
 Metal4 minimum-area marker (M4.d, 0.114 um2) at (1801.8, 524.6), a via
 landing of ``u_part1`` beside its port edge whose via cells the black box
 leaves out; it did not reach the verdict.
+
+Second routed run (top-route-4)
+-------------------------------
+
+Run top-route-4 (commits 01457d1 to 2972055) reran the top from synthesis
+with the changes above. Two stages stopped on the way and were mended:
+
+- the place stage stopped on an upsized FIRM spine flop overlapping its
+  neighbour (DPL-0033), so the spine flops are placed cells from repair on
+  (025758c);
+- the global-route stage stopped on three long-wire buffers that repair had
+  put on ``u_part2``'s west edge, beyond the legalizer's window (DPL-0036),
+  so that legalization searches the whole die and lists the cells off the
+  rows (2972055).
+
+============================ ============ ============ ============
+Stage (slow corner, scaled)  Setup (ns)   Hold (ns)    Notes
+============================ ============ ============ ============
+placement                    +0.28        -            1,059 spine flops freed
+clock tree                   +0.05        +0.07        44 long clock nets, 80 buffers
+global route                 0.00         +0.06        no overflow; 71 SRAM inputs buffered
+============================ ============ ============ ============
+
+Detailed routing took 47 minutes to one marker, against 23 to none in
+top-route-3: the new buffers crowd the spine where the SRAM rows overhang
+it, and the last markers stayed at the west ends of the two western SRAMs
+(``u_ram1_low`` and ``u_ram0_low``).
