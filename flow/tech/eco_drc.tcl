@@ -6,8 +6,9 @@
 # so that the router finds the region free, and detailed routing runs again
 # on the same guides. Antenna repair follows once, with one more routing pass
 # if it adds diodes. The database is written back only when the new marker
-# count is lower; the script fails if markers remain, so that the stage stops
-# rather than hand a dirty layout to fill and GDS.
+# count is lower. Markers that remain are printed and left for sign-off's
+# routing and drc checks, which report each of them; the stage goes on to
+# fill and GDS, so that a first pass gets its whole sign-off run.
 #
 # Run through the flow's 'run' target, which loads the platform:
 #   ECO_ODB=... ECO_DRC=... ECO_MARGIN=5 make run RUN_SCRIPT=eco_drc.tcl
@@ -119,5 +120,5 @@ if { $remaining < [llength $markers] } {
   puts "eco_drc: wrote $::env(ECO_ODB), the original kept as [file rootname $::env(ECO_ODB)]_pre_eco.odb"
 }
 if { $remaining > 0 } {
-  error "eco_drc: $remaining markers remain"
+  puts "eco_drc: WARNING $remaining markers remain, listed in $eco_report"
 }
