@@ -49,4 +49,7 @@ top-drc-1          f49451f   sign-off drc   -        -          -         -     
 top-route-4        2972055   placement      +0.28    0.00       -         -        -   -          top_signoff.rst
 top-route-4        2972055   clock tree     +0.05    0.00       +0.07     -        -   -          top_signoff.rst
 top-route-4        2972055   global route   0.00     0.00       +0.06     0        -   -          top_signoff.rst
+top-route-4        f871fff   detailed route -        -          -         -        1   -          top_signoff.rst
+top-route-4        f871fff   final          -0.17    -0.64      -         -        1   -          top_signoff.rst
+top-signoff-2      f871fff   sign-off       -0.595   -4.25      met       -        -   -          top_signoff.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

@@ -180,3 +180,53 @@ Detailed routing took 47 minutes to one marker, against 23 to none in
 top-route-3: the new buffers crowd the spine where the SRAM rows overhang
 it, and the last markers stayed at the west ends of the two western SRAMs
 (``u_ram1_low`` and ``u_ram0_low``).
+
+Antenna repair after routing then ran five rounds, finding 105, 39, 11, 5
+and 2 nets and adding 144, 59, 14, 6 and 5 diodes; one net
+(``spine_diag_max[86]``) was left. The route stage took 97 minutes in all.
+The route ECO (``flow/tech/eco_drc.tcl``) rerouted the net of the router's
+one remaining marker, a Metal5 short to VSS at (2723.7, 1000.2) beside
+``u_ram1_high``'s back edge, and its antenna repair cleared the last antenna
+net, but the marker stayed, so the ECO kept the routed database as it was.
+Fill, the final report and the GDS followed. The flow's own final report,
+on its nominal extraction, read setup -0.17 ns.
+
+Second sign-off run (top-signoff-2)
+-----------------------------------
+
+``signoff run signoff/chlorite_btp.toml -j 11``, the whole run, on
+top-route-4's database (commit f871fff). Checks that passed this time and
+failed in top-signoff-1: crossings, structure, equiv, rtl, ir, routing,
+gatesim, power, macros and grid, besides bench, coverage and mutants. What
+stays open:
+
+============ ==================================================================
+Check        Finding
+============ ==================================================================
+slack        setup -0.595 ns at the slow corner, 17 of 14,807 endpoints, TNS
+             -4.25 ns, all from ``u_track.hub_valid``, whose
+             ``sg13g2_sdfrbpq_1`` drives 0.24 pF at 1.22 ns of slew; hold met
+             in every mode and corner
+electrical   6 SRAM data pins over their slew limit at the slow corner
+             (``u_ram1_low/A_DIN[53]`` 0.664 ns against 0.595), 15 pins over
+             300 fF (``u_spine3/hub_pwr_data[12]`` Q 370 fF)
+clocks       clock-pin slew 163.2 ps at the typical corner against 150, on 3 of
+             6,993 pins
+antenna      ``spine_diag_max[86]``, Metal2 ratio 428 against 200
+============ ==================================================================
+
+Project checks on top-route-4's final database: the scan flush passed on all
+four chains (3,579, 3,579, 3,579 and 3,667 flops); the stage margins met
+through global route and missed at detailed route (-0.172 ns nominal against
+0.00); the layout measures passed, with the plain channel between
+``u_part2`` and ``u_part3`` at 37.80 um.
+
+The clock measures show a change from top-route-2: the partitions' flops now
+land 0.48 to 1.59 ns after the top's register mean at the slow corner (0.21 to
+0.81 ns at the fast), against 0.08 to 0.19 ns before. The likely cause,
+not yet confirmed on the database, is ``repair_clock_nets``: it buffered 44
+long clock nets after the tree, which may include the nets to the
+partitions' clock pins, and so take back part of the early drive that the
+tree gives each partition for its insertion delay. The next run should leave
+those nets out of that repair. Sign-off's port-clock items and hold passed
+with it.

@@ -20,13 +20,17 @@ The design is **not signed off** at the top. `cov_partition` gives SIGNOFF
 PASS (part-signoff-5, repeated on the layout of commit 7de0e00 after the RTL
 change of commit dd20e36). The RTL is frozen at commit e51b1c8, with one
 later change recorded in [runs/rtl_freeze.rst](runs/rtl_freeze.rst). The top
-was routed to GDS with no router marker and no antenna violation
-(top-route-3, commit f49451f), and its first sign-off run (top-signoff-1)
-failed on setup (-0.430 ns at the slow corner), slew and capacitance, clock
-slew, static drop and four configuration or RTL items, each listed in
-[runs/top_signoff.rst](runs/top_signoff.rst) with the change it led to. The
-run with those changes (top-route-4) is described there with its state at
-landing. Open items are in `signoff/pending`.
+has a routed database and GDS (top-route-4, commit f871fff) and a whole
+sign-off run on them (top-signoff-2), which closed every check of the first
+run (top-signoff-1) but four: setup (-0.595 ns at the slow corner on 17
+endpoints), slew and capacitance on long spine and weight-store wires, clock
+slew at the typical corner on 3 pins, and one antenna net. They are listed
+in `signoff/pending` and in [runs/top_signoff.rst](runs/top_signoff.rst),
+which also names what each sign-off run led to.
+
+![Routed chlorite_btp](runs/chlorite_btp_final.png)
+
+The routed top of top-route-4, in the same colours.
 
 ## Targets and measured results
 
@@ -36,7 +40,7 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.138 ns, hold +0.037 ns; top at sign-off: setup -0.430 ns (slow), hold -0.010 ns (slow, on the partition view; +0.147 ns flat) and -0.005 ns (fast) | part-signoff-5, 7de0e00; top-signoff-1 on top-route-3, f49451f | partition closed; top open |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.138 ns, hold +0.037 ns; top: setup -0.595 ns (17 endpoints, TNS -4.25 ns), hold met in every mode and corner | part-signoff-5, 7de0e00; top-signoff-2 on top-route-4, f871fff | partition closed; top open |
 | Register-port clock | 20 ns | top at sign-off's extraction: setup +3.33 ns, hold +0.061 ns (fast) | flat-2 on top-route-3 (views column), f49451f | met; closed with the top's sign-off |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
@@ -47,15 +51,15 @@ named run where sign-off does not measure the target.
 | Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
 | Partition utilization | 53% | 52.96% after routing | part-route-6, 7de0e00 (`make measure-cov_partition`) | closed |
 | Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | top-place-5 (`make measure-chlorite_btp`) | closed at placement |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.085% VDD, 0.075% VSS; top 3.37% VDD, 2.83% VSS over the snapshot band | part-signoff-5; top-signoff-1 | partition closed; top open (grid changed in 01457d1) |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.085% VDD, 0.075% VSS; top within 1.0% (3.37% in top-signoff-1, before the rail vias across the snapshot band) | part-signoff-5; top-signoff-2 | closed |
 | Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | worst 2.1% (Metal3 R) | part-route-4, 6b9b4c3 (`make rc-correlation`, [doc/correlation.rst](doc/correlation.rst)) | closed |
-| Setup margin of each stage | table in doc/plan.rst | partition: every stage met; top: placement +0.28, tree +0.05, global route 0.00 ns with corner-scaled wires (top-route-4); detailed route +0.05 ns nominal, -0.430 ns at sign-off (top-route-3) | part-route-4 (`make margins-cov_partition`); top-route-3, top-route-4 | partition closed; top open at detailed route |
-| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed on the final netlists | `make scan-flush-cov_partition`, part-route-4; `make scan-flush-chlorite_btp` on top-route-3 | closed |
+| Setup margin of each stage | table in doc/plan.rst | partition: every stage met; top: floorplan +1.20, placement +0.28, tree +0.05, global route 0.00 ns met, detailed route -0.172 ns (nominal) missed | part-route-4; top-route-4 (`make margins-chlorite_btp`) | partition closed; top open at detailed route |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed on the final netlists | `make scan-flush-cov_partition`, part-route-4; `make scan-flush-chlorite_btp` on top-route-3 and top-route-4 | closed |
 | Four-state simulation | no control output unknown after reset | 10,615 checks on the top's RTL, 7,160 on the partition's netlist, none unknown | `make four-state`, 63c1383 | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL: slack, electrical, clocks, ir, crossings, structure, equiv, rtl and levels found misses, `drc` passed on its own run | part-signoff-5; top-signoff-1 and top-drc-1 on top-route-3 | open at the top |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top: slack, electrical, clocks and antenna open, the rest passed (drc still running at this commit, see runs/top_signoff.rst) | part-signoff-5; top-signoff-2 on top-route-4 | open at the top |
 
 ## Documents
 
