@@ -230,3 +230,23 @@ partitions' clock pins, and so take back part of the early drive that the
 tree gives each partition for its insertion delay. The next run should leave
 those nets out of that repair. Sign-off's port-clock items and hold passed
 with it.
+
+Flat timing of top-route-4 (run flat-3, sign-off's extraction of both
+levels), worst slack in ns:
+
+=================== ========= ========= ========= =========
+Mode, corner, clock flat      flat      views     views
+                    setup     hold      setup     hold
+=================== ========= ========= ========= =========
+func slow clk_core  -0.595    -0.108    -0.595    +0.126
+func fast clk_core  +1.209    -0.119    +1.484    +0.013
+func slow clk_reg   +4.609    +0.349    +3.141    +0.349
+shift slow clk_core +5.336    -0.108    +5.775    +0.125
+shift fast clk_core +7.506    -0.119    +7.695    +0.013
+=================== ========= ========= ========= =========
+
+Setup agrees with sign-off. Hold does not: timed through the partitions'
+netlists, clk_core misses hold by up to 0.119 ns, where the partitions'
+Liberty views, which sign-off reads, show +0.013 ns. This fits the later
+partition clocks above; the failing paths were not yet read when this was
+written. It is listed as an open item of its own in ``signoff/pending``.

@@ -146,8 +146,12 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   gate that a partition drives; `make strict-antenna-chlorite_btp` then found
   one net on top-route-3's GDS at a ratio of 408 against 200, a partition
   input whose diode only a higher metal joins (runs/top_signoff.rst).
-- The partition's slow Liberty view is pessimistic for hold on paths out of
-  the partition: -0.010 ns on the view against +0.147 ns flat (flat-2).
+- The partitions' Liberty views and flat timing disagree on hold. On
+  top-route-3 the slow view read -0.010 ns where flat timing read +0.147 ns
+  (flat-2); on top-route-4 flat timing misses hold by up to 0.119 ns where
+  the views, and so sign-off, read +0.013 ns (flat-3), with the partitions'
+  flops clocked 0.48 to 1.59 ns after the top's registers. Sign-off alone
+  does not show the second.
 - The half-rate squarer of the normalize unit relies on the products of a row
   arriving at least two cycles apart, which no assertion checks.
 - Sign-off extracts the slow corner with 12% more wire capacitance than
