@@ -40,7 +40,7 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.138 ns, hold +0.037 ns; top: setup -0.595 ns (17 endpoints, TNS -4.25 ns), hold met in every mode and corner | part-signoff-5, 7de0e00; top-signoff-2 on top-route-4, f871fff | partition closed; top open |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.138 ns, hold +0.037 ns; top: setup -0.595 ns (17 endpoints, TNS -4.25 ns), hold met at sign-off in every mode and corner, but -0.119 ns in flat timing (flat-3) | part-signoff-5, 7de0e00; top-signoff-2 on top-route-4, f871fff | partition closed; top open |
 | Register-port clock | 20 ns | top at sign-off's extraction: setup +3.33 ns, hold +0.061 ns (fast) | flat-2 on top-route-3 (views column), f49451f | met; closed with the top's sign-off |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
