@@ -250,3 +250,13 @@ netlists, clk_core misses hold by up to 0.119 ns, where the partitions'
 Liberty views, which sign-off reads, show +0.013 ns. This fits the later
 partition clocks above; the failing paths were not yet read when this was
 written. It is listed as an open item of its own in ``signoff/pending``.
+
+Strict antenna check of top-route-4's GDS (``make
+strict-antenna-chlorite_btp``): 154 markers, 88 within 1.1 times the rule's
+ratio of 200, and 66 beyond it on 14 gate shapes, about seven nets: the
+top's ``spine_diag_max[86]`` at ``u_sequencer.diag_hub[86]`` (ratio 432,
+the net that sign-off's ``antenna`` check also reports), five gates inside
+``u_part0`` and one inside ``u_part1`` beside their port edges (ratios 228
+to 241), reached by top wires whose partition diodes only a higher metal
+joins. top-route-3 had one such net. The diodes at the partitions' inputs
+need a join on the lowest layer, which the flow does not yet enforce.

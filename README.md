@@ -143,9 +143,10 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
 - Sign-off's `antenna` check cannot see the partitions' inputs, whose abstract
   has no antenna gate area, and its DRC run checks the partitions and SRAMs as
   black boxes. The top places a diode beside every partition input and every
-  gate that a partition drives; `make strict-antenna-chlorite_btp` then found
-  one net on top-route-3's GDS at a ratio of 408 against 200, a partition
-  input whose diode only a higher metal joins (runs/top_signoff.rst).
+  gate that a partition drives; `make strict-antenna-chlorite_btp` still
+  finds partition inputs whose diode only a higher metal joins: one net on
+  top-route-3's GDS (ratio 408), six on top-route-4's (228 to 241), besides
+  one top net at 432 (runs/top_signoff.rst).
 - The partitions' Liberty views and flat timing disagree on hold. On
   top-route-3 the slow view read -0.010 ns where flat timing read +0.147 ns
   (flat-2); on top-route-4 flat timing misses hold by up to 0.119 ns where
