@@ -249,7 +249,7 @@ Setup agrees with sign-off. Hold does not: timed through the partitions'
 netlists, clk_core misses hold by up to 0.119 ns, where the partitions'
 Liberty views, which sign-off reads, show +0.013 ns. This fits the later
 partition clocks above; the failing paths were not yet read when this was
-written. It is listed as an open item of its own in ``signoff/pending``.
+written. It is listed in ``signoff/pending`` as the project's own open item ``project:flat-timing``.
 
 Strict antenna check of top-route-4's GDS (``make
 strict-antenna-chlorite_btp``): 154 markers, 88 within 1.1 times the rule's
