@@ -195,7 +195,11 @@ Second sign-off run (top-signoff-2)
 -----------------------------------
 
 ``signoff run signoff/chlorite_btp.toml -j 11``, the whole run, on
-top-route-4's database (commit f871fff). Checks that passed this time and
+top-route-4's database (commit f871fff), 55 minutes, drc (45 minutes) and
+lvs passing. Its verdict was SIGNOFF FAIL: besides the open checks below,
+the pending rows written after top-signoff-1 for equiv, rtl, structure,
+crossings, ir and levels now had nothing under them, and were removed. Static
+drop 0.36%, power 226 mW, worst hold +0.013 ns. Checks that passed this time and
 failed in top-signoff-1: crossings, structure, equiv, rtl, ir, routing,
 gatesim, power, macros and grid, besides bench, coverage and mutants. What
 stays open:

@@ -51,7 +51,7 @@ named run where sign-off does not measure the target.
 | Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
 | Partition utilization | 53% | 52.96% after routing | part-route-6, 7de0e00 (`make measure-cov_partition`) | closed |
 | Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | top-place-5 (`make measure-chlorite_btp`) | closed at placement |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.085% VDD, 0.075% VSS; top within 1.0% (3.37% in top-signoff-1, before the rail vias across the snapshot band) | part-signoff-5; top-signoff-2 | closed |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.085% VDD, 0.075% VSS; top 0.36% (3.37% in top-signoff-1, before the rail vias across the snapshot band) | part-signoff-5; top-signoff-2 | closed |
 | Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | worst 2.1% (Metal3 R) | part-route-4, 6b9b4c3 (`make rc-correlation`, [doc/correlation.rst](doc/correlation.rst)) | closed |
 | Setup margin of each stage | table in doc/plan.rst | partition: every stage met; top: floorplan +1.20, placement +0.28, tree +0.05, global route 0.00 ns met, detailed route -0.172 ns (nominal) missed | part-route-4; top-route-4 (`make margins-chlorite_btp`) | partition closed; top open at detailed route |
 | Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed on the final netlists | `make scan-flush-cov_partition`, part-route-4; `make scan-flush-chlorite_btp` on top-route-3 and top-route-4 | closed |
@@ -59,7 +59,7 @@ named run where sign-off does not measure the target.
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top: slack, electrical, clocks and antenna open, the rest passed (drc still running at this commit, see runs/top_signoff.rst) | part-signoff-5; top-signoff-2 on top-route-4 | open at the top |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top: slack, electrical, clocks and antenna open, the other 20 checks passed, drc and lvs among them (226 mW) | part-signoff-5; top-signoff-2 on top-route-4 | open at the top |
 
 ## Documents
 
