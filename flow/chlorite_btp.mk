@@ -42,11 +42,11 @@ chlorite_btp_GDS_ARGS = ADDITIONAL_GDS="$(TOP_MERGED_GDS)"
 $(eval $(call block_stages,chlorite_btp))
 
 # Extra inputs of the top's stages, which enter their hashes
-$(chlorite_btp_STAMPS)/synth.hash: $(FLOW_DIR)/chlorite_btp/rc_corners.tcl $(TOP_PARTITION_VIEWS) $(TOP_SRAM_LIBS) $(FLOW_DIR)/chlorite_btp/top_files.py \
+$(chlorite_btp_STAMPS)/synth.hash: $(TOP_PARTITION_VIEWS) $(TOP_SRAM_LIBS) $(FLOW_DIR)/chlorite_btp/top_files.py \
   $(PROJECT_DIR)/designs/cov_partition.json
 $(chlorite_btp_STAMPS)/floorplan.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, util.tcl spine.tcl pdn_done.tcl)
-$(chlorite_btp_STAMPS)/place.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, resize.tcl scan.tcl)
-$(chlorite_btp_STAMPS)/grt.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, partition_diodes.tcl sram_edges.tcl)
+$(chlorite_btp_STAMPS)/place.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, resize.tcl scan.tcl) $(FLOW_DIR)/tech/repair.tcl
+$(chlorite_btp_STAMPS)/grt.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, partition_diodes.tcl sram_edges.tcl) $(FLOW_DIR)/tech/repair.tcl
 $(chlorite_btp_STAMPS)/route.hash: $(FLOW_DIR)/tech/eco_drc.tcl
 $(chlorite_btp_STAMPS)/final.hash: $(TOP_MERGED_GDS)
 

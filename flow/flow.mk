@@ -36,7 +36,7 @@ FORCE:
 define block_stages
 $(1)_STAMPS := $(FLOW_BUILD)/$(1)/stamps
 $(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
-$(1)_SETTINGS := $(PLATFORM_HASH) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/setup.tcl
+$(1)_SETTINGS := $(PLATFORM_HASH) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/tech/rc_corners.tcl
 $(1)_RTL := $$(addprefix $(PROJECT_DIR)/, $$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/$(1).json))
 
@@ -105,7 +105,7 @@ $$($(1)_STAMPS)/final: $$($(1)_STAMPS)/final.hash
 # Timing views, one session a corner, and the abstract
 # With several corners loaded, a view gets the slow corner's clock-to-output.
 $(1)_VIEWS := $(FLOW_BUILD)/$(1)/views
-$$($(1)_STAMPS)/views.hash: $$($(1)_STAMPS)/final $(FLOW_DIR)/$(1)/views.tcl FORCE
+$$($(1)_STAMPS)/views.hash: $$($(1)_STAMPS)/final $(FLOW_DIR)/$(1)/views.tcl $(FLOW_DIR)/tech/abstract_antenna.tcl FORCE
 	$$(hash_inputs)
 $$($(1)_STAMPS)/views: $$($(1)_STAMPS)/views.hash
 	rm -rf $$($(1)_VIEWS)

@@ -1,22 +1,32 @@
 # Chlorite-BTP clock tree
 # This file runs before and after clock_tree_synthesis. Before, the weight
-# store's clock pins are taken off the clock net, so that the tree builder
-# does not put the SRAMs on the partitions' macro tree. After, they are hung
-# on the register tree. The partitions' clock pins stay on the macro tree,
-# which the tree builder balances by the insertion delay of their timing views.
+# store's and the partitions' clock pins are taken off the clock net, so that
+# the tree builder puts neither on a macro tree. After, the SRAMs are hung on
+# the register tree, and each partition gets a buffer chain of its own from
+# the clock port, padded so that its flops are clocked with the top's.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/hold.tcl
+source [file dirname [info script]]/util.tcl
+set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set sram_clocks {}
+set partition_clocks {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq $sram_master } {
+  set master_name [[$inst getMaster] getName]
+  if { $master_name eq $sram_master } {
     dict set sram_clocks $inst [list [$inst findITerm A_CLK]]
+  } elseif { $master_name eq $partition_master } {
+    dict set partition_clocks $inst [$inst findITerm clk_core]
   }
+}
+if { [dict size $partition_clocks] != 4 } {
+  error "clock: [dict size $partition_clocks] partitions found, not four"
 }
 set before_tree [expr { [[lindex [dict values $sram_clocks] 0 0] getNet] ne "NULL" }]
 
-# Before the tree: free the SRAM clock pins, noting the net of each
+# Before the tree: free the SRAM and partition clock pins, noting the net of each
 if { $before_tree } {
   dict for {inst pins} $sram_clocks {
     dict set ::sram_clock_roots $inst [[lindex $pins 0] getNet]
@@ -24,6 +34,11 @@ if { $before_tree } {
       $pin disconnect
     }
     puts "clock: [$inst getName] clock pins held back from the tree"
+  }
+  dict for {inst pin} $partition_clocks {
+    dict set ::partition_clock_roots $inst [$pin getNet]
+    $pin disconnect
+    puts "clock: [$inst getName] clock pin held back from the tree"
   }
   return
 }
@@ -112,6 +127,148 @@ global_connect
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 300
 
+# Give the repair's clock buffers the tree's own drive
+# repair_clock_nets picks buffers as small as sg13g2_buf_2, and in run
+# top-route-4 one of them drove the flops whose clock pins reached 163 ps of
+# slew at the typical corner.
+set tree_master [$db findMaster $clock_feed_master]
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![string match wire* [$inst getName]] || [$master getName] ni $::env(CTS_BUF_LIST) } {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if { $output eq "NULL" || [$output getSigType] ne "CLOCK" || $master eq $tree_master } {
+    continue
+  }
+  $inst swapMaster $tree_master
+  incr upsized
+}
+puts "clock: $upsized clock-net repair buffers set to $clock_feed_master"
+
+# Feed each partition's clock pin from the clock port by a chain of its own
+# The chain runs down the spine from the port and across to the pin, with a
+# buffer every clock_feed_step um.
+set port_term [$block findBTerm clk_core]
+set port_net [$port_term getNet]
+set port_box [$port_term getBBox]
+set port_x [expr { [$port_box xCenter] / double($dbu) }]
+set port_y [expr { [$port_box yCenter] / double($dbu) }]
+set feed_ends {}
+dict for {inst pin} $partition_clocks {
+  if { [dict get $::partition_clock_roots $inst] ne $port_net } {
+    error "clock: [$inst getName] was not clocked from the clk_core port"
+  }
+  set name [$inst getName]
+  set box [$pin getBBox]
+  set pin_x [expr { [$box xCenter] / double($dbu) }]
+  set pin_y [expr { [$box yCenter] / double($dbu) }]
+  set side [expr { $pin_x < $port_x ? 1.0 : -1.0 }]
+  set end_x [expr { $pin_x + $side * $clock_feed_pin_gap }]
+  set vertical [expr { abs($port_y - $pin_y) }]
+  set total [expr { $vertical + abs($port_x - $end_x) }]
+  set stages [expr { max(1, int(ceil($total / $clock_feed_step))) }]
+  set previous $port_net
+  for { set stage 1 } { $stage <= $stages } { incr stage } {
+    set along [expr { $total * $stage / $stages }]
+    if { $along <= $vertical } {
+      set x $port_x
+      set y [expr { $port_y + ($pin_y > $port_y ? 1 : -1) * $along }]
+    } else {
+      set x [expr { $port_x + ($end_x > $port_x ? 1 : -1) * ($along - $vertical) }]
+      set y $pin_y
+    }
+    set buffer [odb::dbInst_create $block $tree_master "clock_feed_${name}_$stage"]
+    set net [odb::dbNet_create $block "clock_feed_${name}_$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    set previous $net
+  }
+  $pin connect $previous
+  dict set feed_ends $inst [list $previous $stages]
+  puts [format "clock: %s fed by %d buffers over %.0f um" $name $stages $total]
+}
+global_connect
+
+# Pad each chain so that the partition's flops are clocked at the top registers' mean
+# The target at the pin is the registers' mean arrival at the slow corner less
+# the partition's own insertion delay, the midpoint of its view's
+# min_clock_tree_path and max_clock_tree_path.
+set view [open $::env(PARTITION_VIEWS)/cov_partition_slow.lib]
+set text [read $view]
+close $view
+set insertion_bounds {}
+foreach type {min_clock_tree_path max_clock_tree_path} {
+  set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+  if { ![regexp $pattern $text -> value] } {
+    error "clock: no $type in the partition's slow view"
+  }
+  lappend insertion_bounds $value
+}
+set insertion [expr { ([lindex $insertion_bounds 0] + [lindex $insertion_bounds 1]) / 2.0 }]
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+# Each padding buffer's delay is learnt from the round before, starting from
+# 0.10 ns, a tree buffer on a short wire at the slow corner.
+set pad_delays {}
+dict for {inst end} $feed_ends {
+  dict set pad_delays $inst 0.10
+}
+set arrivals {}
+for { set round 1 } { $round <= 6 } { incr round } {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk_core slow]
+  set target [expr { $mean - $insertion }]
+  set padded 0
+  dict for {inst end} $feed_ends {
+    lassign $end net stages added
+    set name [$inst getName]
+    set arrival [get_property [get_pins $name/clk_core] arrival_max_rise]
+    if { $added ne "" && $added > 0 } {
+      set learnt [expr { ($arrival - [dict get $arrivals $inst]) / $added }]
+      if { $learnt > 0.02 } {
+        dict set pad_delays $inst $learnt
+      }
+    }
+    dict set arrivals $inst $arrival
+    set extra [expr { int(floor(($target - $arrival) / [dict get $pad_delays $inst] + 0.5)) }]
+    puts [format "clock: round %d, %s pin at %.3f ns, target %.3f (mean %.3f, insertion %.3f), %d buffers of %.3f ns to add" \
+      $round $name $arrival $target $mean $insertion [expr { max(0, $extra) }] [dict get $pad_delays $inst]]
+    dict set feed_ends $inst [list $net $stages 0]
+    if { $extra <= 0 } {
+      continue
+    }
+    set pin [dict get $partition_clocks $inst]
+    $pin disconnect
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    for { set stage 1 } { $stage <= $extra } { incr stage } {
+      incr stages
+      set buffer [odb::dbInst_create $block $tree_master "clock_feed_${name}_$stages"]
+      set next [odb::dbNet_create $block "clock_feed_${name}_$stages"]
+      $next setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $next
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $next
+    }
+    $pin connect $net
+    dict set feed_ends $inst [list $net $stages $extra]
+    incr padded
+  }
+  global_connect
+  if { $padded == 0 } {
+    break
+  }
+}
+if { $padded > 0 } {
+  error "clock: the partitions' clock feeds did not settle in six rounds"
+}
+
 # Time with the built tree and repair from the committed constraints
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -126,3 +283,44 @@ report_clock_skew
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# Report the partitions' clock arrivals against the registers' mean, at both corners
+# The fast figures are the earliest arrival against the fast view's insertion.
+set view [open $::env(PARTITION_VIEWS)/cov_partition_fast.lib]
+set text [read $view]
+close $view
+set fast_bounds {}
+foreach type {min_clock_tree_path max_clock_tree_path} {
+  set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+  if { ![regexp $pattern $text -> value] } {
+    error "clock: no $type in the partition's fast view"
+  }
+  lappend fast_bounds $value
+}
+set fast_insertion [expr { ([lindex $fast_bounds 0] + [lindex $fast_bounds 1]) / 2.0 }]
+set slow_mean [mean_clock_arrival clk_core slow]
+set fast_mean [mean_clock_arrival clk_core fast]
+dict for {inst pin} $partition_clocks {
+  set name [$inst getName]
+  set slow_flops [expr { [get_property [get_pins $name/clk_core] arrival_max_rise] + $insertion }]
+  set fast_flops [expr { [get_property [get_pins $name/clk_core] arrival_min_rise] + $fast_insertion }]
+  puts [format "clock: %s flops at %.3f ns slow (registers' mean %.3f, %+.3f), %.3f ns fast (mean %.3f, %+.3f)" \
+    $name $slow_flops $slow_mean [expr { $slow_flops - $slow_mean }] $fast_flops $fast_mean [expr { $fast_flops - $fast_mean }]]
+}
+
+# Report the worst clock-pin slew, the slow corner's, which bounds the typical one
+set worst 0.0
+set worst_pin ""
+set over 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if { $slew > $worst } {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if { $slew > 0.150 } {
+    incr over
+  }
+}
+puts [format "clock: worst clock-pin slew %.1f ps at the slow corner, %s; %d pins over 150 ps" \
+  [expr { $worst * 1000 }] $worst_pin $over]

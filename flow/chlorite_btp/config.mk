@@ -53,7 +53,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/cov_
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 
 # Wire parasitics before routing, scaled for each corner as sign-off extracts them
-export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/rc_corners.tcl
+export LAYER_PARASITICS_FILE = $(TECH_DIR)/rc_corners.tcl
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -102,6 +102,11 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 # Hold margin: run top-route-3 left +0.05 ns in the flow and missed by up to
 # 0.010 ns at sign-off, on a path from a partition output into a spine flop.
 export HOLD_SLACK_MARGIN = 0.08
+
+# Setup margin of the repairs after the tree and at global route
+# Run top-route-4 met setup at global route and ended 0.17 ns short in the
+# flow's final report, once detailed routing had lengthened the wires.
+export SETUP_SLACK_MARGIN = 0.10
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/chlorite_btp.shift.sdc
 
 # Slew and capacitance margins of every repair
@@ -110,6 +115,15 @@ export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/chlorite_btp.shift.sdc
 # limit and 5 over their capacitance limit in the flow's own final report.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 15
+
+# Longest wire of every repair, from the slope of a weak driver
+# A drive-1 flop gives about 5 ns of slew per pF at the slow corner (run
+# top-route-4: u_track.hub_valid, 1.22 ns at 0.24 pF), and the slow corner's
+# wire takes 0.166 fF/um. At 400 um a net carries about 80 fF with its pins,
+# so such a driver stays near 0.4 ns, under the SRAM inputs' 0.595 ns limit,
+# and far below the 300 fF limit of the smallest flops. Without a longest
+# wire, repair left that flop on a 780 um net (flow/tech/repair.tcl).
+export MAX_WIRE_LENGTH = 400
 
 # Global route
 # Diodes go beside the partitions' pins first. Repair and antenna repair run

@@ -20,7 +20,7 @@ set site_width [expr { [$site getWidth] / double($dbu) }]
 set row_height [expr { [$site getHeight] / double($dbu) }]
 
 # Share the geometry with the procedures below, because ORFS sources this file inside a procedure
-foreach name {core_left core_bottom site_width row_height die_width die_height pin_pitch_tracks} {
+foreach name {core_left core_bottom site_width row_height die_width die_height pin_pitch_tracks notch_corner_gap} {
   set ::$name [set $name]
 }
 
@@ -131,7 +131,7 @@ set sram [$db findMaster $sram_master]
 set sram_width [microns [$sram getWidth]]
 set sram_height [microns [$sram getHeight]]
 set sram_places [dict create \
-  upper [list [on_rows [expr { $hub_top - $sram_height }]] R0] \
+  upper [list [on_rows [expr { $hub_top - $result_strip_height - $sram_height }]] R0] \
   lower [list $hub_bottom MX]]
 foreach {row names} $sram_rows {
   lassign [dict get $sram_places $row] y orientation
@@ -242,30 +242,63 @@ foreach layer_name $snapshot_layers offset [list 0.0 $track] {
   place_edge_pins [dict get $layer_ports $layer_name] west $layer_name [expr { $arm_centre + $offset }]
 }
 
-# Put the result and register ports on the east edge at the hub's height
-# The notch's inner edges lie inside the die, so these ports sit on the die's
-# east edge between the two SRAM rows, just below the notch.
-set hub_ports [ports_of {res_valid res_ready res_data* reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* clk_reg rst_reg_n}]
-place_edge_pins $hub_ports east $side_pin_layer [expr { ($hub_bottom + $hub_top) / 2.0 }]
+# Place ports in a line along one of the notch's inner edges, from its inner corner
+# The notch's edges lie inside the die, so each pin is placed whole, with its
+# outer end on the edge.
+proc place_notch_pins { names edge layer_name } {
+  global pin_pitch_tracks notch_left notch_bottom notch_corner_gap
+  lassign [pin_shape $layer_name] width length
+  set track [track_pitch $layer_name]
+  set pitch [expr { $pin_pitch_tracks * $track }]
+  set start [expr { $edge eq "south" ? $notch_left : $notch_bottom }]
+  set position [expr { ceil(($start + $notch_corner_gap) / $track) * $track }]
+  set first $position
+  foreach name $names {
+    if { $edge eq "south" } {
+      set location [list $position [expr { $notch_bottom - $length / 2.0 }]]
+      set size [list $width $length]
+    } else {
+      set location [list [expr { $notch_left - $length / 2.0 }] $position]
+      set size [list $length $width]
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
+    set position [expr { $position + $pitch }]
+  }
+  puts [format "floorplan: %d ports on %s along the notch's %s edge, %.2f to %.2f um" \
+    [llength $names] $layer_name $edge $first [expr { $position - $pitch }]]
+  return [expr { $position + 8 * $pitch }]
+}
+foreach name {notch_left notch_bottom} {
+  set ::$name [set $name]
+}
+
+# Put the result ports on the notch's south edge and the register port on its west edge
+set result_ports [ports_of {res_valid res_ready res_data*}]
+set register_ports [ports_of {clk_reg rst_reg_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}]
+set result_end [place_notch_pins $result_ports south $end_pin_layer]
+set register_end [place_notch_pins $register_ports west $side_pin_layer]
 
 # Put the core clock and reset at the head of the spine, next to the notch
 set spine_centre [expr { ($column_right + $notch_left) / 2.0 }]
 place_edge_pins [ports_of {clk_core rst_core_n}] north $end_pin_layer $spine_centre
 
-# Put the scan outputs where their chains end, two beside each side port band
+# Put the scan outputs where their chains end
 # Chains 0 and 1 end at the west end of the arm, below and above the
-# snapshot ports, and chains 2 and 3 at the east end of the hub, below and
-# above the result and register ports.
+# snapshot ports, and chains 2 and 3 in the hub, beyond the result and
+# register ports.
 set side_track [track_pitch $side_pin_layer]
 set band_gap [expr { 8 * $side_track }]
 set snapshot_low [expr { $arm_centre - [llength $snapshot_ports] * $side_track }]
 set snapshot_high [expr { $arm_centre + [llength $snapshot_ports] * $side_track }]
-set hub_centre [expr { ($hub_bottom + $hub_top) / 2.0 }]
-set hub_half [expr { [llength $hub_ports] * $pin_pitch_tracks * $side_track / 2.0 }]
 place_edge_pins {scan_out[0]} west $side_pin_layer [expr { $snapshot_low - $band_gap }]
 place_edge_pins {scan_out[1]} west $side_pin_layer [expr { $snapshot_high + $band_gap }]
-place_edge_pins {scan_out[2]} east $side_pin_layer [expr { $hub_centre - $hub_half - $band_gap }]
-place_edge_pins {scan_out[3]} east $side_pin_layer [expr { $hub_centre + $hub_half + $band_gap }]
+set end_track [track_pitch $end_pin_layer]
+lassign [pin_shape $end_pin_layer] width length
+place_pin -pin_name {scan_out[2]} -layer $end_pin_layer -location [list $result_end [expr { $notch_bottom - $length / 2.0 }]] \
+  -pin_size [list $width $length]
+lassign [pin_shape $side_pin_layer] width length
+place_pin -pin_name {scan_out[3]} -layer $side_pin_layer -location [list [expr { $notch_left - $length / 2.0 }] $register_end] \
+  -pin_size [list $length $width]
 
 # Put the scan inputs and test controls at the foot of the spine
 place_edge_pins [ports_of {scan_en test_mode scan_in*}] south $end_pin_layer $spine_centre

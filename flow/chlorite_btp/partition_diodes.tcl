@@ -1,10 +1,14 @@
 # Antenna diodes at the partitions' edges
 
-# Put a diode beside every partition input and every gate that a partition drives
-# The partition's abstract has no antenna values, so the router's antenna
-# check cannot see a long top-level wire that ends on a partition input, or
-# one that a partition output drives to a gate. The diodes are placed before
-# global routing and legalized with the rest.
+# Put a diode beside every gate that a partition drives
+# The partition's abstract states the gate area behind each of its inputs
+# and the diffusion area behind each output (flow/tech/abstract_antenna.tcl),
+# so the antenna repair after global routing protects the inputs where their
+# wires need it, with a diode that it joins as it routes. The diodes beside
+# the gates that a partition drives stay, because those gates see a long top
+# wire on the lower layers before the partition's driver joins it. The diodes
+# are placed before global routing and legalized with the rest.
+
 # Derate the lower layers less than the platform does
 # The top's cells take a seventh of its core, but its buses crowd the spine,
 # where the platform's derating of Metal2 and Metal3 for quick detailed
@@ -26,7 +30,6 @@ proc add_diode { block master net x y name } {
   $diode setPlacementStatus PLACED
 }
 
-set inputs 0
 set sinks 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -37,10 +40,7 @@ foreach inst [$block getInsts] {
     if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
       continue
     }
-    set box [$iterm getBBox]
-    if { [$iterm isInputSignal] } {
-      add_diode $block $diode_master $net [$box xMin] [$box yMin] "partition_diode_[incr inputs]"
-    } elseif { [$iterm isOutputSignal] } {
+    if { [$iterm isOutputSignal] } {
       foreach sink [$net getITerms] {
         if { ![$sink isInputSignal] || [[$sink getInst] getMaster] eq $diode_master
              || [[[$sink getInst] getMaster] isBlock] } {
@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "partition_diodes: $inputs diodes at partition inputs, $sinks beside gates that partitions drive"
+puts "partition_diodes: $sinks diodes beside gates that partitions drive"
 
 # Legalize the diodes and join their supplies
 global_connect

@@ -1,5 +1,7 @@
 # Test controls before repair
 
+source [file dirname [info script]]/../tech/repair.tcl
+
 # Free the test controls from case analysis, so that repair_design buffers
 # their nets by fanout, slew and capacitance. Held at a constant, scan_en
 # kept one buffer for all 6,868 scan flops of the top.

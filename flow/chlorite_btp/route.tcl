@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/hold.tcl
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../tech/repair.tcl
 
 # Buffer every SRAM input whose driver stands far from its pin
 # Run top-route-3 drove the weight store's data and enable pins from up to

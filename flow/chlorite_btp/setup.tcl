@@ -35,12 +35,21 @@ set sram_gap 20.16
 # Placement keep-out in front of each SRAM pin edge, as in the partition
 set keepout_depth 11.34
 
+# Rows between the upper SRAM row and the notch's south edge
+# The result FIFO, the result port and the register port sit at the notch's
+# inner corner, and the result pins on the notch's south edge reach them on
+# Metal4, which an SRAM below the edge would block.
+set result_strip_height 100.0
+
 # Pins
 # The snapshot pins alternate between the two layers, each on every second track.
 set snapshot_layers {Metal3 Metal5}
 set side_pin_layer Metal3
 set end_pin_layer Metal4
 set pin_pitch_tracks 2
+
+# Result and register pins start this far from the notch's inner corner
+set notch_corner_gap 20.0
 
 # Spine register stages, each beside its partition
 set spine_stages {u_spine0 u_part0 u_spine1 u_part1 u_spine2 u_part2 u_spine3 u_part3}
@@ -53,3 +62,11 @@ set spine_edge_gap 2.4
 set scan_chains 4
 set lockup_master sg13g2_dllrq_1
 set scan_end_master sg13g2_dfrbpq_2
+
+# Partition clock feeds
+# Each partition's clock pin hangs on a buffer chain of its own from the clock
+# port, with a buffer at most every clock_feed_step um (the tree's wire repair
+# length) and the last one clock_feed_pin_gap um outside the pin.
+set clock_feed_master sg13g2_buf_16
+set clock_feed_step 250.0
+set clock_feed_pin_gap 10.0

@@ -35,6 +35,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 
+# Wire parasitics before routing, scaled for each corner as sign-off extracts
+# them, with the top's flow (flow/tech/rc_corners.tcl)
+export LAYER_PARASITICS_FILE = $(TECH_DIR)/rc_corners.tcl
+
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0

@@ -1,14 +1,15 @@
-# Metal-only ECO of the routing markers that detailed routing leaves
+# Metal-only ECO of the routing markers and antenna faults that detailed routing leaves
 
 # Reads the routed database (ECO_ODB, before fill) and the router's last
 # marker report (ECO_DRC). Where the report has markers, the wires of every
 # signal net whose global-route guides cross a marker's gcells are taken out,
 # so that the router finds the region free, and detailed routing runs again
 # on the same guides. Antenna repair follows once, with one more routing pass
-# if it adds diodes. The database is written back only when the new marker
-# count is lower. Markers that remain are printed and left for sign-off's
-# routing and drc checks, which report each of them; the stage goes on to
-# fill and GDS, so that a first pass gets its whole sign-off run.
+# if it adds diodes. The database is written back when the new marker count
+# is lower, or when it is no higher and fewer nets break an antenna rule.
+# Markers that remain are printed and left for sign-off's routing and drc
+# checks, which report each of them; the stage goes on to fill and GDS, so
+# that a first pass gets its whole sign-off run.
 #
 # Run through the flow's 'run' target, which loads the platform:
 #   ECO_ODB=... ECO_DRC=... ECO_MARGIN=5 make run RUN_SCRIPT=eco_drc.tcl
@@ -51,12 +52,14 @@ proc read_markers { path } {
 
 set markers [read_markers $::env(ECO_DRC)]
 puts "eco_drc: [llength $markers] markers in $::env(ECO_DRC)"
-if { [llength $markers] == 0 } {
+load_design [file tail $::env(ECO_ODB)] 5_1_grt.sdc
+set antennas_before [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_pre_eco.log]
+puts "eco_drc: $antennas_before nets break an antenna rule"
+if { [llength $markers] == 0 && $antennas_before == 0 } {
   puts "eco_drc: nothing to mend, database left as it is"
   exit
 }
 
-load_design [file tail $::env(ECO_ODB)] 5_1_grt.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr { round($margin_um * $dbu) }]
@@ -99,22 +102,29 @@ dict for {name net} $nets {
 # Route again with the flow's settings, then repair antennas once
 set_propagated_clock [all_clocks]
 set eco_report $::env(REPORTS_DIR)/5_route_drc_eco.rpt
+file delete -force $eco_report
 set route_args [list -output_drc $eco_report -droute_end_iter 64 -verbose 1]
 if { [env_var_exists_and_non_empty OR_SEED] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+if { [dict size $nets] > 0 } {
+  detailed_route {*}$route_args
+}
 if { [repair_antennas] } {
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
+set antennas_after [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log]
 
-set remaining [llength [read_markers $eco_report]]
+set remaining [llength $markers]
+if { [file exists $eco_report] } {
+  set remaining [llength [read_markers $eco_report]]
+}
 puts "eco_drc: $remaining markers after the ECO, [llength $markers] before"
+puts "eco_drc: $antennas_after antenna nets after the ECO, $antennas_before before"
 if { ![design_is_routed] } {
   error "eco_drc: the design has unrouted nets after the ECO"
 }
-if { $remaining < [llength $markers] } {
+if { $remaining < [llength $markers] || ($remaining <= [llength $markers] && $antennas_after < $antennas_before) } {
   file copy -force $::env(ECO_ODB) [file rootname $::env(ECO_ODB)]_pre_eco.odb
   orfs_write_db $::env(ECO_ODB)
   puts "eco_drc: wrote $::env(ECO_ODB), the original kept as [file rootname $::env(ECO_ODB)]_pre_eco.odb"

@@ -1,16 +1,29 @@
-# Wire parasitics of the top before routing, one set for each corner
+# Wire parasitics before routing, one set for each corner
+# Shared by both levels: the flows read this file as LAYER_PARASITICS_FILE.
 
 # Sign-off times the slow corner on extracted capacitance 12% above nominal
 # and the fast corner on 12% below (the kit's maximum and minimum RC, its SPEF
 # C_UNIT of 1.12 and 0.88 pF), while the platform's values, correlated with
-# OpenRCX's nominal extraction (flow/tech/setRC.tcl), serve every corner. At
-# the partition's scale the difference fit in the margins. At the top's, run
-# top-route-3 met setup by +0.05 ns in the flow and missed it by -0.43 ns at
-# sign-off, with 32 pins over their capacitance limit that the flow saw under
-# it. The platform's values are read here, and set again for each corner with
-# the capacitance scaled; resistance is the same in every corner.
+# OpenRCX's nominal extraction (flow/tech/setRC.tcl), would serve every
+# corner. At the partition's scale the difference fit in the margins. At the
+# top's, run top-route-3 met setup by +0.05 ns in the flow and missed it by
+# -0.43 ns at sign-off, with 32 pins over their capacitance limit that the
+# flow saw under it. The platform's values are read here, and set again for
+# each corner that the session loads (CORNERS) with the capacitance scaled;
+# resistance is the same in every corner, and the typical corner keeps the
+# nominal values. The per-layer correlation against OpenRCX (make
+# rc-correlation) holds the nominal values, which this file only scales.
 
-set rc_corner_scale [dict create slow 1.12 fast 0.88]
+set rc_corner_scale [dict create slow 1.12 fast 0.88 typ 1.0]
+set rc_corners {}
+if { [info exists ::env(CORNERS)] } {
+  set rc_corners $::env(CORNERS)
+}
+foreach corner $rc_corners {
+  if { ![dict exists $rc_corner_scale $corner] } {
+    error "rc_corners: no capacitance scale for the corner $corner"
+  }
+}
 set platform_rc $::env(PLATFORM_DIR)/setRC.tcl
 if { ![file exists $platform_rc] } {
   error "rc_corners: no platform RC file $platform_rc"
@@ -39,7 +52,12 @@ set scaled 0
 foreach call $::rc_corner_calls {
   lassign $call command arguments
   set command [string map {rc_corners_ {}} $command]
-  dict for {corner scale} $rc_corner_scale {
+  if { [llength $rc_corners] == 0 } {
+    $command {*}$arguments
+    continue
+  }
+  foreach corner $rc_corners {
+    set scale [dict get $rc_corner_scale $corner]
     set corner_args {}
     set next_is_cap 0
     foreach word $arguments {
@@ -55,4 +73,4 @@ foreach call $::rc_corner_calls {
     $command {*}$corner_args -corner $corner
   }
 }
-puts "rc_corners: [llength $::rc_corner_calls] platform settings applied per corner, $scaled capacitances scaled ([join [dict values $rc_corner_scale] {, }])"
+puts "rc_corners: [llength $::rc_corner_calls] platform settings applied for the corners {$rc_corners}, $scaled capacitances scaled"
