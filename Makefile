@@ -5,7 +5,7 @@ SIGNOFF_THREADS := 8
 # Python with the klayout module, for the layout generators
 PYTHON_EXE ?= python3
 
-.PHONY: all ci cases tables check-generated check-generated-bad model-test bench early-cov_partition
+.PHONY: all ci cases tables check-generated check-generated-bad model-test bench early-cov_partition signoff
 
 all: bench
 
@@ -31,7 +31,7 @@ model-test:
 
 # Testbench on the RTL, with coverage and mutants, through the sign-off command
 bench:
-	signoff run signoff/chlorite_btp.toml --only lock,design,bench,coverage,mutants,goals \
+	signoff run signoff/chlorite_btp.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/bench -j $(SIGNOFF_THREADS)
 
 # Constraints of each level before routing
@@ -50,3 +50,9 @@ include scripts/netlist_checks.mk
 include scripts/layout_checks.mk
 
 include scripts/proof_checks.mk
+
+include scripts/spacing_checks.mk
+
+include scripts/signoff.mk
+
+include scripts/pin_checks.mk

@@ -211,7 +211,16 @@ chlorite_btp   14,000 cells, 4 macros            see ``runs/``
 
 The top's registers alone (snapshot slots 1,024, result FIFO 1,024, hub and
 spine stages about 1,900, calibration 384) suggest nearer 18,000 cells than
-14,000. The first synthesis settles it.
+14,000.
+
+The planned size of the top's logic is corrected to 40,107 logic cells (all
+standard cells less buffers and ties, the synthesis at RTL freeze), against
+the 14,000 first planned. Three quarters of them are the tracking loop (the
+normalize unit, the angle estimator and the vector scaler), whose multipliers
+and wide adds the 330-cycle iteration bound fixes in width, and which the first
+estimate sized by their registers alone. The
+registers came out as planned (about 6,900 flops). The design is neither
+padded nor cut to the first figure.
 
 Clocks, resets and modes
 ------------------------
@@ -316,8 +325,13 @@ northeast corner for the beam-steering controller.
   beside the partition.
 * ``u_part1`` sits in R0 at the bottom right, with its port edge facing the spine.
 * The hub, above ``u_part1`` and taking in the spine at that height, holds the
-  weight store (two rows of two macros, pins facing inward) and the rest of the
-  top. ``res_*`` and ``reg_*`` are on its north edge, the notch's south inner edge.
+  weight store (two rows of two macros at its east end, pins facing inward) and
+  the rest of the top. The upper SRAM row stands 100 um below the notch, so that
+  rows run under the notch's south edge. The result FIFO, the result port and
+  the register port sit at the notch's inner corner. The 66 ``res_*`` pins are on
+  Metal4 along the notch's south edge and the 77 register pins (``reg_*``,
+  ``clk_reg``, ``rst_reg_n``) on Metal3 along its west edge, each band starting
+  20 um from the corner, so that no SRAM lies between a pin and its flops.
 * The channel between ``u_part2`` and ``u_part3`` is a plain 40 um channel.
 
 The top routes signals up to TopMetal1 and uses TopMetal2 only for power. Its
@@ -329,10 +343,38 @@ partition and 1.0% at the top.
 Clock tree
 ~~~~~~~~~~
 
-``clk_core`` enters on the notch edge next to the spine, and its trunk runs down
-the spine. Each partition's clock pin is driven early by that partition's
-insertion delay from its timing view. The weight-store SRAMs hang on the
-register tree. The tree is built for the kit's fanout limit of 8.
+``clk_core`` enters on the north edge at the head of the spine, and its trunk
+runs down the spine. The tree builder clocks the top's registers only, built
+for the kit's fanout limit of 8. The weight-store SRAMs hang on the register
+tree beside their nearest leaf buffers.
+
+Each partition's clock pin is fed by a buffer chain of its own from the clock
+port, down the spine and across to the pin, with a buffer at most every 250 um.
+The chain is padded so that the pin's arrival at the slow corner equals the
+top registers' mean arrival less the partition's insertion delay, the midpoint
+of its timing view's ``min_clock_tree_path`` and ``max_clock_tree_path`` (1.25
+and 1.45 ns at the slow corner). The partition's flops are then clocked with the
+top's registers on average.
+
+Skew budget between the partitions and the top
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The mean arrival at a partition's flops must lie within 0.10 ns of the top
+registers' mean at the slow and the fast corner. Two things set the figure.
+
+* The port budgets count from the registers' mean arrival. In flat timing the
+  mean takes in the partitions' flops, about four fifths of all registers, so
+  an offset ``d`` between the partitions and the top moves every port budget by
+  about ``0.8 d`` against the same layout timed on the views. The port paths
+  keep at least 0.1 ns of hold slack on the views, which a 0.10 ns offset
+  leaves intact.
+* A padding buffer adds about 0.12 ns at the slow corner, so the chain can
+  place a pin to within half of that, and the partition's own tree spreads its
+  flops over 0.2 ns about the midpoint.
+
+Flat timing (``make flat-timing``) must then agree with timing on the views
+within 0.10 ns, for the worst setup and hold slack of each clock, in both
+modes at both corners.
 
 Test
 ----
@@ -344,8 +386,8 @@ a plain top-level flop beside ``scan_out[k]``. Every partition chain ends in a
 lockup latch. The top's segments are stitched by location after global
 placement. Chains 0 and 1 run west from the spine through the arm and end on
 the west edge, below and above the snapshot port. Chains 2 and 3 run east
-through the hub and end on the east edge, below and above the result and
-register ports. The ``clk_reg`` flops are at the head of top segment 3, with a
+through the hub and end at the notch's inner corner, beyond the result pins
+and the register pins. The ``clk_reg`` flops are at the head of top segment 3, with a
 lockup latch before its core flops. Clock gates use the kit's scan-enabled gate cell behind a wrapper, and
 ``test_mode`` forces them on and bypasses the reset synchronizers.
 

@@ -29,10 +29,14 @@ step model-test python3 model/test_model.py
 step generated make check-generated
 step generated-check-fails make check-generated-bad
 step bench make bench
+step squarer-spacing make squarer-spacing
+step squarer-spacing-check-fails make squarer-spacing-bad
 step place-cov_partition make ci-place-cov_partition
 step floorplan-check-fails make check-floorplan-bad-cov_partition
 step early-cov_partition make early-cov_partition
 step early-chlorite_btp make early-chlorite_btp
+step pins-chlorite_btp make ci-pins-chlorite_btp
+step pins-check-fails make pins-bad-chlorite_btp
 step four-state make four-state-rtl
 step four-state-check-fails make four-state-bad
 step scan-flush-check-fails make scan-flush-bad

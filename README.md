@@ -79,9 +79,10 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model's self-test, the generated-file check and its
 failing twin, the testbench with mutants and coverage through `signoff`, the
 partition's flow through global placement with its constraint, macro, supply and
-floorplan checks, `signoff run --early` on both levels, the four-state
-simulation of the top's RTL, and the must-fail cases of the project's own
-checks. It ends with a line `N passed, N failed`.
+floorplan checks, `signoff run --early` on both levels, the top's floorplan
+with its pin check, the four-state simulation of the top's RTL, and the
+must-fail cases of the project's own checks. It ends with a line
+`N passed, N failed`.
 
 Other targets:
 
@@ -93,6 +94,7 @@ Other targets:
 | `make place-cov_partition`, `make final-cov_partition` | The partition's flow to placement or to the GDS; each stage saves its database under `build/flow/` and reruns when the contents of its inputs change |
 | `make views-cov_partition` | The partition's abstract and its slow, typical and fast timing views, one corner a session |
 | `make place-chlorite_btp`, `make grt-chlorite_btp`, `make final-chlorite_btp` | The top's flow, on the partition's views |
+| `make ci-pins-chlorite_btp` | The top's floorplan, with the result and register pins held to the notch's inner edges and the snapshot pins to the west edge |
 | `signoff run signoff/NAME.toml` | The full sign-off run of a level, after its flow has reached the GDS |
 | `make scan-flush-cov_partition`, `make scan-flush-chlorite_btp` | Scan shift simulation through every chain of the final netlist |
 | `make four-state` | Four-state simulation in Icarus of the top's RTL and the partition's netlist |
@@ -101,11 +103,49 @@ Other targets:
 | `make flat-timing` | Flat timing of the top with the partitions' netlists and parasitics |
 | `make prove-scan-out` | Structural proof of the partition's false path to `scan_out` |
 | `make strict-antenna-BLOCK` | A copy of the kit's antenna deck, made at run time, that counts a diode only from the layer that joins it, on the level's GDS |
+| `make signoff` | Both levels rebuilt to the GDS, a whole sign-off run of each and every check of the project's own, with a summary (see below) |
 
 Each of the project's own checks has a `-bad` twin that runs it on a bad input
 from `tests/cases/` and passes only if the check fails.
 
 `build/` holds every generated database and log. It is never committed.
+
+### Full sign-off
+
+`make signoff` rebuilds both levels to the GDS and judges them as the design
+is signed off. It runs these steps in order:
+
+1. `make final-cov_partition` and `make views-cov_partition`, then
+   `make final-chlorite_btp`, whose route stage includes the route ECO;
+2. `signoff run signoff/cov_partition.toml`, then
+   `signoff run signoff/chlorite_btp.toml`, each a whole run on as many
+   cores as `SIGNOFF_THREADS` in the Makefile gives (8);
+3. the project's own checks: `scan-flush-cov_partition`,
+   `scan-flush-chlorite_btp`, `four-state-rtl`, `four-state-cov_partition`,
+   `margins-BLOCK` and `measure-BLOCK` (on the final database) of both levels,
+   `rc-correlation`, `prove-scan-out` on both final databases, `flat-timing`
+   on the parasitics of the two sign-off runs, and `strict-antenna-BLOCK` of
+   both levels.
+
+A failed step does not stop the run. A step whose inputs a failed step should
+have made is not run and counts as failed, as does a check that exits without
+its own PASS line. Each step logs to `build/signoff_all/STEP.log`. The run ends
+with a summary, kept in `build/signoff_all/summary.txt`, of one line per level
+with its sign-off verdict and one line per check with PASS or FAIL and its
+log. The command exits with an error unless every line passed, so SIGNOFF
+OPEN counts as a miss. `python3 scripts/signoff_all.py --list` prints the steps
+and what each one waits for, and `--summary` prints the last run's summary
+again.
+
+The top's flow takes about 2.5 hours and its sign-off about one hour at 8
+threads, so start the run in the background:
+
+    mkdir -p build && nohup make signoff > build/signoff.log 2>&1 &
+
+From a fresh checkout every stage runs. Over a kept `build/`, a stage reruns
+only when the contents of its inputs change. The flow's results repeat exactly
+only at the thread count that `FLOW_THREADS` pins in `flow/flow.mk` (8), so
+leave it as it is for a sign-off run. The run is not part of CI.
 
 ## Tools
 
