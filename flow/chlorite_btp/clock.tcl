@@ -275,6 +275,11 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_hold_in_both_modes
+
+# Repair setup again after the hold buffers
+# In run top-route-5 the 1,671 hold repairs after the tree took setup from
+# +0.12 to -0.07 ns.
+repair_timing_helper -setup
 keep_port_drives
 detailed_placement {*}$::env(LEGALIZE_ARGS)
 check_placement -verbose

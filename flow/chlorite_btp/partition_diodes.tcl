@@ -16,6 +16,22 @@
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.3
 
+# Derate less where the hub meets the spine above u_part0 and u_part1
+# Every bus to the two lower partitions passes there, between u_part0 and the
+# lower SRAM row, beside the tracking loop's cells at the hub's south edge.
+# Run top-route-5 overflowed there alone (6 gcells at 972 to 1030 um high),
+# once repair buffered every wire over 400 um.
+set block [ord::get_db_block]
+set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+set lower_west [[$block findInst u_part0] getBBox]
+set lower_east [[$block findInst u_part1] getBBox]
+set junction [list [expr { [$lower_west xMax] / $dbu - 40.0 }] [expr { [$lower_east yMax] / $dbu - 40.0 }] \
+  [expr { [$lower_east xMin] / $dbu + 20.0 }] [expr { [$lower_east yMax] / $dbu + 40.0 }]]
+foreach {layer adjustment} {Metal2 0.2 Metal3 0.15 Metal4 0.1 Metal5 0.1} {
+  set_global_routing_region_adjustment $junction -layer $layer -adjustment $adjustment
+}
+puts "partition_diodes: junction above the lower partitions derated less, {$junction} um"
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set diode_master [$db findMaster sg13g2_antennanp]
