@@ -12,25 +12,18 @@
 # Derate the lower layers less than the platform does
 # The top's cells take a seventh of its core, but its buses crowd the spine,
 # where the platform's derating of Metal2 and Metal3 for quick detailed
-# routing left too few tracks.
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
-
-# Derate less where the hub meets the spine above u_part0 and u_part1
-# Every bus to the two lower partitions passes there, between u_part0 and the
-# lower SRAM row, beside the tracking loop's cells at the hub's south edge.
-# Run top-route-5 overflowed there alone (6 gcells at 972 to 1030 um high),
-# once repair buffered every wire over 400 um.
-set block [ord::get_db_block]
-set dbu [expr { double([$block getDbUnitsPerMicron]) }]
-set lower_west [[$block findInst u_part0] getBBox]
-set lower_east [[$block findInst u_part1] getBBox]
-set junction [list [expr { [$lower_west xMax] / $dbu - 40.0 }] [expr { [$lower_east yMax] / $dbu - 40.0 }] \
-  [expr { [$lower_east xMin] / $dbu + 20.0 }] [expr { [$lower_east yMax] / $dbu + 40.0 }]]
-foreach {layer adjustment} {Metal2 0.2 Metal3 0.15 Metal4 0.1 Metal5 0.1} {
-  set_global_routing_region_adjustment $junction -layer $layer -adjustment $adjustment
-}
-puts "partition_diodes: junction above the lower partitions derated less, {$junction} um"
+# routing left too few tracks. Run top-route-5 overflowed by one or two
+# tracks on each of Metal2 to Metal5 (6 gcells) at the corners of u_part0,
+# the lower SRAM row and u_part1, where every bus to the two lower
+# partitions passes, once repair buffered every wire over 400 um. Each layer
+# is derated 0.05 less than in top-route-4 for it. A region adjustment
+# there instead (set_global_routing_region_adjustment) gave Metal2 a
+# capacity of 3.7 million against 0.57 million, and 12,209 gcells overflowed,
+# inside the partitions too.
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 set db [ord::get_db]
 set block [ord::get_db_block]
