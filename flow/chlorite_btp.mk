@@ -39,7 +39,23 @@ chlorite_btp_ROUTE_ECO := 1
 # Its content enters the hash of the top's final stage.
 TOP_MERGED_GDS := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(PARTITION_BASE)/6_final.gds
 chlorite_btp_GDS_ARGS = ADDITIONAL_GDS="$(TOP_MERGED_GDS)"
+# The hold ECO stage (flow/tech/eco_hold.tcl) runs between route and final.
+chlorite_btp_FINAL_AFTER = $(chlorite_btp_STAMPS)/eco
 $(eval $(call block_stages,chlorite_btp))
+
+# Hold ECO on the filled, routed database, which final then reads
+# It starts from the routed database that the route stage left, kept aside
+# as 5_route_routed.odb, so that a change of the ECO script reruns it alone.
+$(chlorite_btp_STAMPS)/eco.hash: $(chlorite_btp_STAMPS)/route $(FLOW_DIR)/tech/eco_hold.tcl FORCE
+	$(hash_inputs)
+$(chlorite_btp_STAMPS)/eco: $(chlorite_btp_STAMPS)/eco.hash
+	test -e $(TOP_RESULTS)/5_route_routed.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
+	cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb
+	$(call orfs,chlorite_btp) run RUN_SCRIPT=$(FLOW_DIR)/tech/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_hold_eco \
+	  ECO_ODB=$(TOP_RESULTS)/5_route.odb
+	cp $< $@
+.PHONY: eco-chlorite_btp
+eco-chlorite_btp: $(chlorite_btp_STAMPS)/eco
 
 # Extra inputs of the top's stages, which enter their hashes
 $(chlorite_btp_STAMPS)/synth.hash: $(TOP_PARTITION_VIEWS) $(TOP_SRAM_LIBS) $(FLOW_DIR)/chlorite_btp/top_files.py \

@@ -55,7 +55,7 @@ $$($(1)_STAMPS)/grt.hash: $$($(1)_STAMPS)/cts $(wildcard $(FLOW_DIR)/$(1)/route.
 	$$(hash_inputs)
 $$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/grt FORCE
 	$$(hash_inputs)
-$$($(1)_STAMPS)/final.hash: $$($(1)_STAMPS)/route FORCE
+$$($(1)_STAMPS)/final.hash: $$($(1)_STAMPS)/route $$($(1)_FINAL_AFTER) FORCE
 	$$(hash_inputs)
 
 # Run each stage through ORFS's do- targets, which skip ORFS's own date checks
@@ -89,6 +89,7 @@ $$($(1)_STAMPS)/grt: $$($(1)_STAMPS)/grt.hash
 # A level that sets $(1)_ROUTE_ECO mends the router's last markers by a
 # metal-only ECO (flow/tech/eco_drc.tcl) before fill.
 $$($(1)_STAMPS)/route: $$($(1)_STAMPS)/route.hash
+	rm -f $$($(1)_RESULTS)/5_route_routed.odb
 	$$(call orfs,$(1)) do-5_2_route
 	$$(if $$($(1)_ROUTE_ECO),$$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/tech/eco_drc.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_ODB=$$($(1)_RESULTS)/5_2_route.odb \

@@ -1,0 +1,270 @@
+# Hold ECO on the routed database
+
+# Reads the filled, routed database (ECO_ODB) and times it as sign-off does:
+# OpenRCX extraction with the platform's rules, read at the slow corner with
+# its capacitance unit scaled by 1.12 and at the fast corner by 0.88, in the
+# functional and the shift mode. Each endpoint under ECO_HOLD_MARGIN gets
+# delay cells on its load pin, enough for the fast corner's delay to cover the
+# shortfall, where its setup slack takes the slow corner's delay with room to
+# spare. The new cells are legalized with every other cell locked, their nets
+# routed again, and the database is written back when hold improves, setup
+# stays met and the router leaves no markers.
+#
+# Extraction leaves wires that the detailed router rejects (DRT-1010, a
+# non-orthogonal wire), so the edit runs in a session of its own on the
+# database as it was read: ECO_PHASE is 'plan' (the default), then 'edit'
+# and 'check', each started by the one before.
+#
+# Run through the flow's 'run' target, which loads the platform:
+#   ECO_ODB=... make run RUN_SCRIPT=eco_hold.tcl
+
+source $::env(SCRIPTS_DIR)/load.tcl
+if { ![info exists ::env(ECO_ODB)] || ![file exists $::env(ECO_ODB)] } {
+  error "eco_hold: ECO_ODB is not set or names no file"
+}
+set margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03 }]
+set delay_master sg13g2_dlygate4sd1_1
+
+# Delay of one delay cell at each corner, on a short wire, from the kit's Liberty
+set fast_delay 0.146
+set slow_delay 0.327
+set setup_room 0.10
+
+set ::eco_script [file normalize [info script]]
+set phase [expr { [info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "plan" }]
+set plan_file $::env(RESULTS_DIR)/5_4_hold_eco_plan.tcl
+set edited $::env(RESULTS_DIR)/5_4_hold_eco.odb
+set slacks_file $::env(RESULTS_DIR)/5_4_hold_eco_before.tcl
+load_design [file tail [expr { $phase eq "check" ? $edited : $::env(ECO_ODB) }]] 5_route.sdc
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Extract, and read the parasitics of each corner as sign-off scales them
+define_process_corner -ext_model_index 0 X
+proc read_corner_parasitics { tag } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::env(RESULTS_DIR)/eco_hold_$tag.spef
+  write_spef $nominal
+  set channel [open $nominal]
+  set text [read $channel]
+  close $channel
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    if { $scaled eq $text } {
+      error "eco_hold: no '*C_UNIT 1 PF' line in $nominal"
+    }
+    set channel [open $nominal.$corner w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $nominal.$corner
+  }
+  file delete $nominal $nominal.slow $nominal.fast
+}
+
+# Hold endpoints under the margin, with their worst slack, in one mode
+proc hold_endpoints { margin } {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    set pin [$path_end pin]
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set name [get_full_name $pin]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if { ![dict exists $found $name] || $slack < [dict get $found $name] } {
+      dict set found $name $slack
+    }
+  }
+  return $found
+}
+
+# Load the shift mode's constraints, as the flow's hold repair does
+# The functional file's crossing exceptions between the two clocks go first,
+# since in shift both clocks run from one source.
+proc read_shift_mode {} {
+  if { [llength [get_clocks -quiet clk_reg]] } {
+    unset_path_exceptions -from [get_clocks clk_reg] -to [get_clocks clk_core]
+    unset_path_exceptions -from [get_clocks clk_core] -to [get_clocks clk_reg]
+  }
+  read_sdc $::env(SHIFT_SDC_FILE)
+}
+
+# Worst hold and setup slack in both modes
+proc mode_slacks { label } {
+  set_propagated_clock [all_clocks]
+  set slacks [dict create func_setup [sta::worst_slack_cmd max] func_hold [sta::worst_slack_cmd min]]
+  read_shift_mode
+  set_propagated_clock [all_clocks]
+  dict set slacks shift_setup [sta::worst_slack_cmd max]
+  dict set slacks shift_hold [sta::worst_slack_cmd min]
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  dict for {key value} $slacks {
+    dict set slacks $key [sta::time_sta_ui $value]
+  }
+  puts [format "eco_hold: %s: setup %.3f ns (func), %.3f (shift); hold %.3f ns (func), %.3f (shift)" $label \
+    [dict get $slacks func_setup] [dict get $slacks shift_setup] [dict get $slacks func_hold] [dict get $slacks shift_hold]]
+  return $slacks
+}
+
+# Start the next phase in a session of its own
+proc next_phase { phase } {
+  set ::env(ECO_PHASE) $phase
+  set executable [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
+  set threads [expr { [info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4 }]
+  exec $executable -exit -no_init -no_splash -threads $threads $::eco_script >@ stdout 2>@ stderr
+}
+
+if { $phase eq "plan" } {
+  read_corner_parasitics before
+  set before [mode_slacks before]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+  # Collect the endpoints of both modes
+  set_propagated_clock [all_clocks]
+  set endpoints [hold_endpoints $margin]
+  read_shift_mode
+  set_propagated_clock [all_clocks]
+  dict for {name slack} [hold_endpoints $margin] {
+    if { ![dict exists $endpoints $name] || $slack < [dict get $endpoints $name] } {
+      dict set endpoints $name $slack
+    }
+  }
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  puts "eco_hold: [dict size $endpoints] endpoints under a hold slack of $margin ns"
+  if { [dict size $endpoints] == 0 } {
+    puts "eco_hold: nothing to mend, database left as it is"
+    exit
+  }
+
+  # Plan the delay cells of each endpoint, where setup leaves room for them
+  set plan {}
+  dict for {name slack} $endpoints {
+    set count [expr { int(ceil(($margin - $slack) / $fast_delay)) }]
+    set setup [get_property [get_pins $name] slack_max]
+    if { $setup < $count * $slow_delay + $setup_room } {
+      puts [format "eco_hold: %s left, hold %.3f ns, setup %.3f ns too small for %d delay cells" $name $slack $setup $count]
+      continue
+    }
+    dict set plan $name $count
+    puts [format "eco_hold: %s, hold %.3f ns, setup %.3f ns: %d delay cells" $name $slack $setup $count]
+  }
+
+  set channel [open $plan_file w]
+  puts $channel [list set plan $plan]
+  close $channel
+  set channel [open $slacks_file w]
+  puts $channel [list set before $before]
+  close $channel
+  if { [dict size $plan] == 0 } {
+    puts "eco_hold: no endpoint has room for a delay cell, database left as it is"
+    exit
+  }
+  next_phase edit
+  next_phase check
+  exit
+}
+
+if { $phase eq "edit" } {
+  source $plan_file
+
+  # Take out the fill and start an incremental route
+  remove_fillers
+  global_route -start_incremental
+
+  # Put the delay cells in front of each load pin, beside its instance
+  set touched {}
+  set added 0
+  dict for {name count} $plan {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || $iterm eq "" } {
+      error "eco_hold: no pin $name in the database"
+    }
+    dict set touched [[$iterm getNet] getName] 1
+    lassign [[$iterm getInst] getLocation] x y
+    set location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    set load $pin
+    for { set step 0 } { $step < $count } { incr step } {
+      incr added
+      insert_buffer -load_pins $load -buffer_cell $delay_master -buffer_name eco_hold_delay_$added \
+        -net_name eco_hold_net_$added -location $location
+      dict set touched eco_hold_net_$added 1
+      set load [get_pins eco_hold_delay_$added/A]
+    }
+  }
+  puts "eco_hold: $added delay cells on [dict size $plan] endpoints"
+
+  # Legalize the new cells only, with every other cell locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_delay_* [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # Route the touched nets again
+  dict for {name value} $touched {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set eco_report $::env(REPORTS_DIR)/5_route_drc_hold_eco.rpt
+  set route_args [list -output_drc $eco_report -droute_end_iter 64 -verbose 1]
+  if { [env_var_exists_and_non_empty OR_SEED] } {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+  if { ![design_is_routed] } {
+    error "eco_hold: the design has unrouted nets after the ECO"
+  }
+  set markers 0
+  if { [file exists $eco_report] } {
+    set channel [open $eco_report]
+    foreach line [split [read $channel] "\n"] {
+      if { [regexp {^\s*violation type:} $line] } {
+        incr markers
+      }
+    }
+    close $channel
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  puts "eco_hold: $markers router markers after the ECO"
+  set channel [open $plan_file a]
+  puts $channel [list set markers $markers]
+  close $channel
+  orfs_write_db $edited
+  exit
+}
+
+# Time again and keep the result only if it is better
+source $plan_file
+source $slacks_file
+read_corner_parasitics after
+set after [mode_slacks after]
+set hold_before [expr { min([dict get $before func_hold], [dict get $before shift_hold]) }]
+set hold_after [expr { min([dict get $after func_hold], [dict get $after shift_hold]) }]
+set setup_after [expr { min([dict get $after func_setup], [dict get $after shift_setup]) }]
+set setup_before [expr { min([dict get $before func_setup], [dict get $before shift_setup]) }]
+puts [format "eco_hold: %d router markers after the ECO; hold %.3f ns before, %.3f after; setup %.3f before, %.3f after" \
+  $markers $hold_before $hold_after $setup_before $setup_after]
+if { $markers == 0 && $hold_after > $hold_before && $setup_after >= min(0.0, $setup_before) } {
+  file copy -force $::env(ECO_ODB) [file rootname $::env(ECO_ODB)]_pre_hold_eco.odb
+  file copy -force $edited $::env(ECO_ODB)
+  puts "eco_hold: wrote $::env(ECO_ODB), the original kept as [file rootname $::env(ECO_ODB)]_pre_hold_eco.odb"
+} else {
+  puts "eco_hold: WARNING the ECO did not improve the database, which is left as it is"
+}
