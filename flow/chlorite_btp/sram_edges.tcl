@@ -1,4 +1,4 @@
-# Metal4 keep-out along each weight-store SRAM's back edge
+# Metal4 keep-out over each weight-store SRAM and along its back edge
 
 # The SRAM's supply pins (VDD!, VDDARRAY!, VSS!) are Metal4 stripes that run
 # to both of its horizontal edges. Where the back edge, the one without signal
@@ -8,6 +8,12 @@
 # lower-west SRAM's back edge, where it overhangs the spine and abuts u_part1).
 # A Metal4 obstruction in a band beside every back edge keeps signal wires
 # and landings clear of the stripes' ends. Signal pins, Metal2 and Metal3 are untouched.
+#
+# The obstruction also covers the whole SRAM. With the result and register
+# ports at the notch's corner, run top-route-5 sent signals across both SRAM
+# rows on Metal4 between the supply stripes, and detailed routing stalled at
+# 550 markers, most of them shorts to VDD! and VSS! near the SRAMs' edges.
+# Signals now cross the SRAMs on Metal5 and TopMetal1.
 
 set sram_edge_band 1.0
 
@@ -28,8 +34,8 @@ foreach inst [$block getInsts] {
   # The signal pins are on the master's bottom edge, so the back edge is the
   # placed top edge in R0 and the placed bottom edge in MX.
   switch [$inst getOrient] {
-    R0 { set y0 [$box yMax]; set y1 [expr { [$box yMax] + $band }] }
-    MX { set y0 [expr { [$box yMin] - $band }]; set y1 [$box yMin] }
+    R0 { set y0 [$box yMin]; set y1 [expr { [$box yMax] + $band }] }
+    MX { set y0 [expr { [$box yMin] - $band }]; set y1 [$box yMax] }
     default { error "sram_edges: [$inst getName] has orientation [$inst getOrient]" }
   }
   # The band runs along the whole edge, over a partition that the SRAM abuts
@@ -58,4 +64,4 @@ foreach inst [$block getInsts] {
     [expr { $x0 / double($dbu) }] [expr { $x1 / double($dbu) }] \
     [expr { $y0 / double($dbu) }] [expr { $y1 / double($dbu) }]]
 }
-puts "sram_edges: $bands Metal4 keep-outs beside SRAM back edges"
+puts "sram_edges: $bands Metal4 keep-outs over the SRAMs and beside their back edges"
