@@ -52,4 +52,12 @@ top-route-4        2972055   global route   0.00     0.00       +0.06     0     
 top-route-4        f871fff   detailed route -        -          -         -        1   -          top_signoff.rst
 top-route-4        f871fff   final          -0.17    -0.64      -         -        1   -          top_signoff.rst
 top-signoff-2      f871fff   sign-off       -0.595   -4.25      met       -        -   -          top_signoff.rst
+part-route-7       62cae9f   placement      +0.609   0.00       -         -        -   -          closure.rst
+part-route-7       62cae9f   clock tree     +0.020   0.00       -         -        -   -          closure.rst
+part-route-7       62cae9f   global route   -0.030   -0.04      +0.06     0        -   -          closure.rst
+part-route-7       62cae9f   final          +0.435   0.00       +0.07     -        0   355,628    closure.rst
+part-signoff-6     62cae9f   sign-off       +0.169   0.00       +0.068    -        0   355,628    closure.rst
+top-route-5        62cae9f   placement      +0.149   0.00       -         -        -   -          closure.rst
+top-route-5        cac0510   clock tree     +0.12    0.00       +0.08     -        -   -          closure.rst
+top-route-5        3b80cdc   global route   -0.03    -0.03      -0.09     0        -   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

@@ -182,6 +182,11 @@ if { $view eq "abstract" } {
 }
 
 # Table, flat beside the top on the partition's views
+# Flat timing and the views must agree within the plan's tolerance.
+set tolerance 0.10
+if { [info exists ::env(FLAT_TOLERANCE)] && $::env(FLAT_TOLERANCE) ne "" } {
+  set tolerance $::env(FLAT_TOLERANCE)
+}
 puts "flat_timing: $label, worst slack in ns by capture clock"
 puts [format "flat_timing: %-10s %10s %10s %10s %10s" clock "flat setup" "flat hold" "view setup" "view hold"]
 foreach clock $clocks {
@@ -191,11 +196,15 @@ foreach clock $clocks {
     lassign [dict get $abstract $clock] view_setup view_hold
   }
   puts [format "flat_timing: %-10s %10s %10s %10s %10s" $clock $setup $hold $view_setup $view_hold]
-  foreach {check slack} [list setup $setup hold $hold] {
-    if { $slack eq "-" } {
+  foreach {check slack view_slack} [list setup $setup $view_setup hold $hold $view_hold] {
+    if { $slack eq "-" || $view_slack eq "-" } {
       fail "$clock has no $check check"
     } elseif { $slack < 0 } {
       fail "$clock $check slack $slack ns"
+    }
+    if { $slack ne "-" && $view_slack ne "-" && abs($slack - $view_slack) > $tolerance + 1e-9 } {
+      fail [format "%s %s slack %.3f ns flat against %.3f ns on the views, %.3f apart (at most %.3f)" \
+        $clock $check $slack $view_slack [expr { abs($slack - $view_slack) }] $tolerance]
     }
   }
 }

@@ -3,7 +3,7 @@
 # Both checks read the flow's results as they stand and build none of them.
 # Run them after final-cov_partition, and flat timing after final-chlorite_btp.
 
-.PHONY: rc-correlation rc-correlation-bad flat-timing flat-timing-bad
+.PHONY: rc-correlation rc-correlation-bad flat-timing flat-timing-bad flat-timing-tolerance-bad
 
 # Wire RC correlation
 RC_OUT := $(PROJECT_DIR)/build/rc
@@ -82,6 +82,20 @@ flat-timing-bad: $(FLAT_NETLISTS) $(TOP_SRAM_LIBS)
 	@grep -q '^flat_timing: FAIL .* driven nets have no parasitics' $(FLAT_OUT)/bad/func_slow.log || \
 	  { echo "flat-timing-bad: the check failed, but not on the missing parasitics"; exit 1; }
 	@echo "flat-timing-bad: the check failed on the missing parasitics, as it must"
+
+# Flat timing must fail to agree with the views when the partition's wires carry three times their capacitance
+flat-timing-tolerance-bad: $(FLAT_NETLISTS) $(TOP_SRAM_LIBS)
+	@echo "flat-timing-tolerance-bad: timing with the partition's capacitance scaled threefold, which must fail"
+	@mkdir -p $(FLAT_OUT)/scaled
+	@rm -f $(FLAT_OUT)/scaled/failed
+	sed 's/^\*C_UNIT .*/*C_UNIT 3.36 PF/' $(FLAT_BLOCK_PARASITICS)/$(flat_spef_name_slow) > $(FLAT_OUT)/scaled/cov_partition.spef
+	@grep -q '^\*C_UNIT 3.36 PF' $(FLAT_OUT)/scaled/cov_partition.spef || \
+	  { echo "flat-timing-tolerance-bad: no C_UNIT line to scale"; exit 1; }
+	@$(call flat_run,func,slow,$(FLAT_OUT)/scaled/cov_partition.spef,$(FLAT_OUT)/scaled)
+	@if [ ! -e $(FLAT_OUT)/scaled/failed ]; then echo "flat-timing-tolerance-bad: the check passed scaled parasitics"; exit 1; fi
+	@grep -q '^flat_timing: FAIL clk_core setup slack .* on the views, .* apart (at most' $(FLAT_OUT)/scaled/func_slow.log || \
+	  { echo "flat-timing-tolerance-bad: the check failed, but not on the flat and view setup disagreeing"; exit 1; }
+	@echo "flat-timing-tolerance-bad: the check failed on flat timing that disagrees with the views, as it must"
 
 # Strict antenna check of a level's GDS
 # A copy of the kit's antenna deck, made at run time, counts a diode for a

@@ -1,0 +1,190 @@
+Closure of both levels
+======================
+
+This record follows the top from top-signoff-2 (top-route-4, commit f871fff)
+to its next whole sign-off run, and the partition through the flow changes
+that both levels share.
+
+Partition on the shared corner RC (part-route-7, part-signoff-6)
+----------------------------------------------------------------
+
+The wire RC of each corner (``flow/tech/rc_corners.tcl``) now serves both
+levels. Before routing, the slow corner's capacitance is 1.12 times the
+platform's nominal value and the fast corner's 0.88 times, as sign-off
+extracts them; the typical corner and the per-layer correlation against
+OpenRCX keep the nominal values. The partition's abstract also states the
+antenna gate area behind each input and the diffusion area behind each
+output (``flow/tech/abstract_antenna.tcl``: 142 inputs and 139 outputs). The
+partition was rerun from synthesis on commit 62cae9f (part-route-7, eight
+threads) and signed off whole (part-signoff-6):
+
+.. code-block:: text
+
+   views: antenna areas stated on 142 inputs and 139 outputs of the abstract
+   PASS  antenna      1 of 1 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS cov_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+=================================== ============== ==============
+Figure                              part-signoff-5 part-signoff-6
+=================================== ============== ==============
+setup slack, slow corner (ns)       +0.138         +0.169
+hold slack, fast corner (ns)        +0.037         +0.068
+cell area (um2)                     353,637        355,628
+die area (um2)                      1,414,971      1,414,971
+utilization after routing           52.96%         53.10%
+placed cells                        -              26,034
+static drop                         0.085%         0.109%
+workload power, typical (mW)        35.6           35.8
+=================================== ============== ==============
+
+The die area is under the outline goal of 1,430,000 um2. The project's
+checks on the new layout all passed: stage margins (every stage met, global
+route -0.030 ns against -0.20, detailed route +0.435 ns), RC correlation
+(worst Metal5 C at -4.9%, every layer within 5%), scan flush (463, 463, 463
+and 464 flops), the four-state simulation of the netlist and the layout
+measures (utilization 53.10%, within 51% to 55%).
+
+At global route, the flow's metrics file gives -0.398 ns where the repair's
+last report gives -0.030 ns. ORFS writes the stage's metrics before the route
+hook (``flow/cov_partition/route.tcl``) repairs on the global routes, so the
+stage margin check reads the repair's report.
+
+Flat hold against the views on top-route-4
+------------------------------------------
+
+Every hold miss of flat-3 was an output port: ``scan_out[1]`` (-0.119 ns at
+the fast corner), ``scan_out[2]``, ``snap_ready`` and ``res_valid``. None lies
+inside or at the edge of a partition. The port budgets count from the
+registers' mean clock arrival (``at_mean_arrival``). On the views the mean
+takes in the top's registers only, while flat timing also counts the
+partitions' flops, about four fifths of all registers. These were clocked
+late, since ``repair_clock_nets`` had buffered the long nets to their clock
+pins (five buffers, about 1.0 ns at the slow corner, on the branch to
+``u_part0``). At the slow corner the partitions' pins saw the clock at 3.09
+to 4.25 ns, against a register mean of 4.25 ns and an insertion delay of 1.35
+ns inside the partition, so the flat mean moved late and with it every
+output's hold budget:
+
+.. code-block:: text
+
+   Startpoint: scan_out_flop_1 (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: scan_out[1] (output port clocked by clk_core)
+                      1.712 ^ scan_out_flop_1/CLK (sg13g2_dfrbpq_2)
+                      1.883 ^ scan_out[1] (out)
+                      1.951 ^ u_sequencer.maximum01[14]$_DFF_P_/CLK (reference pin)
+                     -0.119   slack (VIOLATED)
+
+The fix is at the clock tree. The partitions' clock pins no longer go to the
+tree builder, which treated them as macro sinks. Each gets a buffer chain of
+its own from the clock port (``flow/chlorite_btp/clock.tcl``), padded until
+the pin's arrival at the slow corner equals the registers' mean less the
+partition's insertion delay from its view. The plan gives the skew budget
+(0.10 ns) and the tolerance between flat timing and the views (0.10 ns),
+which ``make flat-timing`` now checks.
+
+On the scratch trial of the new floorplan (placement and tree only, on the
+partition's earlier views), the chains settled in three rounds and put each
+partition's flops within 0.05 ns of the registers' mean:
+
+.. code-block:: text
+
+   clock: u_part0 flops at 3.849 ns slow (registers' mean 3.876, -0.027), 1.622 ns fast (mean 1.674, -0.052)
+   clock: u_part1 flops at 3.852 ns slow (registers' mean 3.876, -0.023), 1.624 ns fast (mean 1.674, -0.050)
+   clock: u_part2 flops at 3.888 ns slow (registers' mean 3.876, +0.012), 1.644 ns fast (mean 1.674, -0.030)
+   clock: u_part3 flops at 3.910 ns slow (registers' mean 3.876, +0.035), 1.656 ns fast (mean 1.674, -0.018)
+   clock: worst clock-pin slew 100.4 ps at the slow corner, u_power.hub_power[168]$_DFF_P_/CLK; 0 pins over 150 ps
+
+Setup at the slow corner on top-route-4
+---------------------------------------
+
+All 17 failing endpoints of top-signoff-2 start at ``u_track.hub_valid``, a
+drive-1 scan flop. Global placement put it beside its data source, the spine
+flop ``u_spine0/hub_row_valid``, 780 um from its only loads in the hub, so
+its output net ran 780 um. Nothing in the flow forbade that. The resizer
+computes its own longest wire from the kit's strongest buffer (3,342 um,
+longer than any net of the top), the Liberty slew limit is 2.5 ns, and the
+path met the flow's setup target at global route. At sign-off's 1.12 times
+capacitance the net carried 0.24 pF at 1.22 ns of slew.
+
+The same cause gave the capacitance misses (``u_spine3/hub_pwr_data[12]``,
+370 fF on a drive-1 spine flop) and the SRAM input slews: weak drivers on
+long wires. Every repair of the top now runs with ``-max_wire_length 400``
+(``flow/tech/repair.tcl``, with its derivation in the top's config). On the
+scratch placement it found 1,274 long wires and inserted 4,362 buffers in
+1,329 nets:
+
+.. code-block:: text
+
+   repair_design -verbose -cap_margin 15 -slew_margin 20 -max_wire_length 400
+   [INFO RSZ-0037] Found 1274 long wires.
+   [INFO RSZ-0038] Inserted 4362 buffers in 1329 nets.
+
+Top floorplan and placement (top-route-5)
+-----------------------------------------
+
+The upper SRAM row of the weight store now stands 100 um below the notch,
+and the result and register pins sit on the notch's inner edges from its
+inner corner (``make ci-pins-chlorite_btp``):
+
+.. code-block:: text
+
+   floorplan: 66 ports on Metal4 along the notch's south edge, 1763.52 to 1825.92 um
+   floorplan: 77 ports on Metal3 along the notch's west edge, 1808.10 to 1871.94 um
+   check_top_pins: ok   66 result and register ports on the notch's south edge, 77 on its west edge
+   check_top_pins: PASS
+
+Placement drew the result FIFO (green in ``runs/chlorite_btp_place.png``)
+to the corner, into the spine along the notch's west edge from the register
+pins up to about 500 um above them. The rows under the notch's south edge
+hold few cells, at the corner.
+The longest repair wire buffered 1,254 long wires at placement (4,358
+buffers in 1,311 nets), and detailed placement ended at +0.149 ns.
+
+After the tree the partitions' chains settled in two rounds, and the
+partitions' flops sat within the skew budget at both corners:
+
+.. code-block:: text
+
+   clock: u_part0 flops at 3.853 ns slow (registers' mean 3.849, +0.004), 1.624 ns fast (mean 1.662, -0.038)
+   clock: u_part1 flops at 3.854 ns slow (registers' mean 3.849, +0.004), 1.624 ns fast (mean 1.662, -0.038)
+   clock: u_part2 flops at 3.885 ns slow (registers' mean 3.849, +0.036), 1.643 ns fast (mean 1.662, -0.020)
+   clock: u_part3 flops at 3.930 ns slow (registers' mean 3.849, +0.080), 1.663 ns fast (mean 1.662, +0.001)
+   clock: worst clock-pin slew 91.5 ps at the slow corner, u_power.hub_power[165]$_DFF_P_/CLK; 0 pins over 150 ps
+
+The first pass of the tree stage repaired setup to +0.12 ns, and its hold
+repair of 1,671 endpoints then took it to -0.07 ns, under the stage's margin
+of 0.00. A second setup repair after the hold repair (commit cac0510) left
++0.12 ns and hold at +0.08 ns.
+
+Global route failed twice before it passed:
+
+================================= ========== ===============================================
+Settings                          Overflow   Where
+================================= ========== ===============================================
+as top-route-4                    6 gcells   x 1,397 to 1,800 um, y 972 to 1,030 um: the corners of u_part0, the lower SRAM row and u_part1
+region adjustment at that corner  12,209     everywhere, inside the partitions too; Metal2 capacity read 3.7 million against 0.57 million
+Metal2 to Metal5 derated 0.05 less 0         (commit 3b80cdc)
+================================= ========== ===============================================
+
+Every bus to the two lower partitions passes the first spot, between
+u_part0 and the lower SRAM row, and the long-wire buffers added pins there.
+The repair at global route ended at -0.03 ns of setup, within the stage's
+margin of -0.20 ns, but left hold at -0.09 ns on seven spine flops that
+take a partition's output, for example:
+
+.. code-block:: text
+
+   Startpoint: u_part2 (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_spine2/hub_diag_max[15]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+                      2.337 ^ u_part2/clk_core (cov_partition)
+                      4.220 v u_part2/diag_max[15] (cov_partition)
+                      4.532 ^ u_spine2/hub_diag_max[15]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                     -0.094   slack (VIOLATED), slow corner
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The partition's flops are clocked at the registers' mean, but the spine
+flops beside u_part2 sit 0.68 ns later on the register tree. The hold ECO
+stage (``flow/tech/eco_hold.tcl``) mends such endpoints with delay cells on
+the routed database.
