@@ -117,3 +117,37 @@ Second review
      - A core reset just as the read acknowledge reaches the ``clk_reg`` synchronizer can hand the requester reset or half-captured data with a valid ``reg_ack``.
      - Read data is held in core flops without reset, and the core reset crosses into ``clk_reg`` as a stretched flag through a two-flop synchronizer, so no ``clk_reg`` flop is cleared asynchronously by it.
      - ``core_reset``
+
+Closure review
+--------------
+
+The top's first whole sign-off runs and flat timing showed the cases below.
+Each row names the run or test that shows the fix holding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - medium
+     - The result and register pins sat on the die's east edge at the hub's height, and the upper SRAM row lined the notch's south edge, so no pin could sit on the notch's inner edges where the beam-steering controller connects.
+     - The upper SRAM row stands 100 um lower. The ``res_*`` pins are on Metal4 along the notch's south edge and the register pins on Metal3 along its west edge, from the inner corner.
+     - ``make ci-pins-chlorite_btp`` and ``make pins-bad-chlorite_btp`` in CI
+   * - C2
+     - low
+     - The normalize unit's half-rate squarer needs products at least two cycles apart, and nothing checked it. A sweep's first product also needs three cycles after the last one of the sweep before, one more than the RTL comment gives.
+     - A testbench checker on both spacings, bound into the normalize unit.
+     - ``make squarer-spacing`` and ``make squarer-spacing-bad`` in CI
+
+Five more cases have fixes in the top's flow that no whole sign-off run has
+judged yet: the drive-1 flop ``u_track.hub_valid`` on a 780 um net, which set
+the worst setup path (-0.595 ns); SRAM data-pin slews and pin capacitances
+on long wires; clock-pin slew at the typical corner; the partition inputs
+that sign-off's antenna check could not see; and the flat-timing hold misses
+on output ports. The record of the closure runs (``runs/closure.rst``) gives
+each cause and fix.

@@ -188,3 +188,36 @@ The partition's flops are clocked at the registers' mean, but the spine
 flops beside u_part2 sit 0.68 ns later on the register tree. The hold ECO
 stage (``flow/tech/eco_hold.tcl``) mends such endpoints with delay cells on
 the routed database.
+
+Detailed routing of top-route-5
+-------------------------------
+
+Detailed routing of top-route-5 converged slowly. After its iterations the
+router counted 30,229, 13,525, 12,208, 1,656, 1,023, 835, 772, 740, 721,
+587, 501 and 401 markers, and from the tenth iteration on each one took 10
+to 15 minutes, most of it one worker on one region. The report after the
+fifth iteration shows where:
+
+.. code-block:: text
+
+   286 Short          Metal4  signal against VDD or VSS
+    48 Short          Metal5  signal against VDD or VSS
+    47 Metal Spacing  Metal4  signal against an SRAM
+    32 Cut Spacing    Via4    signal against VDD or VSS
+   101 Metal Spacing  Metal2  signal against signal, at the junction above u_part1
+
+   violation type: Short
+     srcs: net:_12796_ net:VDD
+     bbox = (1700.5400, 1001.7000) - (1700.7400, 1018.6450) on Layer Metal4
+   violation type: Short
+     srcs: net:norm_floor\[18\] net:VSS
+     bbox = (1796.5350, 1683.6350) - (1796.7450, 1683.9250) on Layer Metal4
+
+The Metal4 shorts lie within 20 um of an SRAM's edge, on its VDD! and VSS!
+stripes. With the result FIFO and ports at the notch's corner, signals of
+the normalize unit and the weight store now cross both SRAM rows, and the
+router's wires strayed over the SRAMs' edges, most likely from guides whose
+gcells straddle them. The 1 um band along each back edge (``sram_edges.tcl``) does
+not cover the pin edges or the SRAMs themselves. The obstruction now covers
+each SRAM whole on Metal4 (commit 1d8b7a2), so that the router crosses them
+on Metal5 and TopMetal1 alone.

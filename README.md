@@ -88,7 +88,7 @@ Other targets:
 
 | Target | Does |
 |---|---|
-| `make bench` | `signoff run signoff/chlorite_btp.toml --only lock,design,bench,coverage,mutants,goals` |
+| `make bench` | `signoff run signoff/chlorite_btp.toml --only lock,design,bench,coverage,mutants`; the throughput goals, which sit beside the die-area goal that needs a layout, are judged in each whole sign-off run |
 | `make cases` | Regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make tables` | Regenerates `rtl/sine_table.v` and `rtl/rsqrt_seed_table.v` from `scripts/gen_tables.py` |
 | `make place-cov_partition`, `make final-cov_partition` | The partition's flow to placement or to the GDS; each stage saves its database under `build/flow/` and reruns when the contents of its inputs change |
@@ -174,28 +174,25 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   under legal inputs (runs/part_signoff.rst). The block scaler's saturation
   constants, among them, are unreachable, since no covariance component can
   exceed the diagonal maximum that sets the exponent.
-- The top's result and register ports sit on the die's east edge at the hub's
-  height, not on the notch's inner edge, and its scan outputs on the west and
-  east edges where the chains end.
 - The top's die is 3,223 x 3,822 um against about 3,240 x 3,520 planned: the
   top's logic is three times its estimate, and the spine is 320 um wide for
-  the buses that run up it.
-- Sign-off's `antenna` check cannot see the partitions' inputs, whose abstract
-  has no antenna gate area, and its DRC run checks the partitions and SRAMs as
-  black boxes. The top places a diode beside every partition input and every
-  gate that a partition drives; `make strict-antenna-chlorite_btp` still
-  finds partition inputs whose diode only a higher metal joins: one net on
-  top-route-3's GDS (ratio 408), six on top-route-4's (228 to 241), besides
-  one top net at 432 (runs/top_signoff.rst).
-- The partitions' Liberty views and flat timing disagree on hold. On
-  top-route-3 the slow view read -0.010 ns where flat timing read +0.147 ns
-  (flat-2); on top-route-4 flat timing misses hold by up to 0.119 ns where
-  the views, and so sign-off, read +0.013 ns (flat-3), with the partitions'
-  flops clocked 0.48 to 1.59 ns after the top's registers. Sign-off alone
-  does not show the second.
-- The half-rate squarer of the normalize unit relies on the products of a row
-  arriving at least two cycles apart, which no assertion checks.
+  the buses that run up it. It lies within the outline goal of 12,450,000 um2.
+- The result FIFO sits in the spine along the notch's west edge, beside the
+  register pins, and not in the rows under the notch's south edge, which the
+  placer left nearly empty.
+- The normalize unit's spacing checker runs in a bench build of its own
+  (`make squarer-spacing`), since sign-off's bench may not bind into the
+  design, so sign-off's gate-level runs, coverage and mutants do not carry it.
+  It also found that a sweep's first product needs three cycles after the
+  previous sweep's last, one more than the RTL comment states; the design
+  leaves 75.
+- The partitions' clock chains balance each partition's flops to the mean of
+  the top's registers, but a spine flop beside `u_part2` sat 0.68 ns later
+  on the register tree at global route (top-route-5), which leaves hold on
+  the partition-to-spine paths to the hold ECO stage.
+- `make signoff` has not been run end to end. Each of its steps was run on
+  its own in the runs that the table names.
 - Sign-off extracts the slow corner with 12% more wire capacitance than
-  nominal and the fast one with 12% less. The partition's flow estimates
-  every corner at nominal and closed within its margins; the top's flow
-  scales each corner (`flow/chlorite_btp/rc_corners.tcl`).
+  nominal and the fast one with 12% less. Both levels' flows scale each
+  corner's wire before routing (`flow/tech/rc_corners.tcl`), and the hold ECO
+  stage reads the routed top's extraction as sign-off scales it.
