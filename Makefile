@@ -56,3 +56,5 @@ include scripts/spacing_checks.mk
 include scripts/signoff.mk
 
 include scripts/pin_checks.mk
+
+include scripts/handoff.mk

@@ -1,126 +1,108 @@
-Wire parasitics correlation
-===========================
+Wire parasitics and stage margins
+=================================
 
-Before routing, the flow estimates each net's wire resistance and capacitance
-from values per unit length. Placement and the clock tree use one value for
-signal nets and one for clock nets (``set_wire_rc``). From global routing on,
-each routing layer has its own value (``set_layer_rc``), and each via layer its
-resistance. The specification holds every layer that carries more than 5% of
-the partition's routed wire to within 5% of the figures per unit length that
-OpenRCX extracts from the routed partition. The values are in
-``flow/tech/setRC.tcl``, which the platform generator copies into
-``build/platform/``, and every flow stage reads them from there.
+Before routing, the flow estimates every net's wire from values per unit
+length. Placement and the clock tree use one value for signal nets and one
+for clock nets, and from global routing on each routing layer has its own.
+The values are in ``flow/tech/setRC.tcl``, which the platform generator copies
+into ``build/platform/``, and ``flow/tech/rc_corners.tcl`` scales them for each
+corner. Both levels read the same files. The specification holds every layer
+that carries more than 5% of the routed wire to within 5% of the figures that
+OpenRCX extracts from the routed partition, and asks for a setup margin at
+each stage that both levels meet.
 
-Method
-------
+Layer values against OpenRCX
+----------------------------
 
-``scripts/rc_correlation.tcl`` loads the routed database and reads the
-platform's settings file as the flow does. It then runs OpenRCX with the
-extraction rules that the platform names (``RCX_RULES``, nominal corner) and
-with one resistor for each wire segment and each via, so that every resistor
-belongs to one layer. For each layer it sums the segments' resistance, their
-capacitance with coupling counted in full, and their length, and divides the
-sums by the length. This gives the mean over the whole wire, in which long
-segments weigh most, as they do in a net's total.
+``make rc-correlation`` loads the routed partition, runs OpenRCX with the
+platform's rules and one resistor per wire segment, and divides each layer's
+summed resistance and capacitance (coupling counted in full) by its summed
+length. You can point it at another routed database with ``RC_ODB``, and
+``make rc-correlation-bad`` shows it failing on a settings file whose Metal3
+capacitance is 25% high.
 
-The length is the segment's centre line, from end point to end point, which
-is what the router reports and what the estimates multiply. The segment's
-shape runs half a width past each end, and OpenRCX counts that too, so a layer
-of short segments reads a little above the rules' sheet resistance.
+The figures below come from the partition routed from commit 12b829d. The
+same check on part-route-7 (commit 62cae9f) gave the same worst row. R is in
+ohm/um, C in fF/um, and a difference is the flow's value against OpenRCX's.
 
-The signal and clock rows are the same sums over all layers of each net type,
-against the placement values. These leave the vias out, as the layer values
-do. A via's 20 ohm weighs most on short nets, whose delay it hardly moves,
-while the wire's value decides the long ones. A layer's share is its part of
-all signal and clock wire. The check fails when a layer above 5% of the wire,
-or either net type, is more than 5% off in resistance or capacitance. Vias are
-printed for information.
+=========== ====== ====== ========= ===== ====== ========= =====
+Row         Share  Flow R OpenRCX R Diff  Flow C OpenRCX C Diff
+=========== ====== ====== ========= ===== ====== ========= =====
+Metal2      27.4%  0.460  0.460     +0.1% 0.1372 0.1367    +0.4%
+Metal3      40.4%  0.440  0.450     -2.2% 0.1655 0.1649    +0.4%
+Metal4      16.4%  0.440  0.436     +1.0% 0.1223 0.1246    -1.8%
+Metal5      15.9%  0.440  0.441     -0.2% 0.1444 0.1518    -4.9%
+signal nets 95.3%  0.445  0.449     -0.9% 0.1480 0.1488    -0.5%
+clock nets  4.7%   0.445  0.447     -0.5% 0.1417 0.1416    +0.1%
+=========== ====== ====== ========= ===== ====== ========= =====
 
-Run it on the routed partition with::
+The partition holds 1,057,888 um of signal and clock wire. Every via is 20
+ohm in both, the tech LEF's value. Metal1 carries only pin patches and
+TopMetal1 carries no signal in the partition, so neither is correlated there.
+Metal5 capacitance is the row nearest the limit, so check it again whenever
+the partition's floorplan or grid changes.
 
-    make rc-correlation
+Corners against sign-off
+------------------------
 
-It prints the table and writes ``build/rc/rc_correlation.csv`` and
-``build/rc/setRC_extracted.tcl``, the extracted values as flow settings. Set
-``RC_ODB`` to check another routed database, such as the top's, and ``RC_RUN``
-to name the run in the output. ``make rc-correlation-bad`` runs the check on
-``tests/cases/rc_settings_bad/setRC.tcl``, whose Metal3 capacitance is 25% high,
-and passes only if the check fails on Metal3.
+Sign-off extracts the layout with the kit's nominal rules and scales the
+capacitance of the slow and fast corners by the header of each SPEF. The flow
+scales its estimates before routing by the same factors and leaves the
+resistance alone, as sign-off does:
 
-Results
--------
+======= =============== =================== ================ ==========
+Corner  Sign-off C_UNIT Flow before routing Partition wire C Resistance
+======= =============== =================== ================ ==========
+slow    1.12 pF         C x 1.12            175.91 pF        nominal
+typical 1 pF            C x 1.00            157.06 pF        nominal
+fast    0.88 pF         C x 0.88            138.22 pF        nominal
+======= =============== =================== ================ ==========
 
-The figures come from the partition routed from commit f19ba0b with the work
-tree's flow files, whose database was written on 22 December 2026 at 15:50
-UTC. It was routed with the platform's stock values. Resistance is in ohm/um
-and capacitance in fF/um. A difference is the flow's value against OpenRCX's.
+The capacitance column is the total over the partition's 26,136 nets in
+sign-off's SPEF files for the same database. The flow's own final extraction
+(``6_final.spef``) gives 157.06 pF and the same summed resistance as sign-off's
+typical file, so the two extractions differ only by the corner factor.
 
-=========== ====== ======== ======== ========== ======== ======== ==========
-Row         Share  Stock R  OpenRCX  Difference Stock C  OpenRCX  Difference
-=========== ====== ======== ======== ========== ======== ======== ==========
-Metal2      27.0%  2.535    0.460    +451%      0.169    0.137    +23%
-Metal3      41.7%  1.543    0.450    +243%      0.183    0.166    +10%
-Metal4      15.9%  0.631    0.437    +45%       0.166    0.122    +36%
-Metal5      15.5%  0.684    0.441    +55%       0.086    0.144    -41%
-signal nets 95.4%  2.073    0.449    +361%      0.173    0.148    +17%
-clock nets  4.6%   2.486    0.447    +456%      0.145    0.142    +2%
-=========== ====== ======== ======== ========== ======== ======== ==========
+TopMetal1 on the routed top
+---------------------------
 
-The routed wire is 1,040,066 um. Metal1 carries none, apart from eight pin
-patches, and TopMetal1 carries no signal in the partition. OpenRCX gives every
-via 20 ohm, the tech LEF's value, against the stock 2 ohm.
+The top routes signals on TopMetal1, which the partition does not. Its values
+(0.011 ohm/um, 0.1109 fF/um) come from the extraction rules' sheet
+resistance and the tech LEF's capacitance and have not been held to OpenRCX.
 
-Every row failed. The stock values are a fit over other designs. They put 1.4
-to 5.5 times OpenRCX's resistance on each layer and a tenth of its resistance
-on each via, and capacitance 10 to 36% high on Metal2 to Metal4 and on signal
-nets. Since capacitance sets most of the wire delay here, the estimates before
-routing were mostly pessimistic, as the plan's setup margin at global route
-allows for.
+**Open item.** The top has not been routed in the build these figures come
+from. Once it is, run::
 
-New values
-----------
+    make rc-correlation RC_ODB=build/flow/chlorite_btp/results/ihp-sg13g2/chlorite_btp/base/6_final.odb
 
-``flow/tech/setRC.tcl`` replaces the stock file:
+and record the TopMetal1 row, with its share of the top's wire, here.
 
-=========== ============ ========== ============ ==========
-Row         R (ohm/um)   Difference C (fF/um)    Difference
-=========== ============ ========== ============ ==========
-Metal2      0.460        -0.1%      0.1372       0.0%
-Metal3      0.440        -2.1%      0.1655       0.0%
-Metal4      0.440        +0.8%      0.1223       0.0%
-Metal5      0.440        -0.3%      0.1444       0.0%
-signal nets 0.445        -0.9%      0.1480       0.0%
-clock nets  0.445        -0.4%      0.1417       0.0%
-=========== ============ ========== ============ ==========
+Setup margin of each stage
+--------------------------
 
-The resistance of Metal3 to Metal5 is the kit's, the rules' 0.088 ohm/sq over
-the 0.2 um minimum width. Metal2 takes OpenRCX's 0.460 ohm/um, because most of
-its segments are short pin connections whose ends add 4.6% to the kit's value.
-The capacitance comes from the correlation, because it depends on the spacing
-that routing leaves to the neighbours, and coupling makes up a third of it
-here. The kit's single-wire values from the tech LEF give 0.093 fF/um on
-Metal2, 32% under OpenRCX. The vias take the tech LEF's resistance, which
-OpenRCX uses. Metal1 and TopMetal1 take the rules' resistance and the tech
-LEF's capacitance, and are not correlated.
+The margins are derived in the plan. ``make margins-BLOCK`` reads each
+stage's slack at the slow corner from what the flow left in ``build/flow``.
+Slack is in ns.
 
-The differences above are on the same routed database, so the capacitance
-matches by construction. The partition was then routed again with the new
-values (run part-route-4, commit 6b9b4c3), and the check was run on that
-database:
+================ ====== ============================== ====================================
+Stage            Margin cov_partition                  chlorite_btp
+================ ====== ============================== ====================================
+synthesis        +0.75  +1.468 (12b829d)               not recorded
+floorplan        +0.50  +1.325 (12b829d)               +1.20 (top-route-4, 2972055)
+global placement -0.37  +0.609 (part-route-7, 62cae9f) +0.149 (top-route-5, 62cae9f)
+clock tree       0.00   +0.020 (part-route-7, 62cae9f) +0.12 (top-route-5, cac0510)
+global route     -0.20  -0.030 (part-route-7, 62cae9f) -0.03 (top-route-5, 3b80cdc)
+detailed route   0.00   +0.435 (part-route-7, 62cae9f) -0.17 (top-route-4, f871fff), missed
+================ ====== ============================== ====================================
 
-=========== ====== ========== ========== ========== ========== ========== ==========
-Row         Share  Flow R     OpenRCX R  Difference Flow C     OpenRCX C  Difference
-=========== ====== ========== ========== ========== ========== ========== ==========
-Metal2      27.2%  0.4600     0.4601     -0.0%      0.1372     0.1373     -0.1%
-Metal3      41.4%  0.4400     0.4496     -2.1%      0.1655     0.1655     +0.0%
-Metal4      15.8%  0.4400     0.4371     +0.7%      0.1223     0.1236     -1.1%
-Metal5      15.7%  0.4400     0.4410     -0.2%      0.1444     0.1438     +0.4%
-signal nets 95.4%  0.4450     0.4492     -0.9%      0.1480     0.1482     -0.1%
-clock nets  4.6%   0.4450     0.4472     -0.5%      0.1417     0.1407     +0.7%
-=========== ====== ========== ========== ========== ========== ========== ==========
+The partition meets every stage. The synthesis and floorplan figures are
+estimates on a buffered netlist without wires (``make margins-cov_partition``
+on the partition routed from commit 12b829d, which also repeated
+part-route-7's four later figures exactly). Sign-off of part-route-7
+(part-signoff-6) gave +0.169 ns.
 
-Every row is within 5%, and the check passed. Setup slack at placement rose
-from +0.26 ns to +0.41 ns and after the tree from +0.01 ns to +0.18 ns, and the
-final extracted slack from +0.28 ns to +0.31 ns, so the estimates now track
-the extracted result more closely. The values on TopMetal1 have not been
-checked against a routed top.
+The top meets every stage up to global route. At detailed route it missed by
+0.17 ns in top-route-4, whose sign-off (top-signoff-2) gave -0.595 ns, and
+top-route-5 has not yet been routed to the end. Its figures up to global
+route rest on the partition's timing views, so they are estimates for paths
+that enter a partition.

@@ -1,67 +1,309 @@
 Integration notes
 =================
 
-These notes are for placing Chlorite-BTP in the terminal ASIC. The ports,
-registers and result words are in the interface document, and the floorplan
-and clocking in the plan.
+Chlorite-BTP is delivered as one hard block, ``chlorite_btp``, an L-shaped
+layout that holds four ``cov_partition`` instances and four weight-store SRAMs.
+The beam-steering controller goes in the notch at its northeast corner. These
+notes give what you need to place, power, connect and time the block in the
+terminal ASIC. The ports, registers and result words are in the interface
+document, and the structure behind the floorplan and clocks is in the plan.
 
-Hand-off views
---------------
+The top level is not signed off. Its open sign-off items stand in
+``signoff/pending`` and are described in the README. Use the views described
+here as the base for floorplanning and early timing, and take the top's
+timing figures as estimates until its sign-off passes.
 
-``make`` builds every view from the committed files into ``build/``:
-
-================================ =====================================================
-View                             Made by
-================================ =====================================================
-top netlist and GDS              the top's flow, ``flow/chlorite_btp/``
-partition LEF abstract and GDS   the partition's flow, ``flow/cov_partition/``
-partition Liberty, one a corner  the partition's flow, each corner in its own session
-SPEF                             ``signoff`` extracts it afresh for each corner
-SDC                              ``constraints/``, one file for each level and mode
-================================ =====================================================
-
-None of these is committed. The partition's Liberty views are written one
-corner per session, because with several corners loaded the fast view takes the
-slow corner's clock-to-output delay and hides hold misses at the top.
-
-Clocks and resets
+Outline and notch
 -----------------
 
-``clk_core`` (135 MHz) and ``clk_reg`` (50 MHz) are asynchronous to each other.
-Enter ``clk_core`` on the notch edge next to the spine. Both resets can come from
-any source, asynchronously; each is released through its own synchronizer, so
-you need no reset sequencing between the two domains. In scan shift both clocks
-must run at 20 ns in phase, with ``scan_en`` and ``test_mode`` at 1.
+All coordinates are in um, from the block's lower-left corner, and come from
+the top's floorplan database built from commit 12b829d. Pins and outline are
+fixed at the floorplan, so the final database keeps them.
 
-Port timing
------------
+=========================== ======================================================
+Item                        Value
+=========================== ======================================================
+bounding box                3,223.20 x 3,821.58
+core area                   (4.80, 3.78) to (3,218.40, 3,817.80)
+notch                       (1,743.20, 1,787.94) to (3,223.20, 3,821.58), 1,480.00 x 2,033.64
+block area (the L)          9,307,929 um2
+row height, site width      3.78, 0.48
+=========================== ======================================================
 
-=========== ========== ==========================================================
-Ports       Budget     Driven or loaded by
-=========== ========== ==========================================================
-snap_*      4.1 ns     the channelizer, on the west edge of the arm
-res_*       2.6 ns     the beam-steering controller in the notch
-reg_*       9 ns       the controller, on ``clk_reg``
-scan_*      5 ns       the test controller, in scan shift only
-=========== ========== ==========================================================
+The block puts no cell, wire or grid shape in the notch. The floorplan blocks
+it for placement and on every routing layer from Metal1 to TopMetal2, and the
+abstract leaves it free on every layer. The notch's south edge (``y`` =
+1,787.94) and west edge (``x`` = 1,743.20) are the block's inner edges, where
+the result and register pins sit.
 
-The budgets count from the mean clock arrival at the block's port registers.
-Drive every input from a cell no weaker than ``sg13g2_buf_2``, and keep the load
-on each output to 10 fF (20 fF on ``snap_ready``).
+Inside the block, the partitions are placed as follows:
+
+========== ========== ============================================
+Instance   Placement  Lower-left to upper-right
+========== ========== ============================================
+u_part0    MY         (4.80, 3.78) to (1,422.72, 1,001.70)
+u_part1    R0         (1,800.48, 3.78) to (3,218.40, 1,001.70)
+u_part2    MY         (4.80, 1,784.16) to (1,422.72, 2,782.08)
+u_part3    MY         (4.80, 2,819.88) to (1,422.72, 3,817.80)
+========== ========== ============================================
+
+Pins
+----
+
+Every signal pin is a rectangle of minimum area with its outer end on an
+edge: 0.72 x 0.20 um on Metal3 and Metal5 (horizontal), 0.20 x 0.72 um on
+Metal4 (vertical). Pins of one group sit on every second routing track of
+their layer, in the order given.
+
+============================== ======== ======= =============================== ===================================================
+Edge                           Layer    Count   Span                            Ports, in order
+============================== ======== ======= =============================== ===================================================
+west (``x`` = 0)               Metal3   257     ``y`` 1,285.10 to 1,500.34      ``snap_valid``, then ``snap_data`` even bits
+west (``x`` = 0)               Metal5   257     ``y`` 1,285.94 to 1,501.18      ``snap_ready``, then ``snap_data`` odd bits
+west (``x`` = 0)               Metal3   2       ``y`` 1,173.38 and 1,612.28     ``scan_out[0]`` below, ``scan_out[1]`` above the snapshot pins
+notch south (``y`` = 1,787.94) Metal4   67      ``x`` 1,763.42 to 1,834.66      ``res_valid``, ``res_ready``, ``res_data[0]`` to ``[63]``, ``scan_out[2]``
+notch west (``x`` = 1,743.20)  Metal3   78      ``y`` 1,808.00 to 1,879.60      ``clk_reg``, ``rst_reg_n``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_out[3]``
+north (``y`` = 3,821.58)       Metal4   2       ``x`` 1,582.46 to 1,583.62      ``clk_core``, ``rst_core_n``
+south (``y`` = 0)              Metal4   6       ``x`` 1,580.54 to 1,585.54      ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[3]``
+============================== ======== ======= =============================== ===================================================
+
+Bits run upwards on vertical edges and eastwards on horizontal ones. The
+snapshot pins alternate between the two layers, so that each layer carries a
+pin on every second track. The block's Metal5 grid has no strap over the
+first 60 um in front of them, where their Metal5 wires leave eastwards. The result
+and register pins start 20 um from the notch's inner corner, and
+``scan_out[2]`` and ``scan_out[3]`` sit 18 tracks beyond the last result and
+register pin.
 
 Power
 -----
 
-The top's grid is TopMetal2 straps over TopMetal1, joined to the partitions'
-TopMetal1 pins. The static drop limit of 2.5% is shared as 1.0% at the top and
-1.5% inside each partition, so feed the TopMetal2 straps from the chip grid
-along their whole length. The drop has not been computed yet.
+The block has one supply pair, ``VDD`` and ``VSS``, with no power domains.
+Its supply pins are horizontal TopMetal2 straps, 5.0 um wide, alternating
+``VDD`` and ``VSS`` every 37.8 um (every 75.6 um for one net). There are 50
+``VDD`` and 51 ``VSS`` straps. Below the notch each strap spans the core
+width, ``x`` 4.80 to 3,218.40, and above the notch's south edge it stops at
+``x`` 1,741.20, 2 um short of the notch. TopMetal2 is the kit's top layer, so
+join the chip grid to both ends of every strap: on the block's west edge, on
+its east edge below the notch, and on the notch's west edge above it.
 
-The notch
+Under the straps the block's grid is:
+
+============ ====================================================================
+Layer        Use
+============ ====================================================================
+TopMetal2    supply pins, 5.0 um straps every 37.8 um
+TopMetal1    vertical straps, 2.2 um every 75.6 um per net, and the partitions' supply pins
+Metal5       straps, 2.0 um every 75.6 um in the top's cell areas, every 11.34 um over the weight-store SRAMs
+Metal1       standard-cell rails
+============ ====================================================================
+
+Each partition joins the top's TopMetal2 straps through its own TopMetal1
+supply pins (2.2 um vertical straps, 18 ``VDD`` and 19 ``VSS``). The static
+drop limit of 2.5% is shared as 1.0% at the top and 1.5% inside each
+partition, so the chip grid's own drop must be counted on top of these.
+Sign-off measured 0.36% at the top (top-signoff-2) and 0.109% in the
+partition built from commit 12b829d. The top's workload power at the typical
+corner was 226 mW (top-signoff-2), and one partition's own run gives 35.8 mW
+on the same workload.
+
+Keep-outs
 ---------
 
-The northeast notch, 1,480 x 2,030 um, is kept free of cells and wiring on every
-layer for the beam-steering controller. The plan puts ``res_*`` and ``reg_*`` on
-its inner edges; the present floorplan puts them on the die's east edge at the
-hub's height, beside the notch, because the flow places pins on the die
-boundary only.
+The abstract obstructs the whole L on Metal1 to TopMetal2, so the chip can
+route neither signals nor its grid over the block. Reach the supply pins at
+the strap ends and the signal pins from outside the L. The notch is free on
+every layer for the beam-steering controller, which meets the result and
+register pins at the notch's inner edges, on Metal4 along the south edge and
+Metal3 along the west edge.
+
+Clocks and resets
+-----------------
+
+============== =========== =========================== ==================================================
+Port           Period      Pin                         Notes
+============== =========== =========================== ==================================================
+``clk_core``   7.41 ns     north edge, over the spine  Everything but the register-port handshake
+``clk_reg``    20 ns       notch west edge             Asynchronous to ``clk_core``
+``rst_core_n`` none        north edge, by ``clk_core`` Asserts asynchronously, released through a two-flop synchronizer on ``clk_core``
+``rst_reg_n``  none        notch west edge             Asserts asynchronously, released through a two-flop synchronizer on ``clk_reg``
+============== =========== =========================== ==================================================
+
+``clk_core`` runs down the spine to the top's registers, and each partition
+gets its own buffer chain that places its flops at the top registers' mean
+arrival. In top-route-5 that mean was 3.85 ns at the slow corner and 1.66 ns
+at the fast one after the tree stage. These are estimates on the partitions'
+timing views. The two clocks need no phase or frequency relation, and the two
+resets need no sequencing. While the core is in reset, ``snap_ready``
+and ``res_valid`` are low and a register request waits without ``reg_ack``.
+
+Port budgets
+------------
+
+Each budget is the time that your side takes, counted from a clock edge at
+the mean clock arrival of the block's registers: up to the pin for an input,
+and from the pin for an output. Inputs must be driven by a cell no weaker
+than ``sg13g2_buf_2``.
+
+=========================== ============ ======== ============================ =========
+Ports                       Clock        Mode     Input and output delay (max) Load
+=========================== ============ ======== ============================ =========
+``snap_*``                  ``clk_core`` func     4.1 ns                       20 fF
+``res_*``                   ``clk_core`` func     2.6 ns                       10 fF
+``reg_*``                   ``clk_reg``  func     9.0 ns                       10 fF
+``scan_*``                  ``clk_core`` both     5.0 ns                       10 fF
+every functional port       both         shift    5.0 ns                       as above
+=========================== ============ ======== ============================ =========
+
+Every minimum delay is 0. The resets are bounded to one period of their own
+clock from the pin (7.41 ns and 20 ns, 20 ns for both in shift) and have no
+hold check.
+
+The hand-off SDC writes each budget as a plain number for one corner. It is
+the budget plus the clock arrival at the register nearest the mean, late
+arrival for ``-max`` and early for ``-min``, added on inputs and subtracted on
+outputs. The first lines of each file name that register and give its
+arrivals. For the partition, for example:
+
+======== =========================================== ========= =========
+Corner   Reference register                          Early     Late
+======== =========================================== ========= =========
+slow     ``u_scan.rows[61]$_DFF_P_``                 1.7425 ns 1.9259 ns
+typical  ``u_accumulation.write_data_i[1]$_DFF_P_``  1.1010 ns 1.2169 ns
+fast     ``u_power.captured[22]$_DFFE_PP_``          0.7410 ns 0.8191 ns
+======== =========================================== ========= =========
+
+Scan and test mode
+------------------
+
+The block has four scan chains. Chain ``k`` runs from ``scan_in[k]`` through
+chain ``k`` of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, then
+through the top's own segment ``k``, and ends in a top-level flop beside
+``scan_out[k]``. Every partition chain ends in a lockup latch. The top's
+segment 3 starts with the ``clk_reg`` flops and passes to its core flops
+through a lockup latch.
+
+========= =================== ================== ===========
+Chain     Partition chains    Length (flops)     ``scan_out``
+========= =================== ================== ===========
+0         4 x 463             3,579              west edge
+1         4 x 463             3,579              west edge
+2         4 x 463             3,579              notch south edge
+3         4 x 464             3,667              notch west edge
+========= =================== ================== ===========
+
+The lengths were measured by ``make scan-flush-chlorite_btp`` on the final
+netlists of top-route-3 and top-route-4.
+
+========== =========== ============= ==========================================
+Mode       ``scan_en`` ``test_mode`` Clocks
+========== =========== ============= ==========================================
+functional 0           0             ``clk_core`` 7.41 ns, ``clk_reg`` 20 ns
+scan shift 1           1             both 20 ns from one tester clock, in phase
+========== =========== ============= ==========================================
+
+``test_mode`` forces every clock gate open and bypasses both reset
+synchronizers, so hold both resets inactive while you shift.
+
+Hand-off views
+--------------
+
+Run the flow and sign-off of both levels first (``make signoff``), then::
+
+    make handoff
+
+It reads each level's final database and its last sign-off run as they
+stand, runs no flow stage, and writes every view into
+``build/handoff/LEVEL/``. A missing input fails the step that reads it. The
+partition's views come first, because the top's read them. Nothing in
+``build/`` is committed.
+
+================================ ====================================================================
+File                             Made by
+================================ ====================================================================
+``gds/LEVEL.gds``                A copy of the flow's ``6_final.gds``. The top's already merges the
+                                 partitions' and the SRAMs' layouts.
+``lef/LEVEL.lef``                Partition: the abstract that ``views-cov_partition`` writes, with
+                                 TopMetal1 open between its supply pins and the antenna areas of its
+                                 pins. Top: ``scripts/handoff_layout.tcl``, from
+                                 ``write_abstract_lef -bloat_occupied_layers``, with the notch cut
+                                 out of every obstruction, the L on the ``OVERLAP`` layer and the
+                                 antenna areas of its pins, then read back and held to the notch.
+``lib/LEVEL_CORNER.lib``         ``write_timing_model``, one corner a session, from the functional
+                                 SDC without ``set_driving_cell``. Partition: the views that
+                                 ``views-cov_partition`` writes from the flow's final SDC and
+                                 extraction, on which the top was built and signed off. Top:
+                                 ``scripts/handoff_liberty.tcl``, from the resolved SDC on
+                                 sign-off's parasitics.
+``verilog/LEVEL.v``              ``write_verilog`` without the cells that have no signal pin
+                                 (fill, taps). Antenna diodes stay, since the SPEF names them.
+``verilog/LEVEL.pg.v``           ``write_verilog -include_pwr_gnd``, every cell included.
+``spef/LEVEL_CORNER.spef``       Copies of the files that the level's sign-off run extracted. The
+                                 copy fails unless that run read the same final database.
+``sdc/LEVEL.MODE.CORNER.sdc``    ``scripts/handoff_sdc.tcl``: the mode's SDC read on the final
+                                 database with sign-off's parasitics and the built tree, written
+                                 by ``write_sdc``, with each reference pin replaced by its arrival.
+================================ ====================================================================
+
+``LEVEL`` is ``cov_partition`` or ``chlorite_btp``, ``CORNER`` is ``slow``
+(1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or ``fast`` (1.32 V, -40 C), and
+``MODE`` is ``func`` or ``shift``. The SDC files read without the sign-off
+command's helper file (``/opt/signoff/sdc.tcl``).
+
+Two checks close the run. The first times each level in OpenSTA from the
+hand-off netlist, SPEF and SDC alone (the top with the partition's Liberty),
+in every mode and corner, fails on any loaded net without parasitics, and
+prints the worst setup and hold slack beside sign-off's figures into
+``build/handoff/LEVEL/timing.txt``. It fails when a figure differs from
+sign-off's by more than 0.01 ns. The second fails when a view is missing or
+empty. ``make handoff-bad`` shows it failing on an empty folder.
+
+For the partition built from commit 12b829d, whose sign-off run on the same
+database gave SIGNOFF PASS, the views gave exactly sign-off's figures (ns):
+
+===== ====== ============ =============== =========== ==============
+Mode  Corner Setup, views Setup, sign-off Hold, views Hold, sign-off
+===== ====== ============ =============== =========== ==============
+func  slow   +0.169       +0.169          +0.234      +0.234
+func  typ    +1.631       +1.631          +0.132      +0.132
+func  fast   +2.037       +2.037          +0.068      +0.068
+shift slow   +3.431       +3.431          +0.234      +0.234
+shift typ    +3.810       +3.810          +0.132      +0.132
+shift fast   +4.028       +4.028          +0.068      +0.068
+===== ====== ============ =============== =========== ==============
+
+The top's views have not been made yet, because its final database and its
+sign-off run of this build did not exist when these notes were written. Its
+recipes were run on the top's floorplan database (the abstract with the
+notch) and on its placed database with estimated parasitics (netlists, SDC,
+timing views and the timing check, which gave the same slack as the
+committed SDC with the helper file), but not on its final database.
+
+Limits
+------
+
+- The top is not signed off. ``signoff/pending`` lists what its last
+  sign-off run left open, and the views carry those misses.
+- Sign-off times the top with the partitions as their timing views, not
+  flat, so every top figure on a path that enters a partition is an estimate.
+  ``make flat-timing`` times the top flat and holds it to the views within
+  0.10 ns, and it is open (``project:flat-timing`` in ``signoff/pending``).
+- The partition's timing views are written from the flow's own extraction
+  with its capacitance scaled as sign-off scales it (1.12 at the slow
+  corner, 0.88 at the fast one), one corner to a session. The views of the
+  runs up to top-route-5 read nominal capacitance at every corner, and so
+  clocked the partition's flops up to 0.02 ns early at the slow corner.
+- The resolved SDC numbers hold for this layout and one corner each. A new
+  clock tree or new parasitics moves the reference register's arrival, so
+  make them again with the layout.
+- The timing views hold timing only, with no power data.
+- The abstracts state the gate and diffusion antenna areas behind each signal
+  pin but no metal area of the block's own wire, which the block's router
+  has already held to the rule. The strict antenna check of the top is open
+  (``project:strict-antenna``).
+- The SRAM timing comes from the kit's slow, typical and fast Liberty files,
+  as the generated platform holds them. The platform's copy of the
+  single-port SRAM gives its output load limit as ``"6.4e-14"`` against a
+  unit of picofarads, where the kit's own file gives 0.064, so the flow and
+  sign-off read a mended copy. The hand-off timing reads the platform's file,
+  in which only that limit differs, and no slack depends on it.

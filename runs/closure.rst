@@ -221,3 +221,32 @@ gcells straddle them. The 1 um band along each back edge (``sram_edges.tcl``) do
 not cover the pin edges or the SRAMs themselves. The obstruction now covers
 each SRAM whole on Metal4 (commit 1d8b7a2), so that the router crosses them
 on Metal5 and TopMetal1 alone.
+
+Partition rebuilt from an empty build
+-------------------------------------
+
+The partition was built again from an empty build folder at commit 12b829d
+(part-route-8), with the flow inputs of part-route-7 unchanged, and signed
+off with ``--record`` (part-signoff-7). Each figure repeated part-route-7 and
+part-signoff-6:
+
+.. code-block:: text
+
+   finish report_worst_slack: worst slack max 0.44
+   SIGNOFF PASS cov_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... die_area_um2=1.415e+06 ... cell_area_um2=3.5563e+05 ... power_mw=35.84
+            setup_slack_ns=0.16939 hold_slack_ns=0.067782 timed_endpoints=8416
+
+Partition views at the corner's capacitance
+-------------------------------------------
+
+The partition's timing views were written from the flow's nominal extraction
+at every corner, while sign-off reads the same extraction with a C_UNIT of
+1.12 pF at the slow corner and 0.88 pF at the fast one. Timed on sign-off's
+parasitics, the slow view's clock insertion reads 1.271 to 1.548 ns against
+1.253 to 1.527 ns in the view, and the fast view's 0.576 to 0.731 ns
+against 0.582 to 0.743 ns. A view earlier than the layout is the kind of
+kindness that flat timing showed on hold at the top. ``views.tcl`` now reads
+the extraction with the corner's C_UNIT, taken from the shared corner scales
+(``flow/tech/rc_corners.tcl``). The typical view is unchanged byte for byte,
+and the top is rebuilt on the new views from synthesis (top-route-6).

@@ -60,4 +60,6 @@ part-signoff-6     62cae9f   sign-off       +0.169   0.00       +0.068    -     
 top-route-5        62cae9f   placement      +0.149   0.00       -         -        -   -          closure.rst
 top-route-5        cac0510   clock tree     +0.12    0.00       +0.08     -        -   -          closure.rst
 top-route-5        3b80cdc   global route   -0.03    -0.03      -0.09     0        -   -          closure.rst
+part-route-8       12b829d   final          +0.44    0.00       -         -        0   355,628    closure.rst
+part-signoff-7     12b829d   sign-off       +0.169   0.00       +0.068    -        0   355,628    closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

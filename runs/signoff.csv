@@ -3,15 +3,15 @@ cov_partition,bench_beams,3
 cov_partition,bench_grid_cycles,22016
 cov_partition,bench_iteration_cycles,305
 cov_partition,bench_snapshot_cycles,256
-cov_partition,cell_area_um2,353637
+cov_partition,cell_area_um2,355628
 cov_partition,core_area_um2,1.39474e+06
 cov_partition,die_area_um2,1.41497e+06
 cov_partition,excepted_endpoints,4
 cov_partition,exceptions,5
-cov_partition,hold_slack_ns,0.037434
+cov_partition,hold_slack_ns,0.067782
 cov_partition,period_ns,7.41
-cov_partition,power_mw,35.5913
-cov_partition,setup_slack_ns,0.138127
+cov_partition,power_mw,35.8396
+cov_partition,setup_slack_ns,0.169393
 cov_partition,synth_cells,21318
 cov_partition,timed_endpoints,8416
-cov_partition,wire_length_um,1.04779e+06
+cov_partition,wire_length_um,1.05805e+06

@@ -43,6 +43,7 @@ step scan-flush-check-fails make scan-flush-bad
 step margins-check-fails make margins-bad
 step measure-check-fails make measure-bad
 step antenna-check-fails make strict-antenna-bad
+step handoff-check-fails make handoff-bad
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

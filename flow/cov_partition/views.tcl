@@ -10,7 +10,21 @@ if { [llength $corner] != 1 } {
 }
 exec grep -v {^set_driving_cell} $::env(RESULTS_DIR)/6_final.sdc > $::env(RESULTS_DIR)/6_final_views.sdc
 load_design 6_final.odb 6_final_views.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Scale the extracted wire to the corner, as sign-off does
+# The flow extracts at nominal. Sign-off reads the same extraction with a C_UNIT
+# of 1.12 pF at the slow corner and 0.88 pF at the fast one, and a view read at
+# nominal clocked the partition's flops up to 0.02 ns earlier than sign-off's
+# extraction does at the slow corner.
+source $::env(LAYER_PARASITICS_FILE)
+set spef_scale [dict get $rc_corner_scale $corner]
+set spef_path $::env(RESULTS_DIR)/6_final_views_$corner.spef
+exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $spef_scale PF/" $::env(RESULTS_DIR)/6_final.spef > $spef_path
+if { [catch { exec grep -c "^\\*C_UNIT $spef_scale PF\$" $spef_path }] } {
+  error "views: no C_UNIT line of 1 PF to scale in $::env(RESULTS_DIR)/6_final.spef"
+}
+puts "views: wire capacitance scaled by $spef_scale for the $corner corner"
+read_spef $spef_path
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

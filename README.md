@@ -68,6 +68,8 @@ named run where sign-off does not measure the target.
 | [doc/plan.rst](doc/plan.rst) | The specification's structure: units, schedules, budgets, floorplan, clocks, setup margins by stage |
 | [doc/interface.rst](doc/interface.rst) | Ports, registers, result words and the arithmetic of every result |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | Outline, notch, pins, power, clocks, port budgets, scan and the hand-off views, for chip integration |
+| [doc/correlation.rst](doc/correlation.rst) | Wire R and C before routing against OpenRCX and sign-off's corners, and the setup margin of each stage |
 | [runs/](runs/) | The table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -104,9 +106,11 @@ Other targets:
 | `make prove-scan-out` | Structural proof of the partition's false path to `scan_out` |
 | `make strict-antenna-BLOCK` | A copy of the kit's antenna deck, made at run time, that counts a diode only from the layer that joins it, on the level's GDS |
 | `make signoff` | Both levels rebuilt to the GDS, a whole sign-off run of each and every check of the project's own, with a summary (see below) |
+| `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/`, from the final databases and the last sign-off runs, timed again from the views alone ([doc/integration.rst](doc/integration.rst)) |
 
 Each of the project's own checks has a `-bad` twin that runs it on a bad input
-from `tests/cases/` and passes only if the check fails.
+from `tests/cases/` (the hand-off check on an empty folder that it makes) and
+passes only if the check fails.
 
 `build/` holds every generated database and log. It is never committed.
 
