@@ -150,4 +150,10 @@ the worst setup path (-0.595 ns); SRAM data-pin slews and pin capacitances
 on long wires; clock-pin slew at the typical corner; the partition inputs
 that sign-off's antenna check could not see; and the flat-timing hold misses
 on output ports. The record of the closure runs (``runs/closure.rst``) gives
-each cause and fix.
+each cause and fix. In top-route-6 each fix acts in the flow: repair buffered
+1,272 long wires at placement, the tree's worst clock-pin slew was 90.9 ps,
+global routing's antenna repair counted the partitions' inputs (391
+violations on its first round, none after the third), and the partitions'
+flops sat within 0.06 ns of the registers' mean at both corners. Its
+detailed routing had not converged when these rows were written, so no
+sign-off or flat timing run has judged them, and they stay out of the table.

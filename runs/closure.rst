@@ -250,3 +250,102 @@ kindness that flat timing showed on hold at the top. ``views.tcl`` now reads
 the extraction with the corner's C_UNIT, taken from the shared corner scales
 (``flow/tech/rc_corners.tcl``). The typical view is unchanged byte for byte,
 and the top is rebuilt on the new views from synthesis (top-route-6).
+
+Top rebuilt on the corner views (top-route-6)
+---------------------------------------------
+
+The top was built again from synthesis at commit 7c5046b, on the partition
+views of part-route-8 at each corner's capacitance, with eight threads. Up
+to global route every stage met its margin, with more slack than
+top-route-5 at global route and no hold miss left there:
+
+================ ====== ==================== ====================
+Stage            Margin top-route-5 (ns)     top-route-6 (ns)
+================ ====== ==================== ====================
+synthesis        +0.75  -                    +1.125
+floorplan        +0.50  -                    +1.125
+global placement -0.37  +0.149               +0.116
+clock tree       0.00   +0.12, hold +0.08    +0.11, hold +0.08
+global route     -0.20  -0.03, hold -0.09    +0.10, hold +0.01
+================ ====== ==================== ====================
+
+The partitions' chains put each partition's flops within the skew budget of
+0.10 ns, and the tree's clock-pin slew stayed far under 150 ps:
+
+.. code-block:: text
+
+   clock: u_part0 flops at 3.871 ns slow (registers' mean 3.862, +0.008), 1.611 ns fast (mean 1.668, -0.057)
+   clock: u_part1 flops at 3.876 ns slow (registers' mean 3.862, +0.014), 1.613 ns fast (mean 1.668, -0.055)
+   clock: u_part2 flops at 3.914 ns slow (registers' mean 3.862, +0.052), 1.634 ns fast (mean 1.668, -0.034)
+   clock: u_part3 flops at 3.919 ns slow (registers' mean 3.862, +0.056), 1.640 ns fast (mean 1.668, -0.027)
+   clock: worst clock-pin slew 90.9 ps at the slow corner, u_track.u_normalize.norm_low_half[25]$_DFF_P_/CLK; 0 pins over 150 ps
+
+Global routing ended with no overflow. Its antenna repair now counts the
+partitions' inputs, whose gate areas the abstract states, and found 391
+violations on its first round and none after the third:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 391 antenna violations.
+   [INFO GRT-0015] Inserted 221 diodes.
+   [INFO GRT-0015] Inserted 10 diodes.
+   [INFO GRT-0012] Found 0 antenna violations.
+
+Detailed routing counted 30,738, 13,588, 13,126, 1,570, 1,132, 888, 821,
+800, 789, 685, 463, 391, 180, 149 and 129 markers after its first fifteen
+passes, below top-route-5 from the twelfth on. The report after the tenth
+pass (463 markers) puts most of them over the west half of the upper SRAM
+row, where the nets of the result FIFO and the register port cross it to
+the notch's corner, and at the junction above ``u_part0``:
+
+.. code-block:: text
+
+   76 at x 1,800 to 1,900, y 1,650 to 1,700   31 TopMetal1 spacing, 26 Metal5, 6 Metal4 at the SRAM's edge
+   57 at x 1,700 to 1,800, y 1,000 to 1,050   16 TopMetal1 spacing, 24 Metal4 shorts to VDD and VSS
+   57 at x 1,900 to 2,000, y 1,650 to 1,700   28 TopMetal1 spacing, 9 TopMetal1 shorts
+
+   violation type: Metal Spacing
+     srcs: net:net25852 net:net20396
+     bbox = (1919.7600, 1628.7800) - (1920.4000, 1673.6800) on Layer TopMetal1
+
+Each TopMetal1 spacing marker is 0.64 um wide. The kit's technology LEF
+gives TopMetal1 a pitch of 2.28 um with a width and a spacing of 1.64 um,
+so wires on neighbouring tracks stand 0.64 um apart, and global routing
+counts every track as capacity. A trial global route from the same tree
+with TopMetal1 tracks at 3.28 um (top-grt-7, not committed) moved the wire
+off TopMetal1 (demand 2,426 against 7,620) and overflowed 45 gcells, all
+at the junction between ``u_part0``, the lower SRAM row and ``u_part1``:
+
+.. code-block:: text
+
+   TopMetal1          78488          2426            3.09%             0 /  1 /  2
+   Total          3243067        609623           18.80%             3 /  7 / 45
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The top's detailed routing was left to go on with the kit's tracks.
+
+Where the top's routing stands
+------------------------------
+
+Detailed routing of top-route-6 went on past its fifteenth pass with 99, 91,
+128, 99, 95, 88, 87, 83, 79, 79 and 260 markers, the last after the router
+changed its rip-up strategy, and it had not ended when this record was
+written. Two causes remain, and both need the next run:
+
+- TopMetal1's tracks. The kit's pitch of 2.28 um puts neighbouring wires
+  0.64 um apart against a spacing of 1.64 um, so global routing counts about
+  1.4 times the layer's real capacity, and the detailed router's TopMetal1
+  markers over the upper SRAM row are spacing faults between neighbours.
+  Tracks at 3.28 um belong in the shared track setup
+  (``flow/tech/make_tracks.tcl``), which rebuilds both levels; the
+  partition routes no signal on TopMetal1.
+- The spine's junction above ``u_part0``. The lower SRAM row spans x 1,628.64
+  to 3,218.08 um, 172 um further west than ``u_part1``, so the spine narrows
+  from 378 um between the partitions to 206 um beside the row, where every
+  bus to the lower partitions and the hub's east-west nets meet. With true
+  TopMetal1 capacity, global routing overflowed there (top-grt-7). The
+  floorplan must widen that neck, for example by stacking the lower row's two
+  SRAMs in two rows over ``u_part1``, before the track change can route.
+
+Each is to be judged at global route, from a tree of the new floorplan,
+before detailed routing starts again.

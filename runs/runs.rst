@@ -62,4 +62,8 @@ top-route-5        cac0510   clock tree     +0.12    0.00       +0.08     -     
 top-route-5        3b80cdc   global route   -0.03    -0.03      -0.09     0        -   -          closure.rst
 part-route-8       12b829d   final          +0.44    0.00       -         -        0   355,628    closure.rst
 part-signoff-7     12b829d   sign-off       +0.169   0.00       +0.068    -        0   355,628    closure.rst
+top-route-6        7c5046b   placement      +0.116   0.00       -         -        -   -          closure.rst
+top-route-6        7c5046b   clock tree     +0.11    0.00       +0.08     -        -   -          closure.rst
+top-route-6        7c5046b   global route   +0.10    0.00       +0.01     0        -   -          closure.rst
+top-grt-7          work tree global route   -        -          -         45       -   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

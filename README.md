@@ -10,27 +10,36 @@ covariance partitions, `cov_partition`, and 20 SRAM macros.
 
 ![Placed chlorite_btp](runs/chlorite_btp_place.png)
 
-The placed top: the four partitions (dark), the arm with the snapshot buffer
-(red) on the west, the spine with the spine stages (orange), and the hub with
-the tracking loop (blue), the weight store (purple) and the result FIFO
-(green), under the notch (yellow) that the beam-steering controller takes.
+The placed top of top-route-6 (commit 7c5046b): the four partitions (dark),
+the arm with the snapshot buffer (red) on the west, the spine with the spine
+stages (orange), and the hub with the tracking loop (blue), the weight store
+(purple) and the result FIFO (green) in the spine at the notch's inner
+corner, under the notch (yellow) that the beam-steering controller takes.
 The partition alone is in [runs/cov_partition_place.png](runs/cov_partition_place.png).
 
 The design is **not signed off** at the top. `cov_partition` gives SIGNOFF
-PASS (part-signoff-5, repeated on the layout of commit 7de0e00 after the RTL
-change of commit dd20e36). The RTL is frozen at commit e51b1c8, with one
-later change recorded in [runs/rtl_freeze.rst](runs/rtl_freeze.rst). The top
-has a routed database and GDS (top-route-4, commit f871fff) and a whole
-sign-off run on them (top-signoff-2), which closed every check of the first
-run (top-signoff-1) but four: setup (-0.595 ns at the slow corner on 17
-endpoints), slew and capacitance on long spine and weight-store wires, clock
-slew at the typical corner on 3 pins, and one antenna net. They are listed
-in `signoff/pending` and in [runs/top_signoff.rst](runs/top_signoff.rst),
-which also names what each sign-off run led to.
+PASS (part-signoff-7 on part-route-8, commit 12b829d, built from an empty
+build folder and recorded in `runs/signoff.csv`). The RTL is frozen at commit
+e51b1c8, with one later change recorded in
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst). The top's last whole sign-off run
+(top-signoff-2, on top-route-4 of commit f871fff) left four checks open:
+setup (-0.595 ns at the slow corner on 17 endpoints), slew and capacitance
+on long spine and weight-store wires, clock slew at the typical corner on 3
+pins, and one antenna net. The closure runs since then moved the result and
+register ports to the notch's inner edges and fixed each of those misses at
+its cause in the flow (runs/closure.rst). The top's newest build,
+top-route-6 (commit 7c5046b), met every stage's setup margin up to global
+route (+0.10 ns there, hold +0.01 ns, no overflow), but its detailed routing
+had not converged when this was written: 79 markers after 25 passes, over
+the upper SRAM row where the result and register nets cross it on
+TopMetal1, and at the spine's junction above `u_part0`. No sign-off run has
+judged the new layout, so every top figure after top-signoff-2 below is a
+flow figure. The open items are in `signoff/pending`.
 
 ![Routed chlorite_btp](runs/chlorite_btp_final.png)
 
-The routed top of top-route-4, in the same colours.
+The routed top of top-route-4, in the same colours, with the result and
+register ports still on the east edge. top-route-6 has not been routed to the end.
 
 ## Targets and measured results
 
@@ -40,26 +49,27 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.138 ns, hold +0.037 ns; top: setup -0.595 ns (17 endpoints, TNS -4.25 ns), hold met at sign-off in every mode and corner, but -0.119 ns in flat timing (flat-3) | part-signoff-5, 7de0e00; top-signoff-2 on top-route-4, f871fff | partition closed; top open |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.169 ns, hold +0.068 ns; top at its last sign-off: setup -0.595 ns (17 endpoints, TNS -4.25 ns), hold met in every mode and corner but -0.119 ns in flat timing (flat-3); top-route-6 in the flow at global route: setup +0.10 ns, hold +0.01 ns | part-signoff-7, 12b829d; top-signoff-2 on top-route-4, f871fff; top-route-6, 7c5046b | partition closed; top open |
 | Register-port clock | 20 ns | top at sign-off's extraction: setup +3.33 ns, hold +0.061 ns (fast) | flat-2 on top-route-3 (views column), f49451f | met; closed with the top's sign-off |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
 | Full-rate grid (`grid_rate`) | at most 66,560 | 66,048 | CI bench, df6e027 | closed |
 | Power iteration (`bench_iteration_cycles`) | at most 330 | 305 | CI bench, df6e027 | closed |
 | `BEAMS` | 2 to 6 accepted, nearest 19,000 partition cells | 3 (19,879 logic cells) | beams-3, 969274a | closed |
-| Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-4, 7de0e00 | closed |
-| Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
-| Partition utilization | 53% | 52.96% after routing | part-route-6, 7de0e00 (`make measure-cov_partition`) | closed |
+| Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-7, 12b829d | closed |
+| Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters; plan corrected in doc/plan.rst) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
+| Block size | about 90,000 placed cells and 20 SRAM macros | 167,527 placed cells: 63,391 at the top (top-route-6 at global route, before fill) and 4 x 26,034 in the partitions (part-signoff-7); 20 macros, 4 at the top and 4 in each partition. The top's final database has not been made, so its count is from global route | top-route-6, 7c5046b; part-signoff-7, 12b829d | measured at global route; final count open |
+| Partition utilization | 53% | 53.11% after routing | part-signoff-7, 12b829d | closed |
 | Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | top-place-5 (`make measure-chlorite_btp`) | closed at placement |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.085% VDD, 0.075% VSS; top 0.36% (3.37% in top-signoff-1, before the rail vias across the snapshot band) | part-signoff-5; top-signoff-2 | closed |
-| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | worst 2.1% (Metal3 R) | part-route-4, 6b9b4c3 (`make rc-correlation`, [doc/correlation.rst](doc/correlation.rst)) | closed |
-| Setup margin of each stage | table in doc/plan.rst | partition: every stage met; top: floorplan +1.20, placement +0.28, tree +0.05, global route 0.00 ns met, detailed route -0.172 ns (nominal) missed | part-route-4; top-route-4 (`make margins-chlorite_btp`) | partition closed; top open at detailed route |
-| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed on the final netlists | `make scan-flush-cov_partition`, part-route-4; `make scan-flush-chlorite_btp` on top-route-3 and top-route-4 | closed |
-| Four-state simulation | no control output unknown after reset | 10,615 checks on the top's RTL, 7,160 on the partition's netlist, none unknown | `make four-state`, 63c1383 | closed |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.109%; top 0.36% (3.37% in top-signoff-1, before the rail vias across the snapshot band) | part-signoff-7, 12b829d; top-signoff-2 on top-route-4, f871fff | partition closed; top to be judged again on the new layout |
+| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | worst -4.9% (Metal5 C) | part-route-8, 12b829d (`make rc-correlation`, [doc/correlation.rst](doc/correlation.rst)) | closed at the partition; TopMetal1 on the routed top open |
+| Setup margin of each stage | table in doc/plan.rst | partition: every stage met, detailed route +0.435 ns; top-route-6: synthesis +1.125, floorplan +1.125, placement +0.116, tree +0.11, global route +0.10 ns, all met; detailed route not finished (top-route-4 missed it by -0.172 ns) | part-route-8, 12b829d; top-route-6, 7c5046b (`make margins-BLOCK`) | partition closed; top open at detailed route |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed on the final netlists of top-route-3 and top-route-4 | `make scan-flush-cov_partition` on part-route-8, 12b829d; `make scan-flush-chlorite_btp` on top-route-3 and top-route-4 | partition closed; top to be flushed again on the new layout |
+| Four-state simulation | no control output unknown after reset | 10,615 checks on the top's RTL, 7,164 on the partition's netlist, none unknown | `make four-state` on part-route-8, 12b829d | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top: slack, electrical, clocks and antenna open, the other 20 checks passed, drc and lvs among them (226 mW) | part-signoff-5; top-signoff-2 on top-route-4 | open at the top |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top: slack, electrical, clocks and antenna open at its last run, the other 20 checks passed, drc and lvs among them (226 mW); the new layout (top-route-6) has not reached sign-off | part-signoff-7, 12b829d; top-signoff-2 on top-route-4, f871fff | open at the top |
 
 ## Documents
 
@@ -141,8 +151,9 @@ OPEN counts as a miss. `python3 scripts/signoff_all.py --list` prints the steps
 and what each one waits for, and `--summary` prints the last run's summary
 again.
 
-The top's flow takes about 2.5 hours and its sign-off about one hour at 8
-threads, so start the run in the background:
+The top's flow took about 65 minutes from synthesis to global route in
+top-route-6 and its detailed routing over 2.5 hours, and its sign-off takes
+about one hour at 8 threads, so start the run in the background:
 
     mkdir -p build && nohup make signoff > build/signoff.log 2>&1 &
 
@@ -190,10 +201,14 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   It also found that a sweep's first product needs three cycles after the
   previous sweep's last, one more than the RTL comment states; the design
   leaves 75.
-- The partitions' clock chains balance each partition's flops to the mean of
-  the top's registers, but a spine flop beside `u_part2` sat 0.68 ns later
-  on the register tree at global route (top-route-5), which leaves hold on
-  the partition-to-spine paths to the hold ECO stage.
+- The new floorplan has not been routed to the end. Detailed routing of
+  top-route-6 stood at 79 markers after 25 passes, TopMetal1 spacing faults
+  over the upper SRAM row, where the kit's TopMetal1 pitch (2.28 um) is
+  narrower than its width and spacing (3.28 um), and shorts at the spine's
+  junction above `u_part0`, where the lower SRAM row narrows the spine to
+  206 um. Tracks at 3.28 um alone overflowed that junction at global route
+  (top-grt-7), so the next run needs both the track change and a wider
+  junction (runs/closure.rst).
 - `make signoff` has not been run end to end. Each of its steps was run on
   its own in the runs that the table names.
 - Sign-off extracts the slow corner with 12% more wire capacitance than
