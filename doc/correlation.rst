@@ -70,6 +70,13 @@ The top routes signals on TopMetal1, which the partition does not. Its values
 (0.011 ohm/um, 0.1109 fF/um) come from the extraction rules' sheet
 resistance and the tech LEF's capacitance and have not been held to OpenRCX.
 
+Note that the kit's technology LEF gives TopMetal1 a pitch of 2.28 um with a
+width and a spacing of 1.64 um each. The shared track setup keeps that pitch,
+so global routing counts about 1.4 times the wires that fit, and the top's
+detailed router then met spacing faults between neighbouring TopMetal1 wires
+(top-route-6). Set the tracks at 3.28 um before relying on TopMetal1's
+capacity.
+
 **Open item.** The top has not been routed in the build these figures come
 from. Once it is, run::
 
@@ -87,11 +94,11 @@ Slack is in ns.
 ================ ====== ============================== ====================================
 Stage            Margin cov_partition                  chlorite_btp
 ================ ====== ============================== ====================================
-synthesis        +0.75  +1.468 (12b829d)               not recorded
-floorplan        +0.50  +1.325 (12b829d)               +1.20 (top-route-4, 2972055)
-global placement -0.37  +0.609 (part-route-7, 62cae9f) +0.149 (top-route-5, 62cae9f)
-clock tree       0.00   +0.020 (part-route-7, 62cae9f) +0.12 (top-route-5, cac0510)
-global route     -0.20  -0.030 (part-route-7, 62cae9f) -0.03 (top-route-5, 3b80cdc)
+synthesis        +0.75  +1.468 (12b829d)               +1.125 (top-route-6, 7c5046b)
+floorplan        +0.50  +1.325 (12b829d)               +1.125 (top-route-6, 7c5046b)
+global placement -0.37  +0.609 (part-route-7, 62cae9f) +0.116 (top-route-6, 7c5046b)
+clock tree       0.00   +0.020 (part-route-7, 62cae9f) +0.11 (top-route-6, 7c5046b)
+global route     -0.20  -0.030 (part-route-7, 62cae9f) +0.10 (top-route-6, 7c5046b)
 detailed route   0.00   +0.435 (part-route-7, 62cae9f) -0.17 (top-route-4, f871fff), missed
 ================ ====== ============================== ====================================
 
@@ -103,6 +110,6 @@ part-route-7's four later figures exactly). Sign-off of part-route-7
 
 The top meets every stage up to global route. At detailed route it missed by
 0.17 ns in top-route-4, whose sign-off (top-signoff-2) gave -0.595 ns, and
-top-route-5 has not yet been routed to the end. Its figures up to global
-route rest on the partition's timing views, so they are estimates for paths
-that enter a partition.
+the detailed routing of top-route-6 did not converge (runs/closure.rst). Its
+figures up to global route rest on the partition's timing views, so they
+are estimates for paths that enter a partition.
