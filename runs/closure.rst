@@ -347,5 +347,16 @@ written. Two causes remain, and both need the next run:
   floorplan must widen that neck, for example by stacking the lower row's two
   SRAMs in two rows over ``u_part1``, before the track change can route.
 
+The congestion report of top-grt-7 names 247 nets in its 34 overflowing
+gcells, all horizontal congestion at y 979 to 1,030 um. Of the nets that
+keep a unit's name, 32 belong to the tracking loop (``u_track``), which the
+placer spread over both halves of the hub, west of the spine between
+``u_part0`` and ``u_part2`` and east of it over ``u_part1``, so its nets cross
+the spine at the junction. A placement region that keeps the tracking loop
+east of the spine would take that traffic off the junction, and is the
+other candidate for the next run.
+
 Each is to be judged at global route, from a tree of the new floorplan,
-before detailed routing starts again.
+before detailed routing starts again. The detailed routing of top-route-6
+was stopped after its 25th pass, since neither cause can change within the
+run.

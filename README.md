@@ -209,6 +209,10 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   206 um. Tracks at 3.28 um alone overflowed that junction at global route
   (top-grt-7), so the next run needs both the track change and a wider
   junction (runs/closure.rst).
+- `make handoff` has run on the partition alone (part-route-8, where the
+  views timed exactly as part-signoff-7). The top's hand-off views need its
+  final database and sign-off run; their recipes ran only on the top's
+  floorplan and placed databases (doc/integration.rst).
 - `make signoff` has not been run end to end. Each of its steps was run on
   its own in the runs that the table names.
 - Sign-off extracts the slow corner with 12% more wire capacitance than
