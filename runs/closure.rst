@@ -356,6 +356,36 @@ the spine at the junction. A placement region that keeps the tracking loop
 east of the spine would take that traffic off the junction, and is the
 other candidate for the next run.
 
+A first trial of that region (top-place-8, not committed) put the tracking
+loop's 3,329 instances that keep its name, its flops, in an inclusive region
+over the east hub, from the floorplan of top-route-6, with the TopMetal1
+tracks at 3.28 um. Global placement diverged and stopped:
+
+.. code-block:: text
+
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened.
+
+The tracking loop's logic cells carry no unit name after flattening, so the
+first trial held its flops alone. A second trial (top-place-9, not
+committed) labelled each unnamed cell with the unit of most of its
+neighbours, round by round, and put the 24,003 cells labelled ``u_track``
+(323,003 um2) in the same region of 786,134 um2. It diverged the same way.
+In both, the placer's grid for the region was 4 by 2 bins with an ideal bin
+area of -98.6 um2, and the group's overflow stayed at 1.3332 from the first
+iteration on:
+
+.. code-block:: text
+
+   [INFO GPL-0025] Ideal bin area:                -98.609 um^2
+   [INFO GPL-0028] Bin count (X, Y):           4 ,      2
+          0 |   1.3332 |  2.524244e+06 |   +0.00% |  6.17e-14 |  (track_group)
+        240 |   1.3332 |  3.345527e+06 |   +0.30% |  6.62e-09 |  (track_group)
+
+The placer did not spread the group at all, so the region's density setup,
+and not its size, stopped both trials. Why it computes a negative bin area
+was not found. The next run can try the region again with its own density
+settings, or widen the junction in the floorplan instead.
+
 Each is to be judged at global route, from a tree of the new floorplan,
 before detailed routing starts again. The detailed routing of top-route-6
 was stopped after its 25th pass, since neither cause can change within the

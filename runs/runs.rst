@@ -66,4 +66,6 @@ top-route-6        7c5046b   placement      +0.116   0.00       -         -     
 top-route-6        7c5046b   clock tree     +0.11    0.00       +0.08     -        -   -          closure.rst
 top-route-6        7c5046b   global route   +0.10    0.00       +0.01     0        -   -          closure.rst
 top-grt-7          work tree global route   -        -          -         45       -   -          closure.rst
+top-place-8        work tree placement      failed   -          -         -        -   -          closure.rst
+top-place-9        work tree placement      failed   -          -         -        -   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================
