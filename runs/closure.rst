@@ -329,8 +329,7 @@ Where the top's routing stands
 
 Detailed routing of top-route-6 went on past its fifteenth pass with 99, 91,
 128, 99, 95, 88, 87, 83, 79, 79 and 260 markers, the last after the router
-changed its rip-up strategy, and it had not ended when this record was
-written. Two causes remain, and both need the next run:
+changed its rip-up strategy. It was stopped after that 26th pass. Two causes remain, and both need the next run:
 
 - TopMetal1's tracks. The kit's pitch of 2.28 um puts neighbouring wires
   0.64 um apart against a spacing of 1.64 um, so global routing counts about
@@ -388,5 +387,5 @@ settings, or widen the junction in the floorplan instead.
 
 Each is to be judged at global route, from a tree of the new floorplan,
 before detailed routing starts again. The detailed routing of top-route-6
-was stopped after its 25th pass, since neither cause can change within the
+was stopped after its 26th pass, since neither cause can change within the
 run.

@@ -26,11 +26,12 @@ e51b1c8, with one later change recorded in
 setup (-0.595 ns at the slow corner on 17 endpoints), slew and capacitance
 on long spine and weight-store wires, clock slew at the typical corner on 3
 pins, and one antenna net. The closure runs since then moved the result and
-register ports to the notch's inner edges and fixed each of those misses at
-its cause in the flow (runs/closure.rst). The top's newest build,
+register ports to the notch's inner edges and put a fix for each of those
+misses into the flow at its cause (runs/closure.rst). The top's newest build,
 top-route-6 (commit 7c5046b), met every stage's setup margin up to global
 route (+0.10 ns there, hold +0.01 ns, no overflow), but its detailed routing
-had not converged when this was written: 79 markers after 25 passes, over
+did not converge: it was stopped after 26 passes, the fewest markers 79
+(passes 24 and 25) and 260 after the last, over
 the upper SRAM row where the result and register nets cross it on
 TopMetal1, and at the spine's junction above `u_part0`. No sign-off run has
 judged the new layout, so every top figure after top-signoff-2 below is a
@@ -202,7 +203,7 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   previous sweep's last, one more than the RTL comment states; the design
   leaves 75.
 - The new floorplan has not been routed to the end. Detailed routing of
-  top-route-6 stood at 79 markers after 25 passes, TopMetal1 spacing faults
+  top-route-6 was stopped after 26 passes (fewest 79 markers), TopMetal1 spacing faults
   over the upper SRAM row, where the kit's TopMetal1 pitch (2.28 um) is
   narrower than its width and spacing (3.28 um), and shorts at the spine's
   junction above `u_part0`, where the lower SRAM row narrows the spine to
