@@ -163,6 +163,32 @@ only when the contents of its inputs change. The flow's results repeat exactly
 only at the thread count that `FLOW_THREADS` pins in `flow/flow.mk` (8), so
 leave it as it is for a sign-off run. The run is not part of CI.
 
+### Flow library
+
+The flow is built as a base for the next block. The shared setup is the same
+for every block and level, and a block changes none of it:
+
+| Shared setup | Does |
+|---|---|
+| `flow/flow.mk` | The stages of a block through OpenROAD-flow-scripts, each rerun when the contents of its inputs change, and the timing views one corner to a session |
+| `flow/tech/make_platform.sh`, `tech.tcl`, `make_tracks.tcl`, `fastroute.tcl`, `setRC.tcl` | The generated platform from the installed kit: restrictions, routing tracks, global-route capacity and the wire RC before routing |
+| `flow/tech/rc_corners.tcl` | The wire capacitance of each corner, scaled as sign-off extracts it |
+| `flow/tech/repair.tcl`, `after_repair.tcl`, `scan.tcl` | Repair with a longest wire, supplies and port drives after repair, scan insertion |
+| `flow/tech/abstract_antenna.tcl` | The antenna areas of a hardened block's pins in its abstract |
+| `flow/tech/eco_drc.tcl`, `eco_hold.tcl` | The metal-only ECO of the router's last markers and the hold ECO on the routed database |
+| `flow/check_stage.tcl`, `flow/report_paths.tcl` | Checks and path reports of a stage |
+
+A new block writes its own `designs/BLOCK.json` (its RTL files),
+`constraints/BLOCK.func.sdc` and `.shift.sdc`, and the folder
+`flow/BLOCK/` with its `config.mk` and its hooks (die area, floorplan,
+grid, placement, clock tree, hold and route, and `views.tcl` for a
+hardened partition), and a makefile of its own that calls
+`$(eval $(call block_stages,BLOCK))` and adds the inputs of its own hooks to
+its stages' hashes, as the top does in `flow/chlorite_btp.mk`. Note that
+`flow/flow.mk` still names the partition in `FLOW_BLOCKS`, the one block name
+in the shared setup. The release run, in which both levels
+build with no edit to the shared setup, has not been made yet.
+
 ## Tools
 
 The project needs these tools, as installed on the IHP SG13G2 machine:
