@@ -70,12 +70,13 @@ The top routes signals on TopMetal1, which the partition does not. Its values
 (0.011 ohm/um, 0.1109 fF/um) come from the extraction rules' sheet
 resistance and the tech LEF's capacitance and have not been held to OpenRCX.
 
-Note that the kit's technology LEF gives TopMetal1 a pitch of 2.28 um with a
-width and a spacing of 1.64 um each. The shared track setup keeps that pitch,
-so global routing counts about 1.4 times the wires that fit, and the top's
-detailed router then met spacing faults between neighbouring TopMetal1 wires
-(top-route-6). Set the tracks at 3.28 um before relying on TopMetal1's
-capacity.
+The flow's copy of the technology LEF gives TopMetal1 a pitch of 2.28 um with
+a width and a spacing of 1.64 um each; the kit's own technology LEF gives 3.28
+um, with an offset of 1.64 um. On tracks at 2.28 um, global routing counted
+about 1.4 times the wires that fit, and the top's detailed router met spacing
+faults between neighbouring TopMetal1 wires (top-route-6). The shared track
+setup (``flow/tech/make_tracks.tcl``) now puts TopMetal1 on the kit's pitch
+and offset, from run top-route-7 on.
 
 **Open item.** The top has not been routed in the build these figures come
 from. Once it is, run::

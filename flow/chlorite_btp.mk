@@ -35,6 +35,11 @@ $(TOP_SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 # Stages of the top, with the block stages' rules
 # The top's route stage ends with the metal-only ECO of the router's last markers.
 chlorite_btp_ROUTE_ECO := 1
+# The top's detailed routing is the longest step of the flow and runs with
+# nothing else of the flow beside it, so it takes 12 threads, pinned like
+# FLOW_THREADS so that it repeats exactly (run top-route-6 took about 7
+# minutes a pass at 8).
+chlorite_btp_ROUTE_THREADS := 12
 # The GDS merge takes the routed partition's GDS beside the weight store's SRAM.
 # Its content enters the hash of the top's final stage.
 TOP_MERGED_GDS := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(PARTITION_BASE)/6_final.gds

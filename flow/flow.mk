@@ -9,10 +9,10 @@ FLOW_BLOCKS := cov_partition
 # Runs repeat exactly only at a fixed thread count
 FLOW_THREADS := 8
 
-# ORFS for one block: $(call orfs,BLOCK) TARGET
+# ORFS for one block: $(call orfs,BLOCK[,THREADS]) TARGET
 orfs = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(FLOW_THREADS)
+  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(or $(2),$(FLOW_THREADS))
 
 # Content hash of a stage's inputs, the recipe of its .hash file
 # The file is rewritten only when the hash changes, so a stage reruns on new
@@ -87,10 +87,11 @@ $$($(1)_STAMPS)/grt: $$($(1)_STAMPS)/grt.hash
 	cp $$< $$@
 
 # A level that sets $(1)_ROUTE_ECO mends the router's last markers by a
-# metal-only ECO (flow/tech/eco_drc.tcl) before fill.
+# metal-only ECO (flow/tech/eco_drc.tcl) before fill. A level that sets
+# $(1)_ROUTE_THREADS runs its detailed routing at that fixed thread count.
 $$($(1)_STAMPS)/route: $$($(1)_STAMPS)/route.hash
 	rm -f $$($(1)_RESULTS)/5_route_routed.odb
-	$$(call orfs,$(1)) do-5_2_route
+	$$(call orfs,$(1),$$($(1)_ROUTE_THREADS)) do-5_2_route
 	$$(if $$($(1)_ROUTE_ECO),$$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/tech/eco_drc.tcl RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_ODB=$$($(1)_RESULTS)/5_2_route.odb \
 	  ECO_DRC=$(FLOW_BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base/5_route_drc.rpt)

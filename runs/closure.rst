@@ -308,8 +308,10 @@ the notch's corner, and at the junction above ``u_part0``:
      srcs: net:net25852 net:net20396
      bbox = (1919.7600, 1628.7800) - (1920.4000, 1673.6800) on Layer TopMetal1
 
-Each TopMetal1 spacing marker is 0.64 um wide. The kit's technology LEF
-gives TopMetal1 a pitch of 2.28 um with a width and a spacing of 1.64 um,
+Each TopMetal1 spacing marker is 0.64 um wide. The flow's copy of the
+technology LEF, whose tracks the shared setup took, gives TopMetal1 a pitch
+of 2.28 um with a width and a spacing of 1.64 um (the kit's own technology
+LEF gives 3.28 um),
 so wires on neighbouring tracks stand 0.64 um apart, and global routing
 counts every track as capacity. A trial global route from the same tree
 with TopMetal1 tracks at 3.28 um (top-grt-7, not committed) moved the wire
@@ -322,7 +324,7 @@ at the junction between ``u_part0``, the lower SRAM row and ``u_part1``:
    Total          3243067        609623           18.80%             3 /  7 / 45
    [ERROR GRT-0116] Global routing finished with congestion.
 
-The top's detailed routing was left to go on with the kit's tracks.
+The top's detailed routing was left to go on with the flow's tracks.
 
 Where the top's routing stands
 ------------------------------
@@ -331,7 +333,7 @@ Detailed routing of top-route-6 went on past its fifteenth pass with 99, 91,
 128, 99, 95, 88, 87, 83, 79, 79 and 260 markers, the last after the router
 changed its rip-up strategy. It was stopped after that 26th pass. Two causes remain, and both need the next run:
 
-- TopMetal1's tracks. The kit's pitch of 2.28 um puts neighbouring wires
+- TopMetal1's tracks. The flow's pitch of 2.28 um puts neighbouring wires
   0.64 um apart against a spacing of 1.64 um, so global routing counts about
   1.4 times the layer's real capacity, and the detailed router's TopMetal1
   markers over the upper SRAM row are spacing faults between neighbours.

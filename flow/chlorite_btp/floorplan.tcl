@@ -169,6 +169,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep the placer's logic out of the spine between u_part0 and u_part1 and
+# out of its junction with the hub
+# Every bus to the two lower partitions, and the hub's east-west nets, pass
+# there, between the west column and u_part1 and then beside the lower SRAM
+# row's west end. Global placement filled that spine with hub logic (run
+# top-route-6), and with TopMetal1 on its true tracks global routing
+# overflowed in 34 gcells at y 979 to 1,030 um (run top-grt-7), each by one
+# or two wires. The blockages are soft: the spine flops, placed beside their
+# partitions before placement, stay, and repair buffers, clock buffers and
+# the partitions' diodes may still be legalized there.
+set lower_row_left $core_right
+set lower_row_top $hub_bottom
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $sram_master && [$inst getOrient] eq "MX" } {
+    set lower_row_left [expr { min($lower_row_left, [microns [[$inst getBBox] xMin]]) }]
+    set lower_row_top [expr { max($lower_row_top, [microns [[$inst getBBox] yMax]]) }]
+  }
+}
+foreach {left bottom right top} [list \
+    $column_right $core_bottom $part1_x $hub_bottom \
+    $column_right $hub_bottom $lower_row_left $lower_row_top] {
+  set spine_blockage [odb::dbBlockage_create $block [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]]
+  $spine_blockage setSoft
+  puts [format "floorplan: soft placement blockage over the spine, (%.2f, %.2f) to (%.2f, %.2f)" \
+    $left $bottom $right $top]
+}
+
 # Pin placement helpers
 # Each pin sits on a track of its layer, every pin_pitch_tracks tracks.
 proc track_pitch { layer_name } {

@@ -230,8 +230,8 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   leaves 75.
 - The new floorplan has not been routed to the end. Detailed routing of
   top-route-6 was stopped after 26 passes (fewest 79 markers), TopMetal1 spacing faults
-  over the upper SRAM row, where the kit's TopMetal1 pitch (2.28 um) is
-  narrower than its width and spacing (3.28 um), and shorts at the spine's
+  over the upper SRAM row, where the TopMetal1 pitch of the flow's technology
+  LEF (2.28 um) is narrower than its width and spacing (3.28 um, the kit's own pitch), and shorts at the spine's
   junction above `u_part0`, where the lower SRAM row narrows the spine to
   206 um. Tracks at 3.28 um alone overflowed that junction at global route
   (top-grt-7), so the next run needs both the track change and a wider
