@@ -391,3 +391,72 @@ Each is to be judged at global route, from a tree of the new floorplan,
 before detailed routing starts again. The detailed routing of top-route-6
 was stopped after its 26th pass, since neither cause can change within the
 run.
+
+TopMetal1 on its true tracks, and a clear spine (top-route-7, top-route-8)
+--------------------------------------------------------------------------
+
+The shared track setup now gives TopMetal1 the kit's own pitch and offset,
+3.28 and 1.64 um, and the top's floorplan lays soft placement blockages over
+the spine between ``u_part0`` and ``u_part1`` and beside the lower SRAM row's
+west end (commit 619461c). The spine's flops stay, since they are placed
+before the blockages act, and repair and clock buffers may still be
+legalized there. The track change entered the platform's hash, so both
+levels were rebuilt from synthesis.
+
+The partition (part-route-9, commit 619461c) routes no signal on TopMetal1.
+Its sign-off with ``--record`` (part-signoff-8) passed again, with slack a
+few picoseconds apart from part-signoff-7:
+
+.. code-block:: text
+
+   SIGNOFF PASS cov_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=3.5563e+05 wire_length_um=1.0582e+06 power_mw=35.84
+            setup_slack_ns=0.17285 hold_slack_ns=0.067463 timed_endpoints=8416
+
+Its project checks on that build passed: scan flush, four-state on the RTL
+and the netlist, stage margins, RC correlation, strict antenna, the hand-off
+check and the layout measures.
+
+A trial from top-route-6's netlist (top-grt-10, not committed) showed the
+blockages at work: global placement left the spine between the two lower
+partitions empty but for its flops, and the junction's overflow of top-grt-7
+was gone. Global routing still overflowed, in 38 gcells, now all at the
+notch's inner corner. top-route-7, the committed run on the new partition
+views, repeated it (tree +0.11 ns, hold +0.08 ns; 44 gcells):
+
+.. code-block:: text
+
+   Metal3          812673        239552           29.48%             2 /  0 / 16
+   Metal5          950082         63837            6.72%             4 /  0 / 22
+   TopMetal1          78488          2467            3.14%             0 /  1 /  1
+   Total          3243067        637782           19.67%             6 /  3 / 44
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Its congestion report puts 32 of the 44 gcells at x 1,742 to 1,786 um and y
+1,670 to 1,814 um: the west mouth of the result strip, between the upper SRAM
+row's west end and the notch. The strip then held the register file (272
+cells), the register port (105) and about 1,000 unnamed gates from x 1,629 to
+2,190 um, and their nets to the hub went round the row's west end, since the
+row can be crossed only on TopMetal1, whose capacity is now counted truly.
+The strip was made 140 um tall instead of 100 (commit 38147d1). A trial at
+180 um from the same netlist (top-grt-11, not committed) routed with no
+overflow and +0.02 ns of setup after repair at global route.
+
+top-route-8 (commit 38147d1) routed globally with no overflow (tree +0.12
+ns, hold +0.08 ns), but ended its stage at -3.25 ns of setup and -0.32 ns of
+hold. The worst path ran through an a221oi_1 that drove 0.227 pF at 4.4 ns
+of slew into ``wire29506``, a repair buffer that the stage had put in the
+row-less gap between the upper SRAMs and that legalization then moved away.
+The stage listed 36 such buffers over the upper SRAM row and its gap, moved
+up to 121 um:
+
+.. code-block:: text
+
+   route: wire29506 off the rows at (2430.2, 1602.7)
+   max displacement          121.0 u
+   worst slack max -3.25
+   tns max -5.34
+   worst slack min -0.32
+
+The stage now repairs a second time on the legalized cells, before antenna
+repair (``route.tcl``), and global route was run again from the same tree.

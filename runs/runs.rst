@@ -68,4 +68,12 @@ top-route-6        7c5046b   global route   +0.10    0.00       +0.01     0     
 top-grt-7          work tree global route   -        -          -         45       -   -          closure.rst
 top-place-8        work tree placement      failed   -          -         -        -   -          closure.rst
 top-place-9        work tree placement      failed   -          -         -        -   -          closure.rst
+part-route-9       619461c   final          +0.44    0.00       -         -        0   355,628    closure.rst
+part-signoff-8     619461c   sign-off       +0.173   0.00       +0.067    -        0   355,628    closure.rst
+top-grt-10         work tree global route   -        -          -         38       -   -          closure.rst
+top-route-7        619461c   clock tree     +0.11    0.00       +0.08     -        -   -          closure.rst
+top-route-7        619461c   global route   -        -          -         44       -   -          closure.rst
+top-grt-11         work tree global route   +0.02    0.00       +0.08     0        -   -          closure.rst
+top-route-8        38147d1   clock tree     +0.12    0.00       +0.08     -        -   -          closure.rst
+top-route-8        38147d1   global route   -3.25    -5.34      -0.32     0        -   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

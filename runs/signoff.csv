@@ -8,10 +8,10 @@ cov_partition,core_area_um2,1.39474e+06
 cov_partition,die_area_um2,1.41497e+06
 cov_partition,excepted_endpoints,4
 cov_partition,exceptions,5
-cov_partition,hold_slack_ns,0.067782
+cov_partition,hold_slack_ns,0.067463
 cov_partition,period_ns,7.41
-cov_partition,power_mw,35.8396
-cov_partition,setup_slack_ns,0.169393
+cov_partition,power_mw,35.8402
+cov_partition,setup_slack_ns,0.172848
 cov_partition,synth_cells,21318
 cov_partition,timed_endpoints,8416
-cov_partition,wire_length_um,1.05805e+06
+cov_partition,wire_length_um,1.05818e+06

@@ -63,34 +63,61 @@ keep_port_drives
 # their routes, and run top-route-4 put three such buffers where no row lay
 # within the placement's search window (DPL-0036 on wire28006, wire28013 and
 # wire28014). They are listed, and this legalization searches the whole die.
-set block [ord::get_db_block]
-set row_spans [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
-}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" } {
-    continue
+proc list_cells_off_rows { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_spans [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
   }
-  lassign [$inst getLocation] x y
-  set on_row 0
-  if { [dict exists $row_spans $y] } {
-    foreach span [dict get $row_spans $y] {
-      if { [lindex $span 0] <= $x && $x < [lindex $span 1] } {
-        set on_row 1
-        break
+  set off 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set on_row 0
+    if { [dict exists $row_spans $y] } {
+      foreach span [dict get $row_spans $y] {
+        if { [lindex $span 0] <= $x && $x < [lindex $span 1] } {
+          set on_row 1
+          break
+        }
       }
     }
+    if { !$on_row } {
+      incr off
+      puts [format "route: %s off the rows at (%.1f, %.1f)" [$inst getName] \
+        [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    }
   }
-  if { !$on_row } {
-    puts [format "route: %s off the rows at (%.1f, %.1f)" [$inst getName] \
-      [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
-  }
+  puts "route: $off cells off the rows"
 }
+list_cells_off_rows
 global_route -start_incremental
 detailed_placement -max_displacement {7000 1100}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# Repair again on the legalized cells
+# Repair buffers that land over an SRAM or in the row-less gap between two
+# SRAMs are moved to the nearest row. In run top-route-8 the legalization
+# moved 36 such buffers up to 121 um, which left their drivers on the whole
+# wire again: an a221oi_1 drove 0.227 pF at 4.4 ns of slew, and setup read
+# -3.25 ns and hold -0.32 ns at the end of the stage. A second round on the
+# legalized placement repairs those nets, and its few new cells are
+# legalized with the same search.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design_helper
+repair_timing_helper -setup
+repair_hold_in_both_modes
+keep_port_drives
+list_cells_off_rows
+global_route -start_incremental
+detailed_placement -max_displacement {7000 1100}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair2.rpt
 
 # Add diodes where the global routes break the antenna rules
 # The margin of 30% leaves fewer violations for the rounds after detailed
