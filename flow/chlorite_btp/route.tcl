@@ -99,25 +99,33 @@ global_route -start_incremental
 detailed_placement -max_displacement {7000 1100}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
-# Repair again on the legalized cells
+# Repair again on the legalized cells, where legalization broke timing
 # Repair buffers that land over an SRAM or in the row-less gap between two
 # SRAMs are moved to the nearest row. In run top-route-8 the legalization
 # moved 36 such buffers up to 121 um, which left their drivers on the whole
 # wire again: an a221oi_1 drove 0.227 pF at 4.4 ns of slew, and setup read
-# -3.25 ns and hold -0.32 ns at the end of the stage. A second round on the
-# legalized placement repairs those nets, and its few new cells are
-# legalized with the same search.
+# -3.25 ns and hold -0.32 ns at the end of the stage. Where setup now misses
+# the stage's margin (-0.20 ns) or hold misses at all, a second round repairs
+# on the legalized placement, and every net is routed again from the start:
+# an incremental global route after such a round (350 buffers on 299 nets)
+# ran 25 minutes at the notch's corner and was stopped.
+set stage_setup_margin -0.20
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-repair_design_helper
-repair_timing_helper -setup
-repair_hold_in_both_modes
-keep_port_drives
-list_cells_off_rows
-global_route -start_incremental
-detailed_placement -max_displacement {7000 1100}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair2.rpt
+set legal_setup [sta::worst_slack -max]
+set legal_hold [sta::worst_slack -min]
+puts [format "route: after legalization, setup %.3f ns, hold %.3f ns" $legal_setup $legal_hold]
+if { $legal_setup < $stage_setup_margin || $legal_hold < 0.0 } {
+  puts "route: second repair round"
+  repair_design_helper
+  repair_timing_helper -setup
+  repair_hold_in_both_modes
+  keep_port_drives
+  list_cells_off_rows
+  detailed_placement -max_displacement {7000 1100}
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair2.rpt -verbose
+} else {
+  puts "route: no second repair round"
+}
 
 # Add diodes where the global routes break the antenna rules
 # The margin of 30% leaves fewer violations for the rounds after detailed

@@ -39,13 +39,16 @@ set keepout_depth 11.34
 # The result FIFO, the result port and the register port sit at the notch's
 # inner corner, and the result pins on the notch's south edge reach them on
 # Metal4, which an SRAM below the edge would block.
-# The strip is 140 um tall. At 100 um, with TopMetal1 on its true tracks, the
+# The strip is 180 um tall. At 100 um, with TopMetal1 on its true tracks, the
 # nets between the strip (the register file, the register port and the result
 # port) and the hub below the SRAM row could no longer cross the row on
 # TopMetal1 as before, and went round its west end. Global routing then
 # overflowed by one to five wires a gcell at the strip's west mouth, x 1,742
-# to 1,757 um and y 1,670 to 1,814 um (runs top-route-7 and top-grt-10).
-set result_strip_height 140.0
+# to 1,786 um and y 1,670 to 1,814 um (runs top-route-7 and top-grt-10). At
+# 140 um the first global route had no overflow, but after repair a complete
+# route of the same cells ran over 100 extra iterations there and was stopped
+# (top-route-8); at 180 um it routed and repaired with no overflow (top-grt-11).
+set result_strip_height 180.0
 
 # Pins
 # The snapshot pins alternate between the two layers, each on every second track.
