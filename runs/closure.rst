@@ -458,5 +458,20 @@ up to 121 um:
    tns max -5.34
    worst slack min -0.32
 
-The stage now repairs a second time on the legalized cells, before antenna
-repair (``route.tcl``), and global route was run again from the same tree.
+The stage was given a second repair round on the legalized cells, before
+antenna repair (commit 12849ef), and global route was run again from the same
+tree. The second round found setup at -1.175 ns after legalization and
+repaired it to -0.188 ns (one endpoint, ``u_part2/scan_in[1]``), with 350
+buffers on 299 nets from ``repair_design`` and hold at +0.08 ns. The
+incremental global route that followed then ran 25 minutes without a line of
+output after taking 15 clock nets of the result FIFO off their non-default
+rule, and was stopped. A complete global route in its place (a change of
+the work tree, not committed) ran over 120 extra iterations in 15 minutes, again dropping the result FIFO's clock rules, and was stopped too.
+Both point at the same corner as top-route-7: at 140 um the strip leaves the
+mouth too little room once repair adds its buffers. top-grt-11, with the
+strip at 180 um, had routed and repaired with no overflow and ended at +0.02
+ns and hold +0.08 ns, with the single round.
+
+The strip is now 180 um tall, and the second round runs only where the
+legalization leaves setup below the stage's margin of -0.20 ns or hold
+below zero (commit a3a8a97, run top-route-9).
