@@ -10,37 +10,43 @@ covariance partitions, `cov_partition`, and 20 SRAM macros.
 
 ![Placed chlorite_btp](runs/chlorite_btp_place.png)
 
-The placed top of top-route-6 (commit 7c5046b): the four partitions (dark),
-the arm with the snapshot buffer (red) on the west, the spine with the spine
-stages (orange), and the hub with the tracking loop (blue), the weight store
-(purple) and the result FIFO (green) in the spine at the notch's inner
-corner, under the notch (yellow) that the beam-steering controller takes.
-The partition alone is in [runs/cov_partition_place.png](runs/cov_partition_place.png).
+The placed top of top-route-9 (commit a3a8a97): the four partitions (dark),
+the arm with the snapshot buffer (red) and, at its east end, the result FIFO
+and the power unit (green); the spine with the spine stages (orange), kept
+clear of logic between `u_part0` and `u_part1` by soft blockages (shaded);
+and the hub with the tracking loop (blue) and the weight store (purple)
+between the two SRAM rows, and the register file and register port in the
+180 um strip between the upper SRAM row and the notch (yellow) that the
+beam-steering controller takes. The result FIFO sits about 650 um west of the
+`res_` pins, not at the notch's corner as the plan has it; its output budget
+was met in the flow up to global route. The partition alone is in
+[runs/cov_partition_place.png](runs/cov_partition_place.png).
 
 The design is **not signed off** at the top. `cov_partition` gives SIGNOFF
-PASS (part-signoff-7 on part-route-8, commit 12b829d, built from an empty
-build folder and recorded in `runs/signoff.csv`). The RTL is frozen at commit
-e51b1c8, with one later change recorded in
-[runs/rtl_freeze.rst](runs/rtl_freeze.rst). The top's last whole sign-off run
-(top-signoff-2, on top-route-4 of commit f871fff) left four checks open:
-setup (-0.595 ns at the slow corner on 17 endpoints), slew and capacitance
-on long spine and weight-store wires, clock slew at the typical corner on 3
-pins, and one antenna net. The closure runs since then moved the result and
-register ports to the notch's inner edges and put a fix for each of those
-misses into the flow at its cause (runs/closure.rst). The top's newest build,
-top-route-6 (commit 7c5046b), met every stage's setup margin up to global
-route (+0.10 ns there, hold +0.01 ns, no overflow), but its detailed routing
-did not converge: it was stopped after 26 passes, the fewest markers 79
-(passes 24 and 25) and 260 after the last, over
-the upper SRAM row where the result and register nets cross it on
-TopMetal1, and at the spine's junction above `u_part0`. No sign-off run has
-judged the new layout, so every top figure after top-signoff-2 below is a
-flow figure. The open items are in `signoff/pending`.
+PASS (part-signoff-8 on part-route-9, commit 619461c, recorded in
+`runs/signoff.csv`). The RTL is frozen at commit e51b1c8, with one later
+change recorded in [runs/rtl_freeze.rst](runs/rtl_freeze.rst). The top's last
+whole sign-off run (top-signoff-2, on top-route-4 of commit f871fff) left
+four checks open: setup (-0.595 ns at the slow corner on 17 endpoints), slew
+and capacitance on long spine and weight-store wires, clock slew at the
+typical corner on 3 pins, and one antenna net. The closure runs since then
+moved the result and register ports to the notch's inner edges and put a fix
+for each of those misses into the flow at its cause (runs/closure.rst).
+top-route-6 did not finish detailed routing (TopMetal1 spacing over the upper
+SRAM row, shorts at the spine's junction). Since then TopMetal1 routes on the
+kit's own pitch of 3.28 um in the shared track setup, soft blockages keep the
+spine between the lower partitions clear, and the result strip is 180 um
+tall. The newest build, top-route-9 (commit a3a8a97), met every stage's
+setup margin up to global route (tree +0.10 ns, global route +0.02 ns, hold
++0.08 ns, no overflow); its detailed routing and sign-off are recorded in
+runs/closure.rst as they finish. No sign-off run has judged a layout after
+top-route-4, so every top figure after top-signoff-2 below is a flow figure.
+The open items are in `signoff/pending`.
 
 ![Routed chlorite_btp](runs/chlorite_btp_final.png)
 
 The routed top of top-route-4, in the same colours, with the result and
-register ports still on the east edge. top-route-6 has not been routed to the end.
+register ports still on the east edge; the routed top-route-9 replaces it once routed.
 
 ## Targets and measured results
 
@@ -50,23 +56,23 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.169 ns, hold +0.068 ns; top at its last sign-off: setup -0.595 ns (17 endpoints, TNS -4.25 ns), hold met in every mode and corner but -0.119 ns in flat timing (flat-3); top-route-6 in the flow at global route: setup +0.10 ns, hold +0.01 ns | part-signoff-7, 12b829d; top-signoff-2 on top-route-4, f871fff; top-route-6, 7c5046b | partition closed; top open |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.173 ns, hold +0.067 ns; top at its last sign-off: setup -0.595 ns (17 endpoints, TNS -4.25 ns), hold met in every mode and corner but -0.119 ns in flat timing (flat-3); top-route-9 in the flow at global route: setup +0.02 ns, hold +0.08 ns | part-signoff-8, 619461c; top-signoff-2 on top-route-4, f871fff; top-route-9, a3a8a97 | partition closed; top open |
 | Register-port clock | 20 ns | top at sign-off's extraction: setup +3.33 ns, hold +0.061 ns (fast) | flat-2 on top-route-3 (views column), f49451f | met; closed with the top's sign-off |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
 | Full-rate grid (`grid_rate`) | at most 66,560 | 66,048 | CI bench, df6e027 | closed |
 | Power iteration (`bench_iteration_cycles`) | at most 330 | 305 | CI bench, df6e027 | closed |
 | `BEAMS` | 2 to 6 accepted, nearest 19,000 partition cells | 3 (19,879 logic cells) | beams-3, 969274a | closed |
-| Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-7, 12b829d | closed |
+| Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-8, 619461c | closed |
 | Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters; plan corrected in doc/plan.rst) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
-| Block size | about 90,000 placed cells and 20 SRAM macros | 167,527 placed cells: 63,391 at the top (top-route-6 at global route, before fill) and 4 x 26,034 in the partitions (part-signoff-7); 20 macros, 4 at the top and 4 in each partition. The top's final database has not been made, so its count is from global route | top-route-6, 7c5046b; part-signoff-7, 12b829d | measured at global route; final count open |
-| Partition utilization | 53% | 53.11% after routing | part-signoff-7, 12b829d | closed |
+| Block size | about 90,000 placed cells and 20 SRAM macros | 167,521 placed cells: 63,385 at the top (top-route-9 at global route, before fill) and 4 x 26,034 in the partitions (part-route-9); 20 macros, 4 at the top and 4 in each partition. The top's final database has not been made, so its count is from global route | top-route-9, a3a8a97; part-route-9, 619461c | measured at global route; final count open |
+| Partition utilization | 53% | 53.10% after routing | part-route-9, 619461c | closed |
 | Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | top-place-5 (`make measure-chlorite_btp`) | closed at placement |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.109%; top 0.36% (3.37% in top-signoff-1, before the rail vias across the snapshot band) | part-signoff-7, 12b829d; top-signoff-2 on top-route-4, f871fff | partition closed; top to be judged again on the new layout |
-| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | worst -4.9% (Metal5 C) | part-route-8, 12b829d (`make rc-correlation`, [doc/correlation.rst](doc/correlation.rst)) | closed at the partition; TopMetal1 on the routed top open |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.109%; top 0.36% (3.37% in top-signoff-1, before the rail vias across the snapshot band) | part-signoff-8, 619461c; top-signoff-2 on top-route-4, f871fff | partition closed; top to be judged again on the new layout |
+| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | worst -4.8% (Metal5 C) | part-route-9, 619461c (`make rc-correlation`, [doc/correlation.rst](doc/correlation.rst)) | closed at the partition; TopMetal1 on the routed top open |
 | Setup margin of each stage | table in doc/plan.rst | partition: every stage met, detailed route +0.435 ns; top-route-6: synthesis +1.125, floorplan +1.125, placement +0.116, tree +0.11, global route +0.10 ns, all met; detailed route not finished (top-route-4 missed it by -0.172 ns) | part-route-8, 12b829d; top-route-6, 7c5046b (`make margins-BLOCK`) | partition closed; top open at detailed route |
 | Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed on the final netlists of top-route-3 and top-route-4 | `make scan-flush-cov_partition` on part-route-8, 12b829d; `make scan-flush-chlorite_btp` on top-route-3 and top-route-4 | partition closed; top to be flushed again on the new layout |
-| Four-state simulation | no control output unknown after reset | 10,615 checks on the top's RTL, 7,164 on the partition's netlist, none unknown | `make four-state` on part-route-8, 12b829d | closed |
+| Four-state simulation | no control output unknown after reset | 10,615 checks on the top's RTL, 7,164 on the partition's netlist, none unknown | `make four-state` on part-route-9, 619461c | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
@@ -228,16 +234,20 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   It also found that a sweep's first product needs three cycles after the
   previous sweep's last, one more than the RTL comment states; the design
   leaves 75.
-- The new floorplan has not been routed to the end. Detailed routing of
-  top-route-6 was stopped after 26 passes (fewest 79 markers), TopMetal1 spacing faults
-  over the upper SRAM row, where the TopMetal1 pitch of the flow's technology
-  LEF (2.28 um) is narrower than its width and spacing (3.28 um, the kit's own pitch), and shorts at the spine's
-  junction above `u_part0`, where the lower SRAM row narrows the spine to
-  206 um. Tracks at 3.28 um alone overflowed that junction at global route
-  (top-grt-7), so the next run needs both the track change and a wider
-  junction (runs/closure.rst).
-- `make handoff` has run on the partition alone (part-route-8, where the
-  views timed exactly as part-signoff-7). The top's hand-off views need its
+- Detailed routing of top-route-6 was stopped after 26 passes (fewest 79
+  markers): TopMetal1 spacing faults over the upper SRAM row, where the
+  TopMetal1 pitch of the flow's technology LEF (2.28 um) is narrower than
+  its width and spacing (3.28 um, the kit's own pitch), and shorts at the
+  spine's junction above `u_part0`. top-route-9 carries the kit's pitch, soft
+  blockages over the spine and a 180 um result strip, and reached global
+  route with no overflow; its routed result is in runs/closure.rst.
+- The placer put the result FIFO at the arm's east end in top-route-9,
+  about 650 um west of the `res_` pins, where the plan puts it at the
+  notch's inner corner (the register port and register file do sit there).
+  No region holds it, since the two trials of a placement region diverged
+  (top-place-8, top-place-9).
+- `make handoff` has run on the partition alone (part-route-9, where the
+  hand-off check passed as it did on part-route-8). The top's hand-off views need its
   final database and sign-off run; their recipes ran only on the top's
   floorplan and placed databases (doc/integration.rst).
 - `make signoff` has not been run end to end. Each of its steps was run on
