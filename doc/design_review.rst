@@ -136,7 +136,7 @@ Each row names the run or test that shows the fix holding.
    * - C1
      - medium
      - The result and register pins sat on the die's east edge at the hub's height, and the upper SRAM row lined the notch's south edge, so no pin could sit on the notch's inner edges where the beam-steering controller connects.
-     - The upper SRAM row stands 100 um lower. The ``res_*`` pins are on Metal4 along the notch's south edge and the register pins on Metal3 along its west edge, from the inner corner.
+     - The upper SRAM row stands 180 um below the notch's south edge (100 um up to top-route-8). The ``res_*`` pins are on Metal4 along the notch's south edge and the register pins on Metal3 along its west edge, from the inner corner.
      - ``make ci-pins-chlorite_btp`` and ``make pins-bad-chlorite_btp`` in CI
    * - C2
      - low

@@ -187,13 +187,20 @@ if { $phase eq "edit" } {
     dict set touched [[$iterm getNet] getName] 1
     lassign [[$iterm getInst] getLocation] x y
     set location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
-    set load $pin
+    # Each delay cell goes in front of the load pin itself, so that a second
+    # one lands between the first and the pin. insert_buffer may add a number
+    # to the names that it is given, so the chain is not followed by name:
+    # in run top-route-9, 'eco_hold_delay_N/A' was not found and the second
+    # cell of four endpoints was never inserted (RSZ-3015).
     for { set step 0 } { $step < $count } { incr step } {
       incr added
-      insert_buffer -load_pins $load -buffer_cell $delay_master -buffer_name eco_hold_delay_$added \
+      set before [llength [$block getInsts]]
+      insert_buffer -load_pins $pin -buffer_cell $delay_master -buffer_name eco_hold_delay_$added \
         -net_name eco_hold_net_$added -location $location
-      dict set touched eco_hold_net_$added 1
-      set load [get_pins eco_hold_delay_$added/A]
+      if { [llength [$block getInsts]] != $before + 1 } {
+        error "eco_hold: no delay cell inserted in front of $name"
+      }
+      dict set touched [[[sta::sta_to_db_pin $pin] getNet] getName] 1
     }
   }
   puts "eco_hold: $added delay cells on [dict size $plan] endpoints"
