@@ -268,7 +268,12 @@ set setup_after [expr { min([dict get $after func_setup], [dict get $after shift
 set setup_before [expr { min([dict get $before func_setup], [dict get $before shift_setup]) }]
 puts [format "eco_hold: %d router markers after the ECO; hold %.3f ns before, %.3f after; setup %.3f before, %.3f after" \
   $markers $hold_before $hold_after $setup_before $setup_after]
-if { $markers == 0 && $hold_after > $hold_before && $setup_after >= min(0.0, $setup_before) } {
+# Setup may lose a little where it already misses: in run top-route-9 the
+# ECO took hold from -0.127 to -0.007 ns and setup from -0.343 to -0.352 ns,
+# and a rule of no loss at all threw that away. The ECO is kept where setup
+# loses at most setup_tolerance against the lower of zero and its value before.
+set setup_tolerance 0.02
+if { $markers == 0 && $hold_after > $hold_before && $setup_after >= min(0.0, $setup_before) - $setup_tolerance } {
   file copy -force $::env(ECO_ODB) [file rootname $::env(ECO_ODB)]_pre_hold_eco.odb
   file copy -force $edited $::env(ECO_ODB)
   puts "eco_hold: wrote $::env(ECO_ODB), the original kept as [file rootname $::env(ECO_ODB)]_pre_hold_eco.odb"
