@@ -475,3 +475,43 @@ ns and hold +0.08 ns, with the single round.
 The strip is now 180 um tall, and the second round runs only where the
 legalization leaves setup below the stage's margin of -0.20 ns or hold
 below zero (commit a3a8a97, run top-route-9).
+
+Detailed routing of top-route-9
+-------------------------------
+
+top-route-9 (commit a3a8a97) left global route with no overflow, setup
++0.02 ns and hold +0.08 ns; legalization after repair moved 21 cells that
+repair had put off the rows, up to 125.8 um, and left setup at +0.024 ns and
+hold at +0.075 ns, so the second repair round did not run. Detailed routing
+ran at 12 threads and reached no markers in its 14th pass, after 46 minutes:
+
+.. code-block:: text
+
+   28411, 11935, 11358, 739, 233, 120, 110, 110, 109, 47, 29, 21, 21, 0
+
+Antenna repair then found 58 violations, and the router's second run cleared
+its 755 markers in four passes; a third round found 2 and cleared 18 markers
+in four passes. No TopMetal1 spacing fault and no short at the spine's
+junction was left, which top-route-6 had not reached in 26 passes.
+
+The hold ECO (``flow/tech/eco_hold.tcl``) read the routed database at
+sign-off's extraction with setup at -0.343 ns and hold at -0.127 ns in the
+functional mode. Its plan put 321 delay cells on 317 endpoints, but its
+chain followed the new cells by name, and since ``insert_buffer`` had named
+them otherwise, the second cell of four endpoints was never inserted
+(``RSZ-3015``). Each cell now goes in front of the load pin itself (commit
+89e9585). The mended ECO took hold to -0.007 ns and setup to -0.352 ns:
+
+.. code-block:: text
+
+   eco_hold: before: setup -0.343 ns (func), 3.756 (shift); hold -0.127 ns (func), -0.127 (shift)
+   eco_hold: after: setup -0.352 ns (func), 3.747 (shift); hold -0.007 ns (func), -0.007 (shift)
+   eco_hold: WARNING the ECO did not improve the database, which is left as it is
+
+The ECO then kept the database only where setup lost nothing against its miss
+before, so the 9 ps of setup threw the hold fix away. It now keeps an edit
+that loses at most 0.02 ns of setup that already misses (commit 9a5d608).
+The flow's final report on the database without the ECO read setup -0.23 ns
+(TNS -0.54 ns), the worst path from ``u_part1`` into
+``u_spine1/hub_row_data[6]`` at -0.12 ns in its own group. The setup miss is
+not mended by the hold ECO and stays open for the next run.

@@ -79,4 +79,6 @@ top-route-8        38147d1   global route   -3.25    -5.34      -0.32     0     
 top-route-8        12849ef   global route   stopped  -          -         -        -   -          closure.rst
 top-route-9        a3a8a97   clock tree     +0.10    0.00       +0.08     -        -   -          closure.rst
 top-route-9        a3a8a97   global route   +0.02    0.00       +0.08     0        -   -          closure.rst
+top-route-9        a3a8a97   detailed route -        -          -         -        0   -          closure.rst
+top-route-9        89e9585   final          -0.23    -0.54      -         -        0   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

@@ -38,7 +38,11 @@ kit's own pitch of 3.28 um in the shared track setup, soft blockages keep the
 spine between the lower partitions clear, and the result strip is 180 um
 tall. The newest build, top-route-9 (commit a3a8a97), met every stage's
 setup margin up to global route (tree +0.10 ns, global route +0.02 ns, hold
-+0.08 ns, no overflow); its detailed routing and sign-off are recorded in
++0.08 ns, no overflow), and its detailed routing converged with no marker in
+14 passes (46 minutes at 12 threads), antenna repair included. At sign-off's
+extraction its routed database missed setup by 0.343 ns and hold by 0.127
+ns before the hold ECO; the flow's final report, without the ECO, read setup
+-0.23 ns. The hold ECO and the top's sign-off run on it are recorded in
 runs/closure.rst as they finish. No sign-off run has judged a layout after
 top-route-4, so every top figure after top-signoff-2 below is a flow figure.
 The open items are in `signoff/pending`.
