@@ -49,8 +49,8 @@ The open items are in `signoff/pending`.
 
 ![Routed chlorite_btp](runs/chlorite_btp_final.png)
 
-The routed top of top-route-4, in the same colours, with the result and
-register ports still on the east edge; the routed top-route-9 replaces it once routed.
+The routed top of top-route-9 (commit 9a5d608, after its hold ECO), in the
+same colours, with the fill cells drawn in grey over the rows.
 
 ## Targets and measured results
 
@@ -69,7 +69,7 @@ named run where sign-off does not measure the target.
 | `BEAMS` | 2 to 6 accepted, nearest 19,000 partition cells | 3 (19,879 logic cells) | beams-3, 969274a | closed |
 | Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-8, 619461c | closed |
 | Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters; plan corrected in doc/plan.rst) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
-| Block size | about 90,000 placed cells and 20 SRAM macros | 167,521 placed cells: 63,385 at the top (top-route-9 at global route, before fill) and 4 x 26,034 in the partitions (part-route-9); 20 macros, 4 at the top and 4 in each partition. The top's final database has not been made, so its count is from global route | top-route-9, a3a8a97; part-route-9, 619461c | measured at global route; final count open |
+| Block size | about 90,000 placed cells and 20 SRAM macros | 167,911 placed cells: 63,775 in the top's final database (fill and macros not counted) and 4 x 26,034 in the partitions' (part-route-9); 20 macros, 4 at the top and 4 in each partition | top-route-9, 9a5d608; part-route-9, 619461c | measured on the final databases |
 | Partition utilization | 53% | 53.10% after routing | part-route-9, 619461c | closed |
 | Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | top-place-5 (`make measure-chlorite_btp`) | closed at placement |
 | Static IR drop | 1.5% partition, 1.0% top | partition 0.109%; top 0.36% (3.37% in top-signoff-1, before the rail vias across the snapshot band) | part-signoff-8, 619461c; top-signoff-2 on top-route-4, f871fff | partition closed; top to be judged again on the new layout |
