@@ -179,8 +179,12 @@ dict for {inst pin} $partition_clocks {
       set x [expr { $port_x + ($end_x > $port_x ? 1 : -1) * ($along - $vertical) }]
       set y $pin_y
     }
+    # A net may not share an instance's name: in Verilog both live in one
+    # name space, and top-route-9's final netlist, whose buffer and net were
+    # both clock_feed_u_part0_1, stopped sign-off's gate-level simulation and
+    # the scan flush, and its SPEF lost those nets.
     set buffer [odb::dbInst_create $block $tree_master "clock_feed_${name}_$stage"]
-    set net [odb::dbNet_create $block "clock_feed_${name}_$stage"]
+    set net [odb::dbNet_create $block "clock_feed_net_${name}_$stage"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $net
@@ -248,7 +252,7 @@ for { set round 1 } { $round <= 6 } { incr round } {
     for { set stage 1 } { $stage <= $extra } { incr stage } {
       incr stages
       set buffer [odb::dbInst_create $block $tree_master "clock_feed_${name}_$stages"]
-      set next [odb::dbNet_create $block "clock_feed_${name}_$stages"]
+      set next [odb::dbNet_create $block "clock_feed_net_${name}_$stages"]
       $next setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $next
