@@ -515,3 +515,73 @@ The flow's final report on the database without the ECO read setup -0.23 ns
 (TNS -0.54 ns), the worst path from ``u_part1`` into
 ``u_spine1/hub_row_data[6]`` at -0.12 ns in its own group. The setup miss is
 not mended by the hold ECO and stays open for the next run.
+
+Sign-off of top-route-9 (top-signoff-3)
+---------------------------------------
+
+The hold ECO with its two fixes (commit 9a5d608) kept its edit: 321 delay
+cells took hold from -0.127 to -0.007 ns at the ECO's extraction, for 9 ps of
+setup. The flow's final report then read setup -0.24 ns (TNS -0.57 ns). The
+whole sign-off run on that database (``signoff run
+signoff/chlorite_btp.toml -j 11``, not recorded) gave:
+
+.. code-block:: text
+
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row chlorite_btp:clocks: remove the row
+   OPEN  slack        35 of 39 items passed
+           fail recovery/func/slow_1p08V_125C: -0.018699 ns ... u_core_reset.stage2_reg$_DFF_PN0_/Q to u_register_file.g_phase[12].phase[5]$_DFF_PN0_/RESET_B; 1 of 928 endpoints miss
+           fail setup/func/slow_1p08V_125C: -0.35173 ns ... u_weight_generator.element[0]$_DFFE_PN0P_/Q to u_weight_generator.fetch_calibration[4]$_DFF_P_/D; 14 of 14807 endpoints miss, by 2.381 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.006581 ns ... u_part1/row_data[32] to u_spine1/hub_row_data[32]$_DFF_P_/D; 3 of 14352 endpoints miss, by 0.01416 ns in all
+   OPEN  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_weight_store.u_ram1_low.u_macro/A_DOUT[4] 67.44 fF (at most 64)
+   OPEN  antenna      0 of 1 items passed
+           fail nets: 7 nets break an antenna rule: row_data[136] on Metal3 at eco_hold_delay_3030269/A (ratio 213.48, at most 200.00), row_data[149] on Metal4 at hold30016/A (ratio 204.72, at most 200.00), net27368 on Metal3 at eco_hold_delay_9430333/A (ratio 210.45, at most 200.00) and 4 more
+   FAIL  parasitics   0 of 3 items passed
+           fail slow_1p08V_125C: 66 of 63411 loaded nets have no or partial parasitics (unrouted or open?): clock_feed_u_part0_1, clock_feed_u_part0_2, ...
+   ERROR rtl, structure, crossings, equiv, power, ir, gatesim
+           error run: yosys exited with 1: .../layout/final.v:178241: ERROR: Cannot add cell `\clock_feed_u_part0_1' because a signal with the same name was already created at .../layout/final.v:59454.7-59454.27!
+   PASS  lock, design, size, placement, grid, bench, macros, corners, coverage, constrained, exceptions, sdc, routing, mutants, lvs
+
+Against top-signoff-2 on top-route-4, the clock-pin slew at the typical
+corner now passes (so its pending row goes), no pin is over its slew limit or
+over 300 fF, setup misses by 0.352 ns on 14 endpoints instead of 0.595 ns on
+17, and the spine's antenna net is gone. What is new:
+
+- The clock feeds of the partitions (``clock.tcl``) gave each buffer and its
+  output net one name. Verilog keeps instances and nets in one name space,
+  so every check that reads the final netlist stopped, and the SPEF lost
+  those 66 nets. The nets are named ``clock_feed_net_*`` from commit 56c11fc.
+  The same fault stopped the project's scan flush and the layout measures'
+  clock session on this build.
+- The seven antenna nets all end at delay cells of the hold ECO, whose
+  reroute comes after the last antenna repair.
+- One SRAM output, ``u_ram1_low`` ``A_DOUT[4]``, drives 67.44 fF against the
+  macro's 64 fF.
+- Setup: the project's RC correlation on the routed top
+  (``make rc-correlation RC_ODB=.../6_final.odb``) found the flow's per-layer
+  wire capacitance 15.1% below OpenRCX on the top's signal nets, against
+  under 5% on the partition:
+
+.. code-block:: text
+
+   rc_correlation: row         share%     flow_R      RCX_R    diff%     flow_C      RCX_C    diff%  verdict
+   rc_correlation: Metal2       32.71     0.4600     0.4515     +1.9     0.1372     0.1619    -15.2  FAIL
+   rc_correlation: Metal3       37.28     0.4400     0.4478     -1.7     0.1655     0.1825     -9.3  FAIL
+   rc_correlation: Metal4       21.80     0.4400     0.4395     +0.1     0.1223     0.1795    -31.9  FAIL
+   rc_correlation: Metal5        7.24     0.4400     0.4420     -0.5     0.1444     0.1661    -13.1  FAIL
+   rc_correlation: TopMetal1     0.96     0.0110     0.0112     -1.6     0.1109     0.1479    -25.0  -
+   rc_correlation: signal       93.20     0.4450     0.4424     +0.6     0.1480     0.1742    -15.1  FAIL
+
+  The top's long buses run side by side along the spine and the hub, where
+  coupling is far denser than in the partition on which the values were
+  fitted, so repair at global route saw lighter loads than routing gave:
+  +0.02 ns there, -0.236 ns in the flow's final report and -0.352 ns at
+  sign-off. The stage margins check reads detailed route at -0.236 ns
+  against 0.00 ns. The next run needs per-level wire capacitance for the
+  top, fitted to this extraction, in the shared corner setup.
+
+The project's other checks on this build: pins on the notch's edges
+(``ci-pins-chlorite_btp``) and the scan_out proof passed; stage margins
+missed at detailed route only; scan flush and layout measures failed on the
+clock-feed names; RC correlation failed as above.

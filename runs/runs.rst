@@ -81,4 +81,6 @@ top-route-9        a3a8a97   clock tree     +0.10    0.00       +0.08     -     
 top-route-9        a3a8a97   global route   +0.02    0.00       +0.08     0        -   -          closure.rst
 top-route-9        a3a8a97   detailed route -        -          -         -        0   -          closure.rst
 top-route-9        89e9585   final          -0.23    -0.54      -         -        0   -          closure.rst
+top-route-9        9a5d608   final          -0.24    -0.57      -         -        0   -          closure.rst
+top-signoff-3      9a5d608   sign-off       -0.352   -2.38      -0.007    -        -   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================
