@@ -25,27 +25,33 @@ was met in the flow up to global route. The partition alone is in
 The design is **not signed off** at the top. `cov_partition` gives SIGNOFF
 PASS (part-signoff-8 on part-route-9, commit 619461c, recorded in
 `runs/signoff.csv`). The RTL is frozen at commit e51b1c8, with one later
-change recorded in [runs/rtl_freeze.rst](runs/rtl_freeze.rst). The top's last
-whole sign-off run (top-signoff-2, on top-route-4 of commit f871fff) left
-four checks open: setup (-0.595 ns at the slow corner on 17 endpoints), slew
-and capacitance on long spine and weight-store wires, clock slew at the
-typical corner on 3 pins, and one antenna net. The closure runs since then
-moved the result and register ports to the notch's inner edges and put a fix
-for each of those misses into the flow at its cause (runs/closure.rst).
-top-route-6 did not finish detailed routing (TopMetal1 spacing over the upper
-SRAM row, shorts at the spine's junction). Since then TopMetal1 routes on the
-kit's own pitch of 3.28 um in the shared track setup, soft blockages keep the
-spine between the lower partitions clear, and the result strip is 180 um
-tall. The newest build, top-route-9 (commit a3a8a97), met every stage's
-setup margin up to global route (tree +0.10 ns, global route +0.02 ns, hold
-+0.08 ns, no overflow), and its detailed routing converged with no marker in
-14 passes (46 minutes at 12 threads), antenna repair included. At sign-off's
-extraction its routed database missed setup by 0.343 ns and hold by 0.127
-ns before the hold ECO; the flow's final report, without the ECO, read setup
--0.23 ns. The hold ECO and the top's sign-off run on it are recorded in
-runs/closure.rst as they finish. No sign-off run has judged a layout after
-top-route-4, so every top figure after top-signoff-2 below is a flow figure.
-The open items are in `signoff/pending`.
+change recorded in [runs/rtl_freeze.rst](runs/rtl_freeze.rst).
+
+The top's newest layout, top-route-9 (commit a3a8a97 to global route,
+9a5d608 for its hold ECO and final stage), is the first routed layout of the
+closure floorplan: result and register pins on the notch's inner edges,
+TopMetal1 on the kit's own pitch of 3.28 um, soft blockages that keep the
+spine between the lower partitions clear, and a 180 um result strip. It met
+every stage's setup margin up to global route (tree +0.10 ns, global route
++0.02 ns, hold +0.08 ns, no overflow), and detailed routing converged with no
+marker in 14 passes (46 minutes at 12 threads). Its sign-off run,
+top-signoff-3, passed 15 checks, lvs and routing among them, and closed the
+clock-slew miss and every slew and 300 fF miss of top-signoff-2. It left
+open:
+
+- setup -0.352 ns on 14 endpoints (TNS -2.38 ns), hold -0.007 ns on 3,
+  recovery -0.019 ns on 1. The flow's per-layer wire capacitance lies 15%
+  below the routed top's extraction (against under 5% in the partition), so
+  repair at global route saw lighter loads than the routed wires carry;
+- one SRAM output at 67.44 fF against 64 fF;
+- seven antenna nets at ratios 204 to 213, all at the hold ECO's delay cells;
+- every check that reads the final netlist (rtl, structure, crossings,
+  equiv, power, ir, gatesim) and the parasitics check, because 69 clock-feed
+  buffers and their nets shared names, which Verilog forbids. The flow names
+  the nets apart from commit 56c11fc; the top has not been rebuilt since.
+
+The open items, with their figures, are in `signoff/pending`, and the runs
+in [runs/closure.rst](runs/closure.rst).
 
 ![Routed chlorite_btp](runs/chlorite_btp_final.png)
 
@@ -60,7 +66,7 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.173 ns, hold +0.067 ns; top at its last sign-off: setup -0.595 ns (17 endpoints, TNS -4.25 ns), hold met in every mode and corner but -0.119 ns in flat timing (flat-3); top-route-9 in the flow at global route: setup +0.02 ns, hold +0.08 ns | part-signoff-8, 619461c; top-signoff-2 on top-route-4, f871fff; top-route-9, a3a8a97 | partition closed; top open |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.173 ns, hold +0.067 ns; top at sign-off: setup -0.352 ns (14 endpoints, TNS -2.38 ns), hold -0.007 ns (3 endpoints), recovery -0.019 ns (1 endpoint); flat hold -0.119 ns on top-route-4 (flat-3), not run on top-route-9 | part-signoff-8, 619461c; top-signoff-3 on top-route-9, 9a5d608; flat-3 on top-route-4, f871fff | partition closed; top open |
 | Register-port clock | 20 ns | top at sign-off's extraction: setup +3.33 ns, hold +0.061 ns (fast) | flat-2 on top-route-3 (views column), f49451f | met; closed with the top's sign-off |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
@@ -72,15 +78,15 @@ named run where sign-off does not measure the target.
 | Block size | about 90,000 placed cells and 20 SRAM macros | 167,911 placed cells: 63,775 in the top's final database (fill and macros not counted) and 4 x 26,034 in the partitions' (part-route-9); 20 macros, 4 at the top and 4 in each partition | top-route-9, 9a5d608; part-route-9, 619461c | measured on the final databases |
 | Partition utilization | 53% | 53.10% after routing | part-route-9, 619461c | closed |
 | Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | top-place-5 (`make measure-chlorite_btp`) | closed at placement |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.109%; top 0.36% (3.37% in top-signoff-1, before the rail vias across the snapshot band) | part-signoff-8, 619461c; top-signoff-2 on top-route-4, f871fff | partition closed; top to be judged again on the new layout |
-| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | worst -4.8% (Metal5 C) | part-route-9, 619461c (`make rc-correlation`, [doc/correlation.rst](doc/correlation.rst)) | closed at the partition; TopMetal1 on the routed top open |
-| Setup margin of each stage | table in doc/plan.rst | partition: every stage met, detailed route +0.435 ns; top-route-6: synthesis +1.125, floorplan +1.125, placement +0.116, tree +0.11, global route +0.10 ns, all met; detailed route not finished (top-route-4 missed it by -0.172 ns) | part-route-8, 12b829d; top-route-6, 7c5046b (`make margins-BLOCK`) | partition closed; top open at detailed route |
-| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed on the final netlists of top-route-3 and top-route-4 | `make scan-flush-cov_partition` on part-route-8, 12b829d; `make scan-flush-chlorite_btp` on top-route-3 and top-route-4 | partition closed; top to be flushed again on the new layout |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.109%; top 0.36% on top-route-4; on top-route-9 sign-off's ir check could not read the netlist (clock-feed names) | part-signoff-8, 619461c; top-signoff-2 on top-route-4, f871fff; top-signoff-3, 9a5d608 | partition closed; top open |
+| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: worst -4.8% (Metal5 C); routed top: R within 2%, C 15.1% below OpenRCX on signal nets (Metal4 -31.9%, TopMetal1 -25.0%) | part-route-9, 619461c; top-route-9, 9a5d608 (`make rc-correlation`, [doc/correlation.rst](doc/correlation.rst)) | partition closed; top open |
+| Setup margin of each stage | table in doc/plan.rst | partition: every stage met, detailed route +0.439 ns; top-route-9: synthesis +1.124, floorplan +1.124, placement -0.265, tree +0.100, global route +0.020 ns, all met; detailed route -0.236 ns against 0.00, missed | part-route-9, 619461c; top-route-9, 9a5d608 (`make margins-BLOCK`) | partition closed; top open at detailed route |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed on the final netlists of top-route-3 and top-route-4; top-route-9's netlist could not be simulated (clock-feed names) | `make scan-flush-cov_partition` on part-route-9, 619461c; `make scan-flush-chlorite_btp` on top-route-3, top-route-4 and top-route-9 | partition closed; top open |
 | Four-state simulation | no control output unknown after reset | 10,615 checks on the top's RTL, 7,164 on the partition's netlist, none unknown | `make four-state` on part-route-9, 619461c | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top: slack, electrical, clocks and antenna open at its last run, the other 20 checks passed, drc and lvs among them (226 mW); the new layout (top-route-6) has not reached sign-off | part-signoff-7, 12b829d; top-signoff-2 on top-route-4, f871fff | open at the top |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top: 15 checks passed on top-route-9, lvs and routing among them; slack, electrical and antenna open, seven netlist checks and parasitics stopped by the clock-feed names (drc as recorded in runs/closure.rst) | part-signoff-8, 619461c; top-signoff-3 on top-route-9, 9a5d608 | open at the top |
 
 ## Documents
 
