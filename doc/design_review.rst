@@ -143,17 +143,26 @@ Each row names the run or test that shows the fix holding.
      - The normalize unit's half-rate squarer needs products at least two cycles apart, and nothing checked it. A sweep's first product also needs three cycles after the last one of the sweep before, one more than the RTL comment gives.
      - A testbench checker on both spacings, bound into the normalize unit.
      - ``make squarer-spacing`` and ``make squarer-spacing-bad`` in CI
+   * - C3
+     - medium
+     - The clock-pin slew of the top's tree reached 163.2 ps at the typical corner against 150 ps on 3 of 6,993 pins (top-signoff-2).
+     - Leaf fanout and slew target of the tree set for the typical corner, checked at the tree's stage.
+     - ``clocks`` check of top-signoff-3 on top-route-9: every clock item passed (its only failure is the stale pending row)
+   * - C4
+     - medium
+     - Six SRAM data pins over their slew limit and 15 pins over 300 fF on long spine and weight-store wires (top-signoff-2).
+     - A longest wire for every repair (``MAX_WIRE_LENGTH``), buffers beside far SRAM inputs, slew and capacitance margins.
+     - ``electrical`` check of top-signoff-3: no slew miss, no pin over 300 fF; one SRAM output (``u_ram1_low`` ``A_DOUT[4]``, 67.44 fF against 64) stays open in ``signoff/pending``
+   * - C5
+     - medium
+     - The drive-1 flop ``u_track.hub_valid`` drove 0.24 pF at 1.22 ns of slew on a 780 um net and set the worst setup path (-0.595 ns).
+     - The longest wire of every repair, from the slope of a weak driver.
+     - ``slack`` check of top-signoff-3: no path from ``u_track.hub_valid`` among the 14 setup misses (worst -0.352 ns, from ``u_weight_generator``)
 
-Five more cases have fixes in the top's flow that no whole sign-off run has
-judged yet: the drive-1 flop ``u_track.hub_valid`` on a 780 um net, which set
-the worst setup path (-0.595 ns); SRAM data-pin slews and pin capacitances
-on long wires; clock-pin slew at the typical corner; the partition inputs
-that sign-off's antenna check could not see; and the flat-timing hold misses
-on output ports. The record of the closure runs (``runs/closure.rst``) gives
-each cause and fix. In top-route-6 each fix acts in the flow: repair buffered
-1,272 long wires at placement, the tree's worst clock-pin slew was 90.9 ps,
-global routing's antenna repair counted the partitions' inputs (391
-violations on its first round, none after the third), and the partitions'
-flops sat within 0.06 ns of the registers' mean at both corners. Its
-detailed routing had not converged when these rows were written, so no
-sign-off or flat timing run has judged them, and they stay out of the table.
+Two more cases have fixes in the top's flow that no whole sign-off run has
+judged yet: the partition inputs that sign-off's antenna check could not see,
+and the flat-timing hold misses between the partitions and the top. In
+top-signoff-3 the antenna check failed only on seven nets at the hold ECO's
+delay cells, and flat timing has not been run on top-route-9, so they stay
+out of the table. The record of the closure runs (``runs/closure.rst``) gives
+each cause and fix.
