@@ -146,7 +146,7 @@ Each row names the run or test that shows the fix holding.
    * - C3
      - medium
      - The clock-pin slew of the top's tree reached 163.2 ps at the typical corner against 150 ps on 3 of 6,993 pins (top-signoff-2).
-     - Leaf fanout and slew target of the tree set for the typical corner, checked at the tree's stage.
+     - The tree step reports the worst clock-pin slew against 150 ps at its own stage (``clock.tcl``), and the partitions hang on clock-feed chains of their own; see ``runs/closure.rst``.
      - ``clocks`` check of top-signoff-3 on top-route-9: every clock item passed (its only failure is the stale pending row)
    * - C4
      - medium
