@@ -235,9 +235,6 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
 - The top's die is 3,223 x 3,822 um against about 3,240 x 3,520 planned: the
   top's logic is three times its estimate, and the spine is 320 um wide for
   the buses that run up it. It lies within the outline goal of 12,450,000 um2.
-- The result FIFO sits in the spine along the notch's west edge, beside the
-  register pins, and not in the rows under the notch's south edge, which the
-  placer left nearly empty.
 - The normalize unit's spacing checker runs in a bench build of its own
   (`make squarer-spacing`), since sign-off's bench may not bind into the
   design, so sign-off's gate-level runs, coverage and mutants do not carry it.
@@ -250,7 +247,20 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   its width and spacing (3.28 um, the kit's own pitch), and shorts at the
   spine's junction above `u_part0`. top-route-9 carries the kit's pitch, soft
   blockages over the spine and a 180 um result strip, and reached global
-  route with no overflow; its routed result is in runs/closure.rst.
+  route with no overflow, and routed with no marker in 14 passes.
+- Sign-off's antenna check (a tool limit, pending row `project:strict-antenna`
+  with a reason that starts with `tool:`): it lists no violation on
+  `row_data[159]` of top-route-9, where the strict copy of the kit's deck,
+  which does not count a diode or driver that only a higher metal joins,
+  reads the gate `hold29915/A` at 271.5 on Metal4 against 200. The strict
+  check (`make strict-antenna-chlorite_btp`) stands in for it and fails on
+  top-route-9 with 54 markers beyond 1.1 times the ratio, on top gates in
+  the spine beside `u_part2` and `u_part3`.
+- The routed top's wire capacitance is 15.1% above the flow's per-layer
+  values (Metal4 31.9%), against under 5% in the partition on which they were
+  fitted (`make rc-correlation` on top-route-9). Repair before routing saw
+  lighter loads, and setup fell from +0.02 ns at global route to -0.352 ns at
+  sign-off. The top needs its own fitted wire capacitance.
 - The placer put the result FIFO at the arm's east end in top-route-9,
   about 650 um west of the `res_` pins, where the plan puts it at the
   notch's inner corner (the register port and register file do sit there).
