@@ -256,9 +256,9 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   check (`make strict-antenna-chlorite_btp`) stands in for it and fails on
   top-route-9 with 54 markers beyond 1.1 times the ratio, on top gates in
   the spine beside `u_part2` and `u_part3`.
-- The routed top's wire capacitance is 15.1% above the flow's per-layer
-  values (Metal4 31.9%), against under 5% in the partition on which they were
-  fitted (`make rc-correlation` on top-route-9). Repair before routing saw
+- The flow's per-layer wire capacitance lies 15.1% below the routed top's
+  extraction (Metal4 31.9% below), against under 5% in the partition on
+  which it was fitted (`make rc-correlation` on top-route-9). Repair before routing saw
   lighter loads, and setup fell from +0.02 ns at global route to -0.352 ns at
   sign-off. The top needs its own fitted wire capacitance.
 - The placer put the result FIFO at the arm's east end in top-route-9,
