@@ -68,7 +68,7 @@ TopMetal1 on the routed top
 
 The top routes signals on TopMetal1, which the partition does not. Its values
 (0.011 ohm/um, 0.1109 fF/um) come from the extraction rules' sheet
-resistance and the tech LEF's capacitance and have not been held to OpenRCX.
+resistance and the tech LEF's capacitance.
 
 The flow's copy of the technology LEF gives TopMetal1 a pitch of 2.28 um with
 a width and a spacing of 1.64 um each; the kit's own technology LEF gives 3.28
@@ -78,12 +78,29 @@ faults between neighbouring TopMetal1 wires (top-route-6). The shared track
 setup (``flow/tech/make_tracks.tcl``) now puts TopMetal1 on the kit's pitch
 and offset, from run top-route-7 on.
 
-**Open item.** The top has not been routed in the build these figures come
-from. Once it is, run::
+The routed top of top-route-9 (commit 9a5d608) was held to OpenRCX with
+``make rc-correlation RC_ODB=build/flow/chlorite_btp/results/ihp-sg13g2/chlorite_btp/base/6_final.odb``.
+R agrees within 2% on every layer, but the flow's C lies well below the
+extraction's, on every layer, where the partition agreed within 5%:
 
-    make rc-correlation RC_ODB=build/flow/chlorite_btp/results/ihp-sg13g2/chlorite_btp/base/6_final.odb
+=========== ======= ========== ========== ==========
+Layer       Share   R diff     C diff     Verdict
+=========== ======= ========== ========== ==========
+Metal2      32.7%   +1.9%      -15.2%     over 5%
+Metal3      37.3%   -1.7%      -9.3%      over 5%
+Metal4      21.8%   +0.1%      -31.9%     over 5%
+Metal5      7.2%    -0.5%      -13.1%     over 5%
+TopMetal1   1.0%    -1.6%      -25.0%     not judged
+signal      93.2%   +0.6%      -15.1%     over 5%
+=========== ======= ========== ========== ==========
 
-and record the TopMetal1 row, with its share of the top's wire, here.
+The top's buses run side by side for millimetres along the spine and the
+hub, so their coupling is far denser than in the partition on which the
+per-layer values were fitted. The flow's repair before routing therefore saw
+lighter loads than routing gave: setup was +0.02 ns at global route and
+-0.352 ns at sign-off. **Open item:** a next block with long parallel buses
+needs its own wire capacitance, fitted to its routed extraction, in its
+corner setup; the top's has not been refitted yet.
 
 Setup margin of each stage
 --------------------------
