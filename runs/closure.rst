@@ -581,6 +581,18 @@ over 300 fF, setup misses by 0.352 ns on 14 endpoints instead of 0.595 ns on
   against 0.00 ns. The next run needs per-level wire capacitance for the
   top, fitted to this extraction, in the shared corner setup.
 
+Sign-off's drc passed (3 of 3 items, 3,175 s; density not checked, the
+partitions and SRAMs black boxes, the partition's own run passed), and the run
+ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL chlorite_btp (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, clocks; open: antenna, slack, electrical, record; not applicable: frozen, rebuilt, faults
+   figures: ... die_area_um2=1.2318e+07 core_area_um2=1.2257e+07 cell_area_um2=1.0631e+06 wire_length_um=4.4036e+06 period_ns=7.41 setup_slack_ns=-0.35173 hold_slack_ns=-0.006581 timed_endpoints=31674
+
+The pending rows for the netlist checks were written after the run started,
+so it counts them as failed rather than open.
+
 The project's other checks on this build: pins on the notch's edges
 (``ci-pins-chlorite_btp``) and the scan_out proof passed; stage margins
 missed at detailed route only; scan flush and layout measures failed on the

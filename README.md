@@ -35,7 +35,8 @@ spine between the lower partitions clear, and a 180 um result strip. It met
 every stage's setup margin up to global route (tree +0.10 ns, global route
 +0.02 ns, hold +0.08 ns, no overflow), and detailed routing converged with no
 marker in 14 passes (46 minutes at 12 threads). Its sign-off run,
-top-signoff-3, passed 15 checks, lvs and routing among them, and closed the
+top-signoff-3, ended SIGNOFF FAIL with 18 checks passed, drc, lvs and
+routing among them, and closed the
 clock-slew miss and every slew and 300 fF miss of top-signoff-2. It left
 open:
 
@@ -86,7 +87,7 @@ named run where sign-off does not measure the target.
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top: 15 checks passed on top-route-9, lvs and routing among them; slack, electrical and antenna open, seven netlist checks and parasitics stopped by the clock-feed names (drc as recorded in runs/closure.rst) | part-signoff-8, 619461c; top-signoff-3 on top-route-9, 9a5d608 | open at the top |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top SIGNOFF FAIL on top-route-9: 18 checks passed, drc, lvs and routing among them; slack, electrical and antenna open, seven netlist checks and parasitics stopped by the clock-feed names | part-signoff-8, 619461c; top-signoff-3 on top-route-9, 9a5d608 | open at the top |
 
 ## Documents
 
