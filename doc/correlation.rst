@@ -100,7 +100,11 @@ per-layer values were fitted. The flow's repair before routing therefore saw
 lighter loads than routing gave: setup was +0.02 ns at global route and
 -0.352 ns at sign-off. **Open item:** a next block with long parallel buses
 needs its own wire capacitance, fitted to its routed extraction, in its
-corner setup; the top's has not been refitted yet.
+corner setup. The top now has one: ``flow/chlorite_btp/wire_rc_routed.tcl``,
+top-route-9's extraction as the correlation script writes it, read after the
+platform's values through ``LEVEL_WIRE_RC``, and held by ``make
+rc-correlation-chlorite_btp``. That check passes on top-route-9 by
+construction; no top has yet been built with these values.
 
 Setup margin of each stage
 --------------------------

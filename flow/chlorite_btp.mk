@@ -64,6 +64,7 @@ eco-chlorite_btp: $(chlorite_btp_STAMPS)/eco
 
 # Extra inputs of the top's stages, which enter their hashes
 $(chlorite_btp_STAMPS)/synth.hash: $(TOP_PARTITION_VIEWS) $(TOP_SRAM_LIBS) $(FLOW_DIR)/chlorite_btp/top_files.py \
+  $(FLOW_DIR)/chlorite_btp/wire_rc_routed.tcl \
   $(PROJECT_DIR)/designs/cov_partition.json
 $(chlorite_btp_STAMPS)/floorplan.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, util.tcl spine.tcl pdn_done.tcl)
 $(chlorite_btp_STAMPS)/place.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, resize.tcl scan.tcl) $(FLOW_DIR)/tech/repair.tcl

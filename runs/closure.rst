@@ -597,3 +597,20 @@ The project's other checks on this build: pins on the notch's edges
 (``ci-pins-chlorite_btp``) and the scan_out proof passed; stage margins
 missed at detailed route only; scan flush and layout measures failed on the
 clock-feed names; RC correlation failed as above.
+
+The top's own wire values (after top-signoff-3)
+-----------------------------------------------
+
+The shared corner setup (``flow/tech/rc_corners.tcl``) now reads a level's
+own wire values after the platform's, from the file that ``LEVEL_WIRE_RC``
+names. The top's (``flow/chlorite_btp/wire_rc_routed.tcl``) is the
+extraction of top-route-9's routed layout as ``scripts/rc_correlation.tcl``
+writes it, committed with its generator's header. ``make
+rc-correlation-chlorite_btp`` holds the top's routed database to the
+platform's values with the top's on top; on top-route-9 it passes, by
+construction, since the values come from that same layout. The first routed
+top built with them is the real test. A session on the top's clock-tree
+database read Metal4 at 2.01e-04 pF/um at the slow corner (0.1795 fF/um
+times 1.12). The partition sets no level file, and keeps the platform's
+values. No layout has been built with this change yet: it rebuilds both
+levels, since the corner setup is shared.

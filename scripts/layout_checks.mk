@@ -16,6 +16,13 @@ rc_check = RC_ODB=$(RC_ODB) RC_RUN="$(RC_RUN)" RC_PLATFORM=$(PLATFORM_DIR) RC_SE
 rc-correlation:
 	$(call rc_check,$(PLATFORM_DIR)/setRC.tcl,$(RC_OUT))
 
+# The routed top against the platform's values with the top's own on top
+.PHONY: rc-correlation-chlorite_btp
+rc-correlation-chlorite_btp: RC_ODB = $(chlorite_btp_RESULTS)/6_final.odb
+rc-correlation-chlorite_btp:
+	RC_LEVEL_SETTINGS=$(FLOW_DIR)/chlorite_btp/wire_rc_routed.tcl \
+	  $(call rc_check,$(PLATFORM_DIR)/setRC.tcl,$(RC_OUT)/chlorite_btp)
+
 # The correlation must fail on settings with one wrong layer
 rc-correlation-bad:
 	@echo "rc-correlation-bad: checking tests/cases/rc_settings_bad, which must fail on Metal3"

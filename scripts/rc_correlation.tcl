@@ -81,6 +81,14 @@ if { [catch { source $::env(RC_SETTINGS) } message] } {
   fail "settings $::env(RC_SETTINGS) do not read: $message"
   finish
 }
+# A level's own wire values, read after the platform's as the flow reads them
+if { [info exists ::env(RC_LEVEL_SETTINGS)] && $::env(RC_LEVEL_SETTINGS) ne "" } {
+  puts "rc_correlation: level settings $::env(RC_LEVEL_SETTINGS)"
+  if { [catch { source $::env(RC_LEVEL_SETTINGS) } message] } {
+    fail "level settings $::env(RC_LEVEL_SETTINGS) do not read: $message"
+    finish
+  }
+}
 set routing_layers {}
 foreach layer [$tech getLayers] {
   set name [$layer getName]

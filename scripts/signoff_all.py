@@ -73,6 +73,7 @@ def plan(threads):
         check("measure-cov_partition", partition, r"^measure_layout: PASS$", "MEASURE_STAGE=final"),
         check("measure-chlorite_btp", top, r"^measure_layout: PASS$", "MEASURE_STAGE=final"),
         check("rc-correlation", partition, r"^rc_correlation: PASS$"),
+        check("rc-correlation-chlorite_btp", top, r"^rc_correlation: PASS$"),
         check("prove-scan-out", top, r"^prove_scan_out: PASS$", environment=[
             f"PROVE_TOP_ODB={final_odb('chlorite_btp')}", f"PROVE_PARTITION_ODB={final_odb('cov_partition')}"]),
 

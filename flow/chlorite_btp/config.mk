@@ -54,6 +54,9 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 
 # Wire parasitics before routing, scaled for each corner as sign-off extracts them
 export LAYER_PARASITICS_FILE = $(TECH_DIR)/rc_corners.tcl
+# The top's own wire values, from OpenRCX on its routed layout, replace the
+# platform's, which were fitted on the partition (doc/correlation.rst)
+export LEVEL_WIRE_RC = $(BLOCK_DIR)/wire_rc_routed.tcl
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang

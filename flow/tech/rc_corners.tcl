@@ -29,19 +29,39 @@ if { ![file exists $platform_rc] } {
   error "rc_corners: no platform RC file $platform_rc"
 }
 
-# Read the platform's calls without applying them
+# A level may add wire values of its own (LEVEL_WIRE_RC), read after the
+# platform's so that they replace the platform's for the layers that they
+# name. The platform's values were fitted on the partition; the top's long
+# buses run side by side and carry about 15% more capacitance (run
+# top-route-9, doc/correlation.rst).
+set rc_files [list $platform_rc]
+if { [info exists ::env(LEVEL_WIRE_RC)] && $::env(LEVEL_WIRE_RC) ne "" } {
+  if { ![file exists $::env(LEVEL_WIRE_RC)] } {
+    error "rc_corners: no level wire RC file $::env(LEVEL_WIRE_RC)"
+  }
+  lappend rc_files $::env(LEVEL_WIRE_RC)
+}
+
+# Read the calls without applying them
 set ::rc_corner_calls {}
 rename set_layer_rc rc_corners_set_layer_rc
 rename set_wire_rc rc_corners_set_wire_rc
 proc set_layer_rc { args } { lappend ::rc_corner_calls [list rc_corners_set_layer_rc $args] }
 proc set_wire_rc { args } { lappend ::rc_corner_calls [list rc_corners_set_wire_rc $args] }
-set read_error [catch { source $platform_rc } message]
+set read_error 0
+foreach rc_file $rc_files {
+  set read_error [catch { source $rc_file } message]
+  if { $read_error } {
+    set message "$rc_file: $message"
+    break
+  }
+}
 rename set_layer_rc {}
 rename set_wire_rc {}
 rename rc_corners_set_layer_rc set_layer_rc
 rename rc_corners_set_wire_rc set_wire_rc
 if { $read_error } {
-  error "rc_corners: $platform_rc: $message"
+  error "rc_corners: $message"
 }
 if { [llength $::rc_corner_calls] == 0 } {
   error "rc_corners: $platform_rc sets no wire parasitics"
@@ -73,4 +93,4 @@ foreach call $::rc_corner_calls {
     $command {*}$corner_args -corner $corner
   }
 }
-puts "rc_corners: [llength $::rc_corner_calls] platform settings applied for the corners {$rc_corners}, $scaled capacitances scaled"
+puts "rc_corners: [llength $::rc_corner_calls] settings from [llength $rc_files] files applied for the corners {$rc_corners}, $scaled capacitances scaled"

@@ -130,6 +130,7 @@ Other targets:
 | `make four-state` | Four-state simulation in Icarus of the top's RTL and the partition's netlist |
 | `make margins-BLOCK`, `make measure-BLOCK` | Setup slack of every stage against its margin; utilization, channels, clock skew and insertion |
 | `make rc-correlation` | Pre-route wire R and C against OpenRCX on the routed partition |
+| `make rc-correlation-chlorite_btp` | The same on the routed top, with the top's own wire values over the platform's |
 | `make flat-timing` | Flat timing of the top with the partitions' netlists and parasitics |
 | `make prove-scan-out` | Structural proof of the partition's false path to `scan_out` |
 | `make strict-antenna-BLOCK` | A copy of the kit's antenna deck, made at run time, that counts a diode only from the layer that joins it, on the level's GDS |
@@ -261,7 +262,9 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   extraction (Metal4 31.9% below), against under 5% in the partition on
   which it was fitted (`make rc-correlation` on top-route-9). Repair before routing saw
   lighter loads, and setup fell from +0.02 ns at global route to -0.352 ns at
-  sign-off. The top needs its own fitted wire capacitance.
+  sign-off. The top's flow now reads its own values, fitted to that
+  extraction (`flow/chlorite_btp/wire_rc_routed.tcl`, `make
+  rc-correlation-chlorite_btp`), but no top has been built with them yet.
 - The placer put the result FIFO at the arm's east end in top-route-9,
   about 650 um west of the `res_` pins, where the plan puts it at the
   notch's inner corner (the register port and register file do sit there).
