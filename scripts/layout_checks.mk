@@ -23,6 +23,19 @@ rc-correlation-chlorite_btp:
 	RC_LEVEL_SETTINGS=$(FLOW_DIR)/chlorite_btp/wire_rc_routed.tcl \
 	  $(call rc_check,$(PLATFORM_DIR)/setRC.tcl,$(RC_OUT)/chlorite_btp)
 
+# The correlation must read a level's own values: one wrong layer in them must fail it
+.PHONY: rc-correlation-level-bad
+rc-correlation-level-bad:
+	@echo "rc-correlation-level-bad: checking tests/cases/rc_level_bad, which must fail on Metal4"
+	@mkdir -p $(RC_OUT)/level_bad
+	@rm -f $(RC_OUT)/level_bad/passed
+	@{ RC_LEVEL_SETTINGS=$(PROJECT_DIR)/tests/cases/rc_level_bad/wire_rc.tcl \
+	  $(call rc_check,$(PLATFORM_DIR)/setRC.tcl,$(RC_OUT)/level_bad) && \
+	  touch $(RC_OUT)/level_bad/passed; } 2>&1 | tee $(RC_OUT)/level_bad/check.log
+	@if [ -e $(RC_OUT)/level_bad/passed ]; then echo "rc-correlation-level-bad: the check passed bad settings"; exit 1; fi
+	@grep -q '^rc_correlation: FAIL Metal4 ' $(RC_OUT)/level_bad/check.log || \
+	  { echo "rc-correlation-level-bad: the check failed, but not on Metal4"; exit 1; }
+
 # The correlation must fail on settings with one wrong layer
 rc-correlation-bad:
 	@echo "rc-correlation-bad: checking tests/cases/rc_settings_bad, which must fail on Metal3"

@@ -139,7 +139,9 @@ Other targets:
 
 Each of the project's own checks has a `-bad` twin that runs it on a bad input
 from `tests/cases/` (the hand-off check on an empty folder that it makes) and
-passes only if the check fails.
+passes only if the check fails. The top's own wire values are held the same
+way by `make rc-correlation-level-bad` (run on the routed partition with one
+layer of a level file halved; it failed on Metal4, as it must).
 
 `build/` holds every generated database and log. It is never committed.
 
