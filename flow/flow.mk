@@ -17,8 +17,10 @@ orfs = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME
 # Content hash of a stage's inputs, the recipe of its .hash file
 # The file is rewritten only when the hash changes, so a stage reruns on new
 # contents and not on new dates, as in a fresh checkout over a kept build.
-hash_inputs = @mkdir -p $(@D); sha1sum $(filter-out FORCE,$^) | cut -c1-40 | sha1sum > $@.new; \
-  cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+# The new hash goes to a file of the shell's own, since make signoff runs
+# checks beside the flow and two makes may hash the same stage at once.
+hash_inputs = @mkdir -p $(@D); sha1sum $(filter-out FORCE,$^) | cut -c1-40 | sha1sum > $@.new$$$$; \
+  cmp -s $@.new$$$$ $@ && rm $@.new$$$$ || mv $@.new$$$$ $@
 
 # Platform, generated from the installed kit
 PLATFORM_HASH := $(FLOW_BUILD)/platform.hash

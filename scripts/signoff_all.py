@@ -7,6 +7,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -27,20 +28,25 @@ def final_odb(level):
     return f"build/flow/{level}/results/ihp-sg13g2/{level}/base/6_final.odb"
 
 
-def step(name, kind, command, needs=(), after=(), passes=None, level=None):
+# Two slots run side by side, one step each: 'main' holds the flow and the
+# top's sign-off, which take the flow's threads, and 'side' the partition's
+# sign-off and the project checks, which run while the top is still built.
+def step(name, kind, command, needs=(), after=(), passes=None, level=None, slot="main"):
     return {"name": name, "kind": kind, "command": command, "needs": list(needs), "after": list(after),
-            "passes": passes, "level": level}
+            "passes": passes, "level": level, "slot": slot}
 
 
-def check(name, needs, passes, *settings, environment=(), after=()):
+def check(name, needs, passes, *settings, environment=(), after=(), slot="side"):
     command = ["env", *environment] if environment else []
     command += ["make", "--no-print-directory", name, *settings]
-    return step(name, "check", command, needs=needs, after=after, passes=passes)
+    return step(name, "check", command, needs=needs, after=after, passes=passes, slot=slot)
 
 
-# Steps in the order they run
+# Steps in the order of the summary; each slot takes the first step that is ready
 # A step's needs must have passed, and are listed in full and in run order, so
 # the first that did not pass is the cause. Its after steps must only have run.
+# Level runs record their figures in runs/signoff.csv, so that the file holds
+# both levels' rows from the run.
 def plan(threads):
     jobs = str(threads) if threads else "THREADS"
     partition = ["final-cov_partition"]
@@ -54,9 +60,11 @@ def plan(threads):
         step("final-chlorite_btp", "flow", make + ["final-chlorite_btp"], needs=top[:2]),
 
         # Sign-off of each level, the partition first, since the top's levels check reads its run
-        step("signoff-cov_partition", "level", ["signoff", "run", "signoff/cov_partition.toml", "-j", jobs],
-             needs=partition, level="cov_partition"),
-        step("signoff-chlorite_btp", "level", ["signoff", "run", "signoff/chlorite_btp.toml", "-j", jobs],
+        step("signoff-cov_partition", "level",
+             ["signoff", "run", "signoff/cov_partition.toml", "-j", jobs, "--record"],
+             needs=partition, level="cov_partition", slot="side"),
+        step("signoff-chlorite_btp", "level",
+             ["signoff", "run", "signoff/chlorite_btp.toml", "-j", jobs, "--record"],
              needs=top, after=["signoff-cov_partition"], level="chlorite_btp"),
 
         # Project checks on the final netlists
@@ -78,7 +86,7 @@ def plan(threads):
             f"PROVE_TOP_ODB={final_odb('chlorite_btp')}", f"PROVE_PARTITION_ODB={final_odb('cov_partition')}"]),
 
         # Flat timing, on the parasitics that each level's sign-off run extracted
-        check("flat-timing", top, r"^flat-timing: passed in every mode and corner$", after=levels),
+        check("flat-timing", top, r"^flat-timing: passed in every mode and corner$", after=levels, slot="main"),
 
         # Strict antenna check of each level's GDS
         check("strict-antenna-cov_partition", partition, r"^strict_antenna: PASS\b"),
@@ -202,6 +210,24 @@ def write_status(out, name, status):
     os.replace(status_path + ".new", status_path)
 
 
+def run_step(item, number, total, out, environment):
+    """Run one step and write its status."""
+    name = item["name"]
+    log, _ = paths(out, name)
+    label = f"[{number}/{total}] {name}"
+    say(f"{label}: {' '.join(item['command'])}, log in {relative(log)}")
+    started = time.time()
+    with open(log, "w") as handle:
+        try:
+            exit_code = subprocess.run(item["command"], cwd=PROJECT, stdout=handle, stderr=subprocess.STDOUT,
+                                       stdin=subprocess.DEVNULL, env=environment).returncode
+        except OSError as error:
+            handle.write(f"signoff_all: {item['command'][0]} could not be started: {error}\n")
+            exit_code = 127
+    write_status(out, name, {"command": item["command"], "started": started, "ended": time.time(),
+                             "exit": exit_code})
+
+
 def run(steps, out, reports):
     os.makedirs(out, exist_ok=True)
 
@@ -218,40 +244,57 @@ def run(steps, out, reports):
     environment = {name: value for name, value in os.environ.items()
                    if name not in ("MAKEFLAGS", "MAKELEVEL", "MFLAGS")}
     by_name = {item["name"]: item for item in steps}
+    number_of = {item["name"]: number for number, item in enumerate(steps, 1)}
     begun = time.time()
-    for number, item in enumerate(steps, 1):
-        name = item["name"]
-        log, _ = paths(out, name)
-        label = f"[{number}/{len(steps)}] {name}"
+    done = set()
+    busy = {}
+    changed = threading.Condition()
 
-        # Skip a step whose inputs were not made
-        blocked = blocker(item, by_name, out, reports)
-        if blocked:
-            reason, blocking_log = blocked
-            write_status(out, name, {"not_run": reason, "log": blocking_log})
-            say(f"{label}: FAIL, not run: {reason}")
-            continue
-
-        say(f"{label}: {' '.join(item['command'])}, log in {relative(log)}")
-        started = time.time()
-        with open(log, "w") as handle:
-            try:
-                exit_code = subprocess.run(item["command"], cwd=PROJECT, stdout=handle, stderr=subprocess.STDOUT,
-                                           stdin=subprocess.DEVNULL, env=environment).returncode
-            except OSError as error:
-                handle.write(f"signoff_all: {item['command'][0]} could not be started: {error}\n")
-                exit_code = 127
-        write_status(out, name, {"command": item["command"], "started": started, "ended": time.time(),
-                                 "exit": exit_code})
-
-        # Report the step, with the end of its log when it failed
+    def finish(item, started):
         passed, text = judge(item, out, reports)
-        minutes = (time.time() - started) / 60
-        say(f"{label}: {minutes:.1f} min, {text}")
+        say(f"[{number_of[item['name']]}/{len(steps)}] {item['name']}: {(time.time() - started) / 60:.1f} min, {text}")
         if not passed:
+            log, _ = paths(out, item["name"])
             with open(log, errors="replace") as handle:
                 for line in handle.readlines()[-TAIL_LINES:]:
                     print(f"    {line.rstrip()}", flush=True)
+
+    def worker(item):
+        started = time.time()
+        try:
+            run_step(item, number_of[item["name"]], len(steps), out, environment)
+            finish(item, started)
+        finally:
+            with changed:
+                done.add(item["name"])
+                del busy[item["slot"]]
+                changed.notify_all()
+
+    # Each free slot takes the first waiting step whose needs and after steps are done
+    waiting = list(steps)
+    with changed:
+        while waiting or busy:
+            for item in list(waiting):
+                if item["slot"] in busy:
+                    continue
+                if any(name not in done for name in item["needs"] + item["after"]):
+                    continue
+                waiting.remove(item)
+                blocked = blocker(item, by_name, out, reports)
+                if blocked:
+                    reason, blocking_log = blocked
+                    write_status(out, item["name"], {"not_run": reason, "log": blocking_log})
+                    say(f"[{number_of[item['name']]}/{len(steps)}] {item['name']}: FAIL, not run: {reason}")
+                    done.add(item["name"])
+                    changed.notify_all()
+                    continue
+                busy[item["slot"]] = item["name"]
+                threading.Thread(target=worker, args=(item,), daemon=True).start()
+            if waiting and not busy and not any(
+                    all(name in done for name in item["needs"] + item["after"]) for item in waiting):
+                raise RuntimeError("signoff_all: steps wait on steps that never run: "
+                                   + ", ".join(item["name"] for item in waiting))
+            changed.wait(timeout=60)
     say(f"all steps done in {(time.time() - begun) / 3600:.2f} h")
     return summarize(steps, out, reports)
 
@@ -294,7 +337,7 @@ def main():
 
     if options.list:
         for number, item in enumerate(steps, 1):
-            print(f"{number:2}. {item['name']} ({item['kind']}): {' '.join(item['command'])}")
+            print(f"{number:2}. {item['name']} ({item['kind']}, {item['slot']} slot): {' '.join(item['command'])}")
             if item["needs"]:
                 print(f"    needs {', '.join(item['needs'])} to have passed")
             if item["after"]:

@@ -234,6 +234,20 @@ if { $phase eq "edit" } {
     lappend route_args -or_seed $::env(OR_SEED)
   }
   detailed_route {*}$route_args
+
+  # Repair the antennas of the rerouted nets, as the route stage does
+  # The delay cells' small input gates end long rerouted nets: in run
+  # top-signoff-3, 7 nets at delay cells of this ECO broke the antenna ratio
+  # (204 to 213 against 200), since this stage had no repair of its own.
+  set antenna_rounds 0
+  while { [check_antennas] && $antenna_rounds < 3 } {
+    incr antenna_rounds
+    puts "eco_hold: antenna repair round $antenna_rounds"
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_route_antenna_hold_eco.log]
+  puts "eco_hold: $antenna_nets antenna nets after $antenna_rounds repair rounds"
   if { ![design_is_routed] } {
     error "eco_hold: the design has unrouted nets after the ECO"
   }
