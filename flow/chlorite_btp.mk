@@ -48,14 +48,25 @@ chlorite_btp_GDS_ARGS = ADDITIONAL_GDS="$(TOP_MERGED_GDS)"
 chlorite_btp_FINAL_AFTER = $(chlorite_btp_STAMPS)/eco
 $(eval $(call block_stages,chlorite_btp))
 
-# Hold ECO on the filled, routed database, which final then reads
+# Setup, clock-slew and hold ECOs on the filled, routed database, which final then reads
 # It starts from the routed database that the route stage left, kept aside
-# as 5_route_routed.odb, so that a change of the ECO script reruns it alone.
-$(chlorite_btp_STAMPS)/eco.hash: $(chlorite_btp_STAMPS)/route $(FLOW_DIR)/tech/eco_hold.tcl FORCE
+# as 5_route_routed.odb, so that a change of an ECO script reruns them alone.
+# Setup goes first, since its repair may take hold margin, and the clock
+# repeaters move a few clock arrivals; the hold ECO then restores hold. The
+# clock ECO loads the typical corner too, where the specification bounds
+# clock slew.
+TOP_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(TOP_SRAM_VIEWS)/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib $(FLOW_BUILD)/cov_partition/views/cov_partition_typ.lib
+$(chlorite_btp_STAMPS)/eco.hash: $(chlorite_btp_STAMPS)/route \
+    $(addprefix $(FLOW_DIR)/tech/, eco_timing.tcl eco_setup.tcl eco_clock.tcl eco_hold.tcl) FORCE
 	$(hash_inputs)
-$(chlorite_btp_STAMPS)/eco: $(chlorite_btp_STAMPS)/eco.hash
+$(chlorite_btp_STAMPS)/eco: $(chlorite_btp_STAMPS)/eco.hash $(TOP_SRAM_LIBS)
 	test -e $(TOP_RESULTS)/5_route_routed.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
 	cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb
+	$(call orfs,chlorite_btp) run RUN_SCRIPT=$(FLOW_DIR)/tech/eco_setup.tcl RUN_LOG_NAME_STEM=5_4_setup_eco \
+	  ECO_ODB=$(TOP_RESULTS)/5_route.odb
+	$(call orfs,chlorite_btp) run RUN_SCRIPT=$(FLOW_DIR)/tech/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_clock_eco \
+	  ECO_ODB=$(TOP_RESULTS)/5_route.odb CORNERS="slow fast typ" TYP_LIB_FILES="$(TOP_TYP_LIBS)"
 	$(call orfs,chlorite_btp) run RUN_SCRIPT=$(FLOW_DIR)/tech/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_hold_eco \
 	  ECO_ODB=$(TOP_RESULTS)/5_route.odb
 	cp $< $@

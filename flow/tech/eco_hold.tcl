@@ -40,27 +40,8 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Extract, and read the parasitics of each corner as sign-off scales them
-define_process_corner -ext_model_index 0 X
-proc read_corner_parasitics { tag } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set nominal $::env(RESULTS_DIR)/eco_hold_$tag.spef
-  write_spef $nominal
-  set channel [open $nominal]
-  set text [read $channel]
-  close $channel
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    if { $scaled eq $text } {
-      error "eco_hold: no '*C_UNIT 1 PF' line in $nominal"
-    }
-    set channel [open $nominal.$corner w]
-    puts -nonewline $channel $scaled
-    close $channel
-    read_spef -corner $corner $nominal.$corner
-  }
-  file delete $nominal $nominal.slow $nominal.fast
-}
+source [file dirname $::eco_script]/eco_timing.tcl
+set ::eco_name eco_hold
 
 # Hold endpoints under the margin, with their worst slack, in one mode
 proc hold_endpoints { margin } {
@@ -80,52 +61,15 @@ proc hold_endpoints { margin } {
   return $found
 }
 
-# Load the shift mode's constraints, as the flow's hold repair does
-# The functional file's crossing exceptions between the two clocks go first,
-# since in shift both clocks run from one source.
-proc read_shift_mode {} {
-  if { [llength [get_clocks -quiet clk_reg]] } {
-    unset_path_exceptions -from [get_clocks clk_reg] -to [get_clocks clk_core]
-    unset_path_exceptions -from [get_clocks clk_core] -to [get_clocks clk_reg]
-  }
-  read_sdc $::env(SHIFT_SDC_FILE)
-}
-
-# Worst hold and setup slack in both modes
-proc mode_slacks { label } {
-  set_propagated_clock [all_clocks]
-  set slacks [dict create func_setup [sta::worst_slack_cmd max] func_hold [sta::worst_slack_cmd min]]
-  read_shift_mode
-  set_propagated_clock [all_clocks]
-  dict set slacks shift_setup [sta::worst_slack_cmd max]
-  dict set slacks shift_hold [sta::worst_slack_cmd min]
-  read_sdc $::env(FLOW_SDC_FILE)
-  set_propagated_clock [all_clocks]
-  dict for {key value} $slacks {
-    dict set slacks $key [sta::time_sta_ui $value]
-  }
-  puts [format "eco_hold: %s: setup %.3f ns (func), %.3f (shift); hold %.3f ns (func), %.3f (shift)" $label \
-    [dict get $slacks func_setup] [dict get $slacks shift_setup] [dict get $slacks func_hold] [dict get $slacks shift_hold]]
-  return $slacks
-}
-
-# Start the next phase in a session of its own
-proc next_phase { phase } {
-  set ::env(ECO_PHASE) $phase
-  set executable [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
-  set threads [expr { [info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4 }]
-  exec $executable -exit -no_init -no_splash -threads $threads $::eco_script >@ stdout 2>@ stderr
-}
-
 if { $phase eq "plan" } {
-  read_corner_parasitics before
-  set before [mode_slacks before]
+  eco_read_corner_parasitics before
+  set before [eco_mode_slacks before]
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 
   # Collect the endpoints of both modes
   set_propagated_clock [all_clocks]
   set endpoints [hold_endpoints $margin]
-  read_shift_mode
+  eco_read_shift_mode
   set_propagated_clock [all_clocks]
   dict for {name slack} [hold_endpoints $margin] {
     if { ![dict exists $endpoints $name] || $slack < [dict get $endpoints $name] } {
@@ -163,8 +107,8 @@ if { $phase eq "plan" } {
     puts "eco_hold: no endpoint has room for a delay cell, database left as it is"
     exit
   }
-  next_phase edit
-  next_phase check
+  eco_next_phase $::eco_script edit
+  eco_next_phase $::eco_script check
   exit
 }
 
@@ -220,50 +164,10 @@ if { $phase eq "edit" } {
   check_placement -verbose
   global_connect
 
-  # Route the touched nets again
-  dict for {name value} $touched {
-    set net [$block findNet $name]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  set eco_report $::env(REPORTS_DIR)/5_route_drc_hold_eco.rpt
-  set route_args [list -output_drc $eco_report -droute_end_iter 64 -verbose 1]
-  if { [env_var_exists_and_non_empty OR_SEED] } {
-    lappend route_args -or_seed $::env(OR_SEED)
-  }
-  detailed_route {*}$route_args
-
-  # Repair the antennas of the rerouted nets, as the route stage does
-  # The delay cells' small input gates end long rerouted nets: in run
-  # top-signoff-3, 7 nets at delay cells of this ECO broke the antenna ratio
-  # (204 to 213 against 200), since this stage had no repair of its own.
-  set antenna_rounds 0
-  while { [check_antennas] && $antenna_rounds < 3 } {
-    incr antenna_rounds
-    puts "eco_hold: antenna repair round $antenna_rounds"
-    repair_antennas
-    detailed_route {*}$route_args
-  }
-  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_route_antenna_hold_eco.log]
-  puts "eco_hold: $antenna_nets antenna nets after $antenna_rounds repair rounds"
-  if { ![design_is_routed] } {
-    error "eco_hold: the design has unrouted nets after the ECO"
-  }
-  set markers 0
-  if { [file exists $eco_report] } {
-    set channel [open $eco_report]
-    foreach line [split [read $channel] "\n"] {
-      if { [regexp {^\s*violation type:} $line] } {
-        incr markers
-      }
-    }
-    close $channel
-  }
+  # Route the touched nets again, with antenna repair
+  set markers [eco_route_again $touched $::env(REPORTS_DIR)/5_route_drc_hold_eco.rpt]
   filler_placement $::env(FILL_CELLS)
   global_connect
-  puts "eco_hold: $markers router markers after the ECO"
   set channel [open $plan_file a]
   puts $channel [list set markers $markers]
   close $channel
@@ -274,8 +178,8 @@ if { $phase eq "edit" } {
 # Time again and keep the result only if it is better
 source $plan_file
 source $slacks_file
-read_corner_parasitics after
-set after [mode_slacks after]
+eco_read_corner_parasitics after
+set after [eco_mode_slacks after]
 set hold_before [expr { min([dict get $before func_hold], [dict get $before shift_hold]) }]
 set hold_after [expr { min([dict get $after func_hold], [dict get $after shift_hold]) }]
 set setup_after [expr { min([dict get $after func_setup], [dict get $after shift_setup]) }]
