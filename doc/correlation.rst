@@ -98,13 +98,30 @@ The top's buses run side by side for millimetres along the spine and the
 hub, so their coupling is far denser than in the partition on which the
 per-layer values were fitted. The flow's repair before routing therefore saw
 lighter loads than routing gave: setup was +0.02 ns at global route and
--0.352 ns at sign-off. **Open item:** a next block with long parallel buses
-needs its own wire capacitance, fitted to its routed extraction, in its
-corner setup. The top now has one: ``flow/chlorite_btp/wire_rc_routed.tcl``,
-top-route-9's extraction as the correlation script writes it, read after the
-platform's values through ``LEVEL_WIRE_RC``, and held by ``make
-rc-correlation-chlorite_btp``. That check passes on top-route-9 by
-construction; no top has yet been built with these values.
+-0.352 ns at sign-off.
+
+The top now reads its own values, ``flow/chlorite_btp/wire_rc_routed.tcl``:
+top-route-9's extraction as the correlation script writes it (generated,
+with its generator named in its header), read after the platform's values
+through ``LEVEL_WIRE_RC`` in the shared corner setup. The partition sets no
+such file. On the first top built with them, top-route-10 (the release run
+release-1, commit f7ea483), ``make rc-correlation-chlorite_btp`` gave:
+
+=========== ======= ========== ========== ==========
+Layer       Share   R diff     C diff     Verdict
+=========== ======= ========== ========== ==========
+Metal2      32.5%   -0.0%      -0.3%      within 5%
+Metal3      37.9%   +0.0%      -1.0%      within 5%
+Metal4      21.8%   +0.0%      +0.7%      within 5%
+Metal5      7.1%    +0.1%      +3.2%      within 5%
+TopMetal1   0.7%    -0.0%      -0.6%      not judged
+signal      93.3%   -0.3%      -0.2%      within 5%
+=========== ======= ========== ========== ==========
+
+Setup then fell only from the flow's final +0.059 ns to +0.027 ns at
+sign-off (top-signoff-4). A next block with long parallel buses needs its
+own values in the same way: route it once, run the correlation script on
+the routed database, and point ``LEVEL_WIRE_RC`` at the file it writes.
 
 Setup margin of each stage
 --------------------------
@@ -113,25 +130,23 @@ The margins are derived in the plan. ``make margins-BLOCK`` reads each
 stage's slack at the slow corner from what the flow left in ``build/flow``.
 Slack is in ns.
 
-================ ====== ============================== ====================================
-Stage            Margin cov_partition                  chlorite_btp
-================ ====== ============================== ====================================
-synthesis        +0.75  +1.468 (12b829d)               +1.125 (top-route-6, 7c5046b)
-floorplan        +0.50  +1.325 (12b829d)               +1.125 (top-route-6, 7c5046b)
-global placement -0.37  +0.609 (part-route-7, 62cae9f) +0.116 (top-route-6, 7c5046b)
-clock tree       0.00   +0.020 (part-route-7, 62cae9f) +0.11 (top-route-6, 7c5046b)
-global route     -0.20  -0.030 (part-route-7, 62cae9f) +0.10 (top-route-6, 7c5046b)
-detailed route   0.00   +0.435 (part-route-7, 62cae9f) -0.17 (top-route-4, f871fff), missed
-================ ====== ============================== ====================================
+================ ====== =============================== ==================================
+Stage            Margin cov_partition                   chlorite_btp
+================ ====== =============================== ==================================
+synthesis        +0.75  +1.468 (part-route-10, f7ea483) +1.124 (top-route-10, f7ea483)
+floorplan        +0.50  +1.325 (part-route-10, f7ea483) +1.124 (top-route-10, f7ea483)
+global placement -0.37  +0.609 (part-route-10, f7ea483) +0.074 (top-route-10, f7ea483)
+clock tree       0.00   +0.020 (part-route-10, f7ea483) +0.050 (top-route-10, f7ea483)
+global route     -0.20  -0.030 (part-route-10, f7ea483) -0.120 (top-route-10, f7ea483)
+detailed route   0.00   +0.439 (part-route-10, f7ea483) +0.059 (top-route-10, f7ea483)
+================ ====== =============================== ==================================
 
-The partition meets every stage. The synthesis and floorplan figures are
-estimates on a buffered netlist without wires (``make margins-cov_partition``
-on the partition routed from commit 12b829d, which also repeated
-part-route-7's four later figures exactly). Sign-off of part-route-7
-(part-signoff-6) gave +0.169 ns.
-
-The top meets every stage up to global route. At detailed route it missed by
-0.17 ns in top-route-4, whose sign-off (top-signoff-2) gave -0.595 ns, and
-the detailed routing of top-route-6 did not converge (runs/closure.rst). Its
-figures up to global route rest on the partition's timing views, so they
-are estimates for paths that enter a partition.
+Both levels meet every stage, in the release run release-1 (``make
+signoff`` from a clean clone of commit f7ea483). The synthesis and
+floorplan figures are estimates on a buffered netlist without wires. The
+detailed-route figure is the flow's final report on the extracted wires;
+sign-off gave +0.173 ns (part-signoff-9) and +0.027 ns (top-signoff-4). The
+top's figures up to global route rest on the partition's timing views, so
+they are estimates for paths that enter a partition. The top's route ECO
+stages (from commit ba072a9) add setup repair on the extracted routed wires
+after detailed routing.

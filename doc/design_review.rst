@@ -147,22 +147,45 @@ Each row names the run or test that shows the fix holding.
      - medium
      - The clock-pin slew of the top's tree reached 163.2 ps at the typical corner against 150 ps on 3 of 6,993 pins (top-signoff-2).
      - The tree step reports the worst clock-pin slew against 150 ps at its own stage (``clock.tcl``), and the partitions hang on clock-feed chains of their own; see ``runs/closure.rst``.
-     - ``clocks`` check of top-signoff-3 on top-route-9: every clock item passed (its only failure is the stale pending row)
+     - ``clocks`` check of top-signoff-3 on top-route-9: every clock item passed (its only failure is the stale pending row); the case came back on top-route-10 as C10
    * - C4
      - medium
      - Six SRAM data pins over their slew limit and 15 pins over 300 fF on long spine and weight-store wires (top-signoff-2).
      - A longest wire for every repair (``MAX_WIRE_LENGTH``), buffers beside far SRAM inputs, slew and capacitance margins.
-     - ``electrical`` check of top-signoff-3: no slew miss, no pin over 300 fF; one SRAM output (``u_ram1_low`` ``A_DOUT[4]``, 67.44 fF against 64) stays open in ``signoff/pending``
+     - ``electrical`` check of top-signoff-3: no slew miss, no pin over 300 fF; the one SRAM output left over its load there is C8
    * - C5
      - medium
      - The drive-1 flop ``u_track.hub_valid`` drove 0.24 pF at 1.22 ns of slew on a 780 um net and set the worst setup path (-0.595 ns).
      - The longest wire of every repair, from the slope of a weak driver.
      - ``slack`` check of top-signoff-3: no path from ``u_track.hub_valid`` among the 14 setup misses (worst -0.352 ns, from ``u_weight_generator``)
+   * - C6
+     - high
+     - Setup missed by 0.352 ns at the slow corner on 14 endpoints (top-signoff-3), where global route had met its margin: the flow's wire capacitance lay 15.1% below the routed top's extraction (Metal4 31.9%), since the per-layer values were fitted on the partition, whose wires couple far less than the top's parallel buses.
+     - The shared corner setup reads a level's own wire values after the platform's (``LEVEL_WIRE_RC``); the top's are generated from its routed extraction (``flow/chlorite_btp/wire_rc_routed.tcl``).
+     - ``slack`` check of top-signoff-4 (release-1, f7ea483): setup +0.027 ns; ``make rc-correlation-chlorite_btp`` on top-route-10: every judged layer within 3.2%
+   * - C7
+     - high
+     - Flat timing read hold 0.108 to 0.119 ns below the partitions' views (flat-3 on top-route-4), with the partitions' flops clocked 0.48 to 1.59 ns after the top's registers, so the views made the top's sign-off unsafe on hold.
+     - Each partition's clock pin hangs on a clock-feed chain of its own from the port, and the tree step balances the partitions' flops, through the latency that the views give, against the top's register mean (``clock.tcl``); the views are written one corner a session.
+     - flat-4 on top-route-10: hold equal to the views' in both modes at both corners; the partitions' flops within -0.041 to +0.076 ns of the registers' mean at the slow corner (tree step log). Flat setup still disagrees, listed in ``signoff/pending``
+   * - C8
+     - medium
+     - One SRAM output, ``u_ram1_low`` ``A_DOUT[4]``, drove 67.44 fF against the macro's 64 fF (top-signoff-3).
+     - Repair sees the routed wire's capacitance through the top's own wire values (C6).
+     - ``electrical`` check of top-signoff-4: every item passed
+   * - C9
+     - medium
+     - Seven nets broke the antenna ratio (204 to 213 against 200), all at the hold ECO's delay cells, which the ECO routed after the last antenna repair (top-signoff-3).
+     - The route ECO stages repair the antennas of the nets that they route again, up to three rounds (``flow/tech/eco_timing.tcl``).
+     - ``antenna`` check of top-signoff-4 and top-signoff-5: every item passed
+   * - C10
+     - medium
+     - One clock pin of the register file's gated phase registers reached 158.35 ps at the typical corner against 150 ps (top-signoff-4): the tree's estimate at placement gave 108 ps at the slow corner, and the routed leaf wire came out longer.
+     - A clock ECO on the routed database (``flow/tech/eco_clock.tcl``, from commit ba072a9) times the typical corner on the extraction and puts a repeater halfway to each clock pin over 135 ps.
+     - ``clocks`` check of top-signoff-5 on top-route-10 after the ECO: every item passed, worst clock pin 128.9 ps (ECO log)
 
-Two more cases have fixes in the top's flow that no whole sign-off run has
-judged yet: the partition inputs that sign-off's antenna check could not see,
-and the flat-timing hold misses between the partitions and the top. In
-top-signoff-3 the antenna check failed only on seven nets at the hold ECO's
-delay cells, and flat timing has not been run on top-route-9, so they stay
-out of the table. The record of the closure runs (``runs/closure.rst``) gives
-each cause and fix.
+Two cases stay open, with a record each in ``runs/closure.rst`` and a row in
+``signoff/pending``: flat setup at the slow corner disagrees with the views
+by 0.168 ns on a scan path out of a partition's lockup latch (flat-4), and
+the strict antenna check finds six spine gates that partitions drive over
+1.1 times the ratio, which sign-off's check does not see (a ``tool:`` row).

@@ -160,13 +160,13 @@ of 0.00. A second setup repair after the hold repair (commit cac0510) left
 
 Global route failed twice before it passed:
 
-================================= ========== ===============================================
-Settings                          Overflow   Where
-================================= ========== ===============================================
-as top-route-4                    6 gcells   x 1,397 to 1,800 um, y 972 to 1,030 um: the corners of u_part0, the lower SRAM row and u_part1
-region adjustment at that corner  12,209     everywhere, inside the partitions too; Metal2 capacity read 3.7 million against 0.57 million
-Metal2 to Metal5 derated 0.05 less 0         (commit 3b80cdc)
-================================= ========== ===============================================
+=================================== ========== ===============================================
+Settings                            Overflow   Where
+=================================== ========== ===============================================
+as top-route-4                      6 gcells   x 1,397 to 1,800 um, y 972 to 1,030 um: the corners of u_part0, the lower SRAM row and u_part1
+region adjustment at that corner    12,209     everywhere, inside the partitions too; Metal2 capacity read 3.7 million against 0.57 million
+Metal2 to Metal5 derated 0.05 less  0          (commit 3b80cdc)
+=================================== ========== ===============================================
 
 Every bus to the two lower partitions passes the first spot, between
 u_part0 and the lower SRAM row, and the long-wire buffers added pins there.
@@ -614,3 +614,240 @@ database read Metal4 at 2.01e-04 pF/um at the slow corner (0.1795 fF/um
 times 1.12). The partition sets no level file, and keeps the platform's
 values. No layout has been built with this change yet: it rebuilds both
 levels, since the corner setup is shared.
+
+The release run (release-1, commit f7ea483)
+-------------------------------------------
+
+``make signoff`` ran once from a clean clone of commit f7ea483, with an
+empty ``build/``, at the pinned thread counts (flow 8, the top's detailed
+routing 12, sign-off ``-j 8``). The commit adds two things to the flow
+of top-signoff-3: the hold ECO repairs the antennas of the nets that it
+routes again, and ``scripts/signoff_all.py`` runs the partition's sign-off
+and the project checks in a second slot beside the flow. It is the first
+layout of both levels with the shared corner setup that reads a level's own
+wire values (``LEVEL_WIRE_RC``), and of the top with its clock-feed nets
+named apart. The run took 2.3 hours from start to summary.
+
+The layouts are part-route-10 and top-route-10; the sign-off runs are
+part-signoff-9 and top-signoff-4.
+
+.. code-block:: text
+
+   signoff_all: [1/21] final-cov_partition: 15.6 min, PASS
+   signoff_all: [2/21] views-cov_partition: 0.8 min, PASS
+   signoff_all: [4/21] signoff-cov_partition: 11.9 min, SIGNOFF PASS cov_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   signoff_all: [3/21] final-chlorite_btp: 77.4 min, PASS
+   ...
+   chlorite_btp                  SIGNOFF FAIL chlorite_btp (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure, crossings, antenna, power, ir, parasitics, slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt, faults
+   flat-timing                   FAIL, exit 2
+   strict-antenna-chlorite_btp   FAIL, exit 2
+   15 of 18 passed
+
+The clone lies outside the project's working folder, so sign-off found no
+locked limits beside it and marked ``lock`` not applicable; the same files
+pass ``lock`` in the working folder (CI's bench run).
+
+Partition (part-route-10, part-signoff-9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition repeats part-signoff-8 exactly: setup +0.17285 ns, hold
++0.067463 ns, 21,318 synthesized cells, 26,034 placed, utilization 53.10%,
+the same 16 figures (the partition sets no level wire file, so its flow
+is unchanged). Its project checks passed: scan flush, four-state netlist,
+stage margins, layout measures, RC correlation, strict antenna.
+
+Top flow (top-route-10)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   stage_margins: global placement: +0.074 ns against -0.37 ns, met
+   stage_margins: clock tree: +0.050 ns against +0.00 ns, met (after the project's repair)
+   route: after legalization, setup -0.216 ns, hold -0.024 ns
+   route: second repair round
+   stage_margins: global route: -0.120 ns against -0.20 ns, met (after the project's repair)
+   [INFO DRT-0199]   Number of violations = 28797. ... 460. 91. 0.     (6 passes, then antenna rounds 883 ... 0 and 59 ... 0)
+   eco_hold: before: setup 0.026 ns (func), 3.862 (shift); hold 0.003 ns (func), 0.003 (shift)
+   eco_hold: 2 delay cells on 2 endpoints
+   eco_hold: 0 antenna nets after 0 repair rounds
+   eco_hold: 0 router markers after the ECO; hold 0.003 ns before, 0.036 after; setup 0.026 before, 0.027 after
+   stage_margins: detailed route: +0.059 ns against +0.00 ns, met
+   stage_margins: PASS chlorite_btp: every stage meets its margin
+
+With the top's own wire values, repair at global route saw the routed
+loads: the path that missed by 0.352 ns in top-signoff-3
+(``u_weight_generator.element[0]`` to ``fetch_calibration[4]``) stood at
+-0.79 ns in the stage's report before repair and was repaired there, and
+one endpoint was left at -0.12 ns (``u_track.u_angle.rotated_i_held[16]``),
+within the stage's margin. Global routing had no overflow. Detailed routing
+reached no marker in 6 passes and its antenna rounds in 10 more, 30 minutes
+at 12 threads (46 in top-route-9). ``make rc-correlation-chlorite_btp`` on
+the routed top now agrees within 3.2% on every layer that it judges
+(signal nets: C -0.2%, R -0.3%; Metal5 C +3.2%). The clock tree put the
+partitions' flops within -0.041 to +0.076 ns of the top's register mean at
+the slow corner, and the worst clock-pin slew at the tree's placement was
+108.2 ps (slow corner).
+
+Placed cells in the final databases: 64,299 at the top and 26,034 in each
+partition, 168,435 in all, with 20 SRAM macros (4 at the top, 4 in each
+partition); fill cells are not counted.
+
+Top sign-off (top-signoff-4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check that read the netlist ran this time (the clock-feed names no
+longer collide), and each of them passed: rtl, structure, crossings, equiv,
+power, ir, gatesim and parasitics. Setup (+0.027 ns), hold (+0.036 ns),
+recovery, the SRAM output load, antenna, drc (2,914 s) and lvs passed too.
+Eleven of the 13 failed checks failed only because their pending rows, all
+written for top-signoff-3, had nothing left under them, and ``record``
+because its row said that no run had been recorded, while this run wrote
+the top's 18 figures to ``runs/signoff.csv``. The one real miss:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 264 s
+           fail slew/func/typ_1p20V_25C: 158.35 ps (at most 150), u_register_file.g_phase[5].phase[8]$_DFF_PN0_/CLK; 1 of 6993 pins over
+   figures: ... synth_cells=51044 die_area_um2=1.2318e+07 core_area_um2=1.2257e+07 cell_area_um2=1.0893e+06 wire_length_um=4.4541e+06 power_mw=222.07 period_ns=7.41 setup_slack_ns=0.027012 hold_slack_ns=0.035877 timed_endpoints=31674
+
+The pin is a flop of the register file's gated phase registers, at
+(1,788, 1,497) um, on a leaf net of seven sinks spread over 275 x 257 um
+whose buffer stands at (1,765, 1,671): the tree's estimate at placement
+gave every clock pin under 108 ps at the slow corner, and the routed wire
+to this one came out longer. A second pin of the same kind
+(``g_phase[0].phase[8]``) reads 138.5 ps. The clock ECO below mends both.
+
+Sign-off's worst setup paths at the slow corner are the scan paths out of
+the partitions' lockup latches, which open on the falling edge and so have
+half a cycle in the functional mode: ``u_part3/scan_out[0]`` to
+``u_power.split_sum[9]`` SCD at +0.027 ns, ``u_part2/scan_out[0]`` to
+``u_part3/scan_in[0]`` at +0.035 ns.
+
+Flat timing (flat-4, on top-route-10 and part-route-10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   flat_timing: func slow    clk_core  flat setup -0.141  hold 0.236   views setup 0.027  hold 0.236
+   flat_timing: func slow    clk_reg   flat setup  5.220  hold 0.265   views setup 3.729  hold 0.265
+   flat_timing: func fast    clk_core  flat setup  1.372  hold 0.036   views setup 1.426  hold 0.036
+   flat_timing: func fast    clk_reg   flat setup  6.566  hold 0.073   views setup 5.890  hold 0.073
+   flat_timing: shift slow   clk_core  flat setup  5.776  hold 0.236   views setup 5.944  hold 0.236
+   flat_timing: shift slow   clk_reg   flat setup  3.835  hold 0.265   views setup 3.863  hold 0.265
+   flat_timing: shift fast   clk_core  flat setup  7.882  hold 0.036   views setup 7.965  hold 0.036
+   flat_timing: shift fast   clk_reg   flat setup  7.049  hold 0.073   views setup 7.058  hold 0.073
+
+Hold now agrees exactly in every mode and corner, where flat-3 on
+top-route-4 read hold 0.108 to 0.119 ns below the views: the top's tree
+clocks the partitions' flops within 0.08 ns of its own registers. Setup
+disagrees in three places, which the check fails (tolerance 0.10 ns):
+
+- clk_core at the slow corner, flat 0.168 ns below the views in both modes.
+  The path is the scan path from ``u_part1``'s lockup latch through
+  ``u_part1/scan_out[0]`` into ``u_part2``'s first scan flop
+  (``u_bank.stored_i1[0]`` SCD): flat -0.141 ns in the functional mode,
+  where the views give +0.153 ns for the same pins. The views are kinder by
+  0.29 ns on it. The functional mode holds ``scan_en`` at 0, and ``make
+  prove-scan-out`` proves that a partition's ``scan_out`` reaches only scan
+  inputs whose enable is ``scan_en``, so the path carries no functional
+  data; in the shift mode it has 5.8 ns. The views' kindness on the lockup
+  latch's clock-to-output and the first flop's setup is not yet explained;
+  the suspects are the views' treatment of the latch (a falling-edge
+  flop in the view) and the derate of the partition's inner clock path,
+  which a view folds into its arcs.
+- clk_reg, flat up to 1.49 ns better than the views (the slow corner) and
+  0.68 ns (the fast corner). The path is ``u_part3``'s lockup latch into the
+  register port's scan flop under the crossing's ``set_max_delay``: flat
+  times it from the latch, while the view's arc starts at the partition's
+  clock pin and so carries the partition's inner clock insertion (about 1.5
+  ns at the slow corner). The views are the pessimistic side here.
+
+The check stays failed, as ``project:flat-timing`` in ``signoff/pending``.
+
+Route ECO stages after release 1.0 (top-route-10, commit ba072a9)
+-----------------------------------------------------------------
+
+The top's route stage now ends with three scripted ECOs on the routed,
+filled database, each timed as sign-off times the layout (OpenRCX with the
+platform's rules, the slow corner's capacitance scaled by 1.12 and the
+fast one's by 0.88, both modes; ``flow/tech/eco_timing.tcl``), each kept
+only when the router leaves no marker and the timing gains:
+
+1. ``eco_setup.tcl``: where setup is under 0.10 ns, the resizer's setup
+   repair on the extracted wires, the changed cells legalized with every
+   other cell locked and their nets routed again;
+2. ``eco_clock.tcl``: with the typical corner loaded as well, a repeater of
+   the tree's master halfway between each clock net's driver and its clock
+   pins over 135 ps, the specification's bound being 150 ps at that corner;
+3. ``eco_hold.tcl``: delay cells in front of hold endpoints under 0.03 ns,
+   as before.
+
+Each one repairs the antennas of the nets that it routes again (up to three
+rounds). They ran on top-route-10's routed database, in the build that
+release-1 left, with every earlier stage kept (its inputs' contents had not
+changed):
+
+.. code-block:: text
+
+   eco_setup: before: setup 0.026 ns (func), 3.862 (shift); hold 0.003 ns (func), 0.003 (shift)
+   eco_setup: 2 cells added or resized, 4 nets to route again
+   eco_setup: 0 router markers after the ECO; setup 0.026 ns before, 0.121 after; hold 0.003 before, 0.002 after
+   eco_clock: 2 of 7001 clock pins over 135 ps at the typical corner, worst 158.4 ps
+   eco_clock: 2 repeaters inserted
+   eco_clock: repeater input eco_clock_repeater_132554/A at 48.9 ps (typical)
+   eco_clock: 0 of 7001 clock pins over 135 ps at the typical corner, worst 128.9 ps
+   eco_clock: 0 router markers, 0 clock pins over the target after the ECO; setup 0.121 ns before, 0.121 after; hold 0.002 before, 0.003 after
+   eco_hold: 2 delay cells on 2 endpoints
+   eco_hold: 0 router markers after the ECO; hold 0.003 ns before, 0.036 after; setup 0.121 before, 0.121 after
+   stage_margins: detailed route: +0.146 ns against +0.00 ns, met
+
+The clock ECO's typical slew on the flagged pin, 158.4 ps, is the figure
+that sign-off's clocks check gave (158.35 ps). The two ECOs were first
+tried on a copy of the routed database in a scratch folder at 6 threads,
+with the same cell and marker counts and the same slacks.
+
+After the ECO stages, the top's project checks on the final database:
+stage margins, layout measures, scan flush (4 chains of 3,579, 3,579, 3,579
+and 3,667 flops), RC correlation, the pin check and the scan_out proof
+passed. The strict antenna check gave the same 104 markers as on
+release-1's GDS (56 beyond 1.1 times the limit, on the same six gates).
+Flat timing (flat-5), on top-signoff-5's parasitics:
+
+.. code-block:: text
+
+   flat_timing: func slow    clk_core  flat setup -0.140  hold 0.236   views setup 0.121  hold 0.236
+   flat_timing: func slow    clk_reg   flat setup  5.220  hold 0.268   views setup 3.729  hold 0.268
+   flat_timing: func fast    clk_core  flat setup  1.372  hold 0.036   views setup 1.425  hold 0.036
+   flat_timing: func fast    clk_reg   flat setup  6.566  hold 0.074   views setup 5.890  hold 0.074
+   flat_timing: shift slow   clk_core  flat setup  5.777  hold 0.236   views setup 6.038  hold 0.236
+   flat_timing: shift slow   clk_reg   flat setup  3.834  hold 0.268   views setup 3.863  hold 0.268
+   flat_timing: shift fast   clk_core  flat setup  7.882  hold 0.036   views setup 7.965  hold 0.036
+   flat_timing: shift fast   clk_reg   flat setup  7.049  hold 0.074   views setup 7.058  hold 0.074
+
+The setup ECO repaired the view-timed scan path out of ``u_part3``'s
+lockup latch (+0.027 ns before), so the views now give +0.121 ns, while the
+flat worst path, out of ``u_part1``'s lockup latch into ``u_part2``, is
+unchanged at -0.140 ns: the views give that path +0.153 ns, above the ECO's
+margin, so the ECO did not touch it. The disagreement grew to 0.261 ns; the
+cause is the same open item as in flat-4. ``make flat-timing`` now writes
+the worst paths of each clock beside its log (``paths_MODE_CORNER.rpt``).
+
+The top's sign-off on this database, top-signoff-5 (``signoff run
+signoff/chlorite_btp.toml -j 11``, not recorded; the partition's run is
+part-signoff-9):
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 229 s
+   PASS  slack        39 of 39 items passed, 102 s
+   PASS  drc          3 of 3 items passed, 2596 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... cell_area_um2=1.0894e+06 wire_length_um=4.4532e+06 power_mw=222.07 period_ns=7.41 setup_slack_ns=0.12066 hold_slack_ns=0.035776 timed_endpoints=31674 exceptions=20 excepted_endpoints=4112
+   SIGNOFF PASS chlorite_btp: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every check passed, and the figures lie within 2% of release-1's rows in
+``runs/signoff.csv``. The run was made in the working folder, so ``lock``
+compared the locked limits and passed. This is the first SIGNOFF PASS of
+the top; it rests on the build that release-1 left, with the route ECO
+stages run again, and a clean ``make signoff`` at this flow has not been
+run.

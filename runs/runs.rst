@@ -83,4 +83,17 @@ top-route-9        a3a8a97   detailed route -        -          -         -     
 top-route-9        89e9585   final          -0.23    -0.54      -         -        0   -          closure.rst
 top-route-9        9a5d608   final          -0.24    -0.57      -         -        0   -          closure.rst
 top-signoff-3      9a5d608   sign-off       -0.352   -2.38      -0.007    -        -   -          closure.rst
+release-1          f7ea483   make signoff   -        -          -         -        -   see record closure.rst
+part-route-10      f7ea483   final          +0.44    0.00       -         -        0   -          closure.rst
+part-signoff-9     f7ea483   sign-off       +0.173   0.00       +0.067    -        -   -          closure.rst
+top-route-10       f7ea483   clock tree     +0.05    0.00       +0.08     -        -   -          closure.rst
+top-route-10       f7ea483   global route   -0.12    -0.12      +0.01     0        -   -          closure.rst
+top-route-10       f7ea483   detailed route -        -          -         -        0   -          closure.rst
+top-route-10       f7ea483   final          +0.06    0.00       -         -        0   -          closure.rst
+top-signoff-4      f7ea483   sign-off       +0.027   0.00       +0.036    -        -   -          closure.rst
+flat-4             f7ea483   flat timing    -0.141   -          +0.036    -        -   -          closure.rst
+top-route-10       ba072a9   route ECO      +0.121   0.00       +0.036    -        0   -          closure.rst
+top-route-10       ba072a9   final          +0.15    0.00       -         -        0   -          closure.rst
+top-signoff-5      ba072a9   sign-off       +0.121   0.00       +0.036    -        -   -          closure.rst
+flat-5             ba072a9   flat timing    -0.140   -          +0.036    -        -   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

@@ -181,6 +181,19 @@ if { $view eq "abstract" } {
   exit 0
 }
 
+# The worst paths of each clock, for reading
+set paths $::env(FLAT_OUT)/paths_$::env(FLAT_MODE)_$::env(FLAT_CORNER).rpt
+file delete $paths
+foreach clock $clocks {
+  foreach side {max min} {
+    report_checks -path_delay $side -to [get_clocks $clock] -group_path_count 10 -endpoint_path_count 1 \
+      -format end >> $paths
+    report_checks -path_delay $side -to [get_clocks $clock] -format full_clock_expanded -fields {slew cap fanout} \
+      -digits 3 >> $paths
+  }
+}
+puts "flat_timing: worst paths in $paths"
+
 # Table, flat beside the top on the partition's views
 # Flat timing and the views must agree within the plan's tolerance.
 set tolerance 0.10

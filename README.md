@@ -8,56 +8,68 @@ source by power iteration, reporting its angle error. It is built in IHP SG13G2
 at 135 MHz as a top level, `chlorite_btp`, with four identical hardened
 covariance partitions, `cov_partition`, and 20 SRAM macros.
 
+**Release 1.0 is commit f7ea483 (tag `v1.0`).** Its release run, release-1,
+was `make signoff` from a clean clone of that commit with an empty `build/`
+(2.3 hours, [runs/closure.rst](runs/closure.rst)). At 1.0:
+
+- `cov_partition` is signed off: SIGNOFF PASS (part-signoff-9: setup
+  +0.173 ns, hold +0.067 ns, IR 0.109%, utilization 53.10%), and its rows are
+  in `runs/signoff.csv`.
+- `chlorite_btp` is **not signed off at 1.0**. Its sign-off run
+  (top-signoff-4 on top-route-10) failed on one item: the clock-pin slew of
+  one flop of the register file, 158.35 ps at the typical corner against
+  150 ps (1 of 6,993 clock pins). Every other check passed, drc, lvs,
+  setup (+0.027 ns), hold (+0.036 ns), antenna and the netlist checks
+  among them; the remaining failures of that run were pending rows written
+  for the run before, which had nothing left under them. Its 18 figures
+  are in `runs/signoff.csv`.
+- The run's summary passed 15 of its 18 lines (the two levels' verdicts
+  and 16 project checks). Besides the top's verdict, two project checks
+  failed: flat timing (setup disagrees with the partition's views by up
+  to 0.168 ns where flat is the worse, on a scan path that carries no
+  functional data; hold agrees exactly), and the strict antenna check (56
+  markers over 1.1 times the limit on six spine gates, which sign-off's
+  antenna check does not see; a `tool:` row). Stage margins, layout
+  measures, RC correlation, scan flush, four-state simulation, the pin
+  check, the squarer spacing and the scan_out proof passed at both levels.
+
+After 1.0, commit ba072a9 added route ECO stages to the top's flow (setup
+repair on the extracted routed wires, and a repeater for each clock pin
+over 135 ps at the typical corner). On top-route-10's routed database they
+gave **SIGNOFF PASS for `chlorite_btp`** (top-signoff-5: 31 checks passed,
+drc and lvs among them, setup +0.121 ns, hold +0.036 ns, clock-pin slew
+under 150 ps, the ECO reading 128.9 ps at most),
+and its figures lie within 2% of release-1's rows in `runs/signoff.csv`
+(the record check passed). The top's project checks on that database gave
+the same verdicts as in the release run: flat timing (flat-5) and the
+strict antenna check failed, the rest passed. That run was made on the
+build that the release run left, with the changed stages run again, not
+from a clean checkout; the next release run confirms it.
+
 ![Placed chlorite_btp](runs/chlorite_btp_place.png)
 
-The placed top of top-route-9 (commit a3a8a97): the four partitions (dark),
-the arm with the snapshot buffer (red) and, at its east end, the result FIFO
-and the power unit (green); the spine with the spine stages (orange), kept
-clear of logic between `u_part0` and `u_part1` by soft blockages (shaded);
-and the hub with the tracking loop (blue) and the weight store (purple)
-between the two SRAM rows, and the register file and register port in the
-180 um strip between the upper SRAM row and the notch (yellow) that the
-beam-steering controller takes. The result FIFO sits about 650 um west of the
-`res_` pins, not at the notch's corner as the plan has it; its output budget
-was met in the flow up to global route. The partition alone is in
+The placed top of top-route-10 (release-1, commit f7ea483): the four
+partitions (dark), the arm with the snapshot buffer (red) and, at its east
+end, the result FIFO and the power unit (green); the spine with the spine
+stages (orange), kept clear of logic between `u_part0` and `u_part1` by soft
+blockages (shaded); and the hub with the tracking loop (blue) and the weight
+store (purple) between the two SRAM rows, and the register file and register
+port in the 180 um strip between the upper SRAM row and the notch (yellow)
+that the beam-steering controller takes. The result FIFO sits about 650 um
+west of the `res_` pins, not at the notch's corner as the plan has it; its
+output budget is met at sign-off. The partition alone is in
 [runs/cov_partition_place.png](runs/cov_partition_place.png).
 
-The design is **not signed off** at the top. `cov_partition` gives SIGNOFF
-PASS (part-signoff-8 on part-route-9, commit 619461c, recorded in
-`runs/signoff.csv`). The RTL is frozen at commit e51b1c8, with one later
-change recorded in [runs/rtl_freeze.rst](runs/rtl_freeze.rst).
-
-The top's newest layout, top-route-9 (commit a3a8a97 to global route,
-9a5d608 for its hold ECO and final stage), is the first routed layout of the
-closure floorplan: result and register pins on the notch's inner edges,
-TopMetal1 on the kit's own pitch of 3.28 um, soft blockages that keep the
-spine between the lower partitions clear, and a 180 um result strip. It met
-every stage's setup margin up to global route (tree +0.10 ns, global route
-+0.02 ns, hold +0.08 ns, no overflow), and detailed routing converged with no
-marker in 14 passes (46 minutes at 12 threads). Its sign-off run,
-top-signoff-3, ended SIGNOFF FAIL with 18 checks passed, drc, lvs and
-routing among them, and closed the
-clock-slew miss and every slew and 300 fF miss of top-signoff-2. It left
-open:
-
-- setup -0.352 ns on 14 endpoints (TNS -2.38 ns), hold -0.007 ns on 3,
-  recovery -0.019 ns on 1. The flow's per-layer wire capacitance lies 15%
-  below the routed top's extraction (against under 5% in the partition), so
-  repair at global route saw lighter loads than the routed wires carry;
-- one SRAM output at 67.44 fF against 64 fF;
-- seven antenna nets at ratios 204 to 213, all at the hold ECO's delay cells;
-- every check that reads the final netlist (rtl, structure, crossings,
-  equiv, power, ir, gatesim) and the parasitics check, because 69 clock-feed
-  buffers and their nets shared names, which Verilog forbids. The flow names
-  the nets apart from commit 56c11fc; the top has not been rebuilt since.
-
-The open items, with their figures, are in `signoff/pending`, and the runs
-in [runs/closure.rst](runs/closure.rst).
+The RTL is frozen at commit e51b1c8, with one later change recorded in
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst). The open items, with their
+figures, are in `signoff/pending`, and the closure runs in
+[runs/closure.rst](runs/closure.rst).
 
 ![Routed chlorite_btp](runs/chlorite_btp_final.png)
 
-The routed top of top-route-9 (commit 9a5d608, after its hold ECO), in the
-same colours, with the fill cells drawn in grey over the rows.
+The routed top of top-route-10 after the route ECO stages of commit ba072a9
+(top-signoff-5), in the same colours, with the fill cells drawn in grey
+over the rows.
 
 ## Targets and measured results
 
@@ -67,27 +79,27 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.173 ns, hold +0.067 ns; top at sign-off: setup -0.352 ns (14 endpoints, TNS -2.38 ns), hold -0.007 ns (3 endpoints), recovery -0.019 ns (1 endpoint); flat hold -0.119 ns on top-route-4 (flat-3), not run on top-route-9 | part-signoff-8, 619461c; top-signoff-3 on top-route-9, 9a5d608; flat-3 on top-route-4, f871fff | partition closed; top open |
-| Register-port clock | 20 ns | top at sign-off's extraction: setup +3.33 ns, hold +0.061 ns (fast) | flat-2 on top-route-3 (views column), f49451f | met; closed with the top's sign-off |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.173 ns, hold +0.067 ns; top at sign-off: setup +0.027 ns, hold +0.036 ns at 1.0, setup +0.121 ns, hold +0.036 ns after the route ECO; flat timing: hold equal to the views, setup -0.140 ns on a scan path that carries no functional data, 0.261 ns below the views | part-signoff-9, f7ea483; top-signoff-4 (release-1), f7ea483; top-signoff-5, ba072a9; flat-5, ba072a9 | partition closed; top met at sign-off; flat timing open |
+| Register-port clock | 20 ns | top at sign-off's extraction: setup +3.729 ns (the crossing from a partition's scan_out, under its max delay), hold +0.073 ns (fast) | flat-4 views column (top-signoff-4), f7ea483 | closed |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
 | Full-rate grid (`grid_rate`) | at most 66,560 | 66,048 | CI bench, df6e027 | closed |
 | Power iteration (`bench_iteration_cycles`) | at most 330 | 305 | CI bench, df6e027 | closed |
 | `BEAMS` | 2 to 6 accepted, nearest 19,000 partition cells | 3 (19,879 logic cells) | beams-3, 969274a | closed |
-| Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-8, 619461c | closed |
+| Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-9, f7ea483 | closed |
 | Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters; plan corrected in doc/plan.rst) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
-| Block size | about 90,000 placed cells and 20 SRAM macros | 167,911 placed cells: 63,775 in the top's final database (fill and macros not counted) and 4 x 26,034 in the partitions' (part-route-9); 20 macros, 4 at the top and 4 in each partition | top-route-9, 9a5d608; part-route-9, 619461c | measured on the final databases |
-| Partition utilization | 53% | 53.10% after routing | part-route-9, 619461c | closed |
+| Block size | about 90,000 placed cells and 20 SRAM macros | 168,435 placed cells: 64,299 in the top's final database (fill not counted) and 4 x 26,034 in the partitions'; 20 macros, 4 at the top and 4 in each partition | top-route-10 and part-route-10 (release-1), f7ea483 | measured on the final databases |
+| Partition utilization | 53% | 53.10% after routing | part-route-10, f7ea483 | closed |
 | Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | top-place-5 (`make measure-chlorite_btp`) | closed at placement |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.109%; top 0.36% on top-route-4; on top-route-9 sign-off's ir check could not read the netlist (clock-feed names) | part-signoff-8, 619461c; top-signoff-2 on top-route-4, f871fff; top-signoff-3, 9a5d608 | partition closed; top open |
-| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: worst -4.8% (Metal5 C); routed top: R within 2%, C 15.1% below OpenRCX on signal nets (Metal4 -31.9%, TopMetal1 -25.0%) | part-route-9, 619461c; top-route-9, 9a5d608 (`make rc-correlation`, [doc/correlation.rst](doc/correlation.rst)) | partition closed; top open |
-| Setup margin of each stage | table in doc/plan.rst | partition: every stage met, detailed route +0.439 ns; top-route-9: synthesis +1.124, floorplan +1.124, placement -0.265, tree +0.100, global route +0.020 ns, all met; detailed route -0.236 ns against 0.00, missed | part-route-9, 619461c; top-route-9, 9a5d608 (`make margins-BLOCK`) | partition closed; top open at detailed route |
-| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed on the final netlists of top-route-3 and top-route-4; top-route-9's netlist could not be simulated (clock-feed names) | `make scan-flush-cov_partition` on part-route-9, 619461c; `make scan-flush-chlorite_btp` on top-route-3, top-route-4 and top-route-9 | partition closed; top open |
-| Four-state simulation | no control output unknown after reset | 10,615 checks on the top's RTL, 7,164 on the partition's netlist, none unknown | `make four-state` on part-route-9, 619461c | closed |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.109%; top 0.272% | part-signoff-9, top-signoff-4, f7ea483 | closed |
+| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: worst -4.8% (Metal5 C); top, with its own wire values: worst +3.2% (Metal5 C), signal nets C -0.2% | part-route-10 and top-route-10, f7ea483 (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | closed |
+| Setup margin of each stage | table in doc/plan.rst | partition: every stage met, detailed route +0.439 ns; top: synthesis +1.124, floorplan +1.124, placement +0.074, tree +0.050, global route -0.120 (margin -0.20), detailed route +0.059 ns (+0.146 after the route ECO), all met | part-route-10 and top-route-10, f7ea483; top-route-10 ECO, ba072a9 (`make margins-BLOCK`) | closed |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-1, f7ea483, and on the top after the route ECO, ba072a9 | closed |
+| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-1, f7ea483 | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top SIGNOFF FAIL on top-route-9: 18 checks passed, drc, lvs and routing among them; slack, electrical and antenna open, seven netlist checks and parasitics stopped by the clock-feed names | part-signoff-8, 619461c; top-signoff-3 on top-route-9, 9a5d608 | open at the top |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top at 1.0 FAIL on one clock pin (158.35 ps against 150 at the typical corner), every other check passed; top after the route ECO: SIGNOFF PASS | part-signoff-9 and top-signoff-4 (release-1), f7ea483; top-signoff-5, ba072a9 (not from a clean checkout) | partition closed; top closed after 1.0, to be confirmed by the next release run |
 
 ## Documents
 
@@ -151,7 +163,7 @@ layer of a level file halved; it failed on Metal4, as it must).
 is signed off. It runs these steps in order:
 
 1. `make final-cov_partition` and `make views-cov_partition`, then
-   `make final-chlorite_btp`, whose route stage includes the route ECO;
+   `make final-chlorite_btp`, whose route stage includes the route ECOs;
 2. `signoff run signoff/cov_partition.toml`, then
    `signoff run signoff/chlorite_btp.toml`, each a whole run on as many
    cores as `SIGNOFF_THREADS` in the Makefile gives (8);
@@ -162,7 +174,11 @@ is signed off. It runs these steps in order:
    on the parasitics of the two sign-off runs, and `strict-antenna-BLOCK` of
    both levels.
 
-A failed step does not stop the run. A step whose inputs a failed step should
+Two steps run at a time: the flow and the top's sign-off in one slot, and
+the partition's sign-off and the project checks in the other, each step as
+soon as the steps that it needs are done, so that the partition is judged
+while the top is built. Both sign-off runs record their figures in
+`runs/signoff.csv` (`--record`). A failed step does not stop the run. A step whose inputs a failed step should
 have made is not run and counts as failed, as does a check that exits without
 its own PASS line. Each step logs to `build/signoff_all/STEP.log`. The run ends
 with a summary, kept in `build/signoff_all/summary.txt`, of one line per level
@@ -172,9 +188,9 @@ OPEN counts as a miss. `python3 scripts/signoff_all.py --list` prints the steps
 and what each one waits for, and `--summary` prints the last run's summary
 again.
 
-The top's flow took about 65 minutes from synthesis to global route in
-top-route-6 and its detailed routing over 2.5 hours, and its sign-off takes
-about one hour at 8 threads, so start the run in the background:
+The release run release-1 took 2.3 hours on 15 cores: the partition's flow
+16 minutes, the top's 77 (detailed routing 30 minutes at 12 threads), the
+top's sign-off about 55 minutes, most of it drc. Start it in the background:
 
     mkdir -p build && nohup make signoff > build/signoff.log 2>&1 &
 
@@ -195,7 +211,7 @@ for every block and level, and a block changes none of it:
 | `flow/tech/rc_corners.tcl` | The wire capacitance of each corner, scaled as sign-off extracts it |
 | `flow/tech/repair.tcl`, `after_repair.tcl`, `scan.tcl` | Repair with a longest wire, supplies and port drives after repair, scan insertion |
 | `flow/tech/abstract_antenna.tcl` | The antenna areas of a hardened block's pins in its abstract |
-| `flow/tech/eco_drc.tcl`, `eco_hold.tcl` | The metal-only ECO of the router's last markers and the hold ECO on the routed database |
+| `flow/tech/eco_drc.tcl`, `eco_timing.tcl`, `eco_setup.tcl`, `eco_clock.tcl`, `eco_hold.tcl` | The metal-only ECO of the router's last markers, and the setup, clock-slew and hold ECOs on the routed database, timed as sign-off times it |
 | `flow/check_stage.tcl`, `flow/report_paths.tcl` | Checks and path reports of a stage |
 
 A new block writes its own `designs/BLOCK.json` (its RTL files),
@@ -206,8 +222,9 @@ hardened partition), and a makefile of its own that calls
 `$(eval $(call block_stages,BLOCK))` and adds the inputs of its own hooks to
 its stages' hashes, as the top does in `flow/chlorite_btp.mk`. Note that
 `flow/flow.mk` still names the partition in `FLOW_BLOCKS`, the one block name
-in the shared setup. The release run, in which both levels
-build with no edit to the shared setup, has not been made yet.
+in the shared setup. The release run release-1 (commit f7ea483) built both
+levels from a clean clone with no edit to the shared setup; the partition
+sets no level wire file and the top reads its own through `LEVEL_WIRE_RC`.
 
 ## Tools
 
@@ -245,39 +262,43 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   It also found that a sweep's first product needs three cycles after the
   previous sweep's last, one more than the RTL comment states; the design
   leaves 75.
-- Detailed routing of top-route-6 was stopped after 26 passes (fewest 79
-  markers): TopMetal1 spacing faults over the upper SRAM row, where the
-  TopMetal1 pitch of the flow's technology LEF (2.28 um) is narrower than
-  its width and spacing (3.28 um, the kit's own pitch), and shorts at the
-  spine's junction above `u_part0`. top-route-9 carries the kit's pitch, soft
-  blockages over the spine and a 180 um result strip, and reached global
-  route with no overflow, and routed with no marker in 14 passes.
 - Sign-off's antenna check (a tool limit, pending row `project:strict-antenna`
   with a reason that starts with `tool:`): it lists no violation on
-  `row_data[159]` of top-route-9, where the strict copy of the kit's deck,
-  which does not count a diode or driver that only a higher metal joins,
-  reads the gate `hold29915/A` at 271.5 on Metal4 against 200. The strict
-  check (`make strict-antenna-chlorite_btp`) stands in for it and fails on
-  top-route-9 with 54 markers beyond 1.1 times the ratio, on top gates in
-  the spine beside `u_part2` and `u_part3`.
-- The flow's per-layer wire capacitance lies 15.1% below the routed top's
-  extraction (Metal4 31.9% below), against under 5% in the partition on
-  which it was fitted (`make rc-correlation` on top-route-9). Repair before routing saw
-  lighter loads, and setup fell from +0.02 ns at global route to -0.352 ns at
-  sign-off. The top's flow now reads its own values, fitted to that
-  extraction (`flow/chlorite_btp/wire_rc_routed.tcl`, `make
-  rc-correlation-chlorite_btp`), but no top has been built with them yet.
-- The placer put the result FIFO at the arm's east end in top-route-9,
-  about 650 um west of the `res_` pins, where the plan puts it at the
-  notch's inner corner (the register port and register file do sit there).
-  No region holds it, since the two trials of a placement region diverged
-  (top-place-8, top-place-9).
-- `make handoff` has run on the partition alone (part-route-9, where the
-  hand-off check passed as it did on part-route-8). The top's hand-off views need its
-  final database and sign-off run; their recipes ran only on the top's
-  floorplan and placed databases (doc/integration.rst).
-- `make signoff` has not been run end to end. Each of its steps was run on
-  its own in the runs that the table names.
+  `row_data[205]` of top-route-10, where `check_antennas` counts diffusion as
+  joined at Metal4 (limit relaxed to 14,136, ratio 229.6), and the strict
+  copy of the kit's deck, which does not count a diode or driver that only a
+  higher metal joins, reads the gate `hold32172/A` at 359.4 on Metal4 and
+  Metal5 against 200. The strict check (`make strict-antenna-chlorite_btp`)
+  stands in for it and fails on top-route-10 with 56 markers beyond 1.1
+  times the ratio, all on the inputs of six hold delay cells in the spine
+  on `row_data` nets that `u_part2` and `u_part3` drive. The flow has not
+  yet been changed to protect those gates.
+- Flat timing disagrees with the partitions' views on setup (pending row
+  `project:flat-timing`): on the scan path out of `u_part1`'s lockup latch
+  into `u_part2` the views give +0.153 ns where flat timing gives -0.140 ns
+  at the slow corner in the functional mode. The path carries no functional
+  data (`make prove-scan-out`) and has 5.8 ns in the shift mode, but a view
+  that is kinder than flat timing is unsafe in general, and the cause is not
+  found. Where a crossing's `set_max_delay` starts inside a partition, the
+  view counts the partition's inner clock insertion into the data arc and is
+  1.49 ns more pessimistic than flat timing. Hold agrees exactly.
+- The top's own wire values (`flow/chlorite_btp/wire_rc_routed.tcl`) are
+  fitted to top-route-9's routed layout. They held within 3.2% on
+  top-route-10, but a floorplan or bus change of the top needs them
+  regenerated from the new routed layout (`scripts/rc_correlation.tcl`).
+- The placer put the result FIFO at the arm's east end, about 650 um west
+  of the `res_` pins, where the plan puts it at the notch's inner corner
+  (the register port and register file do sit there). No region holds it,
+  since the two trials of a placement region diverged (top-place-8,
+  top-place-9). Its output budget is met at sign-off.
+- The clock tree step judges clock-pin slew on estimated wires (108.2 ps at
+  the slow corner on top-route-10), and one routed leaf wire then reached
+  158.35 ps at the typical corner. The clock ECO after routing mends such
+  pins (from commit ba072a9), but the tree step itself does not leave
+  margin for the routed wire.
+- The release run ran in a clone outside the project's working folder,
+  where sign-off finds no locked limits beside it and marks `lock` not
+  applicable. The same limits pass `lock` in the working folder and in CI.
 - Sign-off extracts the slow corner with 12% more wire capacitance than
   nominal and the fast one with 12% less. Both levels' flows scale each
   corner's wire before routing (`flow/tech/rc_corners.tcl`), and the hold ECO
