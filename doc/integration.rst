@@ -258,32 +258,42 @@ prints the worst setup and hold slack beside sign-off's figures into
 sign-off's by more than 0.01 ns. The second fails when a view is missing or
 empty. ``make handoff-bad`` shows it failing on an empty folder.
 
-For the partition built from commit 12b829d, whose sign-off run on the same
-database gave SIGNOFF PASS, the views gave exactly sign-off's figures (ns):
+On the final databases of both levels, the views gave exactly sign-off's
+figures (ns). The partition's are part-route-10 with part-signoff-9 (commit
+f7ea483); the top's are top-route-10 after the route ECO stages with
+top-signoff-5 (commit ba072a9), both SIGNOFF PASS, ``make handoff`` in the
+working build. ``make handoff`` also passed in the clean clone of f7ea483
+after its ``make signoff`` run (release-1), on that run's databases, with
+the same figures but the top's functional setup at the slow corner, +0.027 ns
+there as in top-signoff-4.
 
-===== ====== ============ =============== =========== ==============
-Mode  Corner Setup, views Setup, sign-off Hold, views Hold, sign-off
-===== ====== ============ =============== =========== ==============
-func  slow   +0.169       +0.169          +0.234      +0.234
-func  typ    +1.631       +1.631          +0.132      +0.132
-func  fast   +2.037       +2.037          +0.068      +0.068
-shift slow   +3.431       +3.431          +0.234      +0.234
-shift typ    +3.810       +3.810          +0.132      +0.132
-shift fast   +4.028       +4.028          +0.068      +0.068
-===== ====== ============ =============== =========== ==============
+============= ===== ====== ============ =============== =========== ==============
+Level         Mode  Corner Setup, views Setup, sign-off Hold, views Hold, sign-off
+============= ===== ====== ============ =============== =========== ==============
+cov_partition func  slow   +0.173       +0.173          +0.232      +0.232
+cov_partition func  typ    +1.630       +1.630          +0.130      +0.130
+cov_partition func  fast   +2.036       +2.036          +0.067      +0.067
+cov_partition shift slow   +3.423       +3.423          +0.232      +0.232
+cov_partition shift typ    +3.806       +3.806          +0.130      +0.130
+cov_partition shift fast   +4.026       +4.026          +0.067      +0.067
+chlorite_btp  func  slow   +0.121       +0.121          +0.236      +0.236
+chlorite_btp  func  typ    +1.015       +1.015          +0.110      +0.110
+chlorite_btp  func  fast   +1.425       +1.425          +0.036      +0.036
+chlorite_btp  shift slow   +3.863       +3.863          +0.236      +0.236
+chlorite_btp  shift typ    +5.898       +5.898          +0.110      +0.110
+chlorite_btp  shift fast   +7.058       +7.058          +0.036      +0.036
+============= ===== ====== ============ =============== =========== ==============
 
-The top's views have not been made yet, because its final database and its
-sign-off run of this build did not exist when these notes were written. Its
-recipes were run on the top's floorplan database (the abstract with the
-notch) and on its placed database with estimated parasitics (netlists, SDC,
-timing views and the timing check, which gave the same slack as the
-committed SDC with the helper file), but not on its final database.
+The top's figures rest on the partition's timing views, as sign-off's do.
 
 Limits
 ------
 
-- The top is not signed off. ``signoff/pending`` lists what its last
-  sign-off run left open, and the views carry those misses.
+- At release 1.0 (commit f7ea483) the top is not signed off: one clock pin
+  reached 158.35 ps against 150 ps at the typical corner (top-signoff-4).
+  The route ECO stages of commit ba072a9 mend it, and the top's views above
+  come from that database (top-signoff-5, SIGNOFF PASS), made in the
+  working build rather than from a clean checkout.
 - Sign-off times the top with the partitions as their timing views, not
   flat, so every top figure on a path that enters a partition is an estimate.
   ``make flat-timing`` times the top flat and holds it to the views within

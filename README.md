@@ -32,6 +32,11 @@ was `make signoff` from a clean clone of that commit with an empty `build/`
   antenna check does not see; a `tool:` row). Stage margins, layout
   measures, RC correlation, scan flush, four-state simulation, the pin
   check, the squarer spacing and the scan_out proof passed at both levels.
+- `make handoff` then built every hand-off view of both levels in the same
+  clone, and each level timed from its views alone gave sign-off's slack
+  within 0.01 ns in both modes at every corner
+  ([doc/integration.rst](doc/integration.rst)). No `--release` sign-off run
+  was made, since the top did not pass in the release run.
 
 After 1.0, commit ba072a9 added route ECO stages to the top's flow (setup
 repair on the extracted routed wires, and a repeater for each clock pin
