@@ -283,8 +283,11 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   into `u_part2` the views give +0.153 ns where flat timing gives -0.140 ns
   at the slow corner in the functional mode. The path carries no functional
   data (`make prove-scan-out`) and has 5.8 ns in the shift mode, but a view
-  that is kinder than flat timing is unsafe in general, and the cause is not
-  found. Where a crossing's `set_max_delay` starts inside a partition, the
+  that is kinder than flat timing is unsafe in general. The derates of the
+  functional SDC cost that path 0.53 ns in flat timing, where its launch and
+  capture clocks share no path to credit back, and the views still read
+  0.17 ns kinder with no derate at all; the rest of the cause is not found
+  (runs/closure.rst). Where a crossing's `set_max_delay` starts inside a partition, the
   view counts the partition's inner clock insertion into the data arc and is
   1.49 ns more pessimistic than flat timing. Hold agrees exactly.
 - The top's own wire values (`flow/chlorite_btp/wire_rc_routed.tcl`) are
