@@ -195,7 +195,9 @@ again.
 
 The release run release-1 took 2.3 hours on 15 cores: the partition's flow
 16 minutes, the top's 77 (detailed routing 30 minutes at 12 threads), the
-top's sign-off about 55 minutes, most of it drc. Start it in the background:
+top's sign-off about 55 minutes, most of it drc. The route ECO stages added
+after it (commit ba072a9) took about 35 minutes more on its top. Start it in the
+background:
 
     mkdir -p build && nohup make signoff > build/signoff.log 2>&1 &
 
@@ -309,5 +311,5 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   applicable. The same limits pass `lock` in the working folder and in CI.
 - Sign-off extracts the slow corner with 12% more wire capacitance than
   nominal and the fast one with 12% less. Both levels' flows scale each
-  corner's wire before routing (`flow/tech/rc_corners.tcl`), and the hold ECO
-  stage reads the routed top's extraction as sign-off scales it.
+  corner's wire before routing (`flow/tech/rc_corners.tcl`), and the route
+  ECO stages read the routed top's extraction as sign-off scales it.
