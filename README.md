@@ -288,8 +288,12 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   that is kinder than flat timing is unsafe in general. The derates of the
   functional SDC cost that path 0.53 ns in flat timing, where its launch and
   capture clocks share no path to credit back, and the views still read
-  0.17 ns kinder with no derate at all; the rest of the cause is not found
-  (runs/closure.rst). Where a crossing's `set_max_delay` starts inside a partition, the
+  0.17 ns kinder with no derate at all. Most of that rest is the views'
+  setup constraints on partition inputs, which are scalars worked out at one
+  input slew: the top drives `u_part2/scan_in[0]` at 0.405 ns, and the
+  partition's hold delay cell behind the pin is slow to that slope (0.147 ns
+  on this path; runs/closure.rst). The views need the input slew that the
+  top may give, and the top a slew bound at partition inputs. Where a crossing's `set_max_delay` starts inside a partition, the
   view counts the partition's inner clock insertion into the data arc and is
   1.49 ns more pessimistic than flat timing. Hold agrees exactly.
 - The top's own wire values (`flow/chlorite_btp/wire_rc_routed.tcl`) are
