@@ -55,6 +55,17 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 5.0 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
+# The partitions' chain ends
+# Each partition chain ends in a lockup latch, and its scan_out pin reaches
+# only the next partition's scan_in, the scan data input of a top flop whose
+# scan enable is scan_en, or the chain's plain end flop, which drives
+# scan_out[k] alone. Behind each scan_in the partition's pin likewise reaches
+# only scan data inputs. make prove-scan-out proves both on the final layouts,
+# and the partition's own functional SDC has the same false path to its
+# scan_out ports. With scan_en held at 0 none of these is captured, so a path
+# through those pins carries no functional data.
+set_false_path -through [get_pins u_part*/scan_out*]
+
 # Raw resets
 # Each reset asserts asynchronously and releases through a two-flop
 # synchronizer, and rst_core_n also sets the core's reset flag directly. Bound

@@ -58,7 +58,7 @@ $(eval $(call block_stages,chlorite_btp))
 TOP_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(TOP_SRAM_VIEWS)/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib $(FLOW_BUILD)/cov_partition/views/cov_partition_typ.lib
 $(chlorite_btp_STAMPS)/eco.hash: $(chlorite_btp_STAMPS)/route \
-    $(addprefix $(FLOW_DIR)/tech/, eco_timing.tcl eco_setup.tcl eco_clock.tcl eco_hold.tcl) FORCE
+    $(addprefix $(FLOW_DIR)/tech/, eco_timing.tcl eco_setup.tcl eco_clock.tcl eco_hold.tcl block_diodes.tcl) FORCE
 	$(hash_inputs)
 $(chlorite_btp_STAMPS)/eco: $(chlorite_btp_STAMPS)/eco.hash $(TOP_SRAM_LIBS)
 	test -e $(TOP_RESULTS)/5_route_routed.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
@@ -79,7 +79,8 @@ $(chlorite_btp_STAMPS)/synth.hash: $(TOP_PARTITION_VIEWS) $(TOP_SRAM_LIBS) $(FLO
   $(PROJECT_DIR)/designs/cov_partition.json
 $(chlorite_btp_STAMPS)/floorplan.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, util.tcl spine.tcl pdn_done.tcl)
 $(chlorite_btp_STAMPS)/place.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, resize.tcl scan.tcl) $(FLOW_DIR)/tech/repair.tcl
-$(chlorite_btp_STAMPS)/grt.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, partition_diodes.tcl sram_edges.tcl) $(FLOW_DIR)/tech/repair.tcl
+$(chlorite_btp_STAMPS)/grt.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, partition_diodes.tcl sram_edges.tcl) \
+  $(addprefix $(FLOW_DIR)/tech/, repair.tcl block_diodes.tcl)
 $(chlorite_btp_STAMPS)/route.hash: $(FLOW_DIR)/tech/eco_drc.tcl
 $(chlorite_btp_STAMPS)/final.hash: $(TOP_MERGED_GDS)
 

@@ -109,7 +109,7 @@ $$($(1)_STAMPS)/final: $$($(1)_STAMPS)/final.hash
 # Timing views, one session a corner, and the abstract
 # With several corners loaded, a view gets the slow corner's clock-to-output.
 $(1)_VIEWS := $(FLOW_BUILD)/$(1)/views
-$$($(1)_STAMPS)/views.hash: $$($(1)_STAMPS)/final $(FLOW_DIR)/$(1)/views.tcl $(FLOW_DIR)/tech/abstract_antenna.tcl FORCE
+$$($(1)_STAMPS)/views.hash: $$($(1)_STAMPS)/final $(FLOW_DIR)/$(1)/views.tcl $(FLOW_DIR)/tech/abstract_antenna.tcl $(FLOW_DIR)/tech/join_views.py FORCE
 	$$(hash_inputs)
 $$($(1)_STAMPS)/views: $$($(1)_STAMPS)/views.hash
 	rm -rf $$($(1)_VIEWS)

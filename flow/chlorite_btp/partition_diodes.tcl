@@ -25,42 +25,8 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
-set db [ord::get_db]
-set block [ord::get_db_block]
-set diode_master [$db findMaster sg13g2_antennanp]
-if { $diode_master eq "NULL" } {
-  error "partition_diodes: no sg13g2_antennanp in the libraries"
-}
-
-proc add_diode { block master net x y name } {
-  set diode [odb::dbInst_create $block $master $name]
-  [$diode findITerm A] connect $net
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-}
-
-set sinks 0
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
-      continue
-    }
-    if { [$iterm isOutputSignal] } {
-      foreach sink [$net getITerms] {
-        if { ![$sink isInputSignal] || [[$sink getInst] getMaster] eq $diode_master
-             || [[[$sink getInst] getMaster] isBlock] } {
-          continue
-        }
-        lassign [[$sink getInst] getLocation] x y
-        add_diode $block $diode_master $net $x $y "partition_sink_diode_[incr sinks]"
-      }
-    }
-  }
-}
+source [file dirname [info script]]/../tech/block_diodes.tcl
+set sinks [llength [block_sink_diodes partition_sink_diode -1]]
 puts "partition_diodes: $sinks diodes beside gates that partitions drive"
 
 # Legalize the diodes and join their supplies

@@ -51,12 +51,29 @@ foreach inst [$block getInsts] {
 }
 puts "route: $buffered SRAM inputs buffered beside their pins"
 
+# Diodes beside the gates that repair puts on partition outputs
+# The diodes that flow/chlorite_btp/partition_diodes.tcl puts beside each
+# gate that a partition drives are placed before this repair, and a hold
+# buffer that repair puts in front of such a gate takes the gate's place on
+# the partition's net, up to 140 um from the diode. In run top-route-10 six
+# such hold buffers in the spine, fed by u_part2 and u_part3, carried all 56
+# of the strict antenna check's markers over 1.1 times the limit
+# (hold32172/A at 359.4 on row_data[205]). Each gate on a partition's net
+# with no diode within 10 um now gets one, legalized with the repair's cells.
+source [file dirname [info script]]/../tech/block_diodes.tcl
+proc add_repair_diodes { } {
+  set added [block_sink_diodes partition_repair_diode 10.0]
+  global_connect
+  puts "route: [llength $added] diodes beside gates that repair put on partition outputs"
+}
+
 # Repair with global-route parasitics, hold in both modes
 estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper -setup
 repair_hold_in_both_modes
 keep_port_drives
+add_repair_diodes
 
 # Legalize the new cells and route their nets
 # Repair with the slow corner's wire capacitance buffers long nets along
@@ -120,6 +137,7 @@ if { $legal_setup < $stage_setup_margin || $legal_hold < 0.0 } {
   repair_timing_helper -setup
   repair_hold_in_both_modes
   keep_port_drives
+  add_repair_diodes
   list_cells_off_rows
   detailed_placement -max_displacement {7000 1100}
   global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair2.rpt -verbose

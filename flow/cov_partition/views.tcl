@@ -28,9 +28,92 @@ read_spef $spef_path
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-# Write the corner's timing view and the abstract
+# Write the corner's timing view at each input slew, then join them
+# write_timing_model gives each input's setup and hold constraint as a
+# scalar, worked out at one slew on every input (none at all once the port
+# drivers are gone). The partition's first cells behind a pin are slow to a
+# slow slope, and the top drives some pins through long wires: flat timing
+# of run flat-5 read u_part2/scan_in[0] at 0.405 ns of slew, where the view
+# written at zero slew gave a setup constraint 0.147 ns kinder than the
+# partition's own path. A view written at one large slew would be kind on
+# hold instead. So the view is written once at each slew of the list, and
+# flow/tech/join_views.py joins them into one Liberty file whose input
+# constraints are tables over the input's slew, which the top's timing
+# then reads at the slew that it computes on each pin.
 file mkdir $::env(VIEWS_DIR)
-write_timing_model -scene $corner -library_name cov_partition_$corner $::env(VIEWS_DIR)/cov_partition_$corner.lib
+set view_slews {0.01 0.05 0.1 0.2 0.4 0.8 1.6}
+set slew_views {}
+foreach slew $view_slews {
+  set_input_transition $slew [all_inputs -no_clocks]
+  set slew_view $::env(VIEWS_DIR)/cov_partition_${corner}_slew_$slew.lib
+  write_timing_model -scene $corner -library_name cov_partition_$corner $slew_view
+  lappend slew_views $slew_view
+}
+
+# Measure what the derates add to each input constraint
+# write_timing_model works the input constraints out without the SDC's
+# derates: at 0.40 ns of slew the view gave scan_in[0] a fall setup
+# constraint of -0.0125 ns, the partition timed alone without derates
+# -0.013 ns, and with its derates of 5% +0.112 ns. The top derates a view's
+# clock-to-output arcs as cell delays, but never a constraint, so the views
+# were kind by about 5% of the data and inner clock delay behind each input.
+# Here each input is launched at zero against its clock, and the worst setup
+# and hold slack from it, for each edge and slew, is taken once with the
+# derates and once without. The difference is what the derates add to the
+# constraint, and join_views.py adds it to the view's value.
+set derates [exec grep {^set_timing_derate } $::env(RESULTS_DIR)/6_final_views.sdc]
+if { [llength [split $derates "\n"]] != 2 } {
+  error "views: expected an early and a late set_timing_derate in 6_final_views.sdc, found '$derates'"
+}
+set inputs [all_inputs -no_clocks]
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock $inputs
+}
+set_input_delay 0.0 -clock [get_clocks clk_core] $inputs
+
+proc input_worst_slacks { inputs } {
+  set slacks {}
+  foreach port $inputs {
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set worst ""
+        foreach path_end [find_timing_paths -${edge}_from $port -path_delay $side \
+                            -group_path_count 1 -endpoint_path_count 1] {
+          set slack [sta::time_sta_ui [$path_end slack]]
+          if { $worst eq "" || $slack < $worst } {
+            set worst $slack
+          }
+        }
+        if { $worst ne "" } {
+          dict set slacks "[get_full_name $port] $edge $side" $worst
+        }
+      }
+    }
+  }
+  return $slacks
+}
+
+set corrections_path $::env(VIEWS_DIR)/cov_partition_${corner}_derates.txt
+set corrections [open $corrections_path w]
+foreach slew $view_slews {
+  set_input_transition $slew $inputs
+  unset_timing_derate
+  set nominal [input_worst_slacks $inputs]
+  eval $derates
+  set derated [input_worst_slacks $inputs]
+  if { [dict size $nominal] == 0 || [lsort [dict keys $nominal]] ne [lsort [dict keys $derated]] } {
+    error "views: the inputs timed with and without derates differ at a slew of $slew ns"
+  }
+  dict for {key slack} $nominal {
+    puts $corrections [format "%s %s %.5f" $slew $key [expr { $slack - [dict get $derated $key] }]]
+  }
+}
+close $corrections
+puts "views: derate shifts of [dict size $nominal] input edges and sides at each slew in $corrections_path"
+
+exec python3 [file dirname [info script]]/../tech/join_views.py $::env(VIEWS_DIR)/cov_partition_$corner.lib \
+  --derates $corrections_path {*}[concat {*}[lmap slew $view_slews view $slew_views { list $slew $view }]] >@ stdout
+file delete {*}$slew_views $corrections_path
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/cov_partition.lef
 
 # Open TopMetal1 between the supply straps

@@ -149,10 +149,19 @@ if { $phase eq "edit" } {
   }
   puts "eco_hold: $added delay cells on [dict size $plan] endpoints"
 
+  # Diodes beside delay cells that now stand on macro outputs (flow/tech/block_diodes.tcl)
+  source [file dirname $::eco_script]/block_diodes.tcl
+  set diodes [block_sink_diodes eco_hold_diode 10.0]
+  foreach diode $diodes {
+    dict set touched [[[$diode findITerm A] getNet] getName] 1
+  }
+  puts "eco_hold: [llength $diodes] diodes beside gates on macro outputs"
+
   # Legalize the new cells only, with every other cell locked
   set locked {}
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_delay_* [$inst getName]] } {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_delay_* [$inst getName]]
+         && ![string match eco_hold_diode_* [$inst getName]] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -110,6 +110,18 @@ if { $phase eq "edit" } {
     exit
   }
 
+  # Diodes beside the gates that the repair put on macro outputs
+  # A buffer on a partition's net is a new gate there, which the diodes of
+  # the global-route stage do not stand beside (flow/tech/block_diodes.tcl).
+  source [file dirname $::eco_script]/block_diodes.tcl
+  set diodes [block_sink_diodes eco_setup_diode 10.0]
+  foreach diode $diodes {
+    lappend changed $diode
+    dict set changed_names [$diode getName] 1
+    dict set touched [[[$diode findITerm A] getNet] getName] 1
+  }
+  puts "eco_setup: [llength $diodes] diodes beside gates on macro outputs"
+
   # Legalize the changed cells only, with every other cell locked
   # The whole die is searched, as at global route, since a new buffer may
   # land over an SRAM, far from a row.
