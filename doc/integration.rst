@@ -230,10 +230,16 @@ File                             Made by
                                  out of every obstruction, the L on the ``OVERLAP`` layer and the
                                  antenna areas of its pins, then read back and held to the notch.
 ``lib/LEVEL_CORNER.lib``         ``write_timing_model``, one corner a session, from the functional
-                                 SDC without ``set_driving_cell``. Partition: the views that
+                                 SDC without ``set_driving_cell``, written at seven input slews
+                                 (0.01 to 1.6 ns) and joined by ``flow/tech/join_views.py`` into
+                                 one view whose input setup and hold constraints are tables over
+                                 the input's slew, each with the shift that the SDC's 5% derates
+                                 give it (``write_timing_model`` alone gives scalars at one slew,
+                                 without derates). Partition: the views that
                                  ``views-cov_partition`` writes from the flow's final SDC and
                                  extraction, on which the top was built and signed off. Top:
-                                 ``scripts/handoff_liberty.tcl``, from the resolved SDC on
+                                 ``scripts/handoff_liberty.tcl`` through
+                                 ``flow/tech/slew_views.tcl``, from the resolved SDC on
                                  sign-off's parasitics.
 ``verilog/LEVEL.v``              ``write_verilog`` without the cells that have no signal pin
                                  (fill, taps). Antenna diodes stay, since the SPEF names them.

@@ -376,6 +376,25 @@ Flat timing (``make flat-timing``) must then agree with timing on the views
 within 0.10 ns, for the worst setup and hold slack of each clock, in both
 modes at both corners.
 
+Partition timing views
+^^^^^^^^^^^^^^^^^^^^^^
+
+The top reads each partition as a Liberty view of its final layout, one
+corner to a session, written from its final SDC less the port drivers.
+OpenSTA's ``write_timing_model`` gives each input's setup and hold
+constraint as a scalar, worked out at one input slew and without the SDC's
+derates, while the top drives some partition inputs through long wires and
+derates the views' clock-to-output arcs but no constraint. Each view is
+therefore written at seven input slews from 0.01 to 1.6 ns and joined into
+one whose input constraints are tables over the input's slew, with the
+shift that the 5% derates give each input's worst setup and hold slack
+added (``flow/tech/join_views.py``). The top's timing then reads each
+constraint at the slew that it computes on the pin, derated as flat timing
+derates it. The views' clock-to-output arcs carry the partition's inner
+clock insertion, so a path that ignores clock latency (the crossings'
+``set_max_delay -ignore_clock_latency``) reads that insertion as data delay
+on the views: pessimistic, by about 1.45 ns at the slow corner.
+
 Test
 ----
 

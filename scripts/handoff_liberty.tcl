@@ -44,8 +44,16 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-# Write the view
-write_timing_model -library_name ${level}_$corner $out
+# Write the view, its input constraints as tables over input slew and derated
+# as the constraints derate (flow/tech/slew_views.tcl)
+set derates [exec grep {^set_timing_derate } $view_sdc]
+if { [llength [split $derates "\n"]] != 2 } {
+  fail "expected an early and a late set_timing_derate in $::env(HANDOFF_SDC), found '$derates'"
+}
+source [file join [file dirname [file normalize [info script]]] .. flow tech slew_views.tcl]
+if { [catch { write_slew_view ${level}_$corner $out $derates {} } message] } {
+  fail "the view was not written: $message"
+}
 file delete $view_sdc
 if { ![file exists $out] || [file size $out] == 0 } {
   fail "no view written to $out"
