@@ -59,12 +59,61 @@ puts "route: $buffered SRAM inputs buffered beside their pins"
 # such hold buffers in the spine, fed by u_part2 and u_part3, carried all 56
 # of the strict antenna check's markers over 1.1 times the limit
 # (hold32172/A at 359.4 on row_data[205]). Each gate on a partition's net
-# with no diode within 10 um now gets one, legalized with the repair's cells.
+# with no diode within 10 um now gets one, once repair and its legalization
+# are done. Each new diode is legalized alone, every other cell locked, so
+# that it takes the nearest free site: added before the legalization of
+# the repair's cells, as in commit 22dce6c, the diodes were pushed a median
+# of 40 um and up to 400 um from their gates, and the second round added
+# 478 more for the same gates.
 source [file dirname [info script]]/../tech/block_diodes.tcl
 proc add_repair_diodes { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  global_route -start_incremental
   set added [block_sink_diodes partition_repair_diode 10.0]
+  set new {}
+  foreach diode $added {
+    dict set new [$diode getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   global_connect
-  puts "route: [llength $added] diodes beside gates that repair put on partition outputs"
+  global_route -end_incremental
+  # Distance from each new diode to the nearest gate on its net
+  set far 0
+  set farthest 0
+  foreach diode $added {
+    lassign [$diode getLocation] x y
+    set nearest ""
+    foreach iterm [[[$diode findITerm A] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || [[$inst getMaster] getName] eq "sg13g2_antennanp" || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      lassign [$inst getLocation] ix iy
+      set distance [expr { (abs($ix - $x) + abs($iy - $y)) / double($dbu) }]
+      if { $nearest eq "" || $distance < $nearest } {
+        set nearest $distance
+      }
+    }
+    if { $nearest ne "" && $nearest > 10.0 } {
+      incr far
+    }
+    if { $nearest ne "" && $nearest > $farthest } {
+      set farthest $nearest
+    }
+  }
+  puts [format "route: %d diodes beside gates that repair put on partition outputs, %d over 10 um from their gate, %.1f um at most" \
+    [llength $added] $far $farthest]
 }
 
 # Repair with global-route parasitics, hold in both modes
@@ -73,7 +122,6 @@ repair_design_helper
 repair_timing_helper -setup
 repair_hold_in_both_modes
 keep_port_drives
-add_repair_diodes
 
 # Legalize the new cells and route their nets
 # Repair with the slow corner's wire capacitance buffers long nets along
@@ -137,13 +185,15 @@ if { $legal_setup < $stage_setup_margin || $legal_hold < 0.0 } {
   repair_timing_helper -setup
   repair_hold_in_both_modes
   keep_port_drives
-  add_repair_diodes
   list_cells_off_rows
   detailed_placement -max_displacement {7000 1100}
   global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair2.rpt -verbose
 } else {
   puts "route: no second repair round"
 }
+
+# Diodes beside the gates that repair put on partition outputs
+add_repair_diodes
 
 # Add diodes where the global routes break the antenna rules
 # The margin of 30% leaves fewer violations for the rounds after detailed
