@@ -12,10 +12,9 @@ table over the constrained pin's transition, indexed by the given slews, and
 every other line as the views have it. Any other difference is an error, as
 is a view whose lines do not match the first.
 
-With --derates, FILE holds lines 'SLEW PIN [RELATED_PIN] EDGE SIDE SHIFT':
-what the SDC's derates add to the constraint of PIN (against RELATED_PIN,
-the clock pin, where it is given) for its rise or fall EDGE at that input
-slew, on the setup (max) or hold (min) side. Each shift is added to
+With --derates, FILE holds lines 'SLEW PIN EDGE SIDE SHIFT': what the SDC's
+derates add to the constraint of PIN for its rise or fall EDGE at that
+input slew, on the setup (max) or hold (min) side. Each shift is added to
 the setup_rising or hold_rising constraint that it names, and a constraint
 without its shift, or a shift without its constraint, is an error.
 """
@@ -29,7 +28,6 @@ VALUES = re.compile(r'^(\s*)values\("([^"]*)"\);$')
 TEMPLATE_1 = re.compile(r'^(\s*)lu_table_template\(')
 PIN = re.compile(r'^\s*pin\("([^"]+)"\)')
 TIMING_TYPE = re.compile(r'^\s*timing_type : (\w+);')
-RELATED_PIN = re.compile(r'^\s*related_pin : "([^"]+)";')
 SIDES = {"setup_rising": "max", "hold_rising": "min"}
 
 
@@ -44,13 +42,11 @@ def read_shifts(path):
         if not line.strip():
             continue
         fields = line.split()
-        if len(fields) == 5:
-            fields.insert(2, None)
-        if len(fields) != 6 or fields[3] not in ("rise", "fall") or fields[4] not in ("max", "min"):
-            fail(f"{path} line {number + 1} is not 'SLEW PIN [RELATED_PIN] EDGE SIDE SHIFT': {line}")
+        if len(fields) != 5 or fields[2] not in ("rise", "fall") or fields[3] not in ("max", "min"):
+            fail(f"{path} line {number + 1} is not 'SLEW PIN EDGE SIDE SHIFT': {line}")
         try:
-            key = (float(fields[0]), fields[1], fields[2], fields[3], fields[4])
-            shifts[key] = float(fields[5])
+            key = (float(fields[0]), fields[1], fields[2], fields[3])
+            shifts[key] = float(fields[4])
         except ValueError:
             fail(f"{path} line {number + 1} has a slew or shift that is not a number: {line}")
     if not shifts:
@@ -96,7 +92,6 @@ def main(argv):
     used = set()
     largest = 0.0
     pin = None
-    related = None
     timing_type = None
     tables = 0
     template_written = False
@@ -107,13 +102,9 @@ def main(argv):
         if named:
             pin = named.group(1)
             timing_type = None
-            related = None
         typed = TIMING_TYPE.match(line)
         if typed:
             timing_type = typed.group(1)
-        relation = RELATED_PIN.match(line)
-        if relation:
-            related = relation.group(1)
         constraint = CONSTRAINT.match(line)
         if constraint and all(other == line for other in column):
             joined.append(f"{constraint.group(1)}{constraint.group(2)}({TEMPLATE}) {{")
@@ -134,11 +125,9 @@ def main(argv):
                 if side is None:
                     fail(f"line {number + 1}: no derate shift for a {timing_type} constraint of {pin}")
                 for slot, slew in enumerate(slews):
-                    key = (slew, pin, related, edge, side)
+                    key = (slew, pin, edge, side)
                     if key not in shifts:
-                        key = (slew, pin, None, edge, side)
-                    if key not in shifts:
-                        fail(f"no derate shift for {pin} against {related} {edge} {side} at a slew of {slew:g} ns")
+                        fail(f"no derate shift for {pin} {edge} {side} at a slew of {slew:g} ns")
                     values[slot] += shifts[key]
                     largest = max(largest, abs(shifts[key]))
                     used.add(key)
@@ -166,8 +155,8 @@ def main(argv):
     if shifts is not None:
         unused = sorted(set(shifts) - used)
         if unused:
-            slew, pin, related, edge, side = unused[0]
-            fail(f"{len(unused)} derate shifts name no constraint of the views, the first {pin} {related or ''} {edge} {side} at {slew:g} ns")
+            slew, pin, edge, side = unused[0]
+            fail(f"{len(unused)} derate shifts name no constraint of the views, the first {pin} {edge} {side} at {slew:g} ns")
         print(f"join_views: derate shifts added to every constraint, {largest:.3f} ns at most")
     with open(out, "w") as handle:
         handle.write("\n".join(joined))

@@ -8,8 +8,8 @@ set ::slew_views_dir [file dirname [file normalize [info script]]]
 # hold constraint as a scalar, worked out at one input slew and without the
 # SDC's derates, so a view was kind to a level that drives its inputs with
 # slow slopes and derates the view's arcs but no constraint. The view is
-# written at each slew of the list, and for each input, related clock, edge
-# and slew, the shift that the derates give its worst setup and hold slack
+# written at each slew of the list, and for each input, edge and slew, the
+# shift that the derates give its worst setup and hold slack
 # (the input launched at zero against the clock, timed with and without the
 # derates) is measured. flow/tech/join_views.py then joins the views into
 # OUT with each constraint as a table over the input's slew, shift added.
@@ -31,6 +31,10 @@ proc write_slew_view { library_name out derates model_args } {
       set clock [get_name [$path_end target_clk]]
       if { ![dict exists $related [get_full_name $port]] || $clock ni [dict get $related [get_full_name $port]] } {
         dict lappend related [get_full_name $port] $clock
+      }
+      # join_views.py keys a shift by pin, not by pin and clock
+      if { [llength [dict get $related [get_full_name $port]]] > 1 } {
+        error "write_slew_view: [get_full_name $port] is captured by [join [dict get $related [get_full_name $port]] { and }], and join_views.py takes one clock a pin"
       }
     }
   }
@@ -81,7 +85,7 @@ proc write_slew_view { library_name out derates model_args } {
     flush stdout
   }
   close $channel
-  puts "write_slew_view: derate shifts of $count inputs, clocks, edges and sides at [llength $slews] slews"
+  puts "write_slew_view: derate shifts of $count input edges and sides at [llength $slews] slews"
 
   if { [catch { exec python3 $::slew_views_dir/join_views.py $out --derates $shifts_path {*}$views 2>@1 } output] } {
     error "join_views.py failed, its views and shifts kept beside $out: $output"
@@ -95,13 +99,12 @@ proc slew_view_register_end { path_end } {
   return [expr { ![$path_end is_output_delay] && ([$path_end is_check] || [$path_end is_path_delay]) }]
 }
 
-# Worst setup and hold slack from each input edge to each clock that captures it
-# Keys are 'PIN RELATED_PIN EDGE SIDE', RELATED_PIN the clock's source port.
+# Worst setup and hold slack from each input edge to the clock that captures it
+# Keys are 'PIN EDGE SIDE'.
 proc slew_view_slacks { related } {
   set slacks {}
   dict for {name clocks} $related {
     foreach clock $clocks {
-      set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
       foreach edge {rise fall} {
         foreach side {max min} {
           set worst ""
@@ -116,7 +119,7 @@ proc slew_view_slacks { related } {
             }
           }
           if { $worst ne "" } {
-            dict set slacks "$name $source $edge $side" $worst
+            dict set slacks "$name $edge $side" $worst
           }
         }
       }
