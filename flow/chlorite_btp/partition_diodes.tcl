@@ -19,10 +19,15 @@
 # is derated 0.05 less than in top-route-4 for it. A region adjustment
 # there instead (set_global_routing_region_adjustment) gave Metal2 a
 # capacity of 3.7 million against 0.57 million, and 12,209 gcells overflowed,
-# inside the partitions too.
-set_global_routing_layer_adjustment Metal2 0.35
+# inside the partitions too. The vertical layers, Metal2 and Metal4, are
+# derated 0.05 less again: the top built on the views of commit 22dce6c
+# needed a second repair round at global route (375 buffers), after which 68
+# of its 72 overflowing gcells were vertical, usage 24 to 26 against a
+# capacity of 23, in the spine east of u_part2 at y 2,350 to 2,450 um (106
+# tracks in all, GRT-0116, run release-2).
+set_global_routing_layer_adjustment Metal2 0.30
 set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.1
 
 source [file dirname [info script]]/../tech/block_diodes.tcl
