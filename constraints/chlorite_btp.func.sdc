@@ -63,8 +63,11 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 # only scan data inputs. make prove-scan-out proves both on the final layouts,
 # and the partition's own functional SDC has the same false path to its
 # scan_out ports. With scan_en held at 0 none of these is captured, so a path
-# through those pins carries no functional data.
-set_false_path -through [get_pins u_part*/scan_out*]
+# through those pins carries no functional data. The false path ends at
+# clk_core's registers: the chain also enters the register port's clk_reg
+# flops from u_part3/scan_out[3], and that crossing keeps the bound of the
+# clk_core to clk_reg set_max_delay below, as every crossing must.
+set_false_path -through [get_pins u_part*/scan_out*] -to [get_clocks clk_core]
 
 # Raw resets
 # Each reset asserts asynchronously and releases through a two-flop
