@@ -183,6 +183,16 @@ Each row names the run or test that shows the fix holding.
      - One clock pin of the register file's gated phase registers reached 158.35 ps at the typical corner against 150 ps (top-signoff-4): the tree's estimate at placement gave 108 ps at the slow corner, and the routed leaf wire came out longer.
      - A clock ECO on the routed database (``flow/tech/eco_clock.tcl``, from commit ba072a9) times the typical corner on the extraction and puts a repeater halfway to each clock pin over 135 ps.
      - ``clocks`` check of top-signoff-5 on top-route-10 after the ECO: every item passed, worst clock pin 128.9 ps (ECO log)
+   * - C11
+     - high
+     - The partition's views were kind to the top on setup at partition inputs by up to 0.261 ns against flat timing (flat-5): ``write_timing_model`` gives each input constraint as a scalar at one input slew and without the SDC's derates, while the top drives some partition inputs at 0.4 ns of slew and derates the views' arcs but no constraint.
+     - Each view is written at seven input slews and joined into one with the constraints as tables over input slew, with the derates' shift measured per input added (``flow/cov_partition/views.tcl``, ``flow/tech/join_views.py``, commit 22dce6c).
+     - flat-7 on top-signoff-5's layout with the new views: clk_core within 0.046 ns of flat timing in both modes at both corners, the views on the safe side; hold equal
+   * - C13
+     - medium
+     - A false path through the partitions' ``scan_out`` pins in the top's functional SDC (commit 22dce6c) also removed the bound of the chain's crossing from ``u_part3/scan_out[3]`` into the register port's clk_reg flop.
+     - The false path ends at clk_core's registers (``-to [get_clocks clk_core]``, commit 94dfd03); the crossing keeps its ``set_max_delay``.
+     - top-views-1 (``signoff run --only timing``, broad false path): ``constrained`` failed on that crossing; top-views-2 (narrowed): every timing group passed
 
 Two cases stay open, with a record each in ``runs/closure.rst`` and a row in
 ``signoff/pending``: flat setup at the slow corner disagrees with the views

@@ -96,4 +96,16 @@ top-route-10       ba072a9   route ECO      +0.121   0.00       +0.036    -     
 top-route-10       ba072a9   final          +0.15    0.00       -         -        0   -          closure.rst
 top-signoff-5      ba072a9   sign-off       +0.121   0.00       +0.036    -        -   -          closure.rst
 flat-5             ba072a9   flat timing    -0.140   -          +0.036    -        -   -          closure.rst
+views-trial        22dce6c   flat timing    -0.148   -          +0.036    -        -   -          closure.rst
+top-grt-12         22dce6c   global route   -0.13    -0.13      -0.02     0        -   -          closure.rst
+release-2          22dce6c   make signoff   -        -          -         -        -   see record closure.rst
+part-signoff-10    22dce6c   sign-off       +0.173   0.00       +0.067    -        -   -          closure.rst
+top-route-11       22dce6c   clock tree     +0.08    0.00       +0.08     -        -   -          closure.rst
+top-route-11       22dce6c   global route   stopped  -          -         535      -   -          closure.rst
+top-grt-13         f63c118   global route   -0.13    -0.17      -0.01     0        -   -          closure.rst
+top-route-11       f63c118   global route   stopped  -          -         106      -   -          closure.rst
+flat-6             22dce6c   flat timing    +0.162   -          +0.036    -        -   -          closure.rst
+top-views-1        22dce6c   sign-off       +0.114   -          +0.036    -        -   -          closure.rst
+top-views-2        94dfd03   sign-off       +0.114   -          +0.036    -        -   -          closure.rst
+flat-7             94dfd03   flat timing    +0.162   -          +0.036    -        -   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

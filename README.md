@@ -149,7 +149,7 @@ Other targets:
 | `make rc-correlation` | Pre-route wire R and C against OpenRCX on the routed partition |
 | `make rc-correlation-chlorite_btp` | The same on the routed top, with the top's own wire values over the platform's |
 | `make flat-timing` | Flat timing of the top with the partitions' netlists and parasitics |
-| `make prove-scan-out` | Structural proof of the partition's false path to `scan_out` |
+| `make prove-scan-out` | Structural proof of the partition's false path to `scan_out` and of the top's functional false path through the partitions' `scan_out` pins |
 | `make strict-antenna-BLOCK` | A copy of the kit's antenna deck, made at run time, that counts a diode only from the layer that joins it, on the level's GDS |
 | `make signoff` | Both levels rebuilt to the GDS, a whole sign-off run of each and every check of the project's own, with a summary (see below) |
 | `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/`, from the final databases and the last sign-off runs, timed again from the views alone ([doc/integration.rst](doc/integration.rst)) |
@@ -218,6 +218,8 @@ for every block and level, and a block changes none of it:
 | `flow/tech/rc_corners.tcl` | The wire capacitance of each corner, scaled as sign-off extracts it |
 | `flow/tech/repair.tcl`, `after_repair.tcl`, `scan.tcl` | Repair with a longest wire, supplies and port drives after repair, scan insertion |
 | `flow/tech/abstract_antenna.tcl` | The antenna areas of a hardened block's pins in its abstract |
+| `flow/tech/join_views.py`, `slew_views.tcl` | Timing views whose input constraints are tables over input slew, with the SDC's derates (the partition's `views.tcl` and the hand-off's `handoff_liberty.tcl`) |
+| `flow/tech/block_diodes.tcl` | A diode beside each gate that a macro's output drives, where none stands within reach |
 | `flow/tech/eco_drc.tcl`, `eco_timing.tcl`, `eco_setup.tcl`, `eco_clock.tcl`, `eco_hold.tcl` | The metal-only ECO of the router's last markers, and the setup, clock-slew and hold ECOs on the routed database, timed as sign-off times it |
 | `flow/check_stage.tcl`, `flow/report_paths.tcl` | Checks and path reports of a stage |
 
@@ -250,12 +252,15 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   at a variable offset (`x[24*lane +: 24] <= ...`), and `signoff`'s mutants check
   simulates the RTL as Yosys writes it. The weight generator therefore loads
   each lane of its word by a decoded enable. Avoid that construct in new RTL.
-- The partition's functional SDC has a false path to `scan_out`. Static timing
-  cannot prove it, since OpenSTA keeps a scan flop's SCD check with its scan
-  enable held at 0, so `make prove-scan-out` proves it on the layouts: every
+- The partition's functional SDC has a false path to `scan_out`, and the
+  top's (from commit 22dce6c, narrowed in 94dfd03) one through the
+  partitions' `scan_out` pins to clk_core's registers. Static timing
+  cannot prove them, since OpenSTA keeps a scan flop's SCD check with its scan
+  enable held at 0, so `make prove-scan-out` proves them on the layouts: every
   partition `scan_out` reaches only scan inputs of flops whose enable comes
-  from `scan_en`. It passed on the partition's routed layout and on the
-  top's final database of top-route-3.
+  from `scan_en`, the next partition's `scan_in` or a chain's end flop. The
+  chain's crossing into the register port's clk_reg flops keeps its
+  `set_max_delay` bound, as sign-off requires of every crossing.
 - Seven partition mutants survive, each without an effect at the top's ports
   under legal inputs (runs/part_signoff.rst). The block scaler's saturation
   constants, among them, are unreachable, since no covariance component can
@@ -280,22 +285,26 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   times the ratio, all on the inputs of six hold delay cells in the spine
   on `row_data` nets that `u_part2` and `u_part3` drive. The flow has not
   yet been changed to protect those gates.
-- Flat timing disagrees with the partitions' views on setup (pending row
-  `project:flat-timing`): on the scan path out of `u_part1`'s lockup latch
-  into `u_part2` the views give +0.153 ns where flat timing gives -0.140 ns
-  at the slow corner in the functional mode. The path carries no functional
-  data (`make prove-scan-out`) and has 5.8 ns in the shift mode, but a view
-  that is kinder than flat timing is unsafe in general. The derates of the
-  functional SDC cost that path 0.53 ns in flat timing, where its launch and
-  capture clocks share no path to credit back, and the views still read
-  0.17 ns kinder with no derate at all. Most of that rest is the views'
-  setup constraints on partition inputs, which are scalars worked out at one
-  input slew: the top drives `u_part2/scan_in[0]` at 0.405 ns, and the
-  partition's hold delay cell behind the pin is slow to that slope (0.147 ns
-  on this path; runs/closure.rst). The views need the input slew that the
-  top may give, and the top a slew bound at partition inputs. Where a crossing's `set_max_delay` starts inside a partition, the
-  view counts the partition's inner clock insertion into the data arc and is
-  1.49 ns more pessimistic than flat timing. Hold agrees exactly.
+- Flat timing disagrees with the partitions' views on one crossing (pending
+  row `project:flat-timing`). From commit 22dce6c the views' input
+  constraints are tables over input slew and carry the partition's derates,
+  which `write_timing_model` alone leaves out, and the top's functional SDC
+  has a false path through the partitions' `scan_out` pins to clk_core's
+  registers; together they took the clk_core gap from 0.261 ns (views kind)
+  to 0.046 ns at most (views pessimistic) on top-signoff-5's layout (flat-7),
+  and hold agrees exactly. The chain's path from `u_part3`'s lockup latch
+  into the register port's first clk_reg flop is a crossing under
+  `set_max_delay -ignore_clock_latency`, which sign-off requires to keep
+  its bound: flat timing starts it at the latch, the views at the
+  partition's clock pin through an arc that holds the partition's inner
+  clock insertion, so the views read it 1.49 ns (slow) and 0.68 ns (fast)
+  below flat timing in the functional mode. The views are the pessimistic
+  side there; no arc of `write_timing_model` can leave the insertion out
+  and keep it in the same-clock paths.
+- The partition's `views.tcl` holds its own copy of the procedure in
+  `flow/tech/slew_views.tcl`, which the hand-off views call: the views'
+  hash enters the top's synthesis, so moving it would rebuild the top with
+  the same views. The top's hand-off views take about 30 minutes a corner.
 - The top's own wire values (`flow/chlorite_btp/wire_rc_routed.tcl`) are
   fitted to top-route-9's routed layout. They held within 3.2% on
   top-route-10, but a floorplan or bus change of the top needs them
