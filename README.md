@@ -51,6 +51,29 @@ strict antenna check failed, the rest passed. That run was made on the
 build that the release run left, with the changed stages run again, not
 from a clean checkout; the next release run confirms it.
 
+Commits 22dce6c to 94dfd03 (after 1.0) mend the partition's timing views,
+which were up to 0.261 ns kind to the top on setup at partition inputs: each
+view's input constraints are now tables over input slew, with the
+partition's derates added, which `write_timing_model` alone leaves out. The
+top's functional SDC gains a false path through the partitions' `scan_out`
+pins to clk_core's registers (proved by `make prove-scan-out`). On
+top-signoff-5's layout, timed with the new views, every timing group of
+sign-off passed (top-views-2: setup +0.114 ns, hold +0.036 ns) and flat
+timing agreed with the views on clk_core within 0.046 ns in both modes at
+both corners (flat-7); it still fails on one crossing into clk_reg, where
+the views are 1.49 ns the pessimistic side (below). The same commits give a
+diode to each gate that global-route repair puts on a partition's output,
+for the strict antenna check's six hold buffers, and derate Metal2 and
+Metal4 less at the top's global route. A new top on them has not yet been
+signed off: the release run release-2 (a clean clone of 22dce6c) stopped
+twice at global route with overflow (535, then 106 tracks, after the
+repair's second round); its third attempt, release-3, in the same clone
+from global route at 5a10fd2, routed with no overflow (setup -0.06 ns
+against the stage's margin of -0.20) and no router marker, and was in its
+route ECO stages when this was written ([runs/closure.rst](runs/closure.rst)).
+So the top's latest SIGNOFF PASS is still top-signoff-5 (commit ba072a9),
+on a layout built with the views of 1.0.
+
 ![Placed chlorite_btp](runs/chlorite_btp_place.png)
 
 The placed top of top-route-10 (release-1, commit f7ea483): the four
@@ -84,8 +107,8 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.173 ns, hold +0.067 ns; top at sign-off: setup +0.027 ns, hold +0.036 ns at 1.0, setup +0.121 ns, hold +0.036 ns after the route ECO; flat timing: hold equal to the views, setup -0.140 ns on a scan path that carries no functional data, 0.261 ns below the views | part-signoff-9, f7ea483; top-signoff-4 (release-1), f7ea483; top-signoff-5, ba072a9; flat-5, ba072a9 | partition closed; top met at sign-off; flat timing open |
-| Register-port clock | 20 ns | top at sign-off's extraction: setup +3.729 ns (the crossing from a partition's scan_out, under its max delay), hold +0.073 ns (fast) | flat-4 views column (top-signoff-4), f7ea483 | closed |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.173 ns, hold +0.067 ns; top at sign-off: setup +0.027 ns, hold +0.036 ns at 1.0, setup +0.121 ns, hold +0.036 ns after the route ECO; the same layout on the new views: setup +0.114 ns, hold +0.036 ns; flat timing on it: clk_core setup +0.162 ns (views +0.116), hold equal to the views | part-signoff-10 (release-2), 22dce6c; top-signoff-4 (release-1), f7ea483; top-signoff-5, ba072a9; top-views-2 and flat-7, 94dfd03 | partition closed; top met at sign-off; flat timing open on clk_reg |
+| Register-port clock | 20 ns | top at sign-off's extraction: setup +3.729 ns (the crossing from a partition's scan_out, under its max delay), hold +0.074 ns (fast); flat timing +5.220 ns | top-views-2 and flat-7, 94dfd03 | closed |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
 | Full-rate grid (`grid_rate`) | at most 66,560 | 66,048 | CI bench, df6e027 | closed |
@@ -104,7 +127,7 @@ named run where sign-off does not measure the target.
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS; top at 1.0 FAIL on one clock pin (158.35 ps against 150 at the typical corner), every other check passed; top after the route ECO: SIGNOFF PASS | part-signoff-9 and top-signoff-4 (release-1), f7ea483; top-signoff-5, ba072a9 (not from a clean checkout) | partition closed; top closed after 1.0, to be confirmed by the next release run |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (also from the clean clone of 22dce6c); top at 1.0 FAIL on one clock pin (158.35 ps against 150 at the typical corner), every other check passed; top after the route ECO: SIGNOFF PASS; a top built on the new views: not signed off yet (release-2 stopped at global route twice, release-3 unfinished when this was written) | part-signoff-9 and top-signoff-4 (release-1), f7ea483; top-signoff-5, ba072a9 (not from a clean checkout); part-signoff-10 (release-2), 22dce6c | partition closed; top open at the current flow |
 
 ## Documents
 
