@@ -5,7 +5,14 @@
 # output drives (a master of class BLOCK: a hardened partition or an SRAM),
 # where no diode on that net stands within REACH um
 # of the pin's instance (Manhattan distance between the instances' origins;
-# a REACH below zero gives every such pin a diode). A partition's abstract
+# a REACH below zero gives every such pin a diode) and no diode on the net
+# was put there for that instance. Each diode carries the name of the
+# instance that it was put beside, as its string property block_sink_gate,
+# so that a later call does not add a second diode for a gate whose first
+# one legalization moved beyond REACH: in run release-3 the route stage's
+# 463 diodes that found no free site within 10 um of their gates in the
+# spine were all added again by the setup ECO, and the ECO's reroute of
+# their 471 nets did not converge. A partition's abstract
 # states the diffusion area of its driver, but the top's wire runs on the
 # lower layers to each gate before the macro's driver joins it, so the gate
 # needs diffusion of its own on the lowest metal. The diodes are named
@@ -33,15 +40,23 @@ proc block_sink_diodes { prefix reach } {
       }
       set diodes {}
       set sinks {}
+      set served {}
       foreach sink [$net getITerms] {
         set sink_master [[$sink getInst] getMaster]
         if { $sink_master eq $master } {
           lappend diodes [$sink getInst]
+          set gate [odb::dbStringProperty_find [$sink getInst] block_sink_gate]
+          if { $gate ne "NULL" } {
+            dict set served [$gate getValue] 1
+          }
         } elseif { [$sink isInputSignal] && ![$sink_master isBlock] } {
           lappend sinks [$sink getInst]
         }
       }
       foreach sink $sinks {
+        if { [dict exists $served [$sink getName]] } {
+          continue
+        }
         lassign [$sink getLocation] x y
         set near 0
         if { $limit >= 0 } {
@@ -61,6 +76,7 @@ proc block_sink_diodes { prefix reach } {
         [$diode findITerm A] connect $net
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
+        odb::dbStringProperty_create $diode block_sink_gate [$sink getName]
         lappend diodes $diode
         lappend added $diode
       }
