@@ -188,6 +188,11 @@ Each row names the run or test that shows the fix holding.
      - The partition's views were kind to the top on setup at partition inputs by up to 0.261 ns against flat timing (flat-5): ``write_timing_model`` gives each input constraint as a scalar at one input slew and without the SDC's derates, while the top drives some partition inputs at 0.4 ns of slew and derates the views' arcs but no constraint.
      - Each view is written at seven input slews and joined into one with the constraints as tables over input slew, with the derates' shift measured per input added (``flow/cov_partition/views.tcl``, ``flow/tech/join_views.py``, commit 22dce6c).
      - flat-7 on top-signoff-5's layout with the new views: clk_core within 0.046 ns of flat timing in both modes at both corners, the views on the safe side; hold equal
+   * - C12
+     - medium
+     - The setup ECO of release-3 added a second diode for each of 463 gates on partition outputs whose diode from global route stood over 10 um away (the spine left no nearer site), and its reroute of 471 nets did not converge in over an hour.
+     - Each diode names the gate that it was put for (string property ``block_sink_gate``), and a gate with such a diode on its net gets no other (``flow/tech/block_diodes.tcl``, commit 368631e); a trial on release-3's clock-tree database added none again after every diode was moved 100 um, and 5 after five names were removed.
+     - eco-trial-1 (route ECO of 368631e on release-3's routed database): 0 diodes added, 8 nets routed again, 0 router markers, setup -0.100 to +0.059 ns; top-signoff-6 on that layout: every layout and timing check passed
    * - C13
      - medium
      - A false path through the partitions' ``scan_out`` pins in the top's functional SDC (commit 22dce6c) also removed the bound of the chain's crossing from ``u_part3/scan_out[3]`` into the register port's clk_reg flop.
@@ -195,7 +200,10 @@ Each row names the run or test that shows the fix holding.
      - top-views-1 (``signoff run --only timing``, broad false path): ``constrained`` failed on that crossing; top-views-2 (narrowed): every timing group passed
 
 Two cases stay open, with a record each in ``runs/closure.rst`` and a row in
-``signoff/pending``: flat setup at the slow corner disagrees with the views
-by 0.168 ns on a scan path out of a partition's lockup latch (flat-4), and
-the strict antenna check finds six spine gates that partitions drive over
-1.1 times the ratio, which sign-off's check does not see (a ``tool:`` row).
+``signoff/pending``: flat timing agrees with the views on clk_core (within
+0.016 ns, flat-8) but gives the chain's crossing into clk_reg 1.49 ns more
+setup slack than the views, which hold the partition's inner clock
+insertion (the views are the pessimistic side), and the strict antenna check finds
+one spine gate that a partition drives at 226.5 against 200 (eco-trial-1's
+GDS; 1.1 times is 220), which sign-off's check does not see (a ``tool:``
+row).

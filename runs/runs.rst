@@ -108,4 +108,13 @@ flat-6             22dce6c   flat timing    +0.162   -          +0.036    -     
 top-views-1        22dce6c   sign-off       +0.114   -          +0.036    -        -   -          closure.rst
 top-views-2        94dfd03   sign-off       +0.114   -          +0.036    -        -   -          closure.rst
 flat-7             94dfd03   flat timing    +0.162   -          +0.036    -        -   -          closure.rst
+top-route-11       5a10fd2   global route   -0.06    -          +0.03     0        -   -          closure.rst
+top-route-11       5a10fd2   detailed route -        -          -         -        0   -          closure.rst
+eco-trial-1        368631e   route ECO      +0.059   0.00       +0.031    -        0   -          closure.rst
+top-signoff-6      368631e   sign-off       +0.059   0.00       +0.031    -        -   -          closure.rst
+flat-8             368631e   flat timing    +0.059   -          +0.038    -        -   -          closure.rst
+release-4          368631e   make signoff   -        -          -         -        -   see record closure.rst
+part-signoff-11    368631e   sign-off       +0.173   0.00       +0.067    -        -   -          closure.rst
+top-route-12       368631e   global route   -0.04    -          +0.08     0        -   -          closure.rst
+top-route-12       368631e   detailed route -        -          -         -        263 -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

@@ -51,28 +51,40 @@ strict antenna check failed, the rest passed. That run was made on the
 build that the release run left, with the changed stages run again, not
 from a clean checkout; the next release run confirms it.
 
-Commits 22dce6c to 94dfd03 (after 1.0) mend the partition's timing views,
+Commits 22dce6c to 368631e (after 1.0) mend the partition's timing views,
 which were up to 0.261 ns kind to the top on setup at partition inputs: each
 view's input constraints are now tables over input slew, with the
 partition's derates added, which `write_timing_model` alone leaves out. The
 top's functional SDC gains a false path through the partitions' `scan_out`
-pins to clk_core's registers (proved by `make prove-scan-out`). On
-top-signoff-5's layout, timed with the new views, every timing group of
-sign-off passed (top-views-2: setup +0.114 ns, hold +0.036 ns) and flat
-timing agreed with the views on clk_core within 0.046 ns in both modes at
-both corners (flat-7); it still fails on one crossing into clk_reg, where
-the views are 1.49 ns the pessimistic side (below). The same commits give a
-diode to each gate that global-route repair puts on a partition's output,
-for the strict antenna check's six hold buffers, and derate Metal2 and
-Metal4 less at the top's global route. A new top on them has not yet been
-signed off: the release run release-2 (a clean clone of 22dce6c) stopped
-twice at global route with overflow (535, then 106 tracks, after the
-repair's second round); its third attempt, release-3, in the same clone
-from global route at 5a10fd2, routed with no overflow (setup -0.06 ns
-against the stage's margin of -0.20) and no router marker, and was in its
-route ECO stages when this was written ([runs/closure.rst](runs/closure.rst)).
+pins to clk_core's registers (proved by `make prove-scan-out`). The same
+commits give a diode to each gate that repair puts on a partition's output,
+each diode naming its gate so that no later stage adds a second (368631e),
+and derate Metal2 and Metal4 less at the top's global route. On them:
+
+- The partition gave SIGNOFF PASS again from clean clones of 22dce6c and
+  368631e (part-signoff-10 and part-signoff-11, the figures of 1.0).
+- A top built on the new views was routed at 5a10fd2 (release-3, no
+  overflow, no router marker) and took the route ECO of 368631e
+  (eco-trial-1: setup -0.100 to +0.059 ns, 8 nets routed again). Sign-off
+  on that layout (top-signoff-6) passed every check of the layout and its
+  timing, drc, lvs, antenna, slack (setup +0.059 ns, hold +0.031 ns) and
+  clocks among them, and failed only the record, whose rows in
+  `runs/signoff.csv` are release-1's, made before the false path added an
+  exception. That layout mixes the stages of three commits and a scratch
+  step, so it is a trial, **not a sign-off of the top**, and its figures
+  were not recorded. Flat timing on it (flat-8) agrees with the views on
+  clk_core within 0.016 ns and misses only the crossing into clk_reg,
+  where the views are 1.49 ns the pessimistic side (below).
+- The release run from a clean clone of 368631e (release-4) met global
+  route's margin with no overflow (setup -0.04 ns against -0.20), but its
+  detailed route converged slowly, with 263 markers after 12 iterations in
+  2.5 hours, most of them in the register file by the notch's inner corner
+  and in the spine east of `u_part2`; it was still routing when this was
+  written ([runs/closure.rst](runs/closure.rst)).
+
 So the top's latest SIGNOFF PASS is still top-signoff-5 (commit ba072a9),
-on a layout built with the views of 1.0.
+on a layout built with the views of 1.0, and the top is not signed off at
+the current flow.
 
 ![Placed chlorite_btp](runs/chlorite_btp_place.png)
 
@@ -107,8 +119,8 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.173 ns, hold +0.067 ns; top at sign-off: setup +0.027 ns, hold +0.036 ns at 1.0, setup +0.121 ns, hold +0.036 ns after the route ECO; the same layout on the new views: setup +0.114 ns, hold +0.036 ns; flat timing on it: clk_core setup +0.162 ns (views +0.116), hold equal to the views | part-signoff-10 (release-2), 22dce6c; top-signoff-4 (release-1), f7ea483; top-signoff-5, ba072a9; top-views-2 and flat-7, 94dfd03 | partition closed; top met at sign-off; flat timing open on clk_reg |
-| Register-port clock | 20 ns | top at sign-off's extraction: setup +3.729 ns (the crossing from a partition's scan_out, under its max delay), hold +0.074 ns (fast); flat timing +5.220 ns | top-views-2 and flat-7, 94dfd03 | closed |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.173 ns, hold +0.067 ns; top at sign-off: setup +0.027 ns, hold +0.036 ns at 1.0, setup +0.121 ns, hold +0.036 ns after the route ECO; the same layout on the new views: setup +0.114 ns, hold +0.036 ns; a top built on the new views (trial): setup +0.059 ns, hold +0.031 ns, flat timing clk_core setup +0.059 ns (views +0.059), hold within 0.007 ns of the views | part-signoff-11 (release-4), 368631e; top-signoff-4 (release-1), f7ea483; top-signoff-5, ba072a9; top-views-2, 94dfd03; top-signoff-6 and flat-8 (eco-trial-1's layout), 368631e | partition closed; top met at sign-off; flat timing open on clk_reg |
+| Register-port clock | 20 ns | top at sign-off's extraction: setup +3.701 ns (the crossing from a partition's scan_out, under its max delay), hold +0.086 ns (fast); flat timing +5.191 ns | top-signoff-6 and flat-8 (eco-trial-1's layout), 368631e | closed on a trial layout |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
 | Full-rate grid (`grid_rate`) | at most 66,560 | 66,048 | CI bench, df6e027 | closed |
@@ -127,7 +139,7 @@ named run where sign-off does not measure the target.
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (also from the clean clone of 22dce6c); top at 1.0 FAIL on one clock pin (158.35 ps against 150 at the typical corner), every other check passed; top after the route ECO: SIGNOFF PASS; a top built on the new views: not signed off yet (release-2 stopped at global route twice, release-3 unfinished when this was written) | part-signoff-9 and top-signoff-4 (release-1), f7ea483; top-signoff-5, ba072a9 (not from a clean checkout); part-signoff-10 (release-2), 22dce6c | partition closed; top open at the current flow |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (also from the clean clones of 22dce6c and 368631e); top at 1.0 FAIL on one clock pin (158.35 ps against 150 at the typical corner), every other check passed; top after the route ECO: SIGNOFF PASS; a top built on the new views (trial layout of mixed commits): every layout and timing check passed, the record failed (rows predate the new exception); release-4's top still in detailed route | part-signoff-9 and top-signoff-4 (release-1), f7ea483; top-signoff-5, ba072a9 (not from a clean checkout); part-signoff-11 and top-signoff-6, 368631e | partition closed; top open at the current flow |
 
 ## Documents
 
@@ -306,8 +318,12 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   Metal5 against 200. The strict check (`make strict-antenna-chlorite_btp`)
   stands in for it and fails on top-route-10 with 56 markers beyond 1.1
   times the ratio, all on the inputs of six hold delay cells in the spine
-  on `row_data` nets that `u_part2` and `u_part3` drive. The flow has not
-  yet been changed to protect those gates.
+  on `row_data` nets that `u_part2` and `u_part3` drive. From 22dce6c the
+  flow puts a diode beside each gate that repair puts on a partition's
+  output (`flow/tech/block_diodes.tcl`), but the spine leaves free sites
+  only some way off: on eco-trial-1's GDS the strict check still finds one
+  gate, `hold29892/A` on `pwr_data[127]`, at 226.5 on Metal3 to TopMetal2
+  (10 markers beyond 1.1 times, from 56), its diode 53 um away.
 - Flat timing disagrees with the partitions' views on one crossing (pending
   row `project:flat-timing`). From commit 22dce6c the views' input
   constraints are tables over input slew and carry the partition's derates,
@@ -315,19 +331,26 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   has a false path through the partitions' `scan_out` pins to clk_core's
   registers; together they took the clk_core gap from 0.261 ns (views kind)
   to 0.046 ns at most (views pessimistic) on top-signoff-5's layout (flat-7),
-  and hold agrees exactly. The chain's path from `u_part3`'s lockup latch
+  and to 0.016 ns on a top built on the new views (flat-8), with hold within
+  0.007 ns. The chain's path from `u_part3`'s lockup latch
   into the register port's first clk_reg flop is a crossing under
   `set_max_delay -ignore_clock_latency`, which sign-off requires to keep
   its bound: flat timing starts it at the latch, the views at the
   partition's clock pin through an arc that holds the partition's inner
   clock insertion, so the views read it 1.49 ns (slow) and 0.68 ns (fast)
-  below flat timing in the functional mode. The views are the pessimistic
+  below flat timing (flat-7 and flat-8) in the functional mode. The views are the pessimistic
   side there; no arc of `write_timing_model` can leave the insertion out
   and keep it in the same-clock paths.
 - The partition's `views.tcl` holds its own copy of the procedure in
   `flow/tech/slew_views.tcl`, which the hand-off views call: the views'
   hash enters the top's synthesis, so moving it would rebuild the top with
   the same views. The top's hand-off views take about 30 minutes a corner.
+- Release-4's detailed route of the top converged slowly (263 markers after
+  12 iterations), with most markers in two dense windows of the placement:
+  the register file by the notch's inner corner (83% of the window's area
+  in cells, 56 clock buffers of its gated phase clocks) and the spine east
+  of `u_part2` (79%). Global route saw no overflow there; the placement
+  density of those windows is not yet limited by the flow.
 - The top's own wire values (`flow/chlorite_btp/wire_rc_routed.tcl`) are
   fitted to top-route-9's routed layout. They held within 3.2% on
   top-route-10, but a floorplan or bus change of the top needs them
