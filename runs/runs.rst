@@ -117,4 +117,5 @@ release-4          368631e   make signoff   -        -          -         -     
 part-signoff-11    368631e   sign-off       +0.173   0.00       +0.067    -        -   -          closure.rst
 top-route-12       368631e   global route   -0.04    -          +0.08     0        -   -          closure.rst
 top-route-12       368631e   detailed route -        -          -         -        263 -          closure.rst
+place-probe-1      6103586   placement      -        -          -         -        -   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

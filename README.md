@@ -349,8 +349,13 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   12 iterations), with most markers in two dense windows of the placement:
   the register file by the notch's inner corner (83% of the window's area
   in cells, 56 clock buffers of its gated phase clocks) and the spine east
-  of `u_part2` (79%). Global route saw no overflow there; the placement
-  density of those windows is not yet limited by the flow.
+  of `u_part2` (79%). Global route saw no overflow there. The register
+  file's window holds 54% at placement; the tree adds 2,540 um2 of
+  `sg13g2_buf_16` clock buffers there (clk_core's root net and the roots
+  of the register file's gated phase clocks), and it ends at 83%. The
+  flow does not yet size those roots or keep them out of that corner; a
+  placement blockage with a maximum density, tried at placement, left the
+  window empty and is not the fix.
 - The top's own wire values (`flow/chlorite_btp/wire_rc_routed.tcl`) are
   fitted to top-route-9's routed layout. They held within 3.2% on
   top-route-10, but a floorplan or bus change of the top needs them
