@@ -118,4 +118,6 @@ part-signoff-11    368631e   sign-off       +0.173   0.00       +0.067    -     
 top-route-12       368631e   global route   -0.04    -          +0.08     0        -   -          closure.rst
 top-route-12       368631e   detailed route -        -          -         -        263 -          closure.rst
 place-probe-1      6103586   placement      -        -          -         -        -   -          closure.rst
+cts-probe-1        eb14e79   clock tree     -        -          -         -        -   -          closure.rst
+cts-probe-2        eb14e79   clock tree     -        -          -         -        -   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

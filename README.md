@@ -353,9 +353,11 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   file's window holds 54% at placement; the tree adds 2,540 um2 of
   `sg13g2_buf_16` clock buffers there (clk_core's root net and the roots
   of the register file's gated phase clocks), and it ends at 83%. The
-  flow does not yet size those roots or keep them out of that corner; a
-  placement blockage with a maximum density, tried at placement, left the
-  window empty and is not the fix.
+  flow does not yet size those roots; a placement blockage with a maximum
+  density left the window empty (place-probe-1), and a `sg13g2_buf_8` root
+  took 1,100 um2 of clock buffers out of the corner with the clock slew in
+  bounds but put `u_part3`'s flops 0.113 ns after the registers, over the
+  0.10 ns skew budget (cts-probe-2). Neither is in the flow.
 - The top's own wire values (`flow/chlorite_btp/wire_rc_routed.tcl`) are
   fitted to top-route-9's routed layout. They held within 3.2% on
   top-route-10, but a floorplan or bus change of the top needs them
