@@ -116,7 +116,7 @@ flat-8             368631e   flat timing    +0.059   -          +0.038    -     
 release-4          368631e   make signoff   -        -          -         -        -   see record closure.rst
 part-signoff-11    368631e   sign-off       +0.173   0.00       +0.067    -        -   -          closure.rst
 top-route-12       368631e   global route   -0.04    -          +0.08     0        -   -          closure.rst
-top-route-12       368631e   detailed route -        -          -         -        263 -          closure.rst
+top-route-12       368631e   detailed route -        -          -         -        237 -          closure.rst
 place-probe-1      6103586   placement      -        -          -         -        -   -          closure.rst
 cts-probe-1        eb14e79   clock tree     -        -          -         -        -   -          closure.rst
 cts-probe-2        eb14e79   clock tree     -        -          -         -        -   -          closure.rst
