@@ -78,9 +78,9 @@ and derate Metal2 and Metal4 less at the top's global route. On them:
 - The release run from a clean clone of 368631e (release-4) met global
   route's margin with no overflow (setup -0.04 ns against -0.20), but its
   detailed route did not converge: 123 markers after 16 iterations, 237
-  after the 17th, 3.7 hours in, most of them in the register file by the notch's inner corner
-  and in the spine east of `u_part2`; it was still routing when this was
-  written ([runs/closure.rst](runs/closure.rst)).
+  after the 17th, 3.7 hours in, most of them in the register file by the
+  notch's inner corner and in the spine east of `u_part2`; it was still
+  routing when this was written ([runs/closure.rst](runs/closure.rst)).
 
 So the top's latest SIGNOFF PASS is still top-signoff-5 (commit ba072a9),
 on a layout built with the views of 1.0, and the top is not signed off at
@@ -345,10 +345,10 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   `flow/tech/slew_views.tcl`, which the hand-off views call: the views'
   hash enters the top's synthesis, so moving it would rebuild the top with
   the same views. The top's hand-off views take about 30 minutes a corner.
-- Release-4's detailed route of the top did not converge (123 markers after
-  16 iterations, 237 after the 17th), with most markers in two dense windows of the placement:
-  the register file by the notch's inner corner (83% of the window's area
-  in cells, 56 clock buffers of its gated phase clocks) and the spine east
+- Release-4's detailed route of the top did not converge (123 markers
+  after 16 iterations, 237 after the 17th), with most markers in two dense
+  windows of the placement: the register file by the notch's inner corner
+  (83% of the window's area in cells, 56 of them clock buffers) and the spine east
   of `u_part2` (79%). Global route saw no overflow there. The register
   file's window holds 54% at placement; the tree adds 2,540 um2 of
   `sg13g2_buf_16` clock buffers there (clk_core's root net and the roots
