@@ -123,6 +123,15 @@ sign-off (top-signoff-4). A next block with long parallel buses needs its
 own values in the same way: route it once, run the correlation script on
 the routed database, and point ``LEVEL_WIRE_RC`` at the file it writes.
 
+On release-5c's routed top (top-route-15, commit 0d98c16), after the
+floorplan and flow changes of issue 8, ``make rc-correlation-chlorite_btp``
+found Metal5 off by +6.3% in capacitance on 5.26% of the wire, every other
+layer within 2.0% (runs/closure.rst, release-5c sign-off after landing).
+From commit 59048be ``flow/chlorite_btp/wire_rc_routed.tcl`` is that
+extraction as the script wrote it (Metal5 0.1563 fF/um, from 0.1661;
+Metal2 to Metal4 1 to 2% higher), and the top rebuilds from synthesis with
+it. Its own correlation on the next routed top is in runs/runs.rst.
+
 Setup margin of each stage
 --------------------------
 
@@ -150,3 +159,13 @@ top's figures up to global route rest on the partition's timing views, so
 they are estimates for paths that enter a partition. The top's route ECO
 stages (from commit ba072a9) add setup repair on the extracted routed wires
 after detailed routing.
+
+The flow's final report reads its nominal extraction once for every corner,
+so its slow-corner slack has no capacitance scaling: on release-5c's top it
+read +0.082 ns where sign-off read -0.338 ns (top-signoff-7). From this
+issue's margin change on, ``scripts/stage_margins.py`` times the
+detailed-route stage itself, on ``6_final.odb`` and ``6_final.spef`` with the
+slow corner alone loaded and the capacitance unit scaled by 1.12, as
+sign-off reads it. On release-5c's top it gave -0.338 ns (MISSED, the same
+path as sign-off's, run margin-probe-1 in runs/runs.rst). The table above
+keeps release-1's figures from the flow's final report.

@@ -26,9 +26,16 @@ STAGES = {
                    "report": "4_cts_final.rpt"},
     "global route": {"result": "5_1_grt.odb", "log": "5_1_grt.log", "metrics": ("5_1_grt.json", "globalroute"),
                      "report": "5_global_route.rpt"},
-    "detailed route": {"result": "6_final.odb", "metrics": ("6_report.json", "finish"),
-                       "report": "6_finish.rpt", "extracted": "6_report.log"},
+    "detailed route": {"result": "6_final.odb", "extracted": "6_report.log", "spef": "6_final.spef"},
 }
+
+# Capacitance scale of the slow corner's extraction, as sign-off reads it
+# (flow/tech/rc_corners.tcl). The flow's final report reads its nominal
+# extraction once for every corner: on release-5c's top it gave +0.082 ns
+# where sign-off gave -0.338 ns (top-signoff-7). The detailed-route figure is
+# therefore timed here on the final database and its extraction, with the
+# slow corner alone loaded and its capacitance unit scaled.
+SLOW_C_SCALE = 1.12
 
 SLACK_LINE = re.compile(r"^worst slack max (\S+)\s*$")
 
@@ -245,6 +252,94 @@ def estimated_slack(block, stage, where, results, logs, sdc, scratch, dont_use):
                                      f"{worst['depth']} cells deep, paths in {relative(paths)}")
 
 
+def slow_libraries(log):
+    """The slow corner's Liberty files, from the lines that the flow logged."""
+    libraries = []
+    with open(log, errors="replace") as handle:
+        for line in handle:
+            match = re.match(r"^read_liberty\s+(?:-corner\s+(\S+)\s+)?(\S+)\s*$", line)
+            if match and match.group(1) in (None, "slow"):
+                libraries.append(match.group(2))
+    return libraries
+
+
+def extracted_slack(block, stage, where, results, logs, sdc, scratch):
+    """Worst setup slack of the final database on its extraction, at the slow corner as sign-off scales it."""
+    database = os.path.join(results, where["result"])
+    spef = os.path.join(results, where["spef"])
+    log = os.path.join(logs, where["extracted"])
+    for path in (database, log, sdc):
+        if not os.path.exists(path):
+            return None, None, f"{relative(path)} is not there"
+    with open(log, errors="replace") as handle:
+        text = handle.read()
+    if "Falling back to global route-based estimates" in text or not re.search(r"\[INFO RCX-\d+\]", text):
+        return None, None, f"{relative(log)} shows no extraction"
+    if not os.path.exists(spef):
+        return None, None, f"{relative(spef)} is not there"
+    libraries = slow_libraries(log)
+    if not libraries:
+        return None, None, f"{relative(log)} names no slow-corner Liberty file"
+
+    # The extraction with its capacitance unit scaled to the slow corner's
+    os.makedirs(scratch, exist_ok=True)
+    scaled = os.path.join(scratch, "slow.spef")
+    with open(spef, errors="replace") as source, open(scaled, "w") as target:
+        units = 0
+        for line in source:
+            if line.strip() == "*C_UNIT 1 PF":
+                line = f"*C_UNIT {SLOW_C_SCALE} PF\n"
+                units += 1
+            target.write(line)
+    if units != 1:
+        return None, None, f"{relative(spef)} has {units} '*C_UNIT 1 PF' lines, not one"
+
+    name = stage.replace(" ", "_")
+    paths = os.path.join(scratch, f"{name}_paths.txt")
+    script = os.path.join(scratch, f"{name}.tcl")
+    with open(script, "w") as handle:
+        handle.write(f"# Extracted {stage} slack of {block} at the slow corner, written by scripts/stage_margins.py\n")
+        for library in libraries:
+            handle.write(f"read_liberty {library}\n")
+        handle.write(f"read_db {database}\n")
+        # The constraints take their port budgets from the built tree, as the flow's do after it
+        handle.write("set ::clock_tree_built 1\n")
+        handle.write(f"read_sdc {sdc}\n")
+        handle.write("set_propagated_clock [all_clocks]\n")
+        handle.write(f"read_spef {scaled}\n")
+        handle.write("report_worst_slack -max -digits 3\n")
+        handle.write(f"report_checks -path_delay max -group_path_count 1 -format full -digits 3 > {paths}\n")
+    say(f"{stage}: timing {relative(database)} on {relative(spef)} with its capacitance scaled by {SLOW_C_SCALE}, "
+        f"{len(libraries)} slow Liberty files and {relative(sdc)}, in {relative(scratch)}")
+    try:
+        run = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", script],
+                             capture_output=True, text=True, timeout=1800,
+                             env=dict(os.environ, TMPDIR="/tmp"))
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return None, None, f"openroad did not run: {error}"
+    session = os.path.join(scratch, f"{name}.log")
+    with open(session, "w") as handle:
+        handle.write(run.stdout + run.stderr)
+    os.remove(scaled)
+    found = [SLACK_LINE.match(line) for line in run.stdout.splitlines()]
+    found = [match.group(1) for match in found if match]
+    if run.returncode != 0 or len(found) != 1:
+        return None, None, (f"openroad exited with {run.returncode} and printed {len(found)} of 1 slack "
+                            f"lines; see {relative(session)}")
+    if not os.path.exists(paths):
+        return None, None, f"{relative(paths)} was not written; see {relative(session)}"
+    groups = worst_paths(paths)
+    if not groups:
+        return None, None, f"{relative(paths)} holds no path that reads"
+    for path in groups:
+        say(f"{stage}:   group {path['group']}: {path['slack']:+.3f} ns, {path['start']} to {path['end']}, "
+            f"{path['depth']} cells deep")
+    worst = min(groups, key=lambda path: path["slack"])
+    return figure(found[0]), spef, (f"{relative(database)} on {relative(spef)} at the slow corner's capacitance "
+                                    f"(x{SLOW_C_SCALE}), worst path in group {worst['group']} from {worst['start']} "
+                                    f"to {worst['end']}, paths in {relative(paths)}")
+
+
 def stage_slack(stage, where, logs, reports):
     """The stage's figure, from the project's repair lines, else ORFS's metric or report."""
     if "log" in where:
@@ -253,14 +348,6 @@ def stage_slack(stage, where, logs, reports):
             text = last_slack_line(path)
             if text is not None:
                 return figure(text), path, f"{relative(path)}, after the project's repair"
-    if "extracted" in where:
-        path = os.path.join(logs, where["extracted"])
-        if not os.path.exists(path):
-            return None, None, f"{relative(path)} is not there"
-        with open(path, errors="replace") as handle:
-            text = handle.read()
-        if "Falling back to global route-based estimates" in text or not re.search(r"\[INFO RCX-\d+\]", text):
-            return None, None, f"{relative(path)} shows no extraction"
     name, prefix = where["metrics"]
     path = os.path.join(logs, name)
     if os.path.exists(path):
@@ -314,6 +401,9 @@ def main():
                                                   os.path.join(out, stage.replace(" ", "_")), dont_use)
         elif not os.path.exists(result):
             found, path, source = None, None, f"{relative(result)} is not there; the stage was not run or did not finish"
+        elif "spef" in where:
+            found, path, source = extracted_slack(block, stage, where, results, logs, sdc,
+                                                  os.path.join(out, stage.replace(" ", "_")))
         else:
             found, path, source = stage_slack(stage, where, logs, reports)
 

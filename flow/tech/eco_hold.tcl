@@ -24,6 +24,7 @@ if { ![info exists ::env(ECO_ODB)] || ![file exists $::env(ECO_ODB)] } {
 }
 set margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03 }]
 set delay_master sg13g2_dlygate4sd1_1
+set macro_buffer sg13g2_buf_2
 
 # Delay of one delay cell at each corner, on a short wire, from the kit's Liberty
 set fast_delay 0.146
@@ -122,6 +123,7 @@ if { $phase eq "edit" } {
   # Put the delay cells in front of each load pin, beside its instance
   set touched {}
   set added 0
+  set buffered 0
   dict for {name count} $plan {
     set pin [get_pins $name]
     set iterm [sta::sta_to_db_pin $pin]
@@ -129,8 +131,13 @@ if { $phase eq "edit" } {
       error "eco_hold: no pin $name in the database"
     }
     dict set touched [[$iterm getNet] getName] 1
-    lassign [[$iterm getInst] getLocation] x y
-    set location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    # At the pin itself: an SRAM's origin lies up to its width from the pin.
+    # In top-signoff-7 a delay cell legalized near u_ram1_low's origin drove
+    # A_DIN[34] at 0.696 ns of slew against the macro's 0.595.
+    set box [$iterm getBBox]
+    set location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+      [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+    set on_macro [[[$iterm getInst] getMaster] isBlock]
     # Each delay cell goes in front of the load pin itself, so that a second
     # one lands between the first and the pin. insert_buffer may add a number
     # to the names that it is given, so the chain is not followed by name:
@@ -146,8 +153,20 @@ if { $phase eq "edit" } {
       }
       dict set touched [[[sta::sta_to_db_pin $pin] getNet] getName] 1
     }
+    # A macro's input gets a buffer between the last delay cell and the pin,
+    # since the delay cell's weak output is slow on an SRAM pin's limit.
+    if { $on_macro } {
+      incr buffered
+      set before [llength [$block getInsts]]
+      insert_buffer -load_pins $pin -buffer_cell $macro_buffer -buffer_name eco_hold_delay_buf_$buffered \
+        -net_name eco_hold_buf_net_$buffered -location $location
+      if { [llength [$block getInsts]] != $before + 1 } {
+        error "eco_hold: no buffer inserted in front of $name"
+      }
+      dict set touched [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+    }
   }
-  puts "eco_hold: $added delay cells on [dict size $plan] endpoints"
+  puts "eco_hold: $added delay cells on [dict size $plan] endpoints, $buffered buffers in front of macro pins"
 
   # Diodes beside delay cells that now stand on macro outputs (flow/tech/block_diodes.tcl)
   source [file dirname $::eco_script]/block_diodes.tcl
@@ -200,7 +219,8 @@ puts [format "eco_hold: %d router markers after the ECO; hold %.3f ns before, %.
 # and a rule of no loss at all threw that away. The ECO is kept where setup
 # loses at most setup_tolerance against the lower of zero and its value before.
 set setup_tolerance 0.02
-if { $markers == 0 && $hold_after > $hold_before && $setup_after >= min(0.0, $setup_before) - $setup_tolerance } {
+if { $markers == 0 && $hold_after > $hold_before && $setup_after >= min(0.0, $setup_before) - $setup_tolerance
+     && [eco_limits_kept $before $after] } {
   file copy -force $::env(ECO_ODB) [file rootname $::env(ECO_ODB)]_pre_hold_eco.odb
   file copy -force $edited $::env(ECO_ODB)
   puts "eco_hold: wrote $::env(ECO_ODB), the original kept as [file rootname $::env(ECO_ODB)]_pre_hold_eco.odb"

@@ -76,9 +76,28 @@ proc eco_mode_slacks { label } {
   dict for {key value} $slacks {
     dict set slacks $key [sta::time_sta_ui $value]
   }
-  puts [format "%s: %s: setup %.3f ns (func), %.3f (shift); hold %.3f ns (func), %.3f (shift)" $::eco_name $label \
-    [dict get $slacks func_setup] [dict get $slacks shift_setup] [dict get $slacks func_hold] [dict get $slacks shift_hold]]
+  # Pins over their slew or capacitance limit in the functional mode, at
+  # every loaded corner: an ECO may not add one. In top-signoff-7 a hold
+  # delay cell left an SRAM data pin at 0.696 ns against 0.595.
+  dict set slacks slew [sta::max_slew_violation_count]
+  dict set slacks cap [sta::max_capacitance_violation_count]
+  puts [format "%s: %s: setup %.3f ns (func), %.3f (shift); hold %.3f ns (func), %.3f (shift); %d pins over their slew limit, %d over their capacitance limit" \
+    $::eco_name $label [dict get $slacks func_setup] [dict get $slacks shift_setup] [dict get $slacks func_hold] \
+    [dict get $slacks shift_hold] [dict get $slacks slew] [dict get $slacks cap]]
   return $slacks
+}
+
+# True when the slacks after an ECO have no more slew or capacitance misses than before
+proc eco_limits_kept { before after } {
+  set kept 1
+  foreach key {slew cap} {
+    if { [dict get $after $key] > [dict get $before $key] } {
+      puts [format "%s: %d pins over their %s limit after the ECO, %d before" $::eco_name \
+        [dict get $after $key] [expr { $key eq "cap" ? "capacitance" : "slew" }] [dict get $before $key]]
+      set kept 0
+    }
+  }
+  return $kept
 }
 
 # Start the next phase of a script in a session of its own

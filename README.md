@@ -415,9 +415,11 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   empty the spine (place-probe-2), and a placement blockage with a
   maximum density empties the window outright (place-probe-1).
 - The top's own wire values (`flow/chlorite_btp/wire_rc_routed.tcl`) are
-  fitted to top-route-9's routed layout. They held within 3.2% on
-  top-route-10, but a floorplan or bus change of the top needs them
-  regenerated from the new routed layout (`scripts/rc_correlation.tcl`).
+  fitted to one routed layout at a time: top-route-9's held within 3.2% on
+  top-route-10, but Metal5 was +6.3% off on release-5c's layout, and from
+  59048be they are release-5c's extraction. A floorplan or bus change of
+  the top needs them regenerated from the new routed layout
+  (`scripts/rc_correlation.tcl`).
 - The placer put the result FIFO at the arm's east end, about 650 um west
   of the `res_` pins, where the plan puts it at the notch's inner corner
   (the register port and register file do sit there). No region holds it,
