@@ -34,14 +34,98 @@ set phase [expr { [info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "plan" }]
 set slacks_file $::env(RESULTS_DIR)/5_4_setup_eco_before.tcl
 set edited $::env(RESULTS_DIR)/5_4_setup_eco.odb
 set markers_file $::env(RESULTS_DIR)/5_4_setup_eco_markers.tcl
+# The edit session writes no database where the repair changed nothing or
+# its cells found no legal place; the check then has nothing to time.
+if { $phase eq "check" && ![file exists $edited] } {
+  foreach corner $::env(CORNERS) { file delete $::env(RESULTS_DIR)/eco_setup_before.spef.$corner }
+  puts "eco_setup: WARNING no edited database to check, database left as it is"
+  exit
+}
 load_design [file tail [expr { $phase eq "check" ? $edited : $::env(ECO_ODB) }]] 5_route.sdc
 set ::clock_tree_built 1
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 source [file dirname $::eco_script]/eco_timing.tcl
 set ::eco_name eco_setup
 
+# Free spans of the rows: each row segment's extent and its placed cells, by the row's y
+proc eco_row_spans { block } {
+  set ::eco_segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::eco_segments [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set ::eco_cells [dict create]
+  set ::eco_cell_row [dict create]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend ::eco_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    dict set ::eco_cell_row [$inst getName] [$box yMin]
+  }
+}
+
+# Slide each cell that the repair sized up within the free span of its row,
+# or give it its old master back; returns the count of those given back
+proc eco_fit_resized { block masters } {
+  set misfits 0
+  set db [ord::get_db]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName] } {
+      continue
+    }
+    if { ![dict exists $::eco_cell_row $name] } {
+      continue
+    }
+    set y [dict get $::eco_cell_row $name]
+    lassign [$inst getLocation] x0 location_y
+    set width [[$inst getMaster] getWidth]
+    set left -1
+    set right -1
+    foreach segment [dict get $::eco_segments $y] {
+      lassign $segment sx0 sx1
+      if { $x0 >= $sx0 && $x0 < $sx1 } {
+        set left $sx0
+        set right $sx1
+      }
+    }
+    if { $left < 0 } {
+      error "eco_setup: $name stands on no row at y $y"
+    }
+    set others {}
+    foreach cell [dict get $::eco_cells $y] {
+      lassign $cell cx0 cx1 cname
+      if { $cname eq $name } {
+        continue
+      }
+      lappend others $cell
+      if { $cx1 <= $x0 && $cx1 > $left } {
+        set left $cx1
+      }
+      if { $cx0 >= $x0 && $cx0 < $right } {
+        set right $cx0
+      }
+    }
+    if { $right - $left >= $width } {
+      set x [expr { min(max($x0, $left), $right - $width) }]
+      $inst setLocation $x $location_y
+      lappend others [list $x [expr { $x + $width }] $name]
+      dict set ::eco_cells $y $others
+    } else {
+      replace_cell $name [dict get $masters $name]
+      set_dont_touch [get_cells $name]
+      incr misfits
+    }
+  }
+  return $misfits
+}
+
 if { $phase eq "plan" } {
+  file delete $edited
   eco_read_corner_parasitics before 1
   set before [eco_mode_slacks before]
   set channel [open $slacks_file w]
@@ -72,7 +156,30 @@ if { $phase eq "edit" } {
   # Take out the fill and repair setup on the extracted wires
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $margin -skip_buffer_removal -verbose
+  # Sizing only: the wires stay as extracted, so the parasitics that the
+  # repair reads stay true. A pin swap moves a net to another pin, whose
+  # extracted network then has no node: in run top-route-15 the repair
+  # read +0.023 ns after one resize and five swaps, and the rerouted
+  # layout timed -0.750 against -0.338 before. New buffers and clones
+  # have no extracted wire either.
+  #
+  # A wider cell must also fit where it stands. Legalized with every other
+  # cell locked, one resized cell of the spine moved 88.3 um in run
+  # eco-probe-1 and its input net grew to 78 fF (-0.585 ns once routed);
+  # with its neighbours free to move, one of them found no place within
+  # 50 um (eco-probe-2). So each resized cell is slid within the free span
+  # of its row between its neighbours; where the span is too short it gets
+  # its old master back and is kept from the next round of repair.
+  eco_row_spans $block
+  for { set round 1 } { $round <= 6 } { incr round } {
+    repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+      -skip_buffering -verbose
+    set misfits [eco_fit_resized $block $masters]
+    puts "eco_setup: round $round: $misfits resized cells had no room and were given their old master back"
+    if { $misfits == 0 } {
+      break
+    }
+  }
   if { [info procs keep_port_drives] ne "" } {
     keep_port_drives
   }
@@ -122,9 +229,10 @@ if { $phase eq "edit" } {
   }
   puts "eco_setup: [llength $diodes] diodes beside gates on macro outputs"
 
-  # Legalize the changed cells only, with every other cell locked
-  # The whole die is searched, as at global route, since a new buffer may
-  # land over an SRAM, far from a row.
+  # Legalize the changed cells, every other cell locked
+  # The resized cells already stand in free spans of their rows, so the
+  # legalizer only checks them, within a bound that keeps each near its
+  # nets.
   set locked {}
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]] } {
@@ -132,9 +240,16 @@ if { $phase eq "edit" } {
       lappend locked $inst
     }
   }
-  detailed_placement -max_displacement {7000 1100}
+  set legal [catch { detailed_placement -max_displacement {20 16} } message]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  if { $legal != 0 } {
+    puts "eco_setup: WARNING the changed cells found no legal place within 20 um: $message"
+    set channel [open $markers_file w]
+    puts $channel [list set markers -1]
+    close $channel
+    exit
   }
   check_placement -verbose
   global_connect
@@ -155,7 +270,7 @@ foreach corner $::env(CORNERS) { file delete $::env(RESULTS_DIR)/eco_setup_befor
 source $slacks_file
 source $markers_file
 if { $markers < 0 } {
-  puts "eco_setup: WARNING the repair changed nothing, database left as it is"
+  puts "eco_setup: WARNING the repair changed nothing or its cells found no legal place, database left as it is"
   exit
 }
 eco_read_corner_parasitics after
@@ -166,7 +281,8 @@ set setup_after [expr { min([dict get $after func_setup], [dict get $after shift
 set setup_before [expr { min([dict get $before func_setup], [dict get $before shift_setup]) }]
 puts [format "eco_setup: %d router markers after the ECO; setup %.3f ns before, %.3f after; hold %.3f before, %.3f after" \
   $markers $setup_before $setup_after $hold_before $hold_after]
-if { $markers == 0 && $setup_after > $setup_before && $hold_after >= min(0.0, $hold_before) - $hold_loss } {
+if { $markers == 0 && $setup_after > $setup_before && $hold_after >= min(0.0, $hold_before) - $hold_loss
+     && [eco_limits_kept $before $after] } {
   file copy -force $::env(ECO_ODB) [file rootname $::env(ECO_ODB)]_pre_setup_eco.odb
   file copy -force $edited $::env(ECO_ODB)
   puts "eco_setup: wrote $::env(ECO_ODB), the original kept as [file rootname $::env(ECO_ODB)]_pre_setup_eco.odb"
