@@ -136,4 +136,8 @@ release-5c         0d98c16   make signoff   -        -          -         -     
 top-route-15       0d98c16   detailed route -        -          -         -        0   -          closure.rst
 top-signoff-7      0d98c16   sign-off       -0.338   -0.68      +0.030    -        -   -          closure.rst
 flat-9             0d98c16   flat timing    -0.338   -          +0.030    -        -   -          closure.rst
+eco-probe-1        work tree route ECO      -0.585   -          -0.016    -        0   -          closure.rst
+eco-probe-1        1cb5d92   route ECO      -0.338   -          +0.023    -        0   -          closure.rst
+margin-probe-1     1cb5d92   detailed route -0.338   -          -         -        -   -          closure.rst
+eco-probe-2        work tree route ECO      +0.068   -          -0.016    -        0   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================
