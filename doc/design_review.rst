@@ -213,6 +213,21 @@ Each row names the run or test that shows the fix holding.
      - The global route stage's second repair round was not timed after its own legalization, which moved a gate of ``u_track.u_angle`` 166 um and left the stage at -0.763 ns where the round had repaired to -0.090 ns (cts-probe-3's global route).
      - The repair rounds repeat, up to four, each timed after its legalization and global route, until the stage's margin (-0.20 ns) and hold are met (``flow/chlorite_btp/route.tcl``, commit f777137).
      - grt-probe-1 and release-5: -0.231, -0.805, then -0.043 ns after the third round, -0.08 ns at the end of the stage; release-5b: -0.081 ns after the first legalization, no second round
+   * - C17
+     - high
+     - The route's setup ECO read -0.338 ns repaired to +0.023 ns with pin swaps whose moved nets had no extracted wire, and the rerouted layout timed -0.750 ns (top-route-15); sized alone with every other cell locked, one resized cell was legalized 88.3 um away and the layout timed -0.585 ns (eco-probe-1). The top's sign-off failed setup by 0.338 ns (top-signoff-7).
+     - The setup ECO only sizes cells, slides each resized cell within the free span of its row or gives it back its old master, and keeps the layout only with no new slew or capacitance miss (``flow/tech/eco_setup.tcl``, commit 291e6d7).
+     - eco-probe-2 on release-5c's routed layout: -0.338 to +0.068 ns once rerouted, 0 markers, no cell displaced; hold +0.024 ns after the hold ECO
+   * - C18
+     - medium
+     - The hold ECO put a delay cell at an SRAM's origin, far from its pin, and ``u_ram1_low`` ``A_DIN[34]`` reached 0.696 ns of slew against the macro's 0.595 (top-signoff-7).
+     - Delay cells stand at the load pin, a macro input gets a buffer after them, and the ECO is kept only with no more slew or capacitance misses than before (``flow/tech/eco_hold.tcl``, ``flow/tech/eco_timing.tcl``, commit 1cb5d92).
+     - eco-probe-1 on release-5c's routed layout: the pin at 0.05 ns of slew at the slow corner, hold -0.015 to +0.023 ns, 0 pins over their slew limit
+   * - C19
+     - medium
+     - The stage-margin check took the detailed-route figure from the flow's final report, which reads the nominal extraction for every corner: +0.082 ns on release-5c's top where sign-off read -0.338 ns, so the check passed a stage that missed its margin.
+     - The check times the final database on its extraction with the slow corner's capacitance scale, one corner loaded, as sign-off does (``scripts/stage_margins.py``, commit 1cb5d92).
+     - margin-probe-1 on release-5c's flow folder: detailed route -0.338 ns, MISSED, on sign-off's worst path; ``make margins-bad`` still fails with its expected verdicts
 
 Two cases stay open, with a record each in ``runs/closure.rst`` and a row in
 ``signoff/pending``: flat timing agrees with the views on clk_core (within
