@@ -236,4 +236,6 @@ setup slack than the views, which hold the partition's inner clock
 insertion (the views are the pessimistic side), and the strict antenna check finds
 one spine gate that a partition drives at 226.5 against 200 (eco-trial-1's
 GDS; 1.1 times is 220), which sign-off's check does not see (a ``tool:``
-row).
+row). In release-6 (291e6d7), whose top gave SIGNOFF PASS (top-signoff-9),
+the crossing is again 1.491 ns apart (flat-10), and the strict check finds
+84 markers, the worst 292.8 by the spine's west edge.

@@ -140,4 +140,13 @@ eco-probe-1        work tree route ECO      -0.585   -          -0.016    -     
 eco-probe-1        1cb5d92   route ECO      -0.338   -          +0.023    -        0   -          closure.rst
 margin-probe-1     1cb5d92   detailed route -0.338   -          -         -        -   -          closure.rst
 eco-probe-2        work tree route ECO      +0.068   -          -0.016    -        0   -          closure.rst
+release-6          291e6d7   make signoff   -        -          -         -        -   see record closure.rst
+part-signoff-13    59048be   sign-off       +0.173   0.00       +0.067    -        -   355,628    closure.rst
+top-route-16       59048be   global route   -0.04    -0.06      +0.00     0        -   6,875,978  closure.rst
+top-route-16       59048be   detailed route -        -          -         -        0   -          closure.rst
+top-route-16       291e6d7   route ECO      +0.113   0.00       +0.051    -        0   6,913,714  closure.rst
+top-signoff-8      291e6d7   sign-off       +0.113   0.00       +0.051    -        -   1,051,870  closure.rst
+flat-10            291e6d7   flat timing    +0.113   -          +0.051    -        -   -          closure.rst
+top-signoff-9      e707b9d   sign-off       +0.113   0.00       +0.051    -        -   1,051,870  closure.rst
+lock-check-1       e707b9d   sign-off       -        -          -         -        -   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

@@ -8,6 +8,21 @@ source by power iteration, reporting its angle error. It is built in IHP SG13G2
 at 135 MHz as a top level, `chlorite_btp`, with four identical hardened
 covariance partitions, `cov_partition`, and 20 SRAM macros.
 
+**Current state: both levels are signed off at the current flow.** The
+release run release-6 (`make signoff` from a clean clone of 59048be, its
+route ECO stage at 291e6d7; [runs/closure.rst](runs/closure.rst)) gave
+SIGNOFF PASS for `cov_partition` (part-signoff-13: setup +0.173 ns, hold
++0.067 ns) and, once two pending rows that the run found empty were
+removed (e707b9d), SIGNOFF PASS for `chlorite_btp` on the same build
+(top-signoff-9: setup +0.113 ns, hold +0.051 ns, clock-pin slew 97.8 ps at
+the typical corner, IR drop 0.317%, drc, lvs and antenna clean). Both
+levels' rows in `runs/signoff.csv` are from that run. Of the project's 16
+checks, 14 passed; flat timing (the scan chain's crossing into clk_reg,
+where the partition's views are 1.49 ns the pessimistic side) and the
+strict antenna check (84 markers on the top's GDS that sign-off's antenna
+check does not see, a `tool:` row) failed and stay listed in
+`signoff/pending`. The history below leads there.
+
 **Release 1.0 is commit f7ea483 (tag `v1.0`).** Its release run, release-1,
 was `make signoff` from a clean clone of that commit with an empty `build/`
 (2.3 hours, [runs/closure.rst](runs/closure.rst)). At 1.0:
@@ -126,18 +141,38 @@ double-spacing rule, with the router's iterations bounded. On them:
   (+0.030 ns) among them. Of the project's checks, scan flush, pins, stage
   margins, layout measures and the scan_out proof passed; flat timing, the
   strict antenna check (136 markers, 52 beyond 1.1 times) and the top's RC
-  correlation (Metal5 C +6.3%) failed. Each miss is in `signoff/pending`. The setup miss on those paths is the next
-  item: they lie in the spine's densest logic, and one of them was already
-  the worst endpoint at global route in cts-probe-3.
+  correlation (Metal5 C +6.3%) failed. Those misses were listed in `signoff/pending` and are closed below: the
+  paths lie in the spine's densest logic, and one of them was already the
+  worst endpoint at global route in cts-probe-3.
 
-So the top's latest SIGNOFF PASS is still top-signoff-5 (commit ba072a9),
-on a layout built with the views of 1.0, and **the top is not signed off
-at the current flow**. The next step is a release run of the current flow
-from a clean checkout, started at the beginning of a session: about 35
-minutes for the partition, 45 to the top's global route, 45 for its
-detailed route, then the route ECOs, final and an hour of sign-off. Sign-off's antenna check, tried again with signoff
-1.6d on the trial layout, still does not see the gate that the strict
-check finds (antenna-retry-1), so that `tool:` row stays.
+Commits 59048be to 291e6d7 close those misses ([runs/closure.rst](runs/closure.rst),
+design review C17 to C19): the top's own wire values are fitted again on
+release-5c's routed layout (Metal5 C had drifted +6.3%); the setup ECO only
+sizes cells, each slid within the free span of its row, since pin swaps
+left the repair reading nets without their wires and a resized cell
+legalized 88 um away (on release-5c's layout it then took setup from
+-0.338 to +0.068 ns once rerouted, eco-probe-2); the hold ECO puts its
+delay cells at the load pin and a buffer before a macro's input (the
+SRAM pin at 0.05 ns of slew, eco-probe-1), and both ECOs are kept only
+with no new slew or capacitance miss; and the stage-margin check times the
+detailed-route stage on its extraction at the slow corner's capacitance,
+as sign-off does, where the flow's final report had read +0.082 ns against
+sign-off's -0.338. On them:
+
+- Release-6 (`make signoff` from a clean clone of 59048be, pulled to
+  291e6d7 during the top's detailed route, before the ECO stage that the
+  pull changed; no earlier stage's inputs differ from a clean checkout of
+  291e6d7): the partition gave SIGNOFF PASS (part-signoff-13); the top
+  met global route with no overflow (setup -0.04 ns), detailed-routed to
+  0 markers in its 6th pass, and met setup before any ECO (+0.113 ns on
+  the extracted wires), so the setup ECO left it as it was; the hold ECO
+  added one delay cell (hold -0.007 to +0.051 ns). Its sign-off
+  (top-signoff-8) failed only on the two pending rows of top-signoff-7's
+  misses, under which nothing failed; with them removed, top-signoff-9 on
+  the same build gave **SIGNOFF PASS for `chlorite_btp`** (29 checks
+  passed). Stage margins, RC correlation (Metal5 +3.9%), layout measures,
+  scan flush, four-state simulation, pins, squarer spacing and the
+  scan_out proof passed at both levels.
 
 ![Placed chlorite_btp](runs/chlorite_btp_place.png)
 
@@ -161,9 +196,12 @@ figures, are in `signoff/pending`, and the closure runs in
 
 ![Routed chlorite_btp](runs/chlorite_btp_final.png)
 
-The routed top of top-route-10 after the route ECO stages of commit ba072a9
-(top-signoff-5), in the same colours, with the fill cells drawn in grey
-over the rows.
+The routed top of release-6 (top-route-16, after the route ECO stages of
+291e6d7; signed off as top-signoff-9), drawn from its `6_final.odb` by
+`scripts/placement_picture.py` in the same colours, with the fill cells in
+grey over the rows: the register file and register port sit in the strip
+by the notch's inner corner, whose south and west edges carry the `res_`
+and `reg_` pins.
 
 ## Targets and measured results
 
@@ -173,8 +211,8 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.173 ns, hold +0.067 ns; top at sign-off: setup +0.027 ns, hold +0.036 ns at 1.0, setup +0.121 ns, hold +0.036 ns after the route ECO; the same layout on the new views: setup +0.114 ns, hold +0.036 ns; a top built on the new views (trial): setup +0.059 ns, hold +0.031 ns, flat timing clk_core setup +0.059 ns (views +0.059), hold within 0.007 ns of the views | part-signoff-11 (release-4), 368631e, and part-signoff-12 (release-5), 7809778, the same figures; top-signoff-4 (release-1), f7ea483; top-signoff-5, ba072a9; top-views-2, 94dfd03; top-signoff-6 and flat-8 (eco-trial-1's layout), 368631e | partition closed; top met at sign-off; flat timing open on clk_reg |
-| Register-port clock | 20 ns | top at sign-off's extraction: setup +3.701 ns (the crossing from a partition's scan_out, under its max delay), hold +0.086 ns (fast); flat timing +5.191 ns | top-signoff-6 and flat-8 (eco-trial-1's layout), 368631e | closed on a trial layout |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.173 ns, hold +0.067 ns; top: setup +0.113 ns, hold +0.051 ns; flat timing on clk_core equal to the views (setup +0.113 ns, hold +0.231 ns slow and +0.051 ns fast) | part-signoff-13 and top-signoff-9 (release-6), 291e6d7; flat-10 | closed |
+| Register-port clock | 20 ns | top on the views: setup +3.818 ns (the crossing from a partition's scan_out, under its max delay), hold +0.076 ns (fast); flat timing setup +5.309 ns, 1.491 ns kinder than the views | flat-10 (release-6), 291e6d7; top-signoff-9 | met at sign-off; flat timing's tolerance open (views pessimistic) |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
 | Full-rate grid (`grid_rate`) | at most 66,560 | 66,048 | CI bench, df6e027 | closed |
@@ -182,18 +220,18 @@ named run where sign-off does not measure the target.
 | `BEAMS` | 2 to 6 accepted, nearest 19,000 partition cells | 3 (19,879 logic cells) | beams-3, 969274a | closed |
 | Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-9, f7ea483 | closed |
 | Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters; plan corrected in doc/plan.rst) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
-| Block size | about 90,000 placed cells and 20 SRAM macros | 168,435 placed cells: 64,299 in the top's final database (fill not counted) and 4 x 26,034 in the partitions'; 20 macros, 4 at the top and 4 in each partition | top-route-10 and part-route-10 (release-1), f7ea483 | measured on the final databases |
-| Partition utilization | 53% | 53.10% after routing | part-route-10, f7ea483 | closed |
-| Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | top-place-5 (`make measure-chlorite_btp`) | closed at placement |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.109%; top 0.272% | part-signoff-9, top-signoff-4, f7ea483 | closed |
-| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: worst -4.8% (Metal5 C); top, with its own wire values: worst +3.2% (Metal5 C), signal nets C -0.2% | part-route-10 and top-route-10, f7ea483 (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | closed |
-| Setup margin of each stage | table in doc/plan.rst | partition: every stage met, detailed route +0.439 ns; top: synthesis +1.124, floorplan +1.124, placement +0.074, tree +0.050, global route -0.120 (margin -0.20), detailed route +0.059 ns (+0.146 after the route ECO), all met; at the current flow the top's global route gives -0.09 ns (release-5b), within its margin | part-route-10 and top-route-10, f7ea483; top-route-10 ECO, ba072a9 (`make margins-BLOCK`); top-route-14, 931f458 | closed at f7ea483; the current flow's later stages not yet run |
-| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-1, f7ea483, and on the top after the route ECO, ba072a9 | closed |
-| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-1, f7ea483 | closed |
+| Block size | about 90,000 placed cells and 20 SRAM macros | 164,396 placed cells: 60,260 in the top's final database and 4 x 26,034 in the partitions' (fill and decap not counted); 20 macros, 4 at the top and 4 in each partition | top-route-16 and the partition of release-6, 291e6d7 | measured on the final databases |
+| Partition utilization | 53% | 53.10% after routing | release-6 (`make measure-cov_partition`), 291e6d7 | closed |
+| Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | release-6 (`make measure-chlorite_btp` on the routed top), 291e6d7 | closed |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.109%; top 0.317% (VDD), 0.205% (VSS) | part-signoff-13 and top-signoff-9 (release-6), 291e6d7 | closed |
+| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: worst -4.8% (Metal5 C), signal nets C -0.5%; top, with its own wire values fitted on release-5c: worst +3.9% (Metal5 C), signal nets C +0.6% | release-6, 291e6d7 (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | closed |
+| Setup margin of each stage | table in doc/plan.rst | partition: synthesis +1.468, floorplan +1.325, placement +0.609, tree +0.020, global route -0.030 (margin -0.20), detailed route +0.173 ns; top: synthesis +0.996, floorplan +0.996, placement +0.411, tree +0.050, global route -0.040, detailed route +0.113 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-6, 291e6d7 (`make margins-BLOCK`; the partition's rerun at 291e6d7 on the same build) | closed |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-6, 291e6d7 | closed |
+| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-6, 291e6d7 | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (also from the clean clones of 22dce6c and 368631e); top at 1.0 FAIL on one clock pin (158.35 ps against 150 at the typical corner), every other check passed; top after the route ECO: SIGNOFF PASS; a top built on the new views (trial layout of mixed commits): every layout and timing check passed, the record failed (rows predate the new exception); release-4's and release-5's tops did not converge in detailed route; release-5b's top held 7 markers; release-5c's top routed clean (0 markers), and its sign-off (top-signoff-7) failed on setup (-0.338 ns) and one SRAM pin's slew, 27 checks passed | part-signoff-9 and top-signoff-4 (release-1), f7ea483; top-signoff-5, ba072a9 (not from a clean checkout); part-signoff-11 and top-signoff-6, 368631e; part-signoff-12, 7809778; release-5b, 931f458; release-5c and top-signoff-7, 0d98c16 | partition closed; top open at the current flow |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks) once the run's two empty pending rows were removed; the run's first top sign-off failed only on those rows; the project's checks 14 of 16 (flat timing and strict antenna listed) | part-signoff-13, top-signoff-8 and top-signoff-9 (release-6, `make signoff` from a clean clone of 59048be, route ECO stage at 291e6d7, rows removed at e707b9d) | closed; two project checks open |
 
 ## Documents
 
@@ -399,21 +437,32 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   `flow/tech/slew_views.tcl`, which the hand-off views call: the views'
   hash enters the top's synthesis, so moving it would rebuild the top with
   the same views. The top's hand-off views take about 30 minutes a corner.
-- The top's detailed route has not converged at the current flow.
-  Release-4 and release-5 stalled in two dense windows: the register file
-  by the notch's inner corner (83% of the window's area in cells, with
-  2,540 um2 of `sg13g2_buf_16` clock roots) and the spine east of
-  `u_part2` (83%, with 16 tie cells in one 30 x 30 um tile). From
-  7809778 the tree's roots are `sg13g2_buf_8`, and from 931f458 tie cells
-  are shared between neighbouring flops; release-5b's detailed route then
-  fell to 7 markers, all between the register file's gated clock roots,
-  which carry the tree's double-spacing rule, and their neighbours, and
-  held there for five iterations. From 0d98c16 those nets are routed
-  without the rule and the router's iterations are bounded, so that the
-  flow's metal-only ECO of the last markers (`flow/tech/eco_drc.tcl`) and
-  a whole sign-off run follow (release-5c). A lower placement density does not
-  empty the spine (place-probe-2), and a placement blockage with a
-  maximum density empties the window outright (place-probe-1).
+- The top's detailed route converges at the current flow (release-5c: 0
+  markers at the 11th iteration; release-6: at the 6th pass), after four
+  changes for the two dense windows where release-4 and release-5
+  stalled: `sg13g2_buf_8` tree roots (7809778), shared tie cells
+  (931f458), the register file's gated clock nets without the tree's
+  double-spacing rule and a bound on the router's iterations (0d98c16).
+  The spine east of `u_part2` is still the densest logic (70% of a
+  window's area in release-5b), and a lower placement density does not
+  empty it (place-probe-2).
+- The route stage's antenna repair left 2 nets over the ratio in release-6
+  (216.0 against 200 the worst), which sign-off's antenna check passed; the
+  strict check finds 84 markers on that GDS (a `tool:` row).
+- The setup ECO only sizes cells within the free span of their rows; a
+  miss that needs a buffer, or a wider cell where the row is full, is left
+  to the stages before routing. It did not run on release-6, whose routed
+  top met setup before it (+0.113 ns); it was shown on release-5c's layout
+  only (eco-probe-2, -0.338 to +0.068 ns).
+- The flow's own final report (`6_report`) still reads the nominal
+  extraction at every corner, so its slow-corner slack is kinder than
+  sign-off's (+0.082 against -0.338 ns on release-5c); the stage-margin
+  check no longer uses it.
+- The hand-off views of 1.0 (`make handoff`, release-1) predate the
+  current flow. `make handoff` was started on release-6's build after its
+  top sign-off; the top's views take about 30 minutes a corner, and the run
+  had not finished at this commit, so the current layout's hand-off views
+  are not checked here.
 - The top's own wire values (`flow/chlorite_btp/wire_rc_routed.tcl`) are
   fitted to one routed layout at a time: top-route-9's held within 3.2% on
   top-route-10, but Metal5 was +6.3% off on release-5c's layout, and from
