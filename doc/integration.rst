@@ -12,9 +12,12 @@ Both levels are signed off at the current flow: release-6 (``make
 signoff`` from a clean clone of 59048be, route ECO stage at 291e6d7) gave
 SIGNOFF PASS for the partition (part-signoff-13) and for the top
 (top-signoff-9, after the run's two empty pending rows were removed). The
-hand-off views and figures below are those of 1.0 and of top-signoff-5's
-layout; ``make handoff`` on release-6's build had not finished when this
-was written, so the current layout's views are not described here. Two of
+figures below are those of 1.0 and of top-signoff-5's layout. ``make
+handoff`` on release-6's build (run handoff-6) built every view of both
+levels, and each level timed from its views gave sign-off's worst slack
+within 0.01 ns in both modes at every corner (top: func slow setup +0.113
+ns, func fast hold +0.051 ns; partition: +0.173 and +0.067 ns); the
+figures of the sections below were not rewritten from that run. Two of
 the project's own checks stay open (``signoff/pending``): flat timing on
 the scan chain's crossing into clk_reg, and the strict antenna check.
 

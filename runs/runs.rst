@@ -149,4 +149,5 @@ top-signoff-8      291e6d7   sign-off       +0.113   0.00       +0.051    -     
 flat-10            291e6d7   flat timing    +0.113   -          +0.051    -        -   -          closure.rst
 top-signoff-9      e707b9d   sign-off       +0.113   0.00       +0.051    -        -   1,051,870  closure.rst
 lock-check-1       e707b9d   sign-off       -        -          -         -        -   -          closure.rst
+handoff-6          e707b9d   hand-off views +0.113   -          +0.051    -        -   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================
