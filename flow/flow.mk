@@ -53,7 +53,7 @@ $$($(1)_STAMPS)/place.hash: $$($(1)_STAMPS)/floorplan $(wildcard $(FLOW_DIR)/$(1
 $$($(1)_STAMPS)/cts.hash: $$($(1)_STAMPS)/place $(wildcard $(FLOW_DIR)/$(1)/clock.tcl \
     $(FLOW_DIR)/$(1)/hold.tcl) $(PROJECT_DIR)/constraints/$(1).shift.sdc FORCE
 	$$(hash_inputs)
-$$($(1)_STAMPS)/grt.hash: $$($(1)_STAMPS)/cts $(wildcard $(FLOW_DIR)/$(1)/route.tcl) FORCE
+$$($(1)_STAMPS)/grt.hash: $$($(1)_STAMPS)/cts $(wildcard $(FLOW_DIR)/$(1)/route.tcl $(FLOW_DIR)/$(1)/output_diodes.tcl) FORCE
 	$$(hash_inputs)
 $$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/grt FORCE
 	$$(hash_inputs)

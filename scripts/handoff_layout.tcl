@@ -143,8 +143,8 @@ if { ![info exists ::env(HANDOFF_CELL_LEFS)] || $::env(HANDOFF_CELL_LEFS) eq "" 
   fail "HANDOFF_CELL_LEFS is not set"
 }
 source [file dirname [info script]]/../flow/tech/abstract_antenna.tcl
-lassign [abstract_antenna_areas $lef_path $::env(HANDOFF_CELL_LEFS)] inputs outputs
-puts "handoff_layout: antenna areas stated on $inputs inputs and $outputs outputs"
+lassign [abstract_antenna_areas $lef_path $::env(HANDOFF_CELL_LEFS)] inputs outputs bare
+puts "handoff_layout: antenna areas stated on $inputs inputs and $outputs outputs, $bare outputs without diffusion"
 
 # Read the abstract back and hold it to the notch
 read_lef $lef_path

@@ -155,6 +155,6 @@ puts "views: $removed TopMetal1 obstruction lines taken out of the abstract"
 # State the antenna areas behind each signal pin, so that the top's antenna
 # repair and check see the partition's gates and drivers
 source [file dirname [info script]]/../tech/abstract_antenna.tcl
-lassign [abstract_antenna_areas $lef_path [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]] inputs outputs
-puts "views: antenna areas stated on $inputs inputs and $outputs outputs of the abstract"
+lassign [abstract_antenna_areas $lef_path [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]] inputs outputs bare
+puts "views: antenna areas stated on $inputs inputs and $outputs outputs of the abstract, $bare outputs without diffusion"
 puts "views: $corner view written to $::env(VIEWS_DIR)"
