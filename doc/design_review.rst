@@ -229,13 +229,18 @@ Each row names the run or test that shows the fix holding.
      - The check times the final database on its extraction with the slow corner's capacitance scale, one corner loaded, as sign-off does (``scripts/stage_margins.py``, commit 1cb5d92).
      - margin-probe-1 on release-5c's flow folder: detailed route -0.338 ns, MISSED, on sign-off's worst path; ``make margins-bad`` still fails with its expected verdicts
 
-Two cases stay open, with a record each in ``runs/closure.rst`` and a row in
-``signoff/pending``: flat timing agrees with the views on clk_core (within
-0.016 ns, flat-8) but gives the chain's crossing into clk_reg 1.49 ns more
-setup slack than the views, which hold the partition's inner clock
-insertion (the views are the pessimistic side), and the strict antenna check finds
-one spine gate that a partition drives at 226.5 against 200 (eco-trial-1's
-GDS; 1.1 times is 220), which sign-off's check does not see (a ``tool:``
-row). In release-6 (291e6d7), whose top gave SIGNOFF PASS (top-signoff-9),
-the crossing is again 1.491 ns apart (flat-10), and the strict check finds
-84 markers, the worst 292.8 by the spine's west edge.
+   * - C20
+     - high
+     - The strict antenna check read three gates behind partition outputs at 234.7 to 292.8 against 200 on release-6's and release-7's top GDS, which sign-off's antenna check passed: the partition's abstract stated each output driver's diffusion on its Metal3 pin, where the partition joined 83 of its 139 outputs to their drivers only from Metal4 up, and ``check_antennas`` relaxed the Metal3 limit to 14,136 for it (``row_data[215]``, top's own wire 160.82, with the partition's 54 um Metal3 run 265.2).
+     - A diode at each partition output port, and the abstract states an output's diffusion only where the partition's routed wire joins it to the pin on the pin's layer or below (``flow/cov_partition/output_diodes.tcl``, ``flow/tech/abstract_antenna.tcl``, commit d9a5f7f). What the command still cannot read, the partition's wire behind a pin (partial-probe-1), stays a ``tool:`` row with the strict check as its stand-in.
+     - release-8 (d9a5f7f): 106 outputs joined at Metal3 or below (release-7: 56); strict antenna check PASS at both levels, the top with 70 markers all within 1.1 times (worst 202.0), the partition with 6; sign-off's antenna check passed (top-signoff-11)
+
+One case stays open, with a record in ``runs/closure.rst`` and a row in
+``signoff/pending``: flat timing agrees with the views on clk_core but
+gives the chain's crossing into clk_reg 1.49 ns more setup slack than the
+views, which hold the partition's inner clock insertion (the views are the
+pessimistic side): 1.491 ns apart in release-6 and release-7 (flat-10,
+flat-11) and 1.494 ns in release-8 (flat-12). The strict antenna check,
+open through release-7 (84 markers, the worst 292.8), passes in release-8
+(C20) and stays in ``signoff/pending`` as a ``tool:`` row, the stand-in
+for what sign-off's antenna check cannot read.

@@ -150,4 +150,20 @@ flat-10            291e6d7   flat timing    +0.113   -          +0.051    -     
 top-signoff-9      e707b9d   sign-off       +0.113   0.00       +0.051    -        -   1,051,870  closure.rst
 lock-check-1       e707b9d   sign-off       -        -          -         -        -   -          closure.rst
 handoff-6          e707b9d   hand-off views +0.113   -          +0.051    -        -   -          closure.rst
+antenna-retry-2    1cb18cb   sign-off       -        -          -         -        -   -          closure.rst
+partial-probe-1    work tree antenna check  -        -          -         -        -   -          closure.rst
+parttrial          d9a5f7f   final          -        -          -         -        0   -          closure.rst
+release-7          1cb18cb   make signoff   -        -          -         -        -   see record closure.rst
+part-signoff-14    1cb18cb   sign-off       +0.173   0.00       +0.067    -        -   355,628    closure.rst
+top-route-17       1cb18cb   route ECO      +0.113   0.00       +0.051    -        0   -          closure.rst
+top-signoff-10     1cb18cb   sign-off       +0.113   0.00       +0.051    -        -   1,051,870  closure.rst
+flat-11            1cb18cb   flat timing    +0.113   -          +0.051    -        -   -          closure.rst
+release-8          d9a5f7f   make signoff   -        -          -         -        -   see record closure.rst
+part-signoff-15    d9a5f7f   sign-off       +0.135   0.00       +0.065    -        -   356,477    closure.rst
+top-route-18       d9a5f7f   global route   -0.073   -          -0.079    0        -   -          closure.rst
+top-route-18       d9a5f7f   detailed route -0.018   -          -0.077    -        0   -          closure.rst
+top-route-18       d9a5f7f   route ECO      +0.158   -          +0.031    -        0   -          closure.rst
+top-signoff-11     d9a5f7f   sign-off       +0.158   0.00       +0.031    -        -   1,044,370  closure.rst
+flat-12            d9a5f7f   flat timing    +0.135   -          +0.031    -        -   -          closure.rst
+lock-check-2       d9a5f7f   sign-off       -        -          -         -        -   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

@@ -8,20 +8,24 @@ source by power iteration, reporting its angle error. It is built in IHP SG13G2
 at 135 MHz as a top level, `chlorite_btp`, with four identical hardened
 covariance partitions, `cov_partition`, and 20 SRAM macros.
 
-**Current state: both levels are signed off at the current flow.** The
-release run release-6 (`make signoff` from a clean clone of 59048be, its
-route ECO stage at 291e6d7; [runs/closure.rst](runs/closure.rst)) gave
-SIGNOFF PASS for `cov_partition` (part-signoff-13: setup +0.173 ns, hold
-+0.067 ns) and, once two pending rows that the run found empty were
-removed (e707b9d), SIGNOFF PASS for `chlorite_btp` on the same build
-(top-signoff-9: setup +0.113 ns, hold +0.051 ns, clock-pin slew 97.8 ps at
-the typical corner, IR drop 0.317%, drc, lvs and antenna clean). Both
-levels' rows in `runs/signoff.csv` are from that run. Of the project's 16
-checks, 14 passed; flat timing (the scan chain's crossing into clk_reg,
-where the partition's views are 1.49 ns the pessimistic side) and the
-strict antenna check (84 markers on the top's GDS that sign-off's antenna
-check does not see, a `tool:` row) failed and stay listed in
-`signoff/pending`. The history below leads there.
+**Current state: both levels are signed off at the current flow, from
+one clean `make signoff`.** The release run release-8 (`make signoff` from
+a clean clone of d9a5f7f with an empty `build/`, 3.4 hours at 8 threads;
+[runs/closure.rst](runs/closure.rst)) gave SIGNOFF PASS for
+`cov_partition` (part-signoff-15: setup +0.135 ns, hold +0.065 ns) and for
+`chlorite_btp` (top-signoff-11: setup +0.158 ns, hold +0.031 ns, clock-pin
+slew 84.0 ps at the typical corner, IR drop 0.260%, drc, lvs and antenna
+clean), and 17 of the 18 lines of its summary passed. Both levels' rows in
+`runs/signoff.csv` are from that run. One project check fails and stays
+listed in `signoff/pending`: flat timing, on the scan chain's crossing into
+clk_reg, where the partition's views are 1.49 ns the pessimistic side. The
+strict antenna check, open through release-7, passes at both levels (worst
+ratio 202.0 against 200, within the 1.1 times that it lets stand), and
+stays in `signoff/pending` as a `tool:` row: it stands in for the
+partition's wire behind its pins, which sign-off's antenna check cannot
+read. Release-7, the same command from a clean clone of 1cb18cb, gave
+release-6's figures exactly (both levels SIGNOFF PASS, 16 of 18 lines).
+The history below leads there.
 
 **Release 1.0 is commit f7ea483 (tag `v1.0`).** Its release run, release-1,
 was `make signoff` from a clean clone of that commit with an empty `build/`
@@ -173,6 +177,23 @@ sign-off's -0.338. On them:
   passed). Stage margins, RC correlation (Metal5 +3.9%), layout measures,
   scan flush, four-state simulation, pins, squarer spacing and the
   scan_out proof passed at both levels.
+- Release-7 (`make signoff` from a clean clone of 1cb18cb, nothing
+  changed during the run): SIGNOFF PASS at both levels with release-6's
+  figures to the last digit (part-signoff-14, top-signoff-10), so the flow
+  repeats exactly at 8 threads; flat timing and the strict antenna check
+  (84 markers, the worst 292.8) failed as before.
+- Release-8 (`make signoff` from a clean clone of d9a5f7f): the three gates
+  of the strict antenna markers all sat behind partition outputs whose
+  drivers the partition joined to the Metal3 pin only from Metal4 up, while
+  the abstract stated the drivers' diffusion on the pin, so the top's
+  repair and sign-off's check counted diffusion that the wafer lacks at
+  Metal3. Each partition output now has a diode at its port, and the
+  abstract states an output's diffusion only where the partition's wire
+  joins it on the pin's layer or below (106 of 139 outputs). SIGNOFF PASS at
+  both levels, the route ECO stages acting on the release for the first
+  time (setup -0.018 to +0.159 ns by one resized cell, hold -0.077 to
+  +0.031 ns by five delay cells, 0 markers), and the strict antenna check
+  passes at both levels.
 
 ![Placed chlorite_btp](runs/chlorite_btp_place.png)
 
@@ -196,8 +217,8 @@ figures, are in `signoff/pending`, and the closure runs in
 
 ![Routed chlorite_btp](runs/chlorite_btp_final.png)
 
-The routed top of release-6 (top-route-16, after the route ECO stages of
-291e6d7; signed off as top-signoff-9), drawn from its `6_final.odb` by
+The routed top of release-8 (top-route-18, after the route ECO stages of
+d9a5f7f; signed off as top-signoff-11), drawn from its `6_final.odb` by
 `scripts/placement_picture.py` in the same colours, with the fill cells in
 grey over the rows: the register file and register port sit in the strip
 by the notch's inner corner, whose south and west edges carry the `res_`
@@ -211,8 +232,8 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.173 ns, hold +0.067 ns; top: setup +0.113 ns, hold +0.051 ns; flat timing on clk_core equal to the views (setup +0.113 ns, hold +0.231 ns slow and +0.051 ns fast) | part-signoff-13 and top-signoff-9 (release-6), 291e6d7; flat-10 | closed |
-| Register-port clock | 20 ns | top on the views: setup +3.818 ns (the crossing from a partition's scan_out, under its max delay), hold +0.076 ns (fast); flat timing setup +5.309 ns, 1.491 ns kinder than the views | flat-10 (release-6), 291e6d7; top-signoff-9 | met at sign-off; flat timing's tolerance open (views pessimistic) |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.135 ns, hold +0.065 ns; top: setup +0.158 ns, hold +0.031 ns; flat timing on clk_core: top paths alike flat and on the views, the partitions' own worst path +0.135 ns flat (setup), hold +0.238 ns slow and +0.031 ns fast | part-signoff-15 and top-signoff-11 (release-8), d9a5f7f; flat-12 | closed |
+| Register-port clock | 20 ns | top on the views: setup +3.860 ns (the crossing from a partition's scan_out, under its max delay), hold +0.086 ns (fast); flat timing setup +5.354 ns, 1.494 ns kinder than the views | flat-12 (release-8), d9a5f7f; top-signoff-11 | met at sign-off; flat timing's tolerance open (views pessimistic) |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
 | Full-rate grid (`grid_rate`) | at most 66,560 | 66,048 | CI bench, df6e027 | closed |
@@ -220,18 +241,18 @@ named run where sign-off does not measure the target.
 | `BEAMS` | 2 to 6 accepted, nearest 19,000 partition cells | 3 (19,879 logic cells) | beams-3, 969274a | closed |
 | Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-9, f7ea483 | closed |
 | Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters; plan corrected in doc/plan.rst) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
-| Block size | about 90,000 placed cells and 20 SRAM macros | 164,396 placed cells: 60,260 in the top's final database and 4 x 26,034 in the partitions' (fill and decap not counted); 20 macros, 4 at the top and 4 in each partition | top-route-16 and the partition of release-6, 291e6d7 | measured on the final databases |
-| Partition utilization | 53% | 53.10% after routing | release-6 (`make measure-cov_partition`), 291e6d7 | closed |
-| Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | release-6 (`make measure-chlorite_btp` on the routed top), 291e6d7 | closed |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.109%; top 0.317% (VDD), 0.205% (VSS) | part-signoff-13 and top-signoff-9 (release-6), 291e6d7 | closed |
-| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: worst -4.8% (Metal5 C), signal nets C -0.5%; top, with its own wire values fitted on release-5c: worst +3.9% (Metal5 C), signal nets C +0.6% | release-6, 291e6d7 (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | closed |
-| Setup margin of each stage | table in doc/plan.rst | partition: synthesis +1.468, floorplan +1.325, placement +0.609, tree +0.020, global route -0.030 (margin -0.20), detailed route +0.173 ns; top: synthesis +0.996, floorplan +0.996, placement +0.411, tree +0.050, global route -0.040, detailed route +0.113 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-6, 291e6d7 (`make margins-BLOCK`; the partition's rerun at 291e6d7 on the same build) | closed |
-| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-6, 291e6d7 | closed |
-| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-6, 291e6d7 | closed |
+| Block size | about 90,000 placed cells and 20 SRAM macros | 164,507 placed cells: 59,747 in the top's final database and 4 x 26,190 in the partitions' (fill and decap not counted); 20 macros, 4 at the top and 4 in each partition | top-route-18 and the partition of release-8, d9a5f7f | measured on the final databases |
+| Partition utilization | 53% | 53.10% after routing | release-8 (`make measure-cov_partition`), d9a5f7f | closed |
+| Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | release-8 (`make measure-chlorite_btp` on the routed top), d9a5f7f | closed |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.109% (VDD), 0.074% (VSS); top 0.247% (VDD), 0.260% (VSS) | part-signoff-15 and top-signoff-11 (release-8), d9a5f7f | closed |
+| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: worst -4.4% (Metal5 C), signal nets C -0.6%; top, with its own wire values fitted on release-5c: worst +3.6% (Metal5 C), signal nets C +0.6% | release-8, d9a5f7f (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | closed |
+| Setup margin of each stage | table in doc/plan.rst | partition: synthesis +1.468, floorplan +1.325, placement +0.609, tree +0.020, global route -0.030 (margin -0.20), detailed route +0.135 ns; top: synthesis +0.941, floorplan +0.941, placement +0.349, tree +0.000, global route -0.070, detailed route +0.087 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-8, d9a5f7f (`make margins-BLOCK`) | closed |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-8, d9a5f7f | closed |
+| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-8, d9a5f7f | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks) once the run's two empty pending rows were removed; the run's first top sign-off failed only on those rows; the project's checks 14 of 16 (flat timing and strict antenna listed) | part-signoff-13, top-signoff-8 and top-signoff-9 (release-6, `make signoff` from a clean clone of 59048be, route ECO stage at 291e6d7, rows removed at e707b9d) | closed; two project checks open |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks); the project's checks 15 of 16 (flat timing listed); strict antenna check passed at both levels, top worst 202.0 against 200 | part-signoff-15 and top-signoff-11 (release-8, `make signoff` from a clean clone of d9a5f7f) | closed; one project check open |
 
 ## Documents
 
@@ -402,20 +423,26 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   previous sweep's last, one more than the RTL comment states; the design
   leaves 75.
 - Sign-off's antenna check (a tool limit, pending row `project:strict-antenna`
-  with a reason that starts with `tool:`): it lists no violation on
-  `row_data[205]` of top-route-10, where `check_antennas` counts diffusion as
-  joined at Metal4 (limit relaxed to 14,136, ratio 229.6), and the strict
-  copy of the kit's deck, which does not count a diode or driver that only a
-  higher metal joins, reads the gate `hold32172/A` at 359.4 on Metal4 and
-  Metal5 against 200. The strict check (`make strict-antenna-chlorite_btp`)
-  stands in for it and fails on top-route-10 with 56 markers beyond 1.1
-  times the ratio, all on the inputs of six hold delay cells in the spine
-  on `row_data` nets that `u_part2` and `u_part3` drive. From 22dce6c the
-  flow puts a diode beside each gate that repair puts on a partition's
-  output (`flow/tech/block_diodes.tcl`), but the spine leaves free sites
-  only some way off: on eco-trial-1's GDS the strict check still finds one
-  gate, `hold29892/A` on `pwr_data[127]`, at 226.5 on Metal3 to TopMetal2
-  (10 markers beyond 1.1 times, from 56), its diode 53 um away.
+  with a reason that starts with `tool:`) runs `check_antennas` on the
+  final database, where each partition is the master that its abstract
+  describes, so it cannot count a partition's own wire behind a pin: an
+  `ANTENNAPARTIALMETALAREA` of 50 um2 on Metal3 written on the pin of
+  `row_data[35]` left its report for `row_data[215]` unchanged (Metal3
+  cumulative ratio 160.82, run partial-probe-1), where the strict copy of
+  the kit's deck on the flat GDS, which also counts the partition's 54 um
+  Metal3 run joined to the pin, read 265.2 against 200. The strict check
+  (`make strict-antenna-BLOCK`) stands in for it. Up to release-7 it failed
+  on three gates behind partition outputs (84 markers, 28 beyond 1.1
+  times, the worst 292.8): the abstract stated each output driver's
+  diffusion on the Metal3 pin, where the partition joined 83 of its 139
+  outputs to their drivers only from Metal4 up, so the top's repair and
+  sign-off's check counted diffusion that the wafer has only from Metal4.
+  From d9a5f7f each output has a diode at its port and the abstract states
+  only the diffusion that the partition's wire joins on the pin's layer or
+  below (106 outputs); the 33 stated without it have at most 68.7 um of
+  Metal3 joined to the pin, which the top's checks do not count. In
+  release-8 the strict check passes at both levels (the top's worst 202.0,
+  within the 1.1 times that it lets stand).
 - Flat timing disagrees with the partitions' views on one crossing (pending
   row `project:flat-timing`). From commit 22dce6c the views' input
   constraints are tables over input slew and carry the partition's derates,
@@ -448,12 +475,17 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   empty it (place-probe-2).
 - The route stage's antenna repair left 2 nets over the ratio in release-6
   (216.0 against 200 the worst), which sign-off's antenna check passed; the
-  strict check finds 84 markers on that GDS (a `tool:` row).
+  strict check found 84 markers on that GDS. In release-8 it passes at both
+  levels (a `tool:` row, see above).
 - The setup ECO only sizes cells within the free span of their rows; a
   miss that needs a buffer, or a wider cell where the row is full, is left
-  to the stages before routing. It did not run on release-6, whose routed
-  top met setup before it (+0.113 ns); it was shown on release-5c's layout
-  only (eco-probe-2, -0.338 to +0.068 ns).
+  to the stages before routing. It left release-6 and release-7 as they
+  were (+0.113 ns before it); in release-8 it resized one cell and took the
+  routed top from -0.018 to +0.159 ns with 0 markers.
+- Release-8's global route ended at hold -0.079 ns after four repair
+  rounds (release-7: +0.004), and the hold ECO after detailed routing
+  closed it with five delay cells to +0.031 ns at sign-off (release-7:
+  +0.051 ns).
 - The flow's own final report (`6_report`) still reads the nominal
   extraction at every corner, so its slow-corner slack is kinder than
   sign-off's (+0.082 against -0.338 ns on release-5c); the stage-margin
