@@ -8,18 +8,17 @@ notes give what you need to place, power, connect and time the block in the
 terminal ASIC. The ports, registers and result words are in the interface
 document, and the structure behind the floorplan and clocks is in the plan.
 
-Both levels are signed off at the current flow: release-6 (``make
-signoff`` from a clean clone of 59048be, route ECO stage at 291e6d7) gave
-SIGNOFF PASS for the partition (part-signoff-13) and for the top
-(top-signoff-9, after the run's two empty pending rows were removed). The
-figures below are those of 1.0 and of top-signoff-5's layout. ``make
-handoff`` on release-6's build (run handoff-6) built every view of both
-levels, and each level timed from its views gave sign-off's worst slack
-within 0.01 ns in both modes at every corner (top: func slow setup +0.113
-ns, func fast hold +0.051 ns; partition: +0.173 and +0.067 ns); the
-figures of the sections below were not rewritten from that run. Two of
-the project's own checks stay open (``signoff/pending``): flat timing on
-the scan chain's crossing into clk_reg, and the strict antenna check.
+Both levels are signed off at the current flow: release-8 (``make
+signoff`` from a clean clone of d9a5f7f) gave SIGNOFF PASS for the
+partition (part-signoff-15) and for the top (top-signoff-11), and the strict
+antenna check passed at both levels. ``make handoff`` on release-8's build
+(run handoff-7) built every view of both levels; its timing figures are in
+the table under Hand-off views. The other figures of the sections below
+(pins, grid, power) come from earlier layouts, each named where it is
+given; the pins and the outline are fixed at the floorplan and did not
+change. One of the project's own checks stays open (``signoff/pending``):
+flat timing on the scan chain's crossing into clk_reg, where the views are
+the pessimistic side.
 
 Outline and notch
 -----------------
@@ -110,10 +109,11 @@ Each partition joins the top's TopMetal2 straps through its own TopMetal1
 supply pins (2.2 um vertical straps, 18 ``VDD`` and 19 ``VSS``). The static
 drop limit of 2.5% is shared as 1.0% at the top and 1.5% inside each
 partition, so the chip grid's own drop must be counted on top of these.
-Sign-off measured 0.36% at the top (top-signoff-2) and 0.109% in the
-partition built from commit 12b829d. The top's workload power at the typical
-corner was 226 mW (top-signoff-2), and one partition's own run gives 35.8 mW
-on the same workload.
+Sign-off measured 0.247% (``VDD``) and 0.260% (``VSS``) at the top
+(top-signoff-11, release-8) and 0.109% and 0.074% in the partition
+(part-signoff-15). The top's workload power was 220.8 mW (top-signoff-11's
+``power_mw``), and one partition's own run gives 35.8 mW on the same
+workload (part-signoff-15).
 
 Keep-outs
 ---------
@@ -321,10 +321,16 @@ Limits
   clock tree or new parasitics moves the reference register's arrival, so
   make them again with the layout.
 - The timing views hold timing only, with no power data.
-- The abstracts state the gate and diffusion antenna areas behind each signal
-  pin but no metal area of the block's own wire, which the block's router
-  has already held to the rule. The strict antenna check of the top is open
-  (``project:strict-antenna``).
+- The abstracts state the gate area behind each input pin and, on an
+  output pin, only the diffusion that the block's own wire joins to the pin
+  on the pin's layer or below: from d9a5f7f each partition output has a
+  diode at its port, and 106 of its 139 outputs carry diffusion in the
+  abstract. The other 33 are stated without it, and their Metal3 run
+  joined to the pin (at most 68.7 um, ``diag_max[21]``) is in no abstract,
+  since OpenROAD's antenna check does not read a pin's metal area: a gate
+  in the chip on such a net sees that wire too. The strict antenna check
+  passes on release-8's GDS at both levels (``project:strict-antenna``, a
+  ``tool:`` row).
 - The SRAM timing comes from the kit's slow, typical and fast Liberty files,
   as the generated platform holds them. The platform's copy of the
   single-port SRAM gives its output load limit as ``"6.4e-14"`` against a
