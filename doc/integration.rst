@@ -272,30 +272,28 @@ prints the worst setup and hold slack beside sign-off's figures into
 sign-off's by more than 0.01 ns. The second fails when a view is missing or
 empty. ``make handoff-bad`` shows it failing on an empty folder.
 
-On the final databases of both levels, the views gave exactly sign-off's
-figures (ns). The partition's are part-route-10 with part-signoff-9 (commit
-f7ea483); the top's are top-route-10 after the route ECO stages with
-top-signoff-5 (commit ba072a9), both SIGNOFF PASS, ``make handoff`` in the
-working build. ``make handoff`` also passed in the clean clone of f7ea483
-after its ``make signoff`` run (release-1), on that run's databases, with
-the same figures but the top's functional setup at the slow corner, +0.027 ns
-there as in top-signoff-4.
+On release-8's final databases (``make signoff`` from a clean clone of
+d9a5f7f), ``make handoff`` in the same clone (run handoff-7) built every
+view of both levels, and the views gave exactly sign-off's figures (ns)
+against part-signoff-15 and top-signoff-11, both SIGNOFF PASS. Earlier
+releases passed the same check: release-1 (f7ea483), top-signoff-5's layout
+(ba072a9) and release-6 (handoff-6).
 
 ============= ===== ====== ============ =============== =========== ==============
 Level         Mode  Corner Setup, views Setup, sign-off Hold, views Hold, sign-off
 ============= ===== ====== ============ =============== =========== ==============
-cov_partition func  slow   +0.173       +0.173          +0.232      +0.232
-cov_partition func  typ    +1.630       +1.630          +0.130      +0.130
-cov_partition func  fast   +2.036       +2.036          +0.067      +0.067
-cov_partition shift slow   +3.423       +3.423          +0.232      +0.232
-cov_partition shift typ    +3.806       +3.806          +0.130      +0.130
-cov_partition shift fast   +4.026       +4.026          +0.067      +0.067
-chlorite_btp  func  slow   +0.121       +0.121          +0.236      +0.236
-chlorite_btp  func  typ    +1.015       +1.015          +0.110      +0.110
-chlorite_btp  func  fast   +1.425       +1.425          +0.036      +0.036
-chlorite_btp  shift slow   +3.863       +3.863          +0.236      +0.236
-chlorite_btp  shift typ    +5.898       +5.898          +0.110      +0.110
-chlorite_btp  shift fast   +7.058       +7.058          +0.036      +0.036
+cov_partition func  slow   +0.135       +0.135          +0.231      +0.231
+cov_partition func  typ    +1.617       +1.617          +0.129      +0.129
+cov_partition func  fast   +2.028       +2.028          +0.065      +0.065
+cov_partition shift slow   +3.362       +3.362          +0.231      +0.231
+cov_partition shift typ    +3.771       +3.771          +0.129      +0.129
+cov_partition shift fast   +4.006       +4.006          +0.065      +0.065
+chlorite_btp  func  slow   +0.158       +0.158          +0.238      +0.238
+chlorite_btp  func  typ    +0.986       +0.986          +0.132      +0.132
+chlorite_btp  func  fast   +1.423       +1.423          +0.031      +0.031
+chlorite_btp  shift slow   +3.981       +3.981          +0.238      +0.238
+chlorite_btp  shift typ    +5.958       +5.958          +0.132      +0.132
+chlorite_btp  shift fast   +7.097       +7.097          +0.031      +0.031
 ============= ===== ====== ============ =============== =========== ==============
 
 The top's figures rest on the partition's timing views, as sign-off's do.
@@ -331,6 +329,13 @@ Limits
   in the chip on such a net sees that wire too. The strict antenna check
   passes on release-8's GDS at both levels (``project:strict-antenna``, a
   ``tool:`` row).
+- The top's own abstract (handoff-7) states diffusion on 61 of its outputs
+  and none on 42 (among them ``reg_rdata[0]``, ``reg_rdata[3]`` and
+  ``res_data[0]``), whose drivers the top joins to the pin only above the
+  pin's layer. The chip's antenna repair sees those nets as driven without
+  diffusion, which is the safe side; a gate of the beam-steering controller
+  on such a net still sees the top's own wire on the pin's layer, which no
+  abstract states.
 - The SRAM timing comes from the kit's slow, typical and fast Liberty files,
   as the generated platform holds them. The platform's copy of the
   single-port SRAM gives its output load limit as ``"6.4e-14"`` against a

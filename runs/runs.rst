@@ -166,4 +166,5 @@ top-route-18       d9a5f7f   route ECO      +0.158   -          +0.031    -     
 top-signoff-11     d9a5f7f   sign-off       +0.158   0.00       +0.031    -        -   1,044,370  closure.rst
 flat-12            d9a5f7f   flat timing    +0.135   -          +0.031    -        -   -          closure.rst
 lock-check-2       d9a5f7f   sign-off       -        -          -         -        -   -          closure.rst
+handoff-7          d9a5f7f   hand-off views +0.158   -          +0.031    -        -   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

@@ -490,11 +490,11 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   extraction at every corner, so its slow-corner slack is kinder than
   sign-off's (+0.082 against -0.338 ns on release-5c); the stage-margin
   check no longer uses it.
-- `make handoff` on release-6's build (handoff-6, 291e6d7's scripts, after
-  top-signoff-9) built every view of both levels, and each level timed from
-  its views alone gave sign-off's worst slack within 0.01 ns in both modes
-  at every corner (top: func slow setup +0.113 ns, func fast hold +0.051
-  ns). The views are in `build/handoff`, not in the repository.
+- `make handoff` on release-8's build (handoff-7) built every view of both
+  levels, and each level timed from its views alone gave sign-off's worst
+  slack within 0.01 ns in both modes at every corner (top: func slow setup
+  +0.158 ns, func fast hold +0.031 ns; partition: +0.135 and +0.065 ns).
+  The views are in `build/handoff`, not in the repository.
 - The top's own wire values (`flow/chlorite_btp/wire_rc_routed.tcl`) are
   fitted to one routed layout at a time: top-route-9's held within 3.2% on
   top-route-10, but Metal5 was +6.3% off on release-5c's layout, and from
