@@ -465,7 +465,8 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   hash enters the top's synthesis, so moving it would rebuild the top with
   the same views. The top's hand-off views take about 30 minutes a corner.
 - The top's detailed route converges at the current flow (release-5c: 0
-  markers at the 11th iteration; release-6: at the 6th pass), after four
+  markers at the 11th iteration; release-6: at the 6th pass; release-8: 0
+  markers in 49 minutes), after four
   changes for the two dense windows where release-4 and release-5
   stalled: `sg13g2_buf_8` tree roots (7809778), shared tie cells
   (931f458), the register file's gated clock nets without the tree's
