@@ -58,15 +58,17 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 # The partitions' chain ends
 # Each partition chain ends in a lockup latch, and its scan_out pin reaches
 # only the next partition's scan_in, the scan data input of a top flop whose
-# scan enable is scan_en, or the chain's plain end flop, which drives
-# scan_out[k] alone. Behind each scan_in the partition's pin likewise reaches
-# only scan data inputs. make prove-scan-out proves both on the final layouts,
-# and the partition's own functional SDC has the same false path to its
-# scan_out ports. With scan_en held at 0 none of these is captured, so a path
-# through those pins carries no functional data. The false path ends at
-# clk_core's registers: the chain also enters the register port's clk_reg
-# flops from u_part3/scan_out[3], and that crossing keeps the bound of the
-# clk_core to clk_reg set_max_delay below, as every crossing must.
+# scan enable is scan_en, the chain's plain end flop, which drives
+# scan_out[k] alone, or on chain 3 the top's crossing lockup latch, whose
+# output reaches only scan data inputs. Behind each scan_in the partition's
+# pin likewise reaches only scan data inputs. make prove-scan-out proves both
+# on the final layouts, and the partition's own functional SDC has the same
+# false path to its scan_out ports. With scan_en held at 0 none of these is
+# captured, so a path through those pins carries no functional data. The
+# false path ends at clk_core's registers. The chain enters the register
+# port's clk_reg flops from the crossing lockup latch, a top-level latch on
+# clk_core, and that crossing keeps the bound of the clk_core to clk_reg
+# set_max_delay below, as every crossing must.
 set_false_path -through [get_pins u_part*/scan_out*] -to [get_clocks clk_core]
 
 # Raw resets

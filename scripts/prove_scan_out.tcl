@@ -131,7 +131,8 @@ proc scan_data_sink { sink where } {
   return fault
 }
 
-# Top: every partition scan_out[k] ends in a partition scan_in[k], a scan data input or the end flop
+# Top: every partition scan_out[k] ends in a partition scan_in[k], a scan data input,
+# the crossing's lockup latch, whose output reaches only scan data inputs, or the end flop
 set top [load $top_odb]
 set names [lsort [lmap inst [$top getInsts] {
   if { [[$inst getMaster] getName] ne "cov_partition" } {
@@ -158,7 +159,7 @@ foreach name $names {
       continue
     }
     lassign [sinks_of [$iterm getNet] NULL] sinks repeaters
-    set counts {scan 0 partition 0 end 0 diode 0 fault 0}
+    set counts {scan 0 partition 0 crossing 0 end 0 diode 0 fault 0}
     foreach sink $sinks {
       set kind ""
       if { [lindex $sink 0] ne "port" } {
@@ -166,6 +167,21 @@ foreach name $names {
         set pin [[$sink getMTerm] getName]
         if { [master_of $sink] eq "cov_partition" && $pin eq "scan_in\[$k\]" && $target ne $name } {
           set kind partition
+        } elseif { $target eq "scan_lockup_crossing_$k" && $pin eq "D" } {
+          # The crossing's lockup latch on the top's clk_core passes the chain
+          # on to the register port's flops, so each load of its output must be
+          # a scan data input deselected by scan_en, or a diode.
+          set kind crossing
+          lassign [sinks_of [[[$sink getInst] findITerm Q] getNet] NULL] loads
+          if { [llength $loads] == 0 } {
+            fail "$where reaches scan_lockup_crossing_$k, whose output reaches nothing"
+            set kind fault
+          }
+          foreach load $loads {
+            if { [scan_data_sink $load "$where through scan_lockup_crossing_$k"] eq "fault" } {
+              set kind fault
+            }
+          }
         } elseif { $target eq "scan_out_flop_$k" && $pin eq "D" } {
           set kind end
           set target scan_out_flop_$k
@@ -187,7 +203,7 @@ foreach name $names {
         dict lappend links "$name $k" $target
       }
     }
-    puts [format "prove_scan_out: %-18s scan inputs %d, partition inputs %d, end flops %d, diodes %d, repeaters %d, faults %d" \
+    puts [format "prove_scan_out: %-18s scan inputs %d, partition inputs %d, crossing latches %d, end flops %d, diodes %d, repeaters %d, faults %d" \
       $where {*}[dict values [dict remove $counts fault]] $repeaters [dict get $counts fault]]
   }
 }

@@ -2,8 +2,10 @@
 
 # Top chain k runs from scan_in[k] through chain k of u_part0 to u_part3, as
 # the RTL connects them, then through the top's own segment k, and ends in a
-# flop beside scan_out[k]. The clk_reg flops lead top segment 3, with a
-# lockup latch before its core flops.
+# flop beside scan_out[k]. The clk_reg flops lead top segment 3, between two
+# lockup latches: one on the top's clk_core ahead of them, so that the chain's
+# crossing into clk_reg starts at a top-level cell rather than inside u_part3,
+# and one on clk_reg before the segment's core flops.
 
 source [file dirname [info script]]/../tech/scan.tcl
 
@@ -133,6 +135,26 @@ proc stitch_top_scan_chains { count lockup_master end_master { column_width 40.0
     set latch_after ""
     if { $k == $count - 1 && [llength $register_flops] > 0 } {
       set latch_after [lindex $order [expr { [llength $register_flops] - 1 }]]
+
+      # Cross into clk_reg from a lockup latch on the top's clk_core, placed at
+      # the first register-port flop. It is open on the same low phase as
+      # u_part3's own lockup latch, so the chain keeps its length in shift
+      # cycles, and the clk_core to clk_reg crossing, which keeps its
+      # set_max_delay, starts at a top-level cell in flat timing and on the
+      # partitions' views alike, where from u_part3's latch the views could only
+      # start it at the partition's clock pin, inner clock tree included.
+      set first [lindex $order 0]
+      set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_crossing_$k"]
+      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_crossing_tie_$k"]
+      [$latch findITerm RESET_B] connect [pin_net $tie L_HI]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm GATE_N] connect $clock_net
+      lassign [$first getLocation] x y
+      foreach inst [list $latch $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+      set previous [pin_net $latch Q]
     }
 
     foreach flop $order {
