@@ -188,8 +188,10 @@ The block has four scan chains. Chain ``k`` runs from ``scan_in[k]`` through
 chain ``k`` of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, then
 through the top's own segment ``k``, and ends in a top-level flop beside
 ``scan_out[k]``. Every partition chain ends in a lockup latch. The top's
-segment 3 starts with the ``clk_reg`` flops and passes to its core flops
-through a lockup latch.
+segment 3 enters the ``clk_reg`` flops through a lockup latch on the top's
+``clk_core`` (``scan_lockup_crossing_3``) and passes on to its core flops
+through a lockup latch on ``clk_reg`` (``scan_lockup_register_3``). Both
+latches are open on the low phase, so neither adds a shift cycle.
 
 ========= =================== ================== ===========
 Chain     Partition chains    Length (flops)     ``scan_out``

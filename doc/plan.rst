@@ -414,8 +414,11 @@ lockup latch. The top's segments are stitched by location after global
 placement. Chains 0 and 1 run west from the spine through the arm and end on
 the west edge, below and above the snapshot port. Chains 2 and 3 run east
 through the hub and end at the notch's inner corner, beyond the result pins
-and the register pins. The ``clk_reg`` flops are at the head of top segment 3, with a
-lockup latch before its core flops. Clock gates use the kit's scan-enabled gate cell behind a wrapper, and
+and the register pins. The ``clk_reg`` flops are at the head of top segment 3, between two
+lockup latches: ``scan_lockup_crossing_3`` on the top's ``clk_core`` ahead of
+them, so that the chain's crossing into ``clk_reg`` starts at a top-level cell
+(flat timing and the partitions' views then time it alike), and
+``scan_lockup_register_3`` on ``clk_reg`` before the segment's core flops. Clock gates use the kit's scan-enabled gate cell behind a wrapper, and
 ``test_mode`` forces them on and bypasses the reset synchronizers.
 
 Setup margins by stage

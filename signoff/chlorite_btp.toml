@@ -34,6 +34,12 @@ what = "latch"
 names = ["scan_lockup_register_*"]
 reason = "top chain 3 passes from the register-port flops on clk_reg to the core flops on clk_core through a lockup latch, open on the low phase of the last clk_reg flop's clock"
 
+# Scan lockup latch at the chain's crossing into clk_reg
+[[allow]]
+what = "latch"
+names = ["scan_lockup_crossing_*"]
+reason = "top chain 3 passes from u_part3's chain, which ends in the partition's own lockup latch, to the register-port flops on clk_reg through a top-level lockup latch on clk_core, open on the same low phase, so that the chain's clk_core to clk_reg crossing starts at a top-level cell and keeps its set_max_delay"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chlorite_btp.func.sdc"]
