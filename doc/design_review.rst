@@ -235,12 +235,13 @@ Each row names the run or test that shows the fix holding.
      - A diode at each partition output port, and the abstract states an output's diffusion only where the partition's routed wire joins it to the pin on the pin's layer or below (``flow/cov_partition/output_diodes.tcl``, ``flow/tech/abstract_antenna.tcl``, commit d9a5f7f). What the command still cannot read, the partition's wire behind a pin (partial-probe-1), stays a ``tool:`` row with the strict check as its stand-in.
      - release-8 (d9a5f7f): 106 outputs joined at Metal3 or below (release-7: 56); strict antenna check PASS at both levels, the top with 70 markers all within 1.1 times (worst 202.0), the partition with 6; sign-off's antenna check passed (top-signoff-11)
 
-One case stays open, with a record in ``runs/closure.rst`` and a row in
-``signoff/pending``: flat timing agrees with the views on clk_core but
-gives the chain's crossing into clk_reg 1.49 ns more setup slack than the
-views, which hold the partition's inner clock insertion (the views are the
-pessimistic side): 1.491 ns apart in release-6 and release-7 (flat-10,
-flat-11) and 1.494 ns in release-8 (flat-12). The strict antenna check,
-open through release-7 (84 markers, the worst 292.8), passes in release-8
-(C20) and stays in ``signoff/pending`` as a ``tool:`` row, the stand-in
-for what sign-off's antenna check cannot read.
+   * - C21
+     - medium
+     - Flat timing gave scan chain 3's crossing into clk_reg 1.49 ns more setup slack than the views at the slow corner (5.354 against 3.860 ns, flat-12; 0.68 ns at the fast corner), over the plan's 0.10 ns tolerance: the crossing started at ``u_part3``'s lockup latch, and under ``set_max_delay -ignore_clock_latency`` flat timing starts it at the latch's gate while the views start it at the partition's clock pin, through an arc that holds the partition's inner clock insertion.
+     - The chain enters the register port's clk_reg flops through a top-level lockup latch on clk_core, ``scan_lockup_crossing_3``, open on the same low phase as the partition's, so the crossing starts at a top cell and the chain keeps its length; the scan_out proof follows the latch's loads, and sign-off's configuration lists the latch (``flow/chlorite_btp/scan.tcl``, ``scripts/prove_scan_out.tcl``, commits cfc030b and bd311f7).
+     - flat-14 (crossing-trial-2, bd311f7): flat timing passes in both modes at both corners, the clk_reg crossing 6.289 ns flat and on the views, every gap within 0.023 ns; ``make prove-scan-out-top-bad`` fails on a top flop's D joined to the latch (scan-proof-bad-1); scan flush 3,667 flops on chain 3 as before; release-10 (clean clone of bd311f7): flat-15 passes, every gap within 0.040 ns, and 18 of 18 lines. Sign-off's shift-mode setup now reads 0.000 ns, the borrow between the two latches (``runs/closure.rst``)
+
+Flat timing, open through release-8 (flat-12), passes from bd311f7 (C21).
+The strict antenna check, open through release-7 (84 markers, the worst
+292.8), passes from release-8 (C20) and stays in ``signoff/pending`` as a
+``tool:`` row, the stand-in for what sign-off's antenna check cannot read.

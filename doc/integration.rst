@@ -8,17 +8,17 @@ notes give what you need to place, power, connect and time the block in the
 terminal ASIC. The ports, registers and result words are in the interface
 document, and the structure behind the floorplan and clocks is in the plan.
 
-Both levels are signed off at the current flow: release-8 (``make
-signoff`` from a clean clone of d9a5f7f) gave SIGNOFF PASS for the
-partition (part-signoff-15) and for the top (top-signoff-11), and the strict
-antenna check passed at both levels. ``make handoff`` on release-8's build
-(run handoff-7) built every view of both levels; its timing figures are in
-the table under Hand-off views. The other figures of the sections below
-(pins, grid, power) come from earlier layouts, each named where it is
-given; the pins and the outline are fixed at the floorplan and did not
-change. One of the project's own checks stays open (``signoff/pending``):
-flat timing on the scan chain's crossing into clk_reg, where the views are
-the pessimistic side.
+Both levels are signed off at the current flow: release-10 (``make
+signoff`` from a clean clone of bd311f7) gave SIGNOFF
+PASS for the partition (part-signoff-17) and for the top (top-signoff-14), and every line of
+its summary passed, flat timing and the strict antenna check among them.
+``make handoff`` on crossing-trial-2's build (run handoff-8, commit
+bd311f7; the same partition, a top routed from the same inputs, see Hand-off
+views) built every view of both levels; its timing figures are in the
+table under Hand-off views. The other figures of the
+sections below (pins, grid, power) come from the layouts named where they
+are given; the pins and the outline are fixed at the floorplan and did not
+change.
 
 Outline and notch
 -----------------
@@ -109,11 +109,11 @@ Each partition joins the top's TopMetal2 straps through its own TopMetal1
 supply pins (2.2 um vertical straps, 18 ``VDD`` and 19 ``VSS``). The static
 drop limit of 2.5% is shared as 1.0% at the top and 1.5% inside each
 partition, so the chip grid's own drop must be counted on top of these.
-Sign-off measured 0.247% (``VDD``) and 0.260% (``VSS``) at the top
-(top-signoff-11, release-8) and 0.109% and 0.074% in the partition
-(part-signoff-15). The top's workload power was 220.8 mW (top-signoff-11's
-``power_mw``), and one partition's own run gives 35.8 mW on the same
-workload (part-signoff-15).
+Sign-off measured 0.399% (``VDD``, at a clock buffer of the top's
+register tree) and 0.327% (``VSS``) at the top (top-signoff-14, release-10) and 0.109%
+and 0.074% in the partition (part-signoff-17). The top's workload power was 221.1 mW
+(top-signoff-14's ``power_mw``), and one partition's own run gives 35.8 mW on the
+same workload (part-signoff-17).
 
 Keep-outs
 ---------
@@ -274,12 +274,16 @@ prints the worst setup and hold slack beside sign-off's figures into
 sign-off's by more than 0.01 ns. The second fails when a view is missing or
 empty. ``make handoff-bad`` shows it failing on an empty folder.
 
-On release-8's final databases (``make signoff`` from a clean clone of
-d9a5f7f), ``make handoff`` in the same clone (run handoff-7) built every
-view of both levels, and the views gave exactly sign-off's figures (ns)
-against part-signoff-15 and top-signoff-11, both SIGNOFF PASS. Earlier
-releases passed the same check: release-1 (f7ea483), top-signoff-5's layout
-(ba072a9) and release-6 (handoff-6).
+On crossing-trial-2's final databases (``make signoff`` with bd311f7 in a
+copy of release-8's build, the top built again from synthesis), ``make
+handoff`` in the same folder (run handoff-8) built every view of both
+levels, and the views gave exactly sign-off's figures (ns) against
+part-signoff-16 and top-signoff-13, both SIGNOFF PASS. The release run
+release-10 (the same commit from a clean clone) mirrored one cell
+differently at detailed placement and so routed a layout of its own, whose figures are in the
+README; its views were not built. Earlier releases passed the same check:
+release-1 (f7ea483), top-signoff-5's layout (ba072a9), release-6
+(handoff-6) and release-8 (handoff-7).
 
 ============= ===== ====== ============ =============== =========== ==============
 Level         Mode  Corner Setup, views Setup, sign-off Hold, views Hold, sign-off
@@ -290,13 +294,17 @@ cov_partition func  fast   +2.028       +2.028          +0.065      +0.065
 cov_partition shift slow   +3.362       +3.362          +0.231      +0.231
 cov_partition shift typ    +3.771       +3.771          +0.129      +0.129
 cov_partition shift fast   +4.006       +4.006          +0.065      +0.065
-chlorite_btp  func  slow   +0.158       +0.158          +0.238      +0.238
-chlorite_btp  func  typ    +0.986       +0.986          +0.132      +0.132
-chlorite_btp  func  fast   +1.423       +1.423          +0.031      +0.031
-chlorite_btp  shift slow   +3.981       +3.981          +0.238      +0.238
-chlorite_btp  shift typ    +5.958       +5.958          +0.132      +0.132
-chlorite_btp  shift fast   +7.097       +7.097          +0.031      +0.031
+chlorite_btp  func  slow   +0.095       +0.095          +0.195      +0.195
+chlorite_btp  func  typ    +0.964       +0.964          +0.100      +0.100
+chlorite_btp  func  fast   +1.408       +1.408          +0.034      +0.034
+chlorite_btp  shift slow   +0.000       +0.000          +0.195      +0.195
+chlorite_btp  shift typ    +0.000       +0.000          +0.100      +0.100
+chlorite_btp  shift fast   +0.000       +0.000          +0.034      +0.034
 ============= ===== ====== ============ =============== =========== ==============
+
+The top's shift-mode setup of 0.000 ns is latch time borrowing between
+``u_part3``'s lockup latch and the top's crossing latch, open on the same
+phase, not a path at its limit (the README lists it).
 
 The top's figures rest on the partition's timing views, as sign-off's do.
 
@@ -311,7 +319,12 @@ Limits
 - Sign-off times the top with the partitions as their timing views, not
   flat, so every top figure on a path that enters a partition is an estimate.
   ``make flat-timing`` times the top flat and holds it to the views within
-  0.10 ns, and it is open (``project:flat-timing`` in ``signoff/pending``).
+  0.10 ns; it passes from bd311f7 (flat-15, every figure within 0.040 ns).
+  A path under ``set_max_delay -ignore_clock_latency`` that starts inside
+  a partition cannot be timed alike on the views, whose output arcs from
+  the clock pin hold the partition's inner clock insertion; the design has
+  none, since scan chain 3 crosses into clk_reg from a top-level lockup
+  latch, and flat timing would show a new one.
 - The partition's timing views are written from the flow's own extraction
   with its capacitance scaled as sign-off scales it (1.12 at the slow
   corner, 0.88 at the fast one), one corner to a session. The views of the
@@ -331,9 +344,9 @@ Limits
   in the chip on such a net sees that wire too. The strict antenna check
   passes on release-8's GDS at both levels (``project:strict-antenna``, a
   ``tool:`` row).
-- The top's own abstract (handoff-7) states diffusion on 61 of its outputs
-  and none on 42 (among them ``reg_rdata[0]``, ``reg_rdata[3]`` and
-  ``res_data[0]``), whose drivers the top joins to the pin only above the
+- The top's own abstract (handoff-8) states no diffusion on 43 of its
+  outputs (handoff-7: 42; among them ``reg_ack``, ``reg_rdata[3]`` and
+  ``reg_rdata[10]``), whose drivers the top joins to the pin only above the
   pin's layer. The chip's antenna repair sees those nets as driven without
   diffusion, which is the safe side; a gate of the beam-steering controller
   on such a net still sees the top's own wire on the pin's layer, which no

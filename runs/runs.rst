@@ -6,6 +6,10 @@ slow corner, hold is the worst hold slack at the fast corner, overflow is the
 global router's, and DRC counts the detailed router's markers. Area is the
 placed standard cells and macros. A dash means the stage does not give the
 figure. Each run that decided something has its own record in this folder.
+From top-signoff-12 the top's sign-off and flat-timing WNS is 0.000 ns in
+the shift mode, where scan chain 3 passes from ``u_part3``'s lockup latch
+into the crossing latch open on the same phase and the timer books the
+arrival as borrowed time; the functional mode's figure is in the record.
 
 ================== ========= ============== ======== ========== ========= ======== === ========== =================
 Run                Commit    Stage          WNS (ns) TNS (ns)   Hold (ns) Overflow DRC Area (um2) Record
@@ -167,4 +171,23 @@ top-signoff-11     d9a5f7f   sign-off       +0.158   0.00       +0.031    -     
 flat-12            d9a5f7f   flat timing    +0.135   -          +0.031    -        -   -          closure.rst
 lock-check-2       d9a5f7f   sign-off       -        -          -         -        -   -          closure.rst
 handoff-7          d9a5f7f   hand-off views +0.158   -          +0.031    -        -   -          closure.rst
+crossing-trial-1   cfc030b   make signoff   -        -          -         -        -   see record closure.rst
+top-route-19       cfc030b   global route   -0.165   -          +0.015    0        -   -          closure.rst
+top-route-19       cfc030b   route ECO      +0.095   -          +0.034    -        0   -          closure.rst
+top-signoff-12     cfc030b   sign-off        0.000   0.00       +0.034    -        -   1,042,302  closure.rst
+flat-13            cfc030b   flat timing     0.000   -          +0.034    -        -   -          closure.rst
+scan-proof-bad-1   cfc030b   scan_out proof -        -          -         -        -   -          closure.rst
+release-9          cfc030b   make signoff   -        -          -         -        -   see record closure.rst
+crossing-trial-2   bd311f7   make signoff   -        -          -         -        -   see record closure.rst
+part-signoff-16    bd311f7   sign-off       +0.135   0.00       +0.065    -        -   356,477    closure.rst
+top-signoff-13     bd311f7   sign-off        0.000   0.00       +0.034    -        -   1,042,302  closure.rst
+flat-14            bd311f7   flat timing     0.000   -          +0.034    -        -   -          closure.rst
+handoff-8          bd311f7   hand-off views  0.000   -          +0.034    -        -   -          closure.rst
+release-10         bd311f7   make signoff   -        -          -         -        -   see record closure.rst
+part-signoff-17    bd311f7   sign-off       +0.135   0.00       +0.065    -        -   356,477    closure.rst
+top-route-20       bd311f7   global route   -0.063   -          +0.038    0        -   -          closure.rst
+top-route-20       bd311f7   route ECO      +0.177   -          +0.040    -        0   -          closure.rst
+top-signoff-14     bd311f7   sign-off        0.000   0.00       +0.040    -        -   1,042,353  closure.rst
+flat-15            bd311f7   flat timing     0.000   -          +0.040    -        -   -          closure.rst
+lock-check-3       bd311f7   sign-off       -        -          -         -        -   -          closure.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

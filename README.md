@@ -8,24 +8,27 @@ source by power iteration, reporting its angle error. It is built in IHP SG13G2
 at 135 MHz as a top level, `chlorite_btp`, with four identical hardened
 covariance partitions, `cov_partition`, and 20 SRAM macros.
 
-**Current state: both levels are signed off at the current flow, from
-one clean `make signoff`.** The release run release-8 (`make signoff` from
-a clean clone of d9a5f7f with an empty `build/`, 3.4 hours at 8 threads;
+**Current state: both levels are signed off at the current flow, and every
+line of one `make signoff` passes.** The release run release-10 (`make signoff` from a clean clone of bd311f7
+with an empty `build/`, 2.3 hours at 8 threads;
 [runs/closure.rst](runs/closure.rst)) gave SIGNOFF PASS for
-`cov_partition` (part-signoff-15: setup +0.135 ns, hold +0.065 ns) and for
-`chlorite_btp` (top-signoff-11: setup +0.158 ns, hold +0.031 ns, clock-pin
-slew 84.0 ps at the typical corner, IR drop 0.260%, drc, lvs and antenna
-clean), and 17 of the 18 lines of its summary passed. Both levels' rows in
-`runs/signoff.csv` are from that run. One project check fails and stays
-listed in `signoff/pending`: flat timing, on the scan chain's crossing into
-clk_reg, where the partition's views are 1.49 ns the pessimistic side. The
-strict antenna check, open through release-7, passes at both levels (worst
-ratio 202.0 against 200, within the 1.1 times that it lets stand), and
-stays in `signoff/pending` as a `tool:` row: it stands in for the
-partition's wire behind its pins, which sign-off's antenna check cannot
-read. Release-7, the same command from a clean clone of 1cb18cb, gave
-release-6's figures exactly (both levels SIGNOFF PASS, 16 of 18 lines).
-The history below leads there.
+`cov_partition` (part-signoff-17: setup +0.135 ns, hold +0.065 ns) and for
+`chlorite_btp` (top-signoff-14: functional setup +0.173 ns at the slow corner, hold
++0.040 ns at the fast corner, clock-pin slew 99.1 ps at the typical corner,
+IR drop 0.399%, drc, lvs and antenna clean), and **18 of the 18 lines of
+its summary passed**, flat timing (flat-15) and the strict antenna check
+among them. Both levels' rows in `runs/signoff.csv` are from that run.
+Flat timing, open through release-8, passes since scan chain 3 enters the
+register port's clk_reg flops through a top-level lockup latch (commit
+cfc030b, design review C21), so that its crossing starts at a top cell in
+flat timing and on the partition's views alike. One consequence is listed:
+sign-off's setup figure for the shift mode is now 0.000 ns, the time that
+the crossing latch lends the partition's lockup latch on the same phase
+(below). The strict antenna check stays in `signoff/pending` as a `tool:`
+row: it stands in for the partition's wire behind its pins, which
+sign-off's antenna check cannot read. Release-8 (d9a5f7f) and release-7
+(1cb18cb) before it gave SIGNOFF PASS at both levels with flat timing
+listed. The history below leads there.
 
 **Release 1.0 is commit f7ea483 (tag `v1.0`).** Its release run, release-1,
 was `make signoff` from a clean clone of that commit with an empty `build/`
@@ -194,6 +197,22 @@ sign-off's -0.338. On them:
   time (setup -0.018 to +0.159 ns by one resized cell, hold -0.077 to
   +0.031 ns by five delay cells, 0 markers), and the strict antenna check
   passes at both levels.
+- Flat timing's last gap, the scan chain's crossing into clk_reg (1.494 ns
+  apart in release-8, views pessimistic), came from where the crossing
+  started: at `u_part3`'s lockup latch, which flat timing times from the
+  latch's gate with the latency left out under the crossing's
+  `set_max_delay -ignore_clock_latency`, while the views can only start it
+  at the partition's clock pin with the partition's inner clock insertion
+  in the arc. From cfc030b the chain enters the register port's flops
+  through a top-level lockup latch on clk_core, open on the same phase, and
+  the scan_out proof follows the latch's loads (it fails on a bad top,
+  scan-proof-bad-1). A trial in a copy of release-8's build
+  (crossing-trial-1, the top rebuilt from synthesis) passed flat timing and
+  every check but sign-off's list of allowed latches, which bd311f7 extends;
+  crossing-trial-2 on the same build then passed 18 of 18. Release-10, `make signoff` from a clean clone of bd311f7, gave SIGNOFF
+  PASS at both levels and 18 of 18 lines on a top of its own: its detailed
+  placement mirrored 3,809 cells where crossing-trial-1's mirrored 3,810
+  from identical inputs, and every later stage differs (listed below).
 
 ![Placed chlorite_btp](runs/chlorite_btp_place.png)
 
@@ -217,8 +236,8 @@ figures, are in `signoff/pending`, and the closure runs in
 
 ![Routed chlorite_btp](runs/chlorite_btp_final.png)
 
-The routed top of release-8 (top-route-18, after the route ECO stages of
-d9a5f7f; signed off as top-signoff-11), drawn from its `6_final.odb` by
+The routed top of release-10 (top-route-20, after the route ECO stages of
+bd311f7; signed off as top-signoff-14), drawn from its `6_final.odb` by
 `scripts/placement_picture.py` in the same colours, with the fill cells in
 grey over the rows: the register file and register port sit in the strip
 by the notch's inner corner, whose south and west edges carry the `res_`
@@ -232,8 +251,8 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.135 ns, hold +0.065 ns; top: setup +0.158 ns, hold +0.031 ns; flat timing on clk_core: top paths alike flat and on the views, the partitions' own worst path +0.135 ns flat (setup), hold +0.238 ns slow and +0.031 ns fast | part-signoff-15 and top-signoff-11 (release-8), d9a5f7f; flat-12 | closed |
-| Register-port clock | 20 ns | top on the views: setup +3.860 ns (the crossing from a partition's scan_out, under its max delay), hold +0.086 ns (fast); flat timing setup +5.354 ns, 1.494 ns kinder than the views | flat-12 (release-8), d9a5f7f; top-signoff-11 | met at sign-off; flat timing's tolerance open (views pessimistic) |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.135 ns, hold +0.065 ns; top: functional setup +0.173 ns (recovery +0.285 ns), hold +0.040 ns; shift-mode setup 0.000 ns, latch time borrowing at scan chain 3's crossing latch (listed below); flat timing on clk_core: the top's paths alike flat and on the views, the partitions' own worst path +0.135 ns flat (setup), hold +0.203 ns slow and +0.040 ns fast | part-signoff-17 and top-signoff-14 (release-10), bd311f7; flat-15 | closed |
+| Register-port clock | 20 ns | top on the views: setup +6.340 ns in the functional mode (+3.589 ns in the shift mode, after the crossing latch's borrow), hold +0.081 ns (fast); flat timing the same within 0.024 ns | flat-15 and top-signoff-14 (release-10), bd311f7 | closed |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
 | Full-rate grid (`grid_rate`) | at most 66,560 | 66,048 | CI bench, df6e027 | closed |
@@ -241,18 +260,18 @@ named run where sign-off does not measure the target.
 | `BEAMS` | 2 to 6 accepted, nearest 19,000 partition cells | 3 (19,879 logic cells) | beams-3, 969274a | closed |
 | Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-9, f7ea483 | closed |
 | Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters; plan corrected in doc/plan.rst) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
-| Block size | about 90,000 placed cells and 20 SRAM macros | 164,507 placed cells: 59,747 in the top's final database and 4 x 26,190 in the partitions' (fill and decap not counted); 20 macros, 4 at the top and 4 in each partition | top-route-18 and the partition of release-8, d9a5f7f | measured on the final databases |
-| Partition utilization | 53% | 53.10% after routing | release-8 (`make measure-cov_partition`), d9a5f7f | closed |
-| Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | release-8 (`make measure-chlorite_btp` on the routed top), d9a5f7f | closed |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.109% (VDD), 0.074% (VSS); top 0.247% (VDD), 0.260% (VSS) | part-signoff-15 and top-signoff-11 (release-8), d9a5f7f | closed |
-| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: worst -4.4% (Metal5 C), signal nets C -0.6%; top, with its own wire values fitted on release-5c: worst +3.6% (Metal5 C), signal nets C +0.6% | release-8, d9a5f7f (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | closed |
-| Setup margin of each stage | table in doc/plan.rst | partition: synthesis +1.468, floorplan +1.325, placement +0.609, tree +0.020, global route -0.030 (margin -0.20), detailed route +0.135 ns; top: synthesis +0.941, floorplan +0.941, placement +0.349, tree +0.000, global route -0.070, detailed route +0.087 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-8, d9a5f7f (`make margins-BLOCK`) | closed |
-| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-8, d9a5f7f | closed |
-| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-8, d9a5f7f | closed |
+| Block size | about 90,000 placed cells and 20 SRAM macros | 164,452 placed cells: 59,692 in the top's final database and 4 x 26,190 in the partitions' (fill and decap not counted); 20 macros, 4 at the top and 4 in each partition | top-signoff-14 and part-signoff-17 (`placed_cells`), bd311f7 | measured on the final databases |
+| Partition utilization | 53% | 53.10% after routing | release-10 (`make measure-cov_partition`), bd311f7 | closed |
+| Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | release-10 (`make measure-chlorite_btp` on the routed top), bd311f7 | closed |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.109% (VDD), 0.074% (VSS); top 0.399% (VDD), 0.327% (VSS) | part-signoff-17 and top-signoff-14 (release-10), bd311f7 | closed |
+| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: worst -4.4% (Metal5 C), signal nets C -0.6%; top, with its own wire values fitted on release-5c: worst +1.6% (Metal5 C), signal nets C +0.5% | release-10, bd311f7 (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | closed |
+| Setup margin of each stage | table in doc/plan.rst | partition: synthesis +1.468, floorplan +1.325, placement +0.609, tree +0.020, global route -0.030 (margin -0.20), detailed route +0.135 ns; top: synthesis +0.941, floorplan +0.941, placement +0.347, tree +0.050, global route -0.060, detailed route +0.234 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-10, bd311f7 (`make margins-BLOCK`) | closed |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-10, bd311f7 | closed |
+| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-10, bd311f7 | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks); the project's checks 15 of 16 (flat timing listed); strict antenna check passed at both levels, top worst 202.0 against 200 | part-signoff-15 and top-signoff-11 (release-8, `make signoff` from a clean clone of d9a5f7f) | closed; one project check open |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks); the project's checks 16 of 16, flat timing and the strict antenna check (top 10 markers, worst 200.3 against 200, within 1.1 times) among them | part-signoff-17 and top-signoff-14 (release-10), bd311f7 | closed; the strict antenna check stays a `tool:` row |
 
 ## Documents
 
@@ -443,23 +462,37 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   Metal3 joined to the pin, which the top's checks do not count. In
   release-8 the strict check passes at both levels (the top's worst 202.0,
   within the 1.1 times that it lets stand).
-- Flat timing disagrees with the partitions' views on one crossing (pending
-  row `project:flat-timing`). From commit 22dce6c the views' input
-  constraints are tables over input slew and carry the partition's derates,
-  which `write_timing_model` alone leaves out, and the top's functional SDC
-  has a false path through the partitions' `scan_out` pins to clk_core's
-  registers; together they took the clk_core gap from 0.261 ns (views kind)
-  to 0.046 ns at most (views pessimistic) on top-signoff-5's layout (flat-7),
-  and to 0.016 ns on a top built on the new views (flat-8), with hold within
-  0.007 ns. The chain's path from `u_part3`'s lockup latch
-  into the register port's first clk_reg flop is a crossing under
-  `set_max_delay -ignore_clock_latency`, which sign-off requires to keep
-  its bound: flat timing starts it at the latch, the views at the
-  partition's clock pin through an arc that holds the partition's inner
-  clock insertion, so the views read it 1.49 ns (slow) and 0.68 ns (fast)
-  below flat timing (flat-7 and flat-8) in the functional mode. The views are the pessimistic
-  side there; no arc of `write_timing_model` can leave the insertion out
-  and keep it in the same-clock paths.
+- Flat timing passes in both modes at both corners from bd311f7 (flat-15),
+  each figure within 0.040 ns of the views' (the largest, clk_core at the
+  slow corner, is the partitions' own worst path, which the views do not
+  time). The views' input constraints
+  are tables over input slew with the partition's derates (22dce6c), the
+  top's clock feed balances the partitions against the registers (hold
+  agrees since flat-4), and the chain's crossing into clk_reg starts at a
+  top-level lockup latch (cfc030b), where it started inside `u_part3` and
+  read 1.49 ns apart through release-8 (flat-7 to flat-12). The views stay
+  unable to time a path under `-ignore_clock_latency` that starts inside a
+  partition: its output arcs from the clock pin hold the partition's inner
+  insertion. No such path is left, and a new one would show in flat timing.
+- Sign-off's setup figure for the shift mode is 0.000 ns at every corner
+  from top-signoff-12: the partition's lockup latch and the crossing latch
+  are open on the same low phase, so the data passes the first while the
+  second is open and the timer books it as borrowed time (2.500 of 9.724 ns
+  at the slow corner in crossing-trial-2; the latch's own path to the
+  register port then has +3.588 ns). The figure therefore no longer shows the shift mode's margin
+  (release-8: +3.981 ns at the slow corner), and the recorded
+  `setup_slack_ns` of the top is 0. A plain clk_core flop ahead of the
+  crossing latch would end the borrow at one more shift cycle on chain 3;
+  it was not tried.
+- A clean run does not always repeat the top byte for byte. Release-9
+  repeated crossing-trial-1's top exactly (same commit's flow inputs), but
+  release-10, whose flow inputs have the same content hashes, had its
+  detailed placement mirror 3,809 cells where crossing-trial-1 mirrored
+  3,810 (the databases before it identical), and every later stage
+  differs: global route -0.063 against -0.165 ns, sign-off setup +0.173
+  against +0.095 ns and hold +0.040 against +0.034 ns. Both passed every
+  line. The cause inside the placer was not looked for; each release's
+  figures stand on its own run.
 - The partition's `views.tcl` holds its own copy of the procedure in
   `flow/tech/slew_views.tcl`, which the hand-off views call: the views'
   hash enters the top's synthesis, so moving it would rebuild the top with
@@ -486,15 +519,21 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
 - Release-8's global route ended at hold -0.079 ns after four repair
   rounds (release-7: +0.004), and the hold ECO after detailed routing
   closed it with five delay cells to +0.031 ns at sign-off (release-7:
-  +0.051 ns).
+  +0.051 ns). From cfc030b the top's global route ends after one round at
+  setup -0.063 ns (margin -0.20) and hold +0.038 ns in release-10,
+  detailed routing takes 34 minutes to 0 markers, the setup ECO finds
+  +0.177 ns and leaves the layout, and the hold ECO adds four delay cells
+  before SRAM data pins (-0.009 to +0.040 ns).
 - The flow's own final report (`6_report`) still reads the nominal
   extraction at every corner, so its slow-corner slack is kinder than
   sign-off's (+0.082 against -0.338 ns on release-5c); the stage-margin
   check no longer uses it.
-- `make handoff` on release-8's build (handoff-7) built every view of both
+- `make handoff` on crossing-trial-2's build (handoff-8) built every view of both
   levels, and each level timed from its views alone gave sign-off's worst
   slack within 0.01 ns in both modes at every corner (top: func slow setup
-  +0.158 ns, func fast hold +0.031 ns; partition: +0.135 and +0.065 ns).
+  +0.095 ns, func fast hold +0.034 ns against top-signoff-13; partition:
+  +0.135 and +0.065 ns). Release-10's top, a layout of its own, has no
+  views built.
   The views are in `build/handoff`, not in the repository.
 - The top's own wire values (`flow/chlorite_btp/wire_rc_routed.tcl`) are
   fitted to one routed layout at a time: top-route-9's held within 3.2% on
