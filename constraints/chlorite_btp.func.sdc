@@ -72,10 +72,12 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 set_false_path -through [get_pins u_part*/scan_out*] -to [get_clocks clk_core]
 
 # Raw resets
-# Each reset asserts asynchronously and releases through a two-flop
-# synchronizer, and rst_core_n also sets the core's reset flag directly. Bound
-# the wire from the pin to one period of the reset's clock, and drop the hold
-# check, which a signal with no clock relation cannot meet by design.
+# Each reset pin reaches only the two flops of its domain's reset
+# synchronizer, which it clears asynchronously, and through their clear the
+# synchronized reset tree; the synchronizer releases on the second edge of
+# its clock. Bound the wire from the pin to one period of the reset's clock,
+# and drop the hold check, which a signal with no clock relation cannot meet
+# by design.
 set_max_delay 7.41 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_reg_n]
@@ -92,8 +94,8 @@ set_max_delay 7.41 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clo
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # Register crossing, clk_core to clk_reg
-# The core's acknowledge and the reset flag, which the raw core reset sets
-# asynchronously, each enter a two-flop synchronizer on clk_reg. The held read
+# The core's acknowledge and its reset flag, which the synchronized core
+# reset sets, each enter a two-flop synchronizer on clk_reg. The held read
 # data is loaded with the acknowledge and read on clk_reg only after the
 # synchronized acknowledge, two clk_reg cycles later. Bound all three to one
 # core period, the shorter clock, and drop the hold check between the
