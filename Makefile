@@ -58,3 +58,5 @@ include scripts/signoff.mk
 include scripts/pin_checks.mk
 
 include scripts/handoff.mk
+
+include scripts/mode_checks.mk

@@ -67,7 +67,7 @@ $(eval $(call block_stages,chlorite_btp))
 TOP_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(TOP_SRAM_VIEWS)/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib $(FLOW_BUILD)/cov_partition/views/cov_partition_typ.lib
 $(chlorite_btp_STAMPS)/eco.hash: $(chlorite_btp_STAMPS)/route \
-    $(addprefix $(FLOW_DIR)/tech/, eco_timing.tcl eco_setup.tcl eco_clock.tcl eco_hold.tcl block_diodes.tcl) FORCE
+    $(addprefix $(FLOW_DIR)/tech/, eco_timing.tcl modes.tcl antenna_margin.tcl eco_setup.tcl eco_clock.tcl eco_hold.tcl block_diodes.tcl) FORCE
 	$(hash_inputs)
 $(chlorite_btp_STAMPS)/eco: $(chlorite_btp_STAMPS)/eco.hash $(TOP_SRAM_LIBS)
 	test -e $(TOP_RESULTS)/5_route_routed.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb

@@ -51,11 +51,11 @@ $$($(1)_STAMPS)/place.hash: $$($(1)_STAMPS)/floorplan $(wildcard $(FLOW_DIR)/$(1
     $(FLOW_DIR)/tech/after_repair.tcl FORCE
 	$$(hash_inputs)
 $$($(1)_STAMPS)/cts.hash: $$($(1)_STAMPS)/place $(wildcard $(FLOW_DIR)/$(1)/clock.tcl \
-    $(FLOW_DIR)/$(1)/hold.tcl) $(PROJECT_DIR)/constraints/$(1).shift.sdc FORCE
+    $(FLOW_DIR)/$(1)/hold.tcl) $(FLOW_DIR)/tech/modes.tcl $(PROJECT_DIR)/constraints/$(1).shift.sdc FORCE
 	$$(hash_inputs)
 $$($(1)_STAMPS)/grt.hash: $$($(1)_STAMPS)/cts $(wildcard $(FLOW_DIR)/$(1)/route.tcl $(FLOW_DIR)/$(1)/output_diodes.tcl) FORCE
 	$$(hash_inputs)
-$$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/grt FORCE
+$$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/grt $(FLOW_DIR)/tech/antenna_margin.tcl FORCE
 	$$(hash_inputs)
 $$($(1)_STAMPS)/final.hash: $$($(1)_STAMPS)/route $$($(1)_FINAL_AFTER) FORCE
 	$$(hash_inputs)

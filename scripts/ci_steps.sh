@@ -37,6 +37,8 @@ step early-cov_partition make early-cov_partition
 step early-chlorite_btp make early-chlorite_btp
 step pins-chlorite_btp make ci-pins-chlorite_btp
 step pins-check-fails make pins-bad-chlorite_btp
+step mode-switch make mode-switch
+step mode-switch-check-fails make mode-switch-bad
 step four-state make four-state-rtl
 step four-state-check-fails make four-state-bad
 step scan-flush-check-fails make scan-flush-bad

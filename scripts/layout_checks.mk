@@ -127,9 +127,10 @@ strict-antenna-cov_partition strict-antenna-chlorite_btp: strict-antenna-%:
 	python3 $(PROJECT_DIR)/scripts/strict_antenna.py --gds $($*_RESULTS)/6_final.gds --top $* \
 	  --out $(ANTENNA_OUT)/$* --threads $(ANTENNA_THREADS)
 
-# The check must fail on a gate whose diode only Metal3 joins
+# The check must fail on a gate whose diode only Metal3 joins, and on a gate
+# whose ratio is just above the rule's limit, and must pass one just below it
 strict-antenna-bad:
-	@echo "strict-antenna-bad: checking tests/cases/antenna_bad, which must fail on gate B at Metal2"
+	@echo "strict-antenna-bad: checking tests/cases/antenna_bad, which must fail on gates B and C at Metal2 and pass gate D"
 	@mkdir -p $(ANTENNA_OUT)/bad
 	@rm -f $(ANTENNA_OUT)/bad/passed
 	$(PYTHON_EXE) $(PROJECT_DIR)/tests/cases/antenna_bad/make_gds.py $(ANTENNA_OUT)/bad/antenna_bad.gds
@@ -139,4 +140,8 @@ strict-antenna-bad:
 	@if [ -e $(ANTENNA_OUT)/bad/passed ]; then echo "strict-antenna-bad: the check passed a bad layout"; exit 1; fi
 	@grep -q '^FAIL  Ant.b_Metal2 .* polygon: (60.25,0;' $(ANTENNA_OUT)/bad/strict_antenna.txt || \
 	  { echo "strict-antenna-bad: the check failed, but not on gate B at Metal2"; exit 1; }
-	@echo "strict-antenna-bad: the check failed on gate B at Metal2, as it must"
+	@grep -q '^FAIL  Ant.b_Metal2 *202.7 / 200  polygon: (200.25,0;' $(ANTENNA_OUT)/bad/strict_antenna.txt || \
+	  { echo "strict-antenna-bad: the check did not fail gate C, at 202.7 against 200"; exit 1; }
+	@if grep -q 'polygon: (260.25,0;' $(ANTENNA_OUT)/bad/strict_antenna.txt; then \
+	  echo "strict-antenna-bad: the check flagged gate D, at 196.7 against 200"; exit 1; fi
+	@echo "strict-antenna-bad: the check failed on gate B at Metal2 and on gate C at 202.7, and passed gate D, as it must"

@@ -10,14 +10,14 @@ which a diode counts for a layer's ratio only when the layers up to that one
 join it. The copy changes four lines, and the check fails if any of them is
 not found exactly once (a changed kit deck).
 
-Every marker is written to OUT/strict_antenna.txt. A cumulative metal or via
-ratio (Ant.b, Ant.d) up to TOLERANCE times the rule's limit is listed as
-standing; a larger one, or any marker without a ratio, fails the check. The
-run also fails on a missing input, a klayout error or time-out, an unread
-report or a category that it does not know.
+Every marker is written to OUT/strict_antenna.txt, a cumulative metal or via
+ratio (Ant.b, Ant.d) with its ratio against the rule's limit, and any marker
+fails the check: the rule's own ratio holds, with no tolerance. The run also
+fails on a missing input, a klayout error or time-out, an unread report or a
+category that it does not know.
 
 Usage: strict_antenna.py --gds G --top CELL --out DIR [--threads N]
-                         [--tolerance 1.10] [--timeout SECONDS]
+                         [--timeout SECONDS]
 """
 import argparse
 import os
@@ -104,7 +104,6 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--tolerance", type=float, default=1.10)
     parser.add_argument("--timeout", type=int, default=7200)
     args = parser.parse_args()
 
@@ -137,8 +136,6 @@ def main():
         fail(f"klayout wrote no report {report}")
 
     limits, markers = read_markers(report)
-    standing = 0
-    failing = 0
     lines = []
     for category, where, props in markers:
         rule, _, layer = category.partition("_")
@@ -152,27 +149,18 @@ def main():
             fail(f"unknown marker category '{category}'")
         limit = limits.get(category)
         if key is None or key not in props or limit is None:
-            failing += 1
             lines.append(f"FAIL  {category:18s} no ratio read  {where}")
             continue
-        ratio = props[key]
-        verdict = "stand" if ratio <= args.tolerance * limit else "FAIL"
-        if verdict == "stand":
-            standing += 1
-        else:
-            failing += 1
-        lines.append(f"{verdict:5s} {category:18s} {ratio:10.1f} / {limit:g}  {where}")
+        lines.append(f"FAIL  {category:18s} {props[key]:10.1f} / {limit:g}  {where}")
     with open(os.path.join(args.out, "strict_antenna.txt"), "w") as handle:
-        handle.write(f"strict antenna markers of {args.gds} ({args.top}), tolerance {args.tolerance}\n")
+        handle.write(f"strict antenna markers of {args.gds} ({args.top})\n")
         handle.write("\n".join(lines) + ("\n" if lines else ""))
     for line in lines[:40]:
         print(f"strict_antenna: {line}")
-    summary = (f"{len(markers)} markers, {standing} within {args.tolerance:g} x the limit, "
-               f"{failing} beyond it or without a ratio")
-    if failing:
+    summary = f"{len(markers)} markers over the rule's ratio"
+    if markers:
         fail(summary)
     print(f"strict_antenna: PASS {summary}")
-
 
 if __name__ == "__main__":
     main()

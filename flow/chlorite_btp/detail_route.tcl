@@ -1,5 +1,8 @@
 # Chlorite-BTP, before detailed routing
 
+# The stage's antenna repair rounds repair from 10% under each limit
+source [file dirname [file normalize [info script]]]/../tech/antenna_margin.tcl
+
 # Route the register file's gated clock nets without the double-spacing rule
 # The tree builder gives its nets a non-default rule of double spacing on
 # Metal2 to Metal4 (CTS_NDR_*, 194 nets in release-5b). The register file's

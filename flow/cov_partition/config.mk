@@ -81,6 +81,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 
+# Detailed route
+# Its antenna repair rounds repair from 10% under each limit.
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/../tech/antenna_margin.tcl
+
 # Fill
 # Decap cells break Metal1 spacing here, so the rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

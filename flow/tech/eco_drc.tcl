@@ -4,8 +4,9 @@
 # marker report (ECO_DRC). Where the report has markers, the wires of every
 # signal net whose global-route guides cross a marker's gcells are taken out,
 # so that the router finds the region free, and detailed routing runs again
-# on the same guides. Antenna repair follows once, with one more routing pass
-# if it adds diodes. The database is written back when the new marker count
+# on the same guides. Antenna repair from 10% under each limit
+# (antenna_margin.tcl) follows once, with one more routing pass if it adds
+# diodes. The database is written back when the new marker count
 # is lower, or when it is no higher and fewer nets break an antenna rule.
 # Markers that remain are printed and left for sign-off's routing and drc
 # checks, which report each of them; the stage goes on to fill and GDS, so
@@ -15,6 +16,7 @@
 #   ECO_ODB=... ECO_DRC=... ECO_MARGIN=5 make run RUN_SCRIPT=eco_drc.tcl
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [file normalize [info script]]]/antenna_margin.tcl
 foreach name {ECO_ODB ECO_DRC} {
   if { ![info exists ::env($name)] || ![file exists $::env($name)] } {
     error "eco_drc: $name is not set or names no file"

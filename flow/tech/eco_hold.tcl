@@ -70,14 +70,14 @@ if { $phase eq "plan" } {
   # Collect the endpoints of both modes
   set_propagated_clock [all_clocks]
   set endpoints [hold_endpoints $margin]
-  eco_read_shift_mode
+  mode_read_shift
   set_propagated_clock [all_clocks]
   dict for {name slack} [hold_endpoints $margin] {
     if { ![dict exists $endpoints $name] || $slack < [dict get $endpoints $name] } {
       dict set endpoints $name $slack
     }
   }
-  read_sdc $::env(FLOW_SDC_FILE)
+  mode_read_functional
   set_propagated_clock [all_clocks]
   puts "eco_hold: [dict size $endpoints] endpoints under a hold slack of $margin ns"
   if { [dict size $endpoints] == 0 } {

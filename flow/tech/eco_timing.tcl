@@ -52,26 +52,20 @@ proc eco_read_kept_parasitics { tag } {
   }
 }
 
-# Load the shift mode's constraints, as the flow's hold repair does
-# The functional file's crossing exceptions between the two clocks go first,
-# since in shift both clocks run from one source.
-proc eco_read_shift_mode {} {
-  if { [llength [get_clocks -quiet clk_reg]] } {
-    unset_path_exceptions -from [get_clocks clk_reg] -to [get_clocks clk_core]
-    unset_path_exceptions -from [get_clocks clk_core] -to [get_clocks clk_reg]
-  }
-  read_sdc $::env(SHIFT_SDC_FILE)
-}
+# Mode switches, as the flow's hold repair makes them, and antenna repair
+# from 10% under each limit
+source [file dirname [file normalize [info script]]]/modes.tcl
+source [file dirname [file normalize [info script]]]/antenna_margin.tcl
 
 # Worst hold and setup slack in both modes
 proc eco_mode_slacks { label } {
   set_propagated_clock [all_clocks]
   set slacks [dict create func_setup [sta::worst_slack_cmd max] func_hold [sta::worst_slack_cmd min]]
-  eco_read_shift_mode
+  mode_read_shift
   set_propagated_clock [all_clocks]
   dict set slacks shift_setup [sta::worst_slack_cmd max]
   dict set slacks shift_hold [sta::worst_slack_cmd min]
-  read_sdc $::env(FLOW_SDC_FILE)
+  mode_read_functional
   set_propagated_clock [all_clocks]
   dict for {key value} $slacks {
     dict set slacks $key [sta::time_sta_ui $value]
@@ -129,11 +123,12 @@ proc eco_route_again { touched report } {
   # Small input gates at the end of long rerouted nets break the ratio: in
   # run top-signoff-3, 7 nets at the hold ECO's delay cells did (204 to 213
   # against 200), when the ECO had no repair of its own.
+  # Each round repairs from 10% under each limit (antenna_margin.tcl) and
+  # routes again where it added diodes.
   set rounds 0
-  while { [check_antennas] && $rounds < 3 } {
+  while { $rounds < 3 && [repair_antennas] } {
     incr rounds
     puts "$::eco_name: antenna repair round $rounds"
-    repair_antennas
     detailed_route {*}$route_args
   }
   set antenna_nets [check_antennas -report_file [file rootname $report]_antennas.log]

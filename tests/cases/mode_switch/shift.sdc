@@ -1,0 +1,17 @@
+# Shift mode of the mode-switch test
+create_clock -name clk_core -period 20.0 [get_ports clk_core]
+create_clock -name clk_reg -period 20.0 [get_ports clk_reg]
+set_clock_uncertainty -setup 0.6 [get_clocks {clk_core clk_reg}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_reg}]
+set_case_analysis 1 [get_ports scan_en]
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk_reg] -max 5.0 [get_ports reg_in]
+set_input_delay {*}[at_mean_arrival clk_reg] -min 0.0 [get_ports reg_in]
+set_input_delay {*}[at_mean_arrival clk_core] -max 5.0 [get_ports scan_in]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_in]
+set_output_delay {*}[at_mean_arrival clk_core] -max 5.0 [get_ports {core_out scan_out}]
+set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports {core_out scan_out}]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_pins ctl_reg/D]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_pins ctl_reg/D]
