@@ -74,10 +74,9 @@ set_false_path -through [get_pins u_part*/scan_out*] -to [get_clocks clk_core]
 # Raw resets
 # Each reset pin reaches only the two flops of its domain's reset
 # synchronizer, which it clears asynchronously, and through their clear the
-# synchronized reset tree; the synchronizer releases on the second edge of
-# its clock. Bound the wire from the pin to one period of the reset's clock,
-# and drop the hold check, which a signal with no clock relation cannot meet
-# by design.
+# synchronized reset tree. Bound the wire from the pin to one period of the
+# reset's clock, and drop the hold check, which a signal with no clock
+# relation cannot meet by design.
 set_max_delay 7.41 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_reg_n]
