@@ -44,10 +44,11 @@ In the functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 Snapshot port
 ~~~~~~~~~~~~~
 
-A snapshot is transferred in a cycle in which ``snap_valid`` and
-``snap_ready`` are both high. Element ``e`` (0 to 31) occupies
-``snap_data[16e+15:16e]``, with the in-phase sample in the low byte and the
-quadrature sample in the high byte, both two's complement.
+A snapshot is transferred only in a cycle in which ``snap_valid`` and
+``snap_ready`` are both high, and ``snap_valid`` can fall again without a
+transfer. Element ``e`` (0 to 31) occupies ``snap_data[16e+15:16e]``, with the
+in-phase sample in the low byte and the quadrature sample in the high byte, both
+two's complement.
 
 The snapshot buffer has two slots. ``snap_ready`` is high while a slot is free,
 so two snapshots can be taken back to back after an idle period, and with
@@ -82,9 +83,11 @@ The register port is a four-phase request/acknowledge port on ``clk_reg``.
    falls.
 3. You lower ``reg_req``.
 4. The block lowers ``reg_ack``. You can raise the next request in the cycle
-   after ``reg_ack`` is seen low.
+   after ``reg_ack`` is seen low, and the port takes it no earlier than the
+   fifth ``clk_reg`` edge after the one at which ``reg_ack`` fell.
 
-An access takes 5 to 10 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``,
+An access takes 5 to 10 ``clk_reg`` cycles, counted from the last ``clk_reg``
+edge before ``reg_req`` rises to the first edge that samples ``reg_ack`` high,
 because the request and the acknowledge each cross a two-flop synchronizer.
 Input and output delays are 9 ns against the 20 ns ``clk_reg`` period.
 
@@ -95,9 +98,9 @@ Registers
 the table does not list returns 0, and writing it has no effect. Writes to
 read-only registers have no effect. Bits that the table does not list read as 0.
 
-========= ============ ==== =========== ===============================================
+========= ============ ==== =========== ============================================================
 Index     Name         Type Reset       Fields
-========= ============ ==== =========== ===============================================
+========= ============ ==== =========== ============================================================
 0x00      CTRL         RW   0x0000_0007 [0] GRID_EN, [1] TRACK_EN, [2] FOLLOW_PEAK
 0x01      DWELL_LEN    RW   0x0000_0080 [7:0] snapshots per dwell
 0x02      ITERATIONS   RW   0x0000_0008 [5:0] sweeps per tracking run
@@ -105,13 +108,9 @@ Index     Name         Type Reset       Fields
 0x04      NORM_FLOOR   RW   0x0000_0001 [31:0] squared-norm floor, in units of 2^24
 0x05      BEAMS        RO   BEAMS       [7:0] beams evaluated in parallel per partition
 0x06      STATUS       RO   0x0000_0000 see below
-0x07      PEAK         RO   0x0000_0000 [7:0] beam of the last peak word, [8] a peak exists
+0x07      PEAK         RO   0x0000_0000 [7:0] beam of the last peak word produced, [8] a peak exists
 0x20-0x3F CAL_PHASE    RW   0x0000_0000 [11:0] calibration phase of element (index - 0x20)
-========= ============ ==== =========== ===============================================
-
-STATUS fields: [15:0] completed dwells (wraps), [16] active half (the half that
-accumulates), [21:17] exponent of the frozen half, [22] a grid is in progress,
-[23] a tracking run is in progress, [28:24] words in the result FIFO.
+========= ============ ==== =========== ============================================================
 
 CTRL
   ``GRID_EN`` enables the grid scan after each swap. ``TRACK_EN`` enables the
@@ -137,20 +136,40 @@ NORM_FLOOR
   sweeps from a normalized vector of about 1024, so for the same covariance the
   first sweep's ``N`` is about four times that of the later ones.
 
+STATUS
+  ======= ================================================================
+  Bits    Field
+  ======= ================================================================
+  [15:0]  completed dwells (wraps), updated at the swap
+  [16]    active half (the half that accumulates)
+  [21:17] exponent of the frozen half, updated 14 cycles after the swap
+  [22]    a grid is in progress
+  [23]    a tracking run is in progress
+  [28:24] words in the result FIFO
+  ======= ================================================================
+
+  Bit 22 rises when the weight preparation of a grid starts, which can be
+  during the last snapshot of its dwell, or at its swap if that comes first. It
+  falls when the peak word is produced. If the next swap comes before the peak
+  word, or ``GRID_EN`` is clear at the grid's own swap, the bit falls at that
+  swap instead, or after the last read of a group that is still reading then.
+
 CAL_PHASE
   The calibration phase ``c(j)`` of element ``j``, in units of 2 pi / 4096.
 
 When register writes take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write takes effect in the core when ``reg_ack`` rises. Writes can meet running
-work, and the outcome is as follows.
+A write takes effect in the core after the ``clk_reg`` edge that takes the
+request and before ``reg_ack`` rises. Writes can meet running work, and the
+outcome is as follows.
 
 ========================= =================================================================
 Register                  Sampled
 ========================= =================================================================
 CTRL.GRID_EN              at each swap, when the grid of the new frozen half would start
-CTRL.TRACK_EN             when the tracking run of a dwell would start
+CTRL.TRACK_EN             when the tracking run of a dwell would start, or at a swap that
+                          drops the run before it starts (see `Dropped work`_)
 CTRL.FOLLOW_PEAK          when a peak word is produced
 DWELL_LEN                 when the first snapshot of a dwell enters the accumulation stream
 ITERATIONS, TRACK_BEAM    when a tracking run starts, and held for the whole run
@@ -161,10 +180,10 @@ CAL_PHASE                 while the weight generator and the angle estimator run
 The weight generator reads ``CAL_PHASE`` while it writes the weights of each
 beam group and the starting vector of each tracking run, and the angle
 estimator reads it while it processes each vector. If you write ``CAL_PHASE``
-while STATUS shows a grid or a tracking run in progress, each element of the
-affected groups and vectors uses either the old or the new phase, and which one
-is free. Write calibration phases while both STATUS bits 22 and 23 are 0 for a
-defined result.
+while STATUS shows a grid or a tracking run in progress, each element of each
+beam of the affected groups, and each element of the affected vectors, uses
+either the old or the new phase, and which one is free. Write calibration
+phases while both STATUS bits 22 and 23 are 0 for a defined result.
 
 Result words
 ------------
@@ -187,11 +206,12 @@ after the core reset, modulo 64, whose covariance the work used. The sweep
 field counts the sweeps of a tracking run from 1.
 
 A low-norm status word takes the place of the angle word of the sweep whose
-norm was low, and has bit 0 set. A drop status word has bit 1 and bit 2 set as
-described in `Dropped work`_, and its drop count is the number of swaps that
-dropped work since the last drop status word, saturating at 255. Its dwell tag
-is that of the last dwell whose work was dropped, its tracked beam is the value
-of ``TRACK_BEAM`` at that swap, and its sweep field is 0.
+norm was low. It has bit 0 set, bits 1 and 2 clear and a drop count of 0. A
+drop status word has bit 1 and bit 2 set as described in `Dropped work`_, and
+its drop count is the number of swaps that dropped work since the last drop
+status word, saturating at 255. Its dwell tag is that of the last dwell whose
+work was dropped, its tracked beam is the value of ``TRACK_BEAM`` at that swap,
+and its sweep field is 0.
 
 Computation
 -----------
@@ -349,20 +369,23 @@ half that they would read.
 
 With ``res_ready`` high, the groups of a grid follow each other with no gap, so a
 grid takes ``256 ceil(256 / BEAMS)`` read cycles (16,384 at ``BEAMS`` = 4). A grid
-starts within 100 cycles of its swap, or, if the previous grid is still running
-then, within 100 cycles of that grid's last read. The sweeps of a run follow each other
-with at most 330 cycles from the first covariance read of one sweep to the
-first read of the next.
+starts within ``32 BEAMS + 100`` cycles of the later of its swap and the last
+read of the grid group or tracking sweep that is running at the swap. The sweeps
+of a run follow each other with at most 330 cycles from the first covariance
+read of one sweep to the first read of the next.
 
 Dropped work
 ~~~~~~~~~~~~
 
 Work that has not started when the next swap comes is dropped. If groups of a
 grid were dropped, the grid produces no peak word and the drop status has bit 1
-set. If the tracking run or any of its sweeps was dropped, bit 2 is set. The
-drop status stays pending until the FIFO has an entry beyond those reserved,
-and is then written as one status word. Drops at later swaps before it is
-written add to its bits and its drop count.
+set. If sweeps of a tracking run that has started were dropped, bit 2 is set. A
+run that a swap drops before it starts, with its grid or after it, sets bit 2 if
+``TRACK_EN`` is set at that swap, and not otherwise. A run that a low-norm
+sweep ends drops nothing, even when that sweep was running at the swap. The drop
+status stays pending until the FIFO has an entry beyond those reserved, and is
+then written as one status word. Drops at later swaps before it is written add
+to its bits and its drop count.
 
 Result FIFO reservation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -396,7 +419,11 @@ Core reset (``rst_core_n``)
 
   The core leaves reset at edge 2 of ``clk_core``. ``snap_ready`` rises at
   edge 3, so a snapshot that you hold on ``snap_valid`` across the release is
-  taken at edge 4.
+  taken at edge 4. The register port takes a request no earlier than the third
+  ``clk_reg`` edge after ``clk_core`` edge 10, because the core holds a reset
+  flag for 8 cycles after it leaves reset and the flag crosses a two-flop
+  synchronizer. A request that you raise while the core is in reset and no
+  access is in progress is taken at that edge.
 
   A register access that the core has not performed when the reset asserts is
   issued again after the reset and performed on the reset register file. An
@@ -420,14 +447,15 @@ Register-port reset (``rst_reg_n``)
   release is taken at edge 7, which means that its ``reg_write``, ``reg_addr``
   and ``reg_wdata`` are captured at that edge.
 
-  A request raised while no access is in progress is taken at the first
-  ``clk_reg`` rising edge at which ``reg_req`` is high. In both cases ``reg_ack``
-  rises 3 or 4 cycles after the edge that took the request, because the request
-  and the acknowledge each cross a two-flop synchronizer. With ideal clocks the
-  count depends only on the time from that edge to the next ``clk_core`` rising
-  edge, so two requests taken at edges with the same ``clk_core`` phase are
-  acknowledged after the same number of cycles. The held request's ``reg_ack``
-  therefore rises at edge 10 or 11.
+  Otherwise a request is taken at the first ``clk_reg`` rising edge at which
+  ``reg_req`` is high, but no earlier than the previous access allows (see
+  `Register port`_). In both cases ``reg_ack`` rises 3 or 4 cycles after the
+  edge that took the request, because the request and the acknowledge each
+  cross a two-flop synchronizer. With ideal clocks the count depends only on the
+  time from that edge to the next ``clk_core`` rising edge, so two requests
+  taken at edges with the same ``clk_core`` phase are acknowledged after the
+  same number of cycles. The held request's ``reg_ack`` therefore rises at edge
+  10 or 11.
 
 Partition ports
 ---------------

@@ -105,9 +105,10 @@ product ``y(i)`` is 60 bits and goes to the low macro at address ``i`` when
 ``floor(i / 8)`` is even and to the high macro otherwise.
 
 In a grid, group ``g`` is broadcast from buffer ``g mod 2`` while the weight
-generator writes group ``g + 1`` into the other buffer. Its 32 words take at most
-``32 BEAMS / 2`` cycles of the sine unit, well inside the 256 cycles of a group,
-so the groups follow each other without a gap.
+generator writes group ``g + 1`` into the other buffer. The generator forms one
+weight a cycle, so the 32 words take ``32 BEAMS`` cycles and 5 of pipeline (165
+at ``BEAMS`` = 5), well inside the 256 cycles of a group, and the groups follow
+each other without a gap.
 
 In a tracking run one buffer holds the vector (V) and the other the row products
 (Y) for the whole run. With ``P`` the cycle in which address 0 of a sweep is at
@@ -305,9 +306,9 @@ its two macros, with the complex multipliers in the middle. A placement keep-out
 band, free for routing, runs along each macro pin edge. The ports are on the
 west edge, at the end of the band.
 
-The partition routes on Metal1 to Metal5. Its grid is Metal1 rails, Metal5
-straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps,
-which carry the partition's supply pins.
+The partition routes on Metal1 to Metal5. Its grid is Metal1 rails joined
+directly to TopMetal1 straps every 75.6 um, which carry the partition's supply
+pins, and Metal5 straps over the four SRAMs, across their Metal4 supply pins.
 
 Top
 ~~~
