@@ -46,9 +46,11 @@ chlorite_btp_ROUTE_THREADS := 12
 # metal-only ECO. Release-5b's router reached 9 markers by its 12th
 # iteration and then held 7 for ten more, all on Metal2 between those
 # nets and their neighbours in the register file's corner; release-3,
-# the last top that routed clean, needed 10 iterations.
+# the last top that routed clean, needed 10 iterations. The stage's antenna
+# checks and repair rounds work from 10% under each limit, and the hook
+# after it sets the limits back (flow/tech/antenna_margin.tcl).
 chlorite_btp_ROUTE_SETTINGS := PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/chlorite_btp/detail_route.tcl \
-  DETAILED_ROUTE_END_ITERATION=25
+  POST_DETAIL_ROUTE_TCL=$(FLOW_DIR)/tech/antenna_margin_off.tcl DETAILED_ROUTE_END_ITERATION=25
 # The GDS merge takes the routed partition's GDS beside the weight store's SRAM.
 # Its content enters the hash of the top's final stage.
 TOP_MERGED_GDS := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(PARTITION_BASE)/6_final.gds

@@ -55,7 +55,8 @@ $$($(1)_STAMPS)/cts.hash: $$($(1)_STAMPS)/place $(wildcard $(FLOW_DIR)/$(1)/cloc
 	$$(hash_inputs)
 $$($(1)_STAMPS)/grt.hash: $$($(1)_STAMPS)/cts $(wildcard $(FLOW_DIR)/$(1)/route.tcl $(FLOW_DIR)/$(1)/output_diodes.tcl) FORCE
 	$$(hash_inputs)
-$$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/grt $(FLOW_DIR)/tech/antenna_margin.tcl FORCE
+$$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/grt $(addprefix $(FLOW_DIR)/tech/, antenna_margin.tcl \
+    antenna_margin_on.tcl antenna_margin_off.tcl) FORCE
 	$$(hash_inputs)
 $$($(1)_STAMPS)/final.hash: $$($(1)_STAMPS)/route $$($(1)_FINAL_AFTER) FORCE
 	$$(hash_inputs)

@@ -1,7 +1,8 @@
 # Chlorite-BTP, before detailed routing
 
-# The stage's antenna repair rounds repair from 10% under each limit
-source [file dirname [file normalize [info script]]]/../tech/antenna_margin.tcl
+# Antenna checks and repair rounds from 10% under each limit, until the
+# stage's POST_DETAIL_ROUTE_TCL
+source [file dirname [file normalize [info script]]]/../tech/antenna_margin_on.tcl
 
 # Route the register file's gated clock nets without the double-spacing rule
 # The tree builder gives its nets a non-default rule of double spacing on

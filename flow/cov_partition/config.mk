@@ -82,8 +82,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 
 # Detailed route
-# Its antenna repair rounds repair from 10% under each limit.
-export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/../tech/antenna_margin.tcl
+# Its antenna checks and repair rounds work from 10% under each limit.
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/../tech/antenna_margin_on.tcl
+export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/../tech/antenna_margin_off.tcl
 
 # Fill
 # Decap cells break Metal1 spacing here, so the rows get plain fill only.

@@ -7,7 +7,8 @@
 # on the same guides. Antenna repair from 10% under each limit
 # (antenna_margin.tcl) follows once, with one more routing pass if it adds
 # diodes. The database is written back when the new marker count
-# is lower, or when it is no higher and fewer nets break an antenna rule.
+# is lower, or when it is no higher and fewer nets break an antenna rule or
+# come within 10% of one.
 # Markers that remain are printed and left for sign-off's routing and drc
 # checks, which report each of them; the stage goes on to fill and GDS, so
 # that a first pass gets its whole sign-off run.
@@ -56,8 +57,11 @@ set markers [read_markers $::env(ECO_DRC)]
 puts "eco_drc: [llength $markers] markers in $::env(ECO_DRC)"
 load_design [file tail $::env(ECO_ODB)] 5_1_grt.sdc
 set antennas_before [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_pre_eco.log]
-puts "eco_drc: $antennas_before nets break an antenna rule"
-if { [llength $markers] == 0 && $antennas_before == 0 } {
+antenna_margin_on
+set near_before [check_antennas]
+antenna_margin_off
+puts "eco_drc: $antennas_before nets break an antenna rule, $near_before come within $::antenna_ratio_margin% of one"
+if { [llength $markers] == 0 && $near_before == 0 } {
   puts "eco_drc: nothing to mend, database left as it is"
   exit
 }
@@ -112,9 +116,12 @@ if { [env_var_exists_and_non_empty OR_SEED] } {
 if { [dict size $nets] > 0 } {
   detailed_route {*}$route_args
 }
+antenna_margin_on
 if { [repair_antennas] } {
   detailed_route {*}$route_args
 }
+set near_after [check_antennas]
+antenna_margin_off
 set antennas_after [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log]
 
 set remaining [llength $markers]
@@ -123,10 +130,12 @@ if { [file exists $eco_report] } {
 }
 puts "eco_drc: $remaining markers after the ECO, [llength $markers] before"
 puts "eco_drc: $antennas_after antenna nets after the ECO, $antennas_before before"
+puts "eco_drc: $near_after nets within $::antenna_ratio_margin% of an antenna limit after the ECO, $near_before before"
 if { ![design_is_routed] } {
   error "eco_drc: the design has unrouted nets after the ECO"
 }
-if { $remaining < [llength $markers] || ($remaining <= [llength $markers] && $antennas_after < $antennas_before) } {
+if { $remaining < [llength $markers] || ($remaining <= [llength $markers] && $antennas_after < $antennas_before)
+     || ($remaining <= [llength $markers] && $antennas_after <= $antennas_before && $near_after < $near_before) } {
   file copy -force $::env(ECO_ODB) [file rootname $::env(ECO_ODB)]_pre_eco.odb
   orfs_write_db $::env(ECO_ODB)
   puts "eco_drc: wrote $::env(ECO_ODB), the original kept as [file rootname $::env(ECO_ODB)]_pre_eco.odb"

@@ -125,12 +125,14 @@ proc eco_route_again { touched report } {
   # against 200), when the ECO had no repair of its own.
   # Each round repairs from 10% under each limit (antenna_margin.tcl) and
   # routes again where it added diodes.
+  antenna_margin_on
   set rounds 0
   while { $rounds < 3 && [repair_antennas] } {
     incr rounds
     puts "$::eco_name: antenna repair round $rounds"
     detailed_route {*}$route_args
   }
+  antenna_margin_off
   set antenna_nets [check_antennas -report_file [file rootname $report]_antennas.log]
   puts "$::eco_name: $antenna_nets antenna nets after $rounds repair rounds"
   if { ![design_is_routed] } {
