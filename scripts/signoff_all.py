@@ -47,8 +47,9 @@ def check(name, needs, passes, *settings, environment=(), after=(), slot="side")
 # the first that did not pass is the cause. Its after steps must only have run.
 # Level runs record their figures in runs/signoff.csv, so that the file holds
 # both levels' rows from the run.
-def plan(threads):
+def plan(threads, release=False):
     jobs = str(threads) if threads else "THREADS"
+    bars = ["--release"] if release else []
     partition = ["final-cov_partition"]
     top = ["final-cov_partition", "views-cov_partition", "final-chlorite_btp"]
     levels = ["signoff-cov_partition", "signoff-chlorite_btp"]
@@ -61,10 +62,10 @@ def plan(threads):
 
         # Sign-off of each level, the partition first, since the top's levels check reads its run
         step("signoff-cov_partition", "level",
-             ["signoff", "run", "signoff/cov_partition.toml", "-j", jobs, "--record"],
+             ["signoff", "run", "signoff/cov_partition.toml", "-j", jobs, "--record"] + bars,
              needs=partition, level="cov_partition", slot="side"),
         step("signoff-chlorite_btp", "level",
-             ["signoff", "run", "signoff/chlorite_btp.toml", "-j", jobs, "--record"],
+             ["signoff", "run", "signoff/chlorite_btp.toml", "-j", jobs, "--record"] + bars,
              needs=top, after=["signoff-cov_partition"], level="chlorite_btp"),
 
         # Project checks on the final netlists
@@ -328,12 +329,13 @@ def main():
                         help="folder of the step logs (default build/signoff_all)")
     parser.add_argument("--reports", default=os.path.join(PROJECT, "build", "signoff"),
                         help="folder of the sign-off runs, one per level (default build/signoff)")
+    parser.add_argument("--release", action="store_true", help="sign off each level with the release bars")
     parser.add_argument("--list", action="store_true", help="print the steps in order and run nothing")
     parser.add_argument("--summary", action="store_true", help="summarize the logs in --out and run nothing")
     options = parser.parse_args()
     out = os.path.abspath(options.out)
     reports = os.path.abspath(options.reports)
-    steps = plan(options.threads)
+    steps = plan(options.threads, options.release)
 
     if options.list:
         for number, item in enumerate(steps, 1):

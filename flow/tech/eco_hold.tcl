@@ -62,6 +62,29 @@ proc hold_endpoints { margin } {
   return $found
 }
 
+# The load pin of the endpoint's worst hold path nearest its startpoint
+# whose worst setup slack is at least need ns, or "" when none has it
+proc hold_branch_pin { endpoint need } {
+  set path_end [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min] 0]
+  if { $path_end eq "" } {
+    return ""
+  }
+  # The path's pins run from the endpoint back to the clock source
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if { [$pin is_top_level_port] || ![$pin is_load] || [get_property $pin is_clock] } {
+      continue
+    }
+    set name [get_full_name $pin]
+    if { $name eq $endpoint } {
+      break
+    }
+    if { [get_property $pin slack_max] >= $need } {
+      return $name
+    }
+  }
+  return ""
+}
+
 if { $phase eq "plan" } {
   eco_read_corner_parasitics before
   set before [eco_mode_slacks before]
@@ -86,16 +109,32 @@ if { $phase eq "plan" } {
   }
 
   # Plan the delay cells of each endpoint, where setup leaves room for them
+  # An endpoint whose own setup is too small gets them on its worst hold
+  # path instead, at the load pin nearest the startpoint whose worst setup
+  # leaves room: in release-12, u_track.vector_cal[11] missed hold by 0.015
+  # ns with 0.188 ns of setup, on a path from a register-file flop whose
+  # gated clock arrives 0.79 ns before the endpoint's.
   set plan {}
   dict for {name slack} $endpoints {
     set count [expr { int(ceil(($margin - $slack) / $fast_delay)) }]
+    set need [expr { $count * $slow_delay + $setup_room }]
     set setup [get_property [get_pins $name] slack_max]
-    if { $setup < $count * $slow_delay + $setup_room } {
-      puts [format "eco_hold: %s left, hold %.3f ns, setup %.3f ns too small for %d delay cells" $name $slack $setup $count]
+    if { $setup >= $need } {
+      dict set plan $name $count
+      puts [format "eco_hold: %s, hold %.3f ns, setup %.3f ns: %d delay cells" $name $slack $setup $count]
       continue
     }
-    dict set plan $name $count
-    puts [format "eco_hold: %s, hold %.3f ns, setup %.3f ns: %d delay cells" $name $slack $setup $count]
+    set branch [hold_branch_pin $name $need]
+    if { $branch eq "" } {
+      puts [format "eco_hold: %s left, hold %.3f ns, setup %.3f ns too small for %d delay cells, and no pin of its worst hold path has room" \
+        $name $slack $setup $count]
+      continue
+    }
+    if { ![dict exists $plan $branch] || [dict get $plan $branch] < $count } {
+      dict set plan $branch $count
+    }
+    puts [format "eco_hold: %s, hold %.3f ns, setup %.3f ns: %d delay cells at %s on its worst hold path" \
+      $name $slack $setup $count $branch]
   }
 
   set channel [open $plan_file w]

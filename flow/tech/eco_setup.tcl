@@ -281,7 +281,15 @@ set setup_after [expr { min([dict get $after func_setup], [dict get $after shift
 set setup_before [expr { min([dict get $before func_setup], [dict get $before shift_setup]) }]
 puts [format "eco_setup: %d router markers after the ECO; setup %.3f ns before, %.3f after; hold %.3f before, %.3f after" \
   $markers $setup_before $setup_after $hold_before $hold_after]
-if { $markers == 0 && $setup_after > $setup_before && $hold_after >= min(0.0, $hold_before) - $hold_loss
+# Setup counts as better when one mode gains and neither loses. The lower of
+# the two modes alone can hide a gain: the shift mode reads 0.000 ns at the
+# crossing latch's borrow, and in release-12 the ECO took the functional mode
+# from 0.039 to 0.110 ns and was thrown away.
+set setup_gain [expr { [dict get $after func_setup] >= [dict get $before func_setup] - 0.001
+  && [dict get $after shift_setup] >= [dict get $before shift_setup] - 0.001
+  && ([dict get $after func_setup] > [dict get $before func_setup] + 0.001
+      || [dict get $after shift_setup] > [dict get $before shift_setup] + 0.001) }]
+if { $markers == 0 && $setup_gain && $hold_after >= min(0.0, $hold_before) - $hold_loss
      && [eco_limits_kept $before $after] } {
   file copy -force $::env(ECO_ODB) [file rootname $::env(ECO_ODB)]_pre_setup_eco.odb
   file copy -force $edited $::env(ECO_ODB)
