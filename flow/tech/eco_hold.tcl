@@ -69,17 +69,24 @@ proc hold_branch_pin { endpoint need } {
   if { $path_end eq "" } {
     return ""
   }
-  # The path's pins run from the endpoint back to the clock source
-  foreach pin [lreverse [[$path_end path] pins]] {
-    if { [$pin is_top_level_port] || ![$pin is_load] || [get_property $pin is_clock] } {
-      continue
-    }
-    set name [get_full_name $pin]
-    if { $name eq $endpoint } {
+  # The path's pins run from the endpoint back through its launch clock.
+  # Only the load pins between the endpoint and the startpoint are taken: in
+  # eco-trial-2 the first version of this step, which read the whole list,
+  # chose a clock buffer of the launch clock's tree.
+  set path [$path_end path]
+  set start [[$path start_path] pin]
+  set loads {}
+  foreach pin [$path pins] {
+    if { $pin eq $start } {
       break
     }
+    if { [$pin is_load] && ![sta::is_clock $pin] && [get_full_name $pin] ne $endpoint } {
+      set loads [linsert $loads 0 $pin]
+    }
+  }
+  foreach pin $loads {
     if { [get_property $pin slack_max] >= $need } {
-      return $name
+      return [get_full_name $pin]
     }
   }
   return ""
