@@ -241,7 +241,24 @@ Each row names the run or test that shows the fix holding.
      - The chain enters the register port's clk_reg flops through a top-level lockup latch on clk_core, ``scan_lockup_crossing_3``, open on the same low phase as the partition's, so the crossing starts at a top cell and the chain keeps its length; the scan_out proof follows the latch's loads, and sign-off's configuration lists the latch (``flow/chlorite_btp/scan.tcl``, ``scripts/prove_scan_out.tcl``, commits cfc030b and bd311f7).
      - flat-14 (crossing-trial-2, bd311f7): flat timing passes in both modes at both corners, the clk_reg crossing 6.289 ns flat and on the views, every gap within 0.023 ns; ``make prove-scan-out-top-bad`` fails on a top flop's D joined to the latch (scan-proof-bad-1); scan flush 3,667 flops on chain 3 as before; release-10 (clean clone of bd311f7): flat-15 passes, every gap within 0.040 ns, and 18 of 18 lines. Sign-off's shift-mode setup now reads 0.000 ns, the borrow between the two latches (``runs/closure.rst``)
 
+   * - C22
+     - high
+     - The flow's hold steps and the ECOs' timing switched to shift and back by reading the SDC files on top of each other. The top's shift file bounds the register crossing by pins at 20 ns, which outranks the functional clock-to-clock 7.41 ns bound, so from the clock tree on the flow timed the crossing's endpoints at 20 ns (a case at 7.212 ns read 19.802 ns after the switch). The shift repair also kept the functional false path through the partitions' ``scan_out`` pins, and the functional mode kept the shift file's ``scan_out`` output delays.
+     - Every switch unsets the path exceptions and output delays of the mode it leaves, and the return stops the stage unless ``write_sdc`` gives the functional constraints noted before the switch (``flow/tech/modes.tcl``, commit bb90aee).
+     - ``make mode-switch`` (CI); ``make mode-switch-bad`` fails on the earlier sequence on all three counts (mode-switch-bad-1); mode-trial-1 and release-12: every switch of both levels' hold steps and of the ECOs restored the functional constraints
+   * - C23
+     - medium
+     - The strict antenna check let a ratio up to 1.1 times the rule stand, and release-10 left gates at 200.3 (top) and 201.8 (partition) against 200. OpenROAD's checker leaves out the Metal1 of input pins that state no partial metal area (197.95 where the strict check read 201.8), and ``repair_antennas -ratio_margin`` does not reach the cumulative ratio (release-11, antenna-probe-2).
+     - The strict check fails on any marker (commit bb90aee), and the detailed route stage and the ECOs check and repair with each routing layer's antenna area factor at 1 / 0.9, set back to 1 before the database is written (``flow/tech/antenna_margin.tcl``, commit 49df122).
+     - ``make strict-antenna-bad`` (CI) fails gate C at 202.7 and passes gate D at 196.7, where the earlier script let gate C stand; release-12 (49df122): the partition's strict check passes with 0 markers (base-1 and release-11: 6 on one gate, 201.8); the top fails it on one gate behind a partition input, 206.1 against 200, which no diode protects (a miss in ``signoff/pending``)
+   * - C24
+     - low
+     - Two written reasons of the top's functional SDC said that the raw core reset sets the core's reset flag, which the synchronized reset sets in the RTL.
+     - The raw-reset and crossing comments state that each raw pin reaches only its reset synchronizer's two flops (commits 3178525, fce0e06). The exceptions are unchanged.
+     - Read against ``rtl/chlorite_btp.v`` and ``rtl/register_file.v``; no timing changes
+
 Flat timing, open through release-8 (flat-12), passes from bd311f7 (C21).
 The strict antenna check, open through release-7 (84 markers, the worst
-292.8), passes from release-8 (C20) and stays in ``signoff/pending`` as a
-``tool:`` row, the stand-in for what sign-off's antenna check cannot read.
+292.8), holds the rule's own ratio from bb90aee (C20, C23) and stays in
+``signoff/pending`` as a ``tool:`` row, the stand-in for what sign-off's
+antenna check cannot read.

@@ -8,17 +8,19 @@ notes give what you need to place, power, connect and time the block in the
 terminal ASIC. The ports, registers and result words are in the interface
 document, and the structure behind the floorplan and clocks is in the plan.
 
-Both levels are signed off at the current flow: release-10 (``make
-signoff`` from a clean clone of bd311f7) gave SIGNOFF
-PASS for the partition (part-signoff-17) and for the top (top-signoff-14), and every line of
-its summary passed, flat timing and the strict antenna check among them.
-``make handoff`` on crossing-trial-2's build (run handoff-8, commit
-bd311f7; the same partition, a top routed from the same inputs, see Hand-off
-views) built every view of both levels; its timing figures are in the
-table under Hand-off views. The other figures of the
-sections below (pins, grid, power) come from the layouts named where they
-are given; the pins and the outline are fixed at the floorplan and did not
-change.
+The partition is signed off at the current flow, and the top is not:
+release-12 (``make signoff`` from a clean clone of 49df122) gave SIGNOFF
+PASS for the partition (part-signoff-18) and SIGNOFF FAIL for the top
+(top-signoff-15), on a hold miss of 0.015 ns and the port skew of one
+snapshot register (0.579 ns against 0.5). The last top with SIGNOFF PASS
+is release-10's (bd311f7, top-signoff-14). ``make handoff`` was last run on
+crossing-trial-2's build (run handoff-8, commit bd311f7; the same partition
+flow, a top routed from the same inputs as release-10, see Hand-off views),
+and built every view of both levels; its timing figures are in the table
+under Hand-off views. No views were built from release-12. The other
+figures of the sections below (pins, grid, power) come from the layouts
+named where they are given; the pins and the outline are fixed at the
+floorplan and did not change.
 
 Outline and notch
 -----------------
@@ -342,8 +344,10 @@ Limits
   joined to the pin (at most 68.7 um, ``diag_max[21]``) is in no abstract,
   since OpenROAD's antenna check does not read a pin's metal area: a gate
   in the chip on such a net sees that wire too. The strict antenna check
-  passes on release-8's GDS at both levels (``project:strict-antenna``, a
-  ``tool:`` row).
+  (``project:strict-antenna``, a ``tool:`` row) passes on release-12's
+  partition and fails on its top at one gate behind a partition input,
+  where the partition's own wire from the pin meets the top's Metal3 run
+  (206.1 against 200).
 - The top's own abstract (handoff-8) states no diffusion on 43 of its
   outputs (handoff-7: 42; among them ``reg_ack``, ``reg_rdata[3]`` and
   ``reg_rdata[10]``), whose drivers the top joins to the pin only above the

@@ -190,4 +190,19 @@ top-route-20       bd311f7   route ECO      +0.177   -          +0.040    -     
 top-signoff-14     bd311f7   sign-off        0.000   0.00       +0.040    -        -   1,042,353  closure.rst
 flat-15            bd311f7   flat timing     0.000   -          +0.040    -        -   -          closure.rst
 lock-check-3       bd311f7   sign-off       -        -          -         -        -   -          closure.rst
+base-1             105a0b3   make signoff   -        -          -         -        -   see record modes_antenna.rst
+mode-switch-bad-1  bb90aee   mode switch    -        -          -         -        -   -          modes_antenna.rst
+mode-trial-1       bb90aee   clock tree     +0.06    -          +0.08     -        -   -          modes_antenna.rst
+release-11         e1ecec7   make signoff   -        -          -         -        -   see record modes_antenna.rst
+antenna-probe-2    e1ecec7   antenna        -        -          -         -        -   -          modes_antenna.rst
+release-12         49df122   make signoff   -        -          -         -        -   see record modes_antenna.rst
+part-signoff-18    49df122   sign-off       +0.135   0.00       +0.066    -        -   356,526    modes_antenna.rst
+part-signoff-19    49df122   sign-off       +0.135   0.00       +0.066    -        -   356,526    modes_antenna.rst
+top-route-21       49df122   global route   -0.169   -          +0.041    0        -   -          modes_antenna.rst
+top-route-21       49df122   route ECO      +0.039   -          -0.015    -        0   -          modes_antenna.rst
+partial-probe-2    49df122   antenna        -        -          -         -        -   -          modes_antenna.rst
+top-signoff-15     49df122   sign-off        0.000   0.00       -0.015    -        -   1,035,144  modes_antenna.rst
+flat-16            49df122   flat timing     0.000   -          -0.015    -        -   -          modes_antenna.rst
+eco-trial-2        0859063   route ECO      -        -          -         -        -   see record modes_antenna.rst
+eco-trial-3        3931363   route ECO      +0.112   -          +0.022    -        0   -          modes_antenna.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================
