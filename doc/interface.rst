@@ -423,7 +423,9 @@ Core reset (``rst_core_n``)
   ``clk_reg`` edge after ``clk_core`` edge 10, because the core holds a reset
   flag for 8 cycles after it leaves reset and the flag crosses a two-flop
   synchronizer. A request that you raise while the core is in reset and no
-  access is in progress is taken at that edge.
+  access is in progress is taken at that edge, and its ``reg_ack`` rises at
+  ``clk_reg`` edge 9, 10 or 11 after the release, depending on the phase
+  between the two clocks.
 
   A register access that the core has not performed when the reset asserts is
   issued again after the reset and performed on the reset register file. An
