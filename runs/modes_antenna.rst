@@ -198,3 +198,62 @@ command (signoff 1.6d, OpenROAD 26Q2): in the loaded ``6_final.odb``, an
 ``cov_partition``'s ``row_data[35]`` pin (``dbMTerm.addPartialMetalAreaEntry``),
 and ``check_antennas -net row_data\[215\] -verbose`` wrote the same report
 before and after, line for line. The row stays.
+
+The route ECOs on release-12's top (eco-trial-2, eco-trial-3)
+-------------------------------------------------------------
+
+Two changes to the route ECOs followed. The setup ECO counts a gain in one
+mode with no loss in the other (0859063). The hold ECO puts the delay cells
+of an endpoint whose own setup is too small at the load pin of its worst
+hold path nearest the startpoint whose worst setup leaves room, which
+delays that path's short branch only. Both ran on a copy of release-12's
+build, the ECO stage and the GDS run again from release-12's routed
+database.
+
+In eco-trial-2 (0859063, 4 threads) the branch step read the path's pin
+list through the launch clock and chose ``delaybuf_28_clk_core/A``, a
+buffer of clk_core's tree, since ``get_property is_clock`` does not mark a
+clock buffer's pins. It was stopped during the hold ECO. From 3931363 the
+step stops at the path's start (``start_path``) and skips the pins that
+``sta::is_clock`` marks. eco-trial-3 (3931363, 8 threads):
+
+.. code-block:: text
+
+   eco_setup: after: setup 0.110 ns (func), 0.000 (shift); hold -0.018 ns (func), -0.018 (shift)
+   eco_setup: wrote .../5_route.odb
+   eco_hold: u_track.vector_cal[11]$_DFF_P_/D, hold -0.018 ns, setup 0.257 ns: 1 delay cells at _80336_/B on its worst hold path
+   eco_hold: 28 delay cells on 28 endpoints, 0 buffers in front of macro pins
+   eco_hold: 0 router markers after the ECO; hold -0.018 ns before, 0.022 after; setup 0.000 before, 0.000 after
+   eco_hold: after: setup 0.112 ns (func), 0.000 (shift); hold 0.022 ns (func), 0.023 (shift)
+   eco_hold: wrote .../5_route.odb
+
+``_80336_/B`` is the and gate that takes ``u_register_file.g_phase[2].phase[11]``
+into the calibration select, so the delay cell sits on the register-file
+branch of the path and not on the endpoint's shared input.
+
+The sign-off of that layout, in the trial's copy of the build with
+release-12's partition run beside it (top-signoff-16), passed 29 checks
+and failed one:
+
+.. code-block:: text
+
+   fail port_skew/func/slow_1p08V_125C/clk_core: 0.58093 ns (at most 0.5), u_snapshot_buffer.slot_1[498]$_DFF_P_/CLK at 3.417, mean 3.998; 1 of 1110 port registers over
+   SIGNOFF FAIL chlorite_btp (not signed off): 29 passed; failed: clocks; not applicable: lock, frozen, rebuilt, faults
+
+Functional setup +0.105 ns at the slow corner, hold +0.025 ns at the fast
+corner in both modes, clock-pin slew 99.4 ps, IR drop 0.399%, 59,347
+placed cells, 0 drc markers. The strict antenna check on its GDS kept the
+same 10 markers on ``u_part0``'s ``hold9076/A`` (206.1). This is a trial on
+a copy of a build, not a release run; no clean clone of 0859063 or 3931363
+was built.
+
+Still open
+----------
+
+- The strict marker behind a partition input: a diode beside each
+  partition input, at the partition's port or beside the pin at the top,
+  joined on the pin's layer or below.
+- The port skew of the snapshot buffer's slot-1 registers (0.58 ns early
+  against the registers' mean at the slow corner). Its cause was not
+  examined.
+- Then one ``make signoff SIGNOFF_RELEASE=1`` from a clean clone.

@@ -205,4 +205,5 @@ top-signoff-15     49df122   sign-off        0.000   0.00       -0.015    -     
 flat-16            49df122   flat timing     0.000   -          -0.015    -        -   -          modes_antenna.rst
 eco-trial-2        0859063   route ECO      -        -          -         -        -   see record modes_antenna.rst
 eco-trial-3        3931363   route ECO      +0.112   -          +0.022    -        0   -          modes_antenna.rst
+top-signoff-16     3931363   sign-off        0.000   0.00       +0.025    -        -   1,035,560  modes_antenna.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

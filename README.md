@@ -8,27 +8,39 @@ source by power iteration, reporting its angle error. It is built in IHP SG13G2
 at 135 MHz as a top level, `chlorite_btp`, with four identical hardened
 covariance partitions, `cov_partition`, and 20 SRAM macros.
 
-**Current state: both levels are signed off at the current flow, and every
-line of one `make signoff` passes.** The release run release-10 (`make signoff` from a clean clone of bd311f7
-with an empty `build/`, 2.3 hours at 8 threads;
-[runs/closure.rst](runs/closure.rst)) gave SIGNOFF PASS for
-`cov_partition` (part-signoff-17: setup +0.135 ns, hold +0.065 ns) and for
-`chlorite_btp` (top-signoff-14: functional setup +0.173 ns at the slow corner, hold
-+0.040 ns at the fast corner, clock-pin slew 99.1 ps at the typical corner,
-IR drop 0.399%, drc, lvs and antenna clean), and **18 of the 18 lines of
-its summary passed**, flat timing (flat-15) and the strict antenna check
-among them. Both levels' rows in `runs/signoff.csv` are from that run.
-Flat timing, open through release-8, passes since scan chain 3 enters the
-register port's clk_reg flops through a top-level lockup latch (commit
-cfc030b, design review C21), so that its crossing starts at a top cell in
-flat timing and on the partition's views alike. One consequence is listed:
-sign-off's setup figure for the shift mode is now 0.000 ns, the time that
-the crossing latch lends the partition's lockup latch on the same phase
-(below). The strict antenna check stays in `signoff/pending` as a `tool:`
-row: it stands in for the partition's wire behind its pins, which
-sign-off's antenna check cannot read. Release-8 (d9a5f7f) and release-7
-(1cb18cb) before it gave SIGNOFF PASS at both levels with flat timing
-listed. The history below leads there.
+**Current state: the partition is signed off at the current flow, and the
+top is not.** Release-12 (`make signoff` from a clean clone of 49df122 with
+an empty `build/`, 2.75 hours at 8 threads;
+[runs/modes_antenna.rst](runs/modes_antenna.rst)) is the first layout with
+three changes: every switch between the functional and the shift
+constraints in the flow now restores the functional constraints, with a
+check (before them, from the top's clock tree on, the flow timed the
+register crossing's endpoints at the shift file's 20 ns instead of 7.41 ns);
+the strict antenna check fails on any marker over the rule's ratio, and
+the detailed route stage and the ECOs repair antennas from 10% under each
+limit; and two written reasons of the top's reset exceptions are corrected.
+It gave SIGNOFF PASS for `cov_partition` (part-signoff-18: setup +0.135 ns,
+hold +0.066 ns; with `--release` from the project's checkout on the same
+build, part-signoff-19, 30 checks passed) and SIGNOFF FAIL for
+`chlorite_btp` (top-signoff-15) on two items: hold -0.015 ns at the fast
+corner (11 endpoints, the worst from a register-file flop whose gated clock
+arrives 0.79 ns before its endpoint's) and the port skew of one snapshot
+register, 0.579 ns against 0.5. The strict antenna check passed at the
+partition (0 markers) and failed at the top on one gate inside `u_part0`,
+206.1 against 200, behind a partition input where no diode stands. These
+misses are rows of `signoff/pending`, and 15 of the 18 lines of the run's
+summary passed (the top's sign-off, flat timing, which fails on the same
+hold miss, and the top's strict antenna check did not). Both levels' rows
+in `runs/signoff.csv` are from that run. The route ECOs' mends
+(commits 0859063 and 3931363: the setup ECO judged mode by mode, and hold
+delay cells on the worst hold path's branch where the endpoint has no
+setup room) were tried on release-12's routed top (eco-trial-3), and its
+sign-off (top-signoff-16) passed 29 checks, slack among them (functional
+setup +0.105 ns, hold +0.025 ns), and failed only the same port skew,
+0.581 ns; its strict antenna check kept the same 10 markers. That trial is not a release run, and no clean
+clone of those commits was built. Release-10 (bd311f7) remains the last layout of the top
+with SIGNOFF PASS at both levels and all 18 lines of its summary passed,
+on the flow before these changes. The history below leads there.
 
 **Release 1.0 is commit f7ea483 (tag `v1.0`).** Its release run, release-1,
 was `make signoff` from a clean clone of that commit with an empty `build/`
@@ -251,8 +263,8 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.135 ns, hold +0.065 ns; top: functional setup +0.173 ns (recovery +0.285 ns), hold +0.040 ns; shift-mode setup 0.000 ns, latch time borrowing at scan chain 3's crossing latch (listed below); flat timing on clk_core: the top's paths alike flat and on the views, the partitions' own worst path +0.135 ns flat (setup), hold +0.203 ns slow and +0.040 ns fast | part-signoff-17 and top-signoff-14 (release-10), bd311f7; flat-15 | closed |
-| Register-port clock | 20 ns | top on the views: setup +6.340 ns in the functional mode (+3.589 ns in the shift mode, after the crossing latch's borrow), hold +0.081 ns (fast); flat timing the same within 0.024 ns | flat-15 and top-signoff-14 (release-10), bd311f7 | closed |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.135 ns, hold +0.066 ns; top: functional setup +0.039 ns, hold **-0.015 ns** at the fast corner (11 endpoints, listed below); shift-mode setup 0.000 ns, latch time borrowing at scan chain 3's crossing latch (listed below); flat timing within 0.025 ns of the views, with the same hold miss | part-signoff-18 and top-signoff-15 (release-12), 49df122; flat-16 | partition closed; top open (last met by release-10, bd311f7: +0.173 / +0.040 ns) |
+| Register-port clock | 20 ns | top on the views: setup +6.341 ns in the functional mode (+3.474 ns in the shift mode, after the crossing latch's borrow), hold +0.081 ns (fast); flat timing the same within 0.025 ns | flat-16 and top-signoff-15 (release-12), 49df122 | closed |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
 | Full-rate grid (`grid_rate`) | at most 66,560 | 66,048 | CI bench, df6e027 | closed |
@@ -260,18 +272,18 @@ named run where sign-off does not measure the target.
 | `BEAMS` | 2 to 6 accepted, nearest 19,000 partition cells | 3 (19,879 logic cells) | beams-3, 969274a | closed |
 | Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-9, f7ea483 | closed |
 | Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters; plan corrected in doc/plan.rst) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
-| Block size | about 90,000 placed cells and 20 SRAM macros | 164,452 placed cells: 59,692 in the top's final database and 4 x 26,190 in the partitions' (fill and decap not counted); 20 macros, 4 at the top and 4 in each partition | top-signoff-14 and part-signoff-17 (`placed_cells`), bd311f7 | measured on the final databases |
-| Partition utilization | 53% | 53.10% after routing | release-10 (`make measure-cov_partition`), bd311f7 | closed |
-| Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | release-10 (`make measure-chlorite_btp` on the routed top), bd311f7 | closed |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.109% (VDD), 0.074% (VSS); top 0.399% (VDD), 0.327% (VSS) | part-signoff-17 and top-signoff-14 (release-10), bd311f7 | closed |
-| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: worst -4.4% (Metal5 C), signal nets C -0.6%; top, with its own wire values fitted on release-5c: worst +1.6% (Metal5 C), signal nets C +0.5% | release-10, bd311f7 (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | closed |
-| Setup margin of each stage | table in doc/plan.rst | partition: synthesis +1.468, floorplan +1.325, placement +0.609, tree +0.020, global route -0.030 (margin -0.20), detailed route +0.135 ns; top: synthesis +0.941, floorplan +0.941, placement +0.347, tree +0.050, global route -0.060, detailed route +0.234 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-10, bd311f7 (`make margins-BLOCK`) | closed |
-| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-10, bd311f7 | closed |
-| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-10, bd311f7 | closed |
+| Block size | about 90,000 placed cells and 20 SRAM macros | 164,114 placed cells: 59,318 in the top's final database and 4 x 26,199 in the partitions' (fill and decap not counted); 20 macros, 4 at the top and 4 in each partition | top-signoff-15 and part-signoff-18 (`placed_cells`), 49df122 | measured on the final databases |
+| Partition utilization | 53% | 53.10% after routing | release-12 (`make measure-cov_partition`), 49df122 | closed |
+| Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | release-12 (`make measure-chlorite_btp` on the routed top), 49df122 | closed |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.109%; top 0.399% | part-signoff-18 and top-signoff-15 (release-12), 49df122 | closed |
+| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: worst -4.4% (Metal5 C), signal nets C -0.6%; top, with its own wire values fitted on release-5c: worst +2.2% (Metal5 C), signal nets C +0.8% | release-12, 49df122 (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | closed |
+| Setup margin of each stage | table in doc/plan.rst | partition: synthesis +1.468, floorplan +1.325, placement +0.609, tree +0.020, global route -0.030 (margin -0.20), detailed route +0.135 ns; top: synthesis +0.942, floorplan +0.942, placement +0.341, tree +0.000, global route -0.170, detailed route +0.039 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-12, 49df122 (`make margins-BLOCK`) | closed |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-12, 49df122 | closed |
+| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-12, 49df122 | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks); the project's checks 16 of 16, flat timing and the strict antenna check (top 10 markers, worst 200.3 against 200, within 1.1 times) among them | part-signoff-17 and top-signoff-14 (release-10), bd311f7 | closed; the strict antenna check stays a `tool:` row |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks; 30 with `--release`, part-signoff-19); top **SIGNOFF FAIL** on hold (-0.015 ns) and port skew (0.579 ns against 0.5), 27 checks passed; the project's checks 13 of 16, flat timing (the same hold miss) and the top's strict antenna check (10 markers on one gate, 206.1 against 200) failing | part-signoff-18, part-signoff-19 and top-signoff-15 (release-12), 49df122 | partition closed; top open, rows in `signoff/pending` (release-10, bd311f7, passed every line on the flow before the mode switch and antenna changes) |
 
 ## Documents
 
@@ -294,7 +306,8 @@ It runs the reference model's self-test, the generated-file check and its
 failing twin, the testbench with mutants and coverage through `signoff`, the
 partition's flow through global placement with its constraint, macro, supply and
 floorplan checks, `signoff run --early` on both levels, the top's floorplan
-with its pin check, the four-state simulation of the top's RTL, and the
+with its pin check, the flow's mode switch on a small two-clock case
+(`make mode-switch`), the four-state simulation of the top's RTL, and the
 must-fail cases of the project's own checks. It ends with a line
 `N passed, N failed`.
 
@@ -317,7 +330,8 @@ Other targets:
 | `make rc-correlation-chlorite_btp` | The same on the routed top, with the top's own wire values over the platform's |
 | `make flat-timing` | Flat timing of the top with the partitions' netlists and parasitics |
 | `make prove-scan-out` | Structural proof of the partition's false path to `scan_out` and of the top's functional false path through the partitions' `scan_out` pins |
-| `make strict-antenna-BLOCK` | A copy of the kit's antenna deck, made at run time, that counts a diode only from the layer that joins it, on the level's GDS |
+| `make strict-antenna-BLOCK` | A copy of the kit's antenna deck, made at run time, that counts a diode only from the layer that joins it, on the level's GDS; any marker over the rule's ratio fails it |
+| `make mode-switch` | The flow's switch to the shift constraints and back (`flow/tech/modes.tcl`) on `tests/cases/mode_switch`: the scan path is timed in shift, and afterwards the functional constraints and the crossing's functional bound are back |
 | `make signoff` | Both levels rebuilt to the GDS, a whole sign-off run of each and every check of the project's own, with a summary (see below) |
 | `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/`, from the final databases and the last sign-off runs, timed again from the views alone ([doc/integration.rst](doc/integration.rst)) |
 
@@ -387,6 +401,8 @@ for every block and level, and a block changes none of it:
 | `flow/tech/abstract_antenna.tcl` | The antenna areas of a hardened block's pins in its abstract |
 | `flow/tech/join_views.py`, `slew_views.tcl` | Timing views whose input constraints are tables over input slew, with the SDC's derates (the partition's `views.tcl` and the hand-off's `handoff_liberty.tcl`) |
 | `flow/tech/block_diodes.tcl` | A diode beside each gate that a macro's output drives, where none stands within reach |
+| `flow/tech/modes.tcl` | The switch between the functional and the shift constraints in one session (hold repair and the ECOs), which unsets the exceptions and output delays of the mode left and checks that the functional constraints are back |
+| `flow/tech/antenna_margin.tcl` | Antenna repair after detailed routing from 10% under each limit, since OpenROAD's checker leaves out the Metal1 of most input pins |
 | `flow/tech/eco_drc.tcl`, `eco_timing.tcl`, `eco_setup.tcl`, `eco_clock.tcl`, `eco_hold.tcl` | The metal-only ECO of the router's last markers, and the setup, clock-slew and hold ECOs on the routed database, timed as sign-off times it |
 | `flow/check_stage.tcl`, `flow/report_paths.tcl` | Checks and path reports of a stage |
 
@@ -459,13 +475,19 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   From d9a5f7f each output has a diode at its port and the abstract states
   only the diffusion that the partition's wire joins on the pin's layer or
   below (106 outputs); the 33 stated without it have at most 68.7 um of
-  Metal3 joined to the pin, which the top's checks do not count. In
-  release-8 the strict check passes at both levels (the top's worst 202.0,
-  within the 1.1 times that it lets stand).
-- Flat timing passes in both modes at both corners from bd311f7 (flat-15),
-  each figure within 0.040 ns of the views' (the largest, clk_core at the
-  slow corner, is the partitions' own worst path, which the views do not
-  time). The views' input constraints
+  Metal3 joined to the pin, which the top's checks do not count. The strict
+  check fails on any marker over the rule's ratio (bb90aee; it let a ratio
+  up to 1.1 times the rule stand before). In release-12 it passes at the
+  partition and fails at the top on one gate behind a partition input,
+  `u_part0`'s `hold9076/A` on `swp_weight[71]` (206.1 against 200 from
+  Metal3 up): the partition's own wire from its input pin meets the top's
+  Metal3 run, and no diode stands beside the partitions' inputs at either
+  level. A diode at each partition input is the next change (a miss in
+  `signoff/pending`).
+- Flat timing agrees with the views in both modes at both corners from
+  bd311f7: it passed in release-10 (flat-15, each figure within 0.040 ns),
+  and in release-12 (flat-16) every figure is within 0.025 ns and it fails
+  only on the top's hold miss, which the views show as well. The views' input constraints
   are tables over input slew with the partition's derates (22dce6c), the
   top's clock feed balances the partitions against the registers (hold
   agrees since flat-4), and the chain's crossing into clk_reg starts at a
@@ -481,9 +503,12 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   at the slow corner in crossing-trial-2; the latch's own path to the
   register port then has +3.588 ns). The figure therefore no longer shows the shift mode's margin
   (release-8: +3.981 ns at the slow corner), and the recorded
-  `setup_slack_ns` of the top is 0. A plain clk_core flop ahead of the
-  crossing latch would end the borrow at one more shift cycle on chain 3;
-  it was not tried.
+  `setup_slack_ns` of the top is 0. The route ECOs compared the lower of
+  the two modes too, so no setup gain could count: release-12's setup ECO
+  took the functional mode from 0.039 to 0.110 ns and was thrown away.
+  From 0859063 a gain in one mode with no loss in the other counts. A plain
+  clk_core flop ahead of the crossing latch would end the borrow at one
+  more shift cycle on chain 3; it was not tried.
 - A clean run does not always repeat the top byte for byte. Release-9
   repeated crossing-trial-1's top exactly (same commit's flow inputs), but
   release-10, whose flow inputs have the same content hashes, had its
@@ -507,10 +532,25 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   The spine east of `u_part2` is still the densest logic (70% of a
   window's area in release-5b), and a lower placement density does not
   empty it (place-probe-2).
-- The route stage's antenna repair left 2 nets over the ratio in release-6
-  (216.0 against 200 the worst), which sign-off's antenna check passed; the
-  strict check found 84 markers on that GDS. In release-8 it passes at both
-  levels (a `tool:` row, see above).
+- OpenROAD's antenna checker leaves out the Metal1 of an input pin that
+  states no partial metal area in the cells' LEF (the kit's cell LEF states
+  one 8 times), so it reads a gate a few points under the strict check
+  (197.95 against 201.8 on the partition's `hold9274/A` in base-1), and
+  `repair_antennas -ratio_margin` does not reach the cumulative ratio
+  (antenna-probe-2). The detailed route stage and the ECOs therefore check
+  and repair with each routing layer's antenna area factor at 1 / 0.9, and
+  set it back to 1 before the database is written
+  (`flow/tech/antenna_margin.tcl`). A gate that the checker reads more than
+  10% under the deck would still pass the flow; the strict check on the GDS
+  is what finds it. The top's global-route stage still repairs with
+  `-ratio_margin 30`; what that margin does to the cumulative ratio on
+  global routes was not measured.
+- The flow's mode switch (`flow/tech/modes.tcl`) leaves input delays set,
+  since the sign-off SDC helper refuses to unset one with a reference pin,
+  and relies on both files of a level setting every input port on the same
+  clock. Its check compares `write_sdc` with port delay values and reference
+  pins left out, since they follow the clock arrivals, so a wrong delay
+  value after a switch would not be caught by it.
 - The setup ECO only sizes cells within the free span of their rows; a
   miss that needs a buffer, or a wider cell where the row is full, is left
   to the stages before routing. It left release-6 and release-7 as they
@@ -524,6 +564,16 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   detailed routing takes 34 minutes to 0 markers, the setup ECO finds
   +0.177 ns and leaves the layout, and the hold ECO adds four delay cells
   before SRAM data pins (-0.009 to +0.040 ns).
+- The hold ECO puts a delay cell at the endpoint unless the endpoint's
+  setup is too small for it, and then at the load pin of the endpoint's
+  worst hold path nearest its startpoint that has the room (3931363). It
+  looks only at the worst hold path, so an endpoint whose other short
+  paths miss as well keeps those misses, and the ECO as a whole is kept
+  only when the worst hold slack improves. In
+  release-12 the layout missed hold at 11 endpoints from the register
+  file's gated clocks, which reach their flops 0.79 ns before the tracking
+  loop's flops at the fast corner; the tree does not balance those branches
+  against the registers' tree.
 - The flow's own final report (`6_report`) still reads the nominal
   extraction at every corner, so its slow-corner slack is kinder than
   sign-off's (+0.082 against -0.338 ns on release-5c); the stage-margin
