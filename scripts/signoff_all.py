@@ -31,9 +31,9 @@ def final_odb(level):
 # Two slots run side by side, one step each: 'main' holds the flow and the
 # top's sign-off, which take the flow's threads, and 'side' the partition's
 # sign-off and the project checks, which run while the top is still built.
-def step(name, kind, command, needs=(), after=(), passes=None, level=None, slot="main"):
+def step(name, kind, command, needs=(), after=(), passes=None, level=None, slot="main", label=None):
     return {"name": name, "kind": kind, "command": command, "needs": list(needs), "after": list(after),
-            "passes": passes, "level": level, "slot": slot}
+            "passes": passes, "level": level, "slot": slot, "label": label or level or name}
 
 
 def check(name, needs, passes, *settings, environment=(), after=(), slot="side"):
@@ -46,10 +46,12 @@ def check(name, needs, passes, *settings, environment=(), after=(), slot="side")
 # A step's needs must have passed, and are listed in full and in run order, so
 # the first that did not pass is the cause. Its after steps must only have run.
 # Level runs record their figures in runs/signoff.csv, so that the file holds
-# both levels' rows from the run.
+# both levels' rows from the run. With release, each level is then signed off
+# again with the release bars, which compare its figures with that record:
+# sign-off refuses --record and --release in one run (release-13 stopped at
+# the partition's sign-off on it), so the two are runs of their own.
 def plan(threads, release=False):
     jobs = str(threads) if threads else "THREADS"
-    bars = ["--release"] if release else []
     partition = ["final-cov_partition"]
     top = ["final-cov_partition", "views-cov_partition", "final-chlorite_btp"]
     levels = ["signoff-cov_partition", "signoff-chlorite_btp"]
@@ -62,11 +64,15 @@ def plan(threads, release=False):
 
         # Sign-off of each level, the partition first, since the top's levels check reads its run
         step("signoff-cov_partition", "level",
-             ["signoff", "run", "signoff/cov_partition.toml", "-j", jobs, "--record"] + bars,
+             ["signoff", "run", "signoff/cov_partition.toml", "-j", jobs, "--record"],
              needs=partition, level="cov_partition", slot="side"),
+        # With release, the partition's release run goes in the side slot
+        # while the top is still built, and the top's sign-off, whose levels
+        # check reads the partition's last run, waits for it
         step("signoff-chlorite_btp", "level",
-             ["signoff", "run", "signoff/chlorite_btp.toml", "-j", jobs, "--record"] + bars,
-             needs=top, after=["signoff-cov_partition"], level="chlorite_btp"),
+             ["signoff", "run", "signoff/chlorite_btp.toml", "-j", jobs, "--record"],
+             needs=top, after=["signoff-cov_partition"] + (["release-cov_partition"] if release else []),
+             level="chlorite_btp"),
 
         # Project checks on the final netlists
         check("scan-flush-cov_partition", partition, r"^scan_flush: PASS\b"),
@@ -92,7 +98,18 @@ def plan(threads, release=False):
         # Strict antenna check of each level's GDS
         check("strict-antenna-cov_partition", partition, r"^strict_antenna: PASS\b"),
         check("strict-antenna-chlorite_btp", top, r"^strict_antenna: PASS\b"),
-    ]
+    ] + ([
+        # Release bars on each level. A run empties its level's folder first,
+        # so the top's comes after the flat timing, which reads its parasitics.
+        step("release-cov_partition", "level",
+             ["signoff", "run", "signoff/cov_partition.toml", "-j", jobs, "--release"],
+             needs=partition + ["signoff-cov_partition"], level="cov_partition",
+             slot="side", label="release-cov_partition"),
+        step("release-chlorite_btp", "level",
+             ["signoff", "run", "signoff/chlorite_btp.toml", "-j", jobs, "--release"],
+             needs=top + ["release-cov_partition", "signoff-chlorite_btp"], after=["flat-timing"],
+             level="chlorite_btp", label="release-chlorite_btp"),
+    ] if release else [])
 
 
 def paths(out, name):
@@ -305,11 +322,11 @@ def summarize(steps, out, reports):
     lines = []
     failed = 0
     judged = [item for item in steps if item["kind"] in ("level", "check")]
-    width = max(len(item["level"] or item["name"]) for item in judged)
+    width = max(len(item["label"]) for item in judged)
     for item in judged:
         passed, text = judge(item, out, reports)
         failed += not passed
-        lines.append(f"{item['level'] or item['name']:<{width}}  {text}  ({relative(shown_log(item, out))})")
+        lines.append(f"{item['label']:<{width}}  {text}  ({relative(shown_log(item, out))})")
     lines.append(f"{len(judged) - failed} of {len(judged)} passed")
     text = "\n".join(lines) + "\n"
     try:
