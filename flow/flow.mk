@@ -45,7 +45,8 @@ $(1)_RTL := $$(addprefix $(PROJECT_DIR)/, $$(shell python3 -c \
 $$($(1)_STAMPS)/synth.hash: $$($(1)_SETTINGS) $$($(1)_RTL) $(PROJECT_DIR)/constraints/$(1).func.sdc FORCE
 	$$(hash_inputs)
 $$($(1)_STAMPS)/floorplan.hash: $$($(1)_STAMPS)/synth $(wildcard $(FLOW_DIR)/$(1)/die_area.tcl \
-    $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/pdn.tcl) $(FLOW_DIR)/tech/scan.tcl FORCE
+    $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/tapcell.tcl \
+    $(FLOW_DIR)/$(1)/port_diodes.tcl $(FLOW_DIR)/$(1)/pdn.tcl) $(FLOW_DIR)/tech/scan.tcl FORCE
 	$$(hash_inputs)
 $$($(1)_STAMPS)/place.hash: $$($(1)_STAMPS)/floorplan $(wildcard $(FLOW_DIR)/$(1)/place.tcl $(FLOW_DIR)/$(1)/resize.tcl) \
     $(FLOW_DIR)/tech/after_repair.tcl FORCE
@@ -53,7 +54,7 @@ $$($(1)_STAMPS)/place.hash: $$($(1)_STAMPS)/floorplan $(wildcard $(FLOW_DIR)/$(1
 $$($(1)_STAMPS)/cts.hash: $$($(1)_STAMPS)/place $(wildcard $(FLOW_DIR)/$(1)/clock.tcl \
     $(FLOW_DIR)/$(1)/hold.tcl) $(FLOW_DIR)/tech/modes.tcl $(PROJECT_DIR)/constraints/$(1).shift.sdc FORCE
 	$$(hash_inputs)
-$$($(1)_STAMPS)/grt.hash: $$($(1)_STAMPS)/cts $(wildcard $(FLOW_DIR)/$(1)/route.tcl $(FLOW_DIR)/$(1)/output_diodes.tcl) FORCE
+$$($(1)_STAMPS)/grt.hash: $$($(1)_STAMPS)/cts $(wildcard $(FLOW_DIR)/$(1)/route.tcl $(FLOW_DIR)/$(1)/port_diodes.tcl) FORCE
 	$$(hash_inputs)
 $$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/grt $(addprefix $(FLOW_DIR)/tech/, antenna_margin.tcl \
     antenna_margin_on.tcl antenna_margin_off.tcl) FORCE

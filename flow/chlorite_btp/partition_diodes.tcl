@@ -4,8 +4,10 @@
 source [file dirname [info script]]/ties.tcl
 
 # Put a diode beside every gate that a partition drives
-# The partition's abstract states the gate area behind each of its inputs
-# and the diffusion area behind each output (flow/tech/abstract_antenna.tcl),
+# The partition's abstract states the gate area behind each of its inputs,
+# and the diffusion of the driver and of the diode that the partition puts
+# beside each port, where its wire joins them to the pin on the pin's layer
+# or below (flow/tech/abstract_antenna.tcl, flow/cov_partition/port_diodes.tcl),
 # so the antenna repair after global routing protects the inputs where their
 # wires need it, with a diode that it joins as it routes. The diodes beside
 # the gates that a partition drives stay, because those gates see a long top

@@ -49,6 +49,7 @@ export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/die_area.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export TAPCELL_TCL = $(BLOCK_DIR)/tapcell.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -14,7 +14,9 @@
 # abstract stated diffusion on layers where the wafer has none, and the top's
 # checks passed a gate on row_data[35] that the strict antenna check read at
 # 265.2 against 200. An output with no diffusion so joined is stated without
-# it, and its count is printed. The block's own wire up to its pin is not
+# it, and its count is printed. The same holds for an input, whose diffusion
+# is the diode that the block puts beside the port: the count of inputs
+# stated without diffusion is printed too. The block's own wire up to its pin is not
 # stated (no ANTENNAPARTIALMETALAREA): OpenROAD's checker does not read it.
 
 # {master {pin {gate diff}}} from the cells' LEF files
@@ -230,6 +232,7 @@ proc abstract_antenna_areas { lef_path cell_lef_files } {
   set inputs 0
   set outputs 0
   set bare {}
+  set bare_inputs {}
   foreach line $lines {
     lappend kept $line
     set words [regexp -all -inline {\S+} $line]
@@ -261,6 +264,9 @@ proc abstract_antenna_areas { lef_path cell_lef_files } {
         error "abstract_antenna: input $name of the block reaches no gate"
       }
       incr inputs
+      if { $diff <= 0 } {
+        lappend bare_inputs $name
+      }
     } elseif { $io_type eq "OUTPUT" } {
       if { $diff > 0 } {
         incr outputs
@@ -272,6 +278,7 @@ proc abstract_antenna_areas { lef_path cell_lef_files } {
   set channel [open $lef_path w]
   puts -nonewline $channel [join $kept "\n"]
   close $channel
+  puts "abstract_antenna: [llength $bare_inputs] of $inputs inputs without diffusion joined on the pin's layer or below[expr { [llength $bare_inputs] ? ": [join [lrange $bare_inputs 0 19] { }][expr { [llength $bare_inputs] > 20 ? { ...} : {} }]" : {} }]"
   puts "abstract_antenna: [llength $bare] outputs without diffusion joined on the pin's layer or below[expr { [llength $bare] ? ": [join [lrange $bare 0 19] { }][expr { [llength $bare] > 20 ? { ...} : {} }]" : {} }]"
   return [list $inputs $outputs [llength $bare]]
 }
