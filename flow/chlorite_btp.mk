@@ -59,7 +59,7 @@ chlorite_btp_GDS_ARGS = ADDITIONAL_GDS="$(TOP_MERGED_GDS)"
 chlorite_btp_FINAL_AFTER = $(chlorite_btp_STAMPS)/eco
 $(eval $(call block_stages,chlorite_btp))
 
-# Setup, clock-slew and hold ECOs on the filled, routed database, which final then reads
+# Setup, clock (slew and port skew) and hold ECOs on the filled, routed database, which final then reads
 # It starts from the routed database that the route stage left, kept aside
 # as 5_route_routed.odb, so that a change of an ECO script reruns them alone.
 # Setup goes first, since its repair may take hold margin, and the clock
@@ -69,7 +69,8 @@ $(eval $(call block_stages,chlorite_btp))
 TOP_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(TOP_SRAM_VIEWS)/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib $(FLOW_BUILD)/cov_partition/views/cov_partition_typ.lib
 $(chlorite_btp_STAMPS)/eco.hash: $(chlorite_btp_STAMPS)/route \
-    $(addprefix $(FLOW_DIR)/tech/, eco_timing.tcl modes.tcl antenna_margin.tcl eco_setup.tcl eco_clock.tcl eco_hold.tcl block_diodes.tcl) FORCE
+    $(addprefix $(FLOW_DIR)/tech/, eco_timing.tcl modes.tcl antenna_margin.tcl eco_setup.tcl eco_clock.tcl eco_hold.tcl \
+      block_diodes.tcl port_registers.tcl) FORCE
 	$(hash_inputs)
 $(chlorite_btp_STAMPS)/eco: $(chlorite_btp_STAMPS)/eco.hash $(TOP_SRAM_LIBS)
 	test -e $(TOP_RESULTS)/5_route_routed.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
