@@ -145,6 +145,10 @@ if { $phase eq "plan" } {
 
 if { $phase eq "edit" } {
   eco_read_kept_parasitics before
+  # The functional constraints read again on these parasitics, as in
+  # eco_mode_slacks, so that the port budgets stand against this layout's mean
+  mode_read_shift
+  mode_read_functional
   set_propagated_clock [all_clocks]
 
   # Each cell's master before the repair

@@ -58,15 +58,22 @@ source [file dirname [file normalize [info script]]]/modes.tcl
 source [file dirname [file normalize [info script]]]/antenna_margin.tcl
 
 # Worst hold and setup slack in both modes
+# The shift mode is timed first, so that the functional figures come from
+# the committed file read again on this session's parasitics, as sign-off
+# reads it: its port budgets are set against the register nearest this
+# layout's mean clock arrival, where the SDC that the route stage wrote names
+# the register chosen on that stage's estimate. In eco-trial-4 that
+# register's clock came 0.27 ns before the mean on the extraction, and the
+# written file read the snapshot inputs' hold at -0.01 ns where the file read
+# again gave +0.017 ns or more.
 proc eco_mode_slacks { label } {
-  set_propagated_clock [all_clocks]
-  set slacks [dict create func_setup [sta::worst_slack_cmd max] func_hold [sta::worst_slack_cmd min]]
   mode_read_shift
   set_propagated_clock [all_clocks]
-  dict set slacks shift_setup [sta::worst_slack_cmd max]
-  dict set slacks shift_hold [sta::worst_slack_cmd min]
+  set slacks [dict create shift_setup [sta::worst_slack_cmd max] shift_hold [sta::worst_slack_cmd min]]
   mode_read_functional
   set_propagated_clock [all_clocks]
+  dict set slacks func_setup [sta::worst_slack_cmd max]
+  dict set slacks func_hold [sta::worst_slack_cmd min]
   dict for {key value} $slacks {
     dict set slacks $key [sta::time_sta_ui $value]
   }
