@@ -33,15 +33,21 @@
 # whose diode the router joined higher shows there as a port without
 # diffusion, and its count is printed.
 #
-# The placement stage's port buffers and the hold repair put a cell between
-# a port and its loads and move the loads, the diode among them, to the
-# cell's output: in trial-13's partition every input diode ended behind its
-# port's input buffer, and the abstract stated none of the 142 inputs with
-# diffusion. So each diode notes its port (the string property
-# port_diode_port), and port_diodes_rejoin, which the global route stage
-# runs after its last repair, joins each diode again to its port's net.
+# The diodes are placed unjoined, each noting its port (the string property
+# port_diode_port), and port_diodes_join, which the global route stage runs
+# after its last repair, joins each one to its port's net. Joined at the
+# floorplan, they moved with their ports' loads: the placement stage's port
+# buffers and the hold repair put a cell between a port and its loads and
+# move the loads, the diode among them, to the cell's output (trial-13: every
+# input diode behind its port's buffer, none of the 142 inputs stated with
+# diffusion). And a diode kept the net that a port had at the floorplan
+# alive after the scan stitching gave the port a new one: in release-14 the
+# four scan_out ports' first nets, each tied low by the RTL until the chains
+# are stitched, kept their tie cells, which the written netlist then showed
+# driving the ports beside the chains' buffers (sign-off's structure check:
+# drivers that can fight, and an unknown scan_out in the four-state run).
 #
-# port_diodes: places the diodes in the rows that hold each port's centre,
+# port_diodes: places the diodes, unjoined, in the rows that hold each port's centre,
 # from the row's west end outwards in port order, each FIRM (fixed). Clock ports
 # (the sources of the SDC's clocks) get none. Prints the number placed at
 # each kind of port and the farthest distance from a diode to its port.
@@ -98,7 +104,6 @@ proc port_diodes { } {
       dict set next_x $key [expr { $x + [$master getWidth] }]
       while { [$block findInst "${prefix}_[incr count]"] ne "NULL" } {}
       set diode [odb::dbInst_create $block $master "${prefix}_$count"]
-      [$diode findITerm A] connect $net
       $diode setOrient [$chosen getOrient]
       $diode setLocation $x [$row_box yMin]
       $diode setPlacementStatus FIRM
@@ -133,34 +138,32 @@ proc port_diode_order { a b } {
   return [string compare [$a getName] [$b getName]]
 }
 
-# Join each port diode again to the net of its port, after the repairs that
-# buffered the ports; prints how many had been moved
-proc port_diodes_rejoin { } {
+# Join each port diode to the net of its port, after the repairs that
+# buffer the ports; prints how many
+proc port_diodes_join { } {
   set block [ord::get_db_block]
   set total 0
-  set moved 0
   foreach inst [$block getInsts] {
     if { ![regexp {^(input|output)_port_diode_[0-9]+$} [$inst getName]] } {
       continue
     }
     set property [odb::dbStringProperty_find $inst port_diode_port]
     if { $property eq "NULL" } {
-      error "port_diodes_rejoin: [$inst getName] notes no port"
+      error "port_diodes_join: [$inst getName] notes no port"
     }
     set bterm [$block findBTerm [$property getValue]]
     if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
-      error "port_diodes_rejoin: no port [$property getValue] for [$inst getName]"
+      error "port_diodes_join: no port [$property getValue] for [$inst getName]"
     }
     incr total
     set iterm [$inst findITerm A]
-    if { [$iterm getNet] ne [$bterm getNet] } {
-      $iterm disconnect
-      $iterm connect [$bterm getNet]
-      incr moved
+    if { [$iterm getNet] ne "NULL" } {
+      error "port_diodes_join: [$inst getName] is already joined to [[$iterm getNet] getName]"
     }
+    $iterm connect [$bterm getNet]
   }
   if { $total == 0 } {
-    error "port_diodes_rejoin: no port diode in the block"
+    error "port_diodes_join: no port diode in the block"
   }
-  puts "port_diodes_rejoin: $moved of $total port diodes joined again to their ports' nets"
+  puts "port_diodes_join: $total port diodes joined to their ports' nets"
 }

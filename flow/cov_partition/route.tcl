@@ -55,12 +55,12 @@ repair_timing_helper -setup
 repair_hold_in_both_modes
 keep_port_drives
 
-# Legalize the new cells, join the port diodes to their ports' nets again,
-# and route the nets
+# Legalize the new cells, join the port diodes to their ports' nets, and
+# route the nets
 global_route -start_incremental
 detailed_placement
 source [file dirname [info script]]/port_diodes.tcl
-port_diodes_rejoin
+port_diodes_join
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # Add diodes where the global routes break the antenna rules

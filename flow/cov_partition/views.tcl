@@ -11,6 +11,12 @@ if { [llength $corner] != 1 } {
 exec grep -v {^set_driving_cell} $::env(RESULTS_DIR)/6_final.sdc > $::env(RESULTS_DIR)/6_final_views.sdc
 load_design 6_final.odb 6_final_views.sdc
 
+# One thread for the timer: release-14's slow view stopped on a segmentation
+# fault in the arrival search's worker threads, while they seeded the input
+# delays that name a reference pin (ArrivalVisitor::enqueueRefPinInputDelays),
+# and the same step on the same database passed three times after it.
+set_thread_count 1
+
 # Scale the extracted wire to the corner, as sign-off does
 # The flow extracts at nominal. Sign-off reads the same extraction with a C_UNIT
 # of 1.12 pF at the slow corner and 0.88 pF at the fast one, and a view read at
