@@ -4,18 +4,30 @@
 # write_timing_model counts a port's driving cell into every arc, the clock
 # port's included, while the top times its own drivers.
 source $::env(SCRIPTS_DIR)/load.tcl
+set views_script [file normalize [info script]]
 set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {
   error "views: one corner a session, not '$corner'"
 }
-exec grep -v {^set_driving_cell} $::env(RESULTS_DIR)/6_final.sdc > $::env(RESULTS_DIR)/6_final_views.sdc
-load_design 6_final.odb 6_final_views.sdc
 
-# One thread for the timer: release-14's slow view stopped on a segmentation
-# fault in the arrival search's worker threads, while they seeded the input
-# delays that name a reference pin (ArrivalVisitor::enqueueRefPinInputDelays),
-# and the same step on the same database passed three times after it.
-set_thread_count 1
+# The derate shifts of the input constraints (below) are measured in a
+# session of their own (VIEWS_PHASE=derates), whose constraints hold no input
+# delay: it sets each input's delay afresh, and OpenSTA fails some time after
+# an input delay that names a reference pin is removed. In release-14 the
+# slow view's session, which unset those delays here, stopped on a
+# segmentation fault in the arrival search (enqueueRefPinInputDelays); in
+# release-15, with the timer on one thread, the typical view's stopped on
+# ORD-2018 (a pin that is no instance or block pin).
+set phase [expr { [info exists ::env(VIEWS_PHASE)] ? $::env(VIEWS_PHASE) : "views" }]
+if { $phase eq "views" } {
+  exec grep -v {^set_driving_cell} $::env(RESULTS_DIR)/6_final.sdc > $::env(RESULTS_DIR)/6_final_views.sdc
+  load_design 6_final.odb 6_final_views.sdc
+} elseif { $phase eq "derates" } {
+  exec grep -v {^set_input_delay } $::env(RESULTS_DIR)/6_final_views.sdc > $::env(RESULTS_DIR)/6_final_derates.sdc
+  load_design 6_final.odb 6_final_derates.sdc
+} else {
+  error "views: VIEWS_PHASE is '$phase', not views or derates"
+}
 
 # Scale the extracted wire to the corner, as sign-off does
 # The flow extracts at nominal. Sign-off reads the same extraction with a C_UNIT
@@ -25,7 +37,9 @@ set_thread_count 1
 source $::env(LAYER_PARASITICS_FILE)
 set spef_scale [dict get $rc_corner_scale $corner]
 set spef_path $::env(RESULTS_DIR)/6_final_views_$corner.spef
-exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $spef_scale PF/" $::env(RESULTS_DIR)/6_final.spef > $spef_path
+if { $phase eq "views" } {
+  exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $spef_scale PF/" $::env(RESULTS_DIR)/6_final.spef > $spef_path
+}
 if { [catch { exec grep -c "^\\*C_UNIT $spef_scale PF\$" $spef_path }] } {
   error "views: no C_UNIT line of 1 PF to scale in $::env(RESULTS_DIR)/6_final.spef"
 }
@@ -48,6 +62,68 @@ set_clock_latency -source 0 [all_clocks]
 # then reads at the slew that it computes on each pin.
 file mkdir $::env(VIEWS_DIR)
 set view_slews {0.01 0.05 0.1 0.2 0.4 0.8 1.6}
+set corrections_path $::env(VIEWS_DIR)/cov_partition_${corner}_derates.txt
+
+if { $phase eq "derates" } {
+  # Measure what the derates add to each input constraint
+  # write_timing_model works the input constraints out without the SDC's
+  # derates: at 0.40 ns of slew the view gave scan_in[0] a fall setup
+  # constraint of -0.0125 ns, the partition timed alone without derates
+  # -0.013 ns, and with its derates of 5% +0.112 ns. The top derates a view's
+  # clock-to-output arcs as cell delays, but never a constraint, so the views
+  # were kind by about 5% of the data and inner clock delay behind each input.
+  # Here each input is launched at zero against its clock, and the worst setup
+  # and hold slack from it, for each edge and slew, is taken once with the
+  # derates and once without. The difference is what the derates add to the
+  # constraint, and join_views.py adds it to the view's value.
+  set derates [exec grep {^set_timing_derate } $::env(RESULTS_DIR)/6_final_views.sdc]
+  if { [llength [split $derates "\n"]] != 2 } {
+    error "views: expected an early and a late set_timing_derate in 6_final_views.sdc, found '$derates'"
+  }
+  set inputs [all_inputs -no_clocks]
+  set_input_delay 0.0 -clock [get_clocks clk_core] $inputs
+
+  proc input_worst_slacks { inputs } {
+    set slacks {}
+    foreach port $inputs {
+      foreach edge {rise fall} {
+        foreach side {max min} {
+          set worst ""
+          foreach path_end [find_timing_paths -${edge}_from $port -path_delay $side \
+                              -group_path_count 1 -endpoint_path_count 1] {
+            set slack [sta::time_sta_ui [$path_end slack]]
+            if { $worst eq "" || $slack < $worst } {
+              set worst $slack
+            }
+          }
+          if { $worst ne "" } {
+            dict set slacks "[get_full_name $port] $edge $side" $worst
+          }
+        }
+      }
+    }
+    return $slacks
+  }
+
+  set corrections [open $corrections_path w]
+  foreach slew $view_slews {
+    set_input_transition $slew $inputs
+    unset_timing_derate
+    set nominal [input_worst_slacks $inputs]
+    eval $derates
+    set derated [input_worst_slacks $inputs]
+    if { [dict size $nominal] == 0 || [lsort [dict keys $nominal]] ne [lsort [dict keys $derated]] } {
+      error "views: the inputs timed with and without derates differ at a slew of $slew ns"
+    }
+    dict for {key slack} $nominal {
+      puts $corrections [format "%s %s %.5f" $slew $key [expr { $slack - [dict get $derated $key] }]]
+    }
+  }
+  close $corrections
+  puts "views: derate shifts of [dict size $nominal] input edges and sides at each slew in $corrections_path"
+  exit
+}
+
 set slew_views {}
 foreach slew $view_slews {
   set_input_transition $slew [all_inputs -no_clocks]
@@ -56,66 +132,15 @@ foreach slew $view_slews {
   lappend slew_views $slew_view
 }
 
-# Measure what the derates add to each input constraint
-# write_timing_model works the input constraints out without the SDC's
-# derates: at 0.40 ns of slew the view gave scan_in[0] a fall setup
-# constraint of -0.0125 ns, the partition timed alone without derates
-# -0.013 ns, and with its derates of 5% +0.112 ns. The top derates a view's
-# clock-to-output arcs as cell delays, but never a constraint, so the views
-# were kind by about 5% of the data and inner clock delay behind each input.
-# Here each input is launched at zero against its clock, and the worst setup
-# and hold slack from it, for each edge and slew, is taken once with the
-# derates and once without. The difference is what the derates add to the
-# constraint, and join_views.py adds it to the view's value.
-set derates [exec grep {^set_timing_derate } $::env(RESULTS_DIR)/6_final_views.sdc]
-if { [llength [split $derates "\n"]] != 2 } {
-  error "views: expected an early and a late set_timing_derate in 6_final_views.sdc, found '$derates'"
+# The derate shifts, measured in a session of their own (above)
+file delete $corrections_path
+set ::env(VIEWS_PHASE) derates
+set executable [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
+set threads [expr { [info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4 }]
+exec $executable -exit -no_init -no_splash -threads $threads $views_script >@ stdout 2>@ stderr
+if { ![file exists $corrections_path] } {
+  error "views: the derate session wrote no $corrections_path"
 }
-set inputs [all_inputs -no_clocks]
-foreach clock [all_clocks] {
-  unset_input_delay -clock $clock $inputs
-}
-set_input_delay 0.0 -clock [get_clocks clk_core] $inputs
-
-proc input_worst_slacks { inputs } {
-  set slacks {}
-  foreach port $inputs {
-    foreach edge {rise fall} {
-      foreach side {max min} {
-        set worst ""
-        foreach path_end [find_timing_paths -${edge}_from $port -path_delay $side \
-                            -group_path_count 1 -endpoint_path_count 1] {
-          set slack [sta::time_sta_ui [$path_end slack]]
-          if { $worst eq "" || $slack < $worst } {
-            set worst $slack
-          }
-        }
-        if { $worst ne "" } {
-          dict set slacks "[get_full_name $port] $edge $side" $worst
-        }
-      }
-    }
-  }
-  return $slacks
-}
-
-set corrections_path $::env(VIEWS_DIR)/cov_partition_${corner}_derates.txt
-set corrections [open $corrections_path w]
-foreach slew $view_slews {
-  set_input_transition $slew $inputs
-  unset_timing_derate
-  set nominal [input_worst_slacks $inputs]
-  eval $derates
-  set derated [input_worst_slacks $inputs]
-  if { [dict size $nominal] == 0 || [lsort [dict keys $nominal]] ne [lsort [dict keys $derated]] } {
-    error "views: the inputs timed with and without derates differ at a slew of $slew ns"
-  }
-  dict for {key slack} $nominal {
-    puts $corrections [format "%s %s %.5f" $slew $key [expr { $slack - [dict get $derated $key] }]]
-  }
-}
-close $corrections
-puts "views: derate shifts of [dict size $nominal] input edges and sides at each slew in $corrections_path"
 
 exec python3 [file dirname [info script]]/../tech/join_views.py $::env(VIEWS_DIR)/cov_partition_$corner.lib \
   --derates $corrections_path {*}[concat {*}[lmap slew $view_slews view $slew_views { list $slew $view }]] >@ stdout
