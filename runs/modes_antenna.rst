@@ -247,6 +247,146 @@ same 10 markers on ``u_part0``'s ``hold9076/A`` (206.1). This is a trial on
 a copy of a build, not a release run; no clean clone of 0859063 or 3931363
 was built.
 
+Release-13: --record and --release in one run
+---------------------------------------------
+
+Release-13 was ``make signoff SIGNOFF_RELEASE=1`` from a clean clone of
+0859063. ``signoff_all.py`` gave each level's sign-off both ``--record``
+and ``--release``, which sign-off refuses, and the partition's run ended at
+once:
+
+.. code-block:: text
+
+   cov_partition   FAIL, SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+   8 of 18 passed
+
+From baf01fe each level is recorded first, and then signed off again with
+``--release`` in a run of its own: ``release-cov_partition`` in the side
+slot while the top is built, and ``release-chlorite_btp`` after the flat
+timing, which reads the top run's parasitics.
+
+A diode beside every partition port (trial-13, release-14)
+----------------------------------------------------------
+
+The strict marker behind ``u_part0``'s input ``swp_weight[71]`` needs
+diffusion joined to the pin on Metal3 or below. Three placements of a
+diode beside each of the partition's 141 non-clock inputs (and its 139
+outputs) were tried on a copy of release-12's partition build (trial-13):
+
+- Placed at global route, as the output diodes had been: they found the
+  sites beside the ports taken and landed up to 64.9 um away; the router
+  joined 57 of the 141 input diodes to their pins on Metal3 or below (the
+  abstract's count), and 105 of the 139 outputs.
+- Fixed at the floorplan: the macro step refused a fixed standard cell in
+  its area (``MPL-0050``). From the row step, after the platform's
+  ``cut_rows``, they stood at most 12.4 um from their ports, and 111 of 139
+  outputs were joined; but none of the inputs, since the placement stage's
+  port buffers had moved every input diode, with the port's loads, behind
+  the buffer.
+- Joined again to the port's net after the global route stage's last
+  repair (dd8f187): release-14, below, found the fault of that.
+
+Release-14 (``make signoff SIGNOFF_RELEASE=1``, clean clone of dd8f187,
+stopped by the flow after the partition) joined 280 of 280 diodes again
+and passed the partition's strict antenna check, but:
+
+- Sign-off's structure check failed on ``scan_out[0]`` to ``scan_out[3]``
+  (drivers that can fight) and the four-state run read ``scan_out``
+  unknown. The RTL ties each ``scan_out`` low until the chains are
+  stitched; the diode held that first net after the stitching gave the
+  port a new one, so its tie cell stayed, and the written netlist showed it
+  driving the port beside the chain's buffer.
+- The slow view's session stopped on a segmentation fault in the timer's
+  worker threads while they seeded the input delays that name a reference
+  pin (``ArrivalVisitor::enqueueRefPinInputDelays``). Three runs of the
+  same step on the same database after it passed; at one thread it took
+  6.5 minutes (views-probe-1).
+
+From e80c5c7 the diodes are placed with no net at the row step and joined
+once, to their ports' nets, after the global route stage's last repair
+(``port_diodes_join``), and the views' session ran the timer on one
+thread. Release-15 (clean clone of e80c5c7) joined 280 diodes, and the
+abstract stated diffusion on 140 of the 141 non-clock inputs
+(``swp_exponent[0]`` not) and on 135 of the 139 outputs. The partition
+signed off (SIGNOFF PASS, 28 checks) and its four-state run, scan flush
+and stage margins passed. The typical view's session then stopped on
+``ORD-2018`` (a pin that is no instance or block pin) while it measured
+the derate shifts of the input constraints, after it had unset the
+written SDC's input delays, which name a reference pin: OpenSTA fails some
+time after such a delay is removed, and the slow view's segmentation fault
+in release-14 had come at the same point (nothing was printed between the
+scaled wire and the fault). From 433bbda that measurement runs in a second
+session, whose constraints are the written SDC less its input delays, and
+the views' own session removes no input delay (views-probe-2 on
+release-15's partition: the three views written, derate shifts at most
+0.158 ns at the slow corner, 0.070 at the fast; release-12's were 0.142
+and 0.066).
+
+Port skew of the snapshot buffer (cts-probe-3, skew-probe-3, eco-trial-4)
+-------------------------------------------------------------------------
+
+Sign-off held ``u_snapshot_buffer.slot_1[498]`` 0.579 ns before the
+registers' mean (3.417 against 3.996 ns, slow corner; limit 0.5). The
+registers at the ports number 1,110, and 1,024 of them are the two slot
+registers of the snapshot buffer, each slot behind a clock gate.
+
+- cts-probe-3 ran ``clock.tcl`` again on release-12's placement with a
+  padding step for the port registers' gates: at the tree's placement the
+  slot gates' registers stood at 3.961 and 3.972 ns against the mean
+  3.994, so the step added nothing, and it was not kept.
+- skew-probe-3 timed release-12's final database two ways: on the
+  placement estimate the slots stood at 3.960 and 3.971 ns against 3.994;
+  on the flow's extraction at 3.644 and 3.652 against 3.915. The gates'
+  feed runs long wires that route faster than the tree's estimate, while
+  the register tree's many short levels do not move.
+
+So the fix went where the routed wires are known, the clock ECO
+(ea9d42e). ``flow/tech/port_registers.tcl`` finds the port registers and
+the gate of each one's branch, and reads their latencies as sign-off's
+port budgets do. eco-trial-4 ran it on release-12's routed top after the
+setup ECO, in a copy of the build (8 threads):
+
+.. code-block:: text
+
+   eco_clock: gate u_result_fifo.u_output_gate.u_cell, 64 port registers of clk_core at 3.671 to 3.692 ns, mean 3.681, against the clock's mean 3.999 (slow)
+   eco_clock: gate u_snapshot_buffer.u_slot_1_gate.u_cell, 512 port registers of clk_core at 3.420 to 3.562 ns, mean 3.544, against the clock's mean 3.999 (slow)
+   eco_clock: gate u_snapshot_buffer.u_slot_0_gate.u_cell, 512 port registers of clk_core at 3.538 to 3.569 ns, mean 3.552, against the clock's mean 3.999 (slow)
+   eco_clock: port registers behind clock gates at most 0.580 ns from their clock's mean (slow)
+   eco_clock: 11 padding buffers inserted ahead of 3 clock gates
+   eco_clock: 0 router markers, 0 clock pins over the target after the ECO; port registers 0.580 ns from the mean before, 0.242 after; setup 0.000 ns before, 0.000 after; hold -0.018 before, -0.042 after
+
+The ECO's 0.580 ns before padding equals sign-off's 0.579. Its first
+version kept hold within 0.02 ns and threw the result away; padding takes
+hold margin from the paths into the padded registers, so hold may now lose
+up to 0.10 ns there, which the hold ECO after it restores. The hold ECO
+then put 104 delay cells on 104 endpoints and read hold -0.042 to -0.012 ns
+(func) and +0.027 (shift).
+
+The functional figure of the ECOs came from the SDC that the route stage
+wrote, whose port budgets name the register that stood nearest the mean on
+that stage's estimate; on the extraction it came 0.27 ns early. The same
+layout timed with the committed file read again (fresh-probe-1, as
+sign-off reads it) gave setup +0.042 ns and hold +0.027 ns in both modes,
+and the slot inputs' hold that the written file read at -0.01 ns stood at
++0.017 ns or more. From 89f0aaa the ECOs time the shift mode first and the
+functional mode after the switch back, which reads the committed file
+again, and the setup ECO's repair switches once before it repairs.
+
+The sign-off of eco-trial-4's layout, in the trial's copy of the build with
+release-12's partition run beside it (top-signoff-17, 4 threads), passed:
+
+.. code-block:: text
+
+   port_skew/func/slow_1p08V_125C/clk_core: 0.23908 ns (at most 0.5), u_snapshot_buffer.slot_1[498]$_DFF_P_/CLK at 3.822, mean 4.061; 0 of 1110 port registers over
+   hold/func/fast_1p32V_m40C: 0.021468 ns (at least 0), snap_data[280] to u_snapshot_buffer.slot_1[280]$_DFF_P_/D
+   setup/func/slow_1p08V_125C: 0.039262 ns (at least 0), scan_in[0] to u_part0/scan_in[0]
+   SIGNOFF PASS chlorite_btp: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+59,436 placed cells, IR drop 0.399%. The worst hold is now on the padded
+slots' inputs. This is a trial on a copy of a build (release-12's layout
+with the ECOs of the work tree that became ea9d42e, before 89f0aaa), not a
+release run.
+
 Still open
 ----------
 

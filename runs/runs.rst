@@ -206,4 +206,15 @@ flat-16            49df122   flat timing     0.000   -          -0.015    -     
 eco-trial-2        0859063   route ECO      -        -          -         -        -   see record modes_antenna.rst
 eco-trial-3        3931363   route ECO      +0.112   -          +0.022    -        0   -          modes_antenna.rst
 top-signoff-16     3931363   sign-off        0.000   0.00       +0.025    -        -   1,035,560  modes_antenna.rst
+release-13         0859063   make signoff   -        -          -         -        -   see record modes_antenna.rst
+trial-13           work tree final          -        -          -         -        -   see record modes_antenna.rst
+cts-probe-3        work tree clock tree     -        -          -         -        -   see record modes_antenna.rst
+skew-probe-3       49df122   timing probe   -        -          -         -        -   see record modes_antenna.rst
+eco-trial-4        work tree route ECO      -        -          -         -        0   -          modes_antenna.rst
+fresh-probe-1      89f0aaa   timing probe   +0.042   -          +0.027    -        -   -          modes_antenna.rst
+top-signoff-17     work tree sign-off        0.000   0.00       +0.021    -        -   1,037,173  modes_antenna.rst
+release-14         dd8f187   make signoff   -        -          -         -        -   see record modes_antenna.rst
+views-probe-1      e80c5c7   views          -        -          -         -        -   see record modes_antenna.rst
+release-15         e80c5c7   make signoff   -        -          -         -        -   see record modes_antenna.rst
+views-probe-2      433bbda   views          -        -          -         -        -   see record modes_antenna.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================
