@@ -387,13 +387,92 @@ slots' inputs. This is a trial on a copy of a build (release-12's layout
 with the ECOs of the work tree that became ea9d42e, before 89f0aaa), not a
 release run.
 
+Release-16
+----------
+
+``make signoff SIGNOFF_RELEASE=1 SIGNOFF_THREADS=14`` from a clean clone of
+433bbda with an empty ``build/`` (flow at 8 threads). The partition's flow
+took 22.2 minutes and its views 6.7.
+
+The partition:
+
+.. code-block:: text
+
+   port_diodes: 139 diodes at the output ports and 141 at the input ports, the farthest 12.4 um from its port
+   port_diodes_join: 280 port diodes joined to their ports' nets
+   abstract_antenna: 2 of 142 inputs without diffusion joined on the pin's layer or below: clk_core swp_exponent[0]
+   abstract_antenna: 4 outputs without diffusion joined on the pin's layer or below: diag_max[13] diag_max[17] row_data[19] row_data[29]
+   signoff-cov_partition: SIGNOFF PASS cov_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   release-cov_partition: SIGNOFF PASS cov_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The two sign-off runs are part-signoff-20 (recorded) and part-signoff-21
+(with ``--release``). Setup +0.278 ns (slow), hold +0.052 ns (fast), 26,355 placed cells,
+utilization 53.11%, IR drop 0.099%; stage margins, scan flush (463, 463,
+463, 464 flops), four-state and the layout measures passed. Two of the
+project's checks failed on it:
+
+- The strict antenna check: 10 markers on one gate inside ``u_ram_i1``'s
+  SRAM at (381.7, 92) um, 221.1 against 200 from Metal3 up. A trace of the
+  GDS (klayout, the kit's layer numbers) puts the gate on ``net8417``,
+  which ``wire8418`` drives to ``place7241/A`` and the SRAM's ``A_ADDR[6]``
+  over about 450 um of the partition's Metal2 to Metal4, with no diode.
+  The SRAM's LEF states that pin's inner wire (``ANTENNAPARTIALMETALAREA
+  14.3819`` on Metal2) and its inner cumulative ratio
+  (``ANTENNAMAXAREACAR 72.511327``). OpenROAD's checker reads the pin at
+  a cumulative 148.24 on Metal3 (``check_antennas -net net8417``,
+  antenna-probe-3), and the strict reading is that plus the pin's inner
+  ratio: 148.24 + 72.51 = 220.75, against 221.1. The checker does not add
+  the inner ratio of a macro's pin, as it does not add a partition pin's
+  partial metal, and passed the net under its 10% margin.
+  Release-12's partition had no marker; which of its SRAM input nets were
+  long was a matter of its placement.
+- The wire-capacitance correlation: Metal5 0.1444 fF/um before routing
+  against OpenRCX's 0.1522 (-5.1%, limit 5%, 16.0% of the wire); release-12
+  read 0.1511 (-4.4%). rc-trial-1 (433bbda with Metal5 at 0.1517 fF/um,
+  the mean of part-route-7's, release-12's and release-16's extractions;
+  the partition alone at 4 threads) read -0.6%. That value is not in the
+  tree: it changes every estimate of both levels and needs a release of
+  its own.
+
+The top (top-route-22), as far as it had gone when this record was
+written: global route at setup -0.07 ns and hold -0.02 ns with no overflow
+(release-12: -0.169 and +0.041), 23 minutes; detailed route to 0 markers,
+53 minutes with its antenna rounds. The route ECOs:
+
+.. code-block:: text
+
+   eco_setup: before: setup 0.077 ns (func), 0.000 (shift); hold -0.010 ns (func), -0.010 (shift)
+   eco_setup: after: setup 0.134 ns (func), 0.000 (shift); hold -0.013 ns (func), -0.013 (shift)
+   eco_clock: gate u_result_fifo.u_output_gate.u_cell, 64 port registers of clk_core at 3.609 to 3.638 ns, mean 3.624, against the clock's mean 3.958 (slow)
+   eco_clock: gate u_snapshot_buffer.u_slot_1_gate.u_cell, 512 port registers of clk_core at 3.658 to 3.685 ns, mean 3.670, against the clock's mean 3.958 (slow)
+   eco_clock: gate u_snapshot_buffer.u_slot_0_gate.u_cell, 512 port registers of clk_core at 3.544 to 3.689 ns, mean 3.664, against the clock's mean 3.958 (slow)
+   eco_clock: 9 padding buffers inserted ahead of 3 clock gates
+   eco_clock: 0 router markers, 0 clock pins over the target after the ECO; port registers 0.414 ns from the mean before, 0.168 after; setup 0.000 ns before, 0.000 after; hold -0.013 before, -0.040 after
+   eco_hold: before: setup 0.081 ns (func), 0.000 (shift); hold -0.040 ns (func), -0.040 (shift)
+   eco_hold: 882 endpoints under a hold slack of 0.03 ns
+   eco_hold: 882 delay cells on 882 endpoints, 0 buffers in front of macro pins
+
+The ECOs' functional figures are read from the committed file on each
+session's parasitics from this release on (89f0aaa). The padding took the
+functional setup from +0.134 to +0.081 ns (the path was not read), and the hold
+ECO's 882 endpoints are mostly the padded slots' inputs, whose hold budget
+is 0.0 ns against the mean. The hold ECO, the top's sign-off, flat timing,
+the top's strict antenna check and the release bars had not run when this
+record was written.
+
+
 Still open
 ----------
 
-- The strict marker behind a partition input: a diode beside each
-  partition input, at the partition's port or beside the pin at the top,
-  joined on the pin's layer or below.
-- The port skew of the snapshot buffer's slot-1 registers (0.58 ns early
-  against the registers' mean at the slow corner). Its cause was not
-  examined.
+- Release-16's top: its hold ECO, sign-off, flat timing, strict antenna
+  check and release bars.
+- A diode, or a repair margin of the pin's inner ratio, for SRAM input
+  pins whose nets run long, at both levels: the flow's antenna checker does
+  not add the inner cumulative ratio that an SRAM's LEF states on each
+  input pin (release-16's partition: 148.24 + 72.51 against 200).
+- The partition's Metal5 capacitance before routing (0.1444 fF/um, 5.1%
+  under the extraction; 0.1517 read -0.6% in rc-trial-1).
+- The clock ECO's target: padding the slot gates only until the earliest
+  port register stands about 0.3 ns before the mean would keep most of the
+  snapshot inputs' hold margin.
 - Then one ``make signoff SIGNOFF_RELEASE=1`` from a clean clone.

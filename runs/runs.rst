@@ -217,4 +217,11 @@ release-14         dd8f187   make signoff   -        -          -         -     
 views-probe-1      e80c5c7   views          -        -          -         -        -   see record modes_antenna.rst
 release-15         e80c5c7   make signoff   -        -          -         -        -   see record modes_antenna.rst
 views-probe-2      433bbda   views          -        -          -         -        -   see record modes_antenna.rst
+release-16         433bbda   make signoff   -        -          -         -        -   see record modes_antenna.rst
+part-signoff-20    433bbda   sign-off       +0.278   0.00       +0.052    -        -   357,384    modes_antenna.rst
+part-signoff-21    433bbda   sign-off       +0.278   0.00       +0.052    -        -   357,384    modes_antenna.rst
+antenna-probe-3    433bbda   antenna        -        -          -         -        -   -          modes_antenna.rst
+rc-trial-1         work tree final          -        -          -         -        -   see record modes_antenna.rst
+top-route-22       433bbda   global route   -0.07    -          -0.02     0        -   -          modes_antenna.rst
+top-route-22       433bbda   detailed route -        -          -         -        0   -          modes_antenna.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

@@ -21,15 +21,15 @@ cov_partition,bench_beams,3
 cov_partition,bench_grid_cycles,22016
 cov_partition,bench_iteration_cycles,305
 cov_partition,bench_snapshot_cycles,256
-cov_partition,cell_area_um2,356526
+cov_partition,cell_area_um2,357384
 cov_partition,core_area_um2,1.39474e+06
 cov_partition,die_area_um2,1.41497e+06
 cov_partition,excepted_endpoints,4
 cov_partition,exceptions,5
-cov_partition,hold_slack_ns,0.065816
+cov_partition,hold_slack_ns,0.052028
 cov_partition,period_ns,7.41
-cov_partition,power_mw,35.8441
-cov_partition,setup_slack_ns,0.134952
+cov_partition,power_mw,35.7709
+cov_partition,setup_slack_ns,0.278068
 cov_partition,synth_cells,21318
 cov_partition,timed_endpoints,8416
-cov_partition,wire_length_um,1.05853e+06
+cov_partition,wire_length_um,1.05951e+06

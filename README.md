@@ -8,39 +8,41 @@ source by power iteration, reporting its angle error. It is built in IHP SG13G2
 at 135 MHz as a top level, `chlorite_btp`, with four identical hardened
 covariance partitions, `cov_partition`, and 20 SRAM macros.
 
-**Current state: the partition is signed off at the current flow, and the
-top is not.** Release-12 (`make signoff` from a clean clone of 49df122 with
-an empty `build/`, 2.75 hours at 8 threads;
-[runs/modes_antenna.rst](runs/modes_antenna.rst)) is the first layout with
-three changes: every switch between the functional and the shift
-constraints in the flow now restores the functional constraints, with a
-check (before them, from the top's clock tree on, the flow timed the
-register crossing's endpoints at the shift file's 20 ns instead of 7.41 ns);
-the strict antenna check fails on any marker over the rule's ratio, and
-the detailed route stage and the ECOs repair antennas from 10% under each
-limit; and two written reasons of the top's reset exceptions are corrected.
-It gave SIGNOFF PASS for `cov_partition` (part-signoff-18: setup +0.135 ns,
-hold +0.066 ns; with `--release` from the project's checkout on the same
-build, part-signoff-19, 30 checks passed) and SIGNOFF FAIL for
-`chlorite_btp` (top-signoff-15) on two items: hold -0.015 ns at the fast
-corner (11 endpoints, the worst from a register-file flop whose gated clock
-arrives 0.79 ns before its endpoint's) and the port skew of one snapshot
-register, 0.579 ns against 0.5. The strict antenna check passed at the
-partition (0 markers) and failed at the top on one gate inside `u_part0`,
-206.1 against 200, behind a partition input where no diode stands. These
-misses are rows of `signoff/pending`, and 15 of the 18 lines of the run's
-summary passed (the top's sign-off, flat timing, which fails on the same
-hold miss, and the top's strict antenna check did not). Both levels' rows
-in `runs/signoff.csv` are from that run. The route ECOs' mends
-(commits 0859063 and 3931363: the setup ECO judged mode by mode, and hold
-delay cells on the worst hold path's branch where the endpoint has no
-setup room) were tried on release-12's routed top (eco-trial-3), and its
-sign-off (top-signoff-16) passed 29 checks, slack among them (functional
-setup +0.105 ns, hold +0.025 ns), and failed only the same port skew,
-0.581 ns; its strict antenna check kept the same 10 markers. That trial is not a release run, and no clean
-clone of those commits was built. Release-10 (bd311f7) remains the last layout of the top
-with SIGNOFF PASS at both levels and all 18 lines of its summary passed,
-on the flow before these changes. The history below leads there.
+**Current state: the partition signs off at the current flow; the top's
+release run was still in its hold ECO when this was written.** Release-16 (`make signoff
+SIGNOFF_RELEASE=1` from a clean clone of 433bbda with an empty `build/`,
+the flow at 8 threads; [runs/modes_antenna.rst](runs/modes_antenna.rst)) is the
+first layout with all of the current flow's mends, among them the two that
+release-12 still needed: a diode beside every signal port of the partition,
+and padding buffers ahead of the clock gates whose port registers the
+routed tree clocks early (the clock ECO). Every switch between the functional and the
+shift constraints in the flow restores the functional constraints, with a
+check; the ECOs read the functional constraints again as sign-off does;
+the strict antenna check fails on any marker over the rule's ratio; and
+the top's reset exceptions carry true reasons. `cov_partition` gave SIGNOFF
+PASS (setup +0.278 ns, hold +0.052 ns) and SIGNOFF PASS with `--release`
+(29 checks). The top's flow reached the route ECOs: global route at
+setup -0.07 ns and hold -0.02 ns with no overflow, detailed route to 0
+markers, the setup ECO from +0.077 to +0.134 ns, and the clock ECO, which
+padded the snapshot buffer's two slot gates and the result FIFO's output
+gate with 9 buffers and took the port registers from 0.414 to 0.168 ns
+off clk_core's mean at the slow corner (hold -0.013 to -0.040 ns, setup
++0.081 ns). The hold ECO then planned delay cells on 882 endpoints under
+its 0.03 ns margin, most of them the padded slots' inputs; the top's
+sign-off, flat timing, strict antenna check and release bars had not run
+when this was written. Two of the project's own checks fail on the
+partition, and they are misses in `signoff/pending`: the strict antenna
+check (10 markers on one gate inside an SRAM, 221.1 against 200, behind
+an address pin whose net has no diode; the SRAM's abstract states an inner
+ratio of 72.5 on that pin, which the flow's antenna checker does not add)
+and the wire-capacitance correlation (Metal5 5.1% under the extraction,
+against 5%). So release-16 does not pass every line of `make signoff`
+whatever its top gives, and the next steps are in the list of known
+weaknesses. The partition's rows in `runs/signoff.csv` are release-16's;
+the top's are still release-12's. The earlier layouts, release-12 (49df122)
+and release-10 (bd311f7, the last with every line of `make signoff`
+passed), are recorded in [runs/](runs/), and the history below leads to
+them.
 
 **Release 1.0 is commit f7ea483 (tag `v1.0`).** Its release run, release-1,
 was `make signoff` from a clean clone of that commit with an empty `build/`
@@ -263,7 +265,7 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.135 ns, hold +0.066 ns; top: functional setup +0.039 ns, hold **-0.015 ns** at the fast corner (11 endpoints, listed below); shift-mode setup 0.000 ns, latch time borrowing at scan chain 3's crossing latch (listed below); flat timing within 0.025 ns of the views, with the same hold miss | part-signoff-18 and top-signoff-15 (release-12), 49df122; flat-16 | partition closed; top open (last met by release-10, bd311f7: +0.173 / +0.040 ns) |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.278 ns, hold +0.052 ns; top, last signed off in a release: release-12, functional setup +0.039 ns, hold **-0.015 ns** at the fast corner (11 endpoints); on release-12's routed top with the route ECOs of ea9d42e (a trial), setup +0.039 ns and hold +0.021 ns; shift-mode setup 0.000 ns, latch time borrowing at scan chain 3's crossing latch (listed below); release-16's top not yet judged | release-16 (433bbda) for the partition; top-signoff-15 (release-12, 49df122) and top-signoff-17 (eco-trial-4) for the top | partition closed; top open |
 | Register-port clock | 20 ns | top on the views: setup +6.341 ns in the functional mode (+3.474 ns in the shift mode, after the crossing latch's borrow), hold +0.081 ns (fast); flat timing the same within 0.025 ns | flat-16 and top-signoff-15 (release-12), 49df122 | closed |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
@@ -273,17 +275,17 @@ named run where sign-off does not measure the target.
 | Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-9, f7ea483 | closed |
 | Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters; plan corrected in doc/plan.rst) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
 | Block size | about 90,000 placed cells and 20 SRAM macros | 164,114 placed cells: 59,318 in the top's final database and 4 x 26,199 in the partitions' (fill and decap not counted); 20 macros, 4 at the top and 4 in each partition | top-signoff-15 and part-signoff-18 (`placed_cells`), 49df122 | measured on the final databases |
-| Partition utilization | 53% | 53.10% after routing | release-12 (`make measure-cov_partition`), 49df122 | closed |
+| Partition utilization | 53% | 53.11% after routing | release-16 (`make measure-cov_partition`), 433bbda | closed |
 | Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | release-12 (`make measure-chlorite_btp` on the routed top), 49df122 | closed |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.109%; top 0.399% | part-signoff-18 and top-signoff-15 (release-12), 49df122 | closed |
-| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: worst -4.4% (Metal5 C), signal nets C -0.6%; top, with its own wire values fitted on release-5c: worst +2.2% (Metal5 C), signal nets C +0.8% | release-12, 49df122 (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | closed |
-| Setup margin of each stage | table in doc/plan.rst | partition: synthesis +1.468, floorplan +1.325, placement +0.609, tree +0.020, global route -0.030 (margin -0.20), detailed route +0.135 ns; top: synthesis +0.942, floorplan +0.942, placement +0.341, tree +0.000, global route -0.170, detailed route +0.039 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-12, 49df122 (`make margins-BLOCK`) | closed |
-| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-12, 49df122 | closed |
-| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-12, 49df122 | closed |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.099%; top 0.399% | release-16 (433bbda) for the partition, top-signoff-15 (release-12, 49df122) for the top | closed |
+| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: **Metal5 C -5.1%** (0.1444 against 0.1522 fF/um), signal nets C -0.9%; top (release-12), with its own wire values fitted on release-5c: worst +2.2% (Metal5 C), signal nets C +0.8% | release-16 (433bbda, `make rc-correlation`); release-12 (49df122, `make rc-correlation-chlorite_btp`); [doc/correlation.rst](doc/correlation.rst) | partition open (a miss in `signoff/pending`); top closed at release-12 |
+| Setup margin of each stage | table in doc/plan.rst | partition (release-16): synthesis +1.468, floorplan +1.325, placement +0.448, tree +0.060, global route -0.100 (margin -0.20), detailed route +0.278 ns; top (release-12): synthesis +0.942, floorplan +0.942, placement +0.341, tree +0.000, global route -0.170, detailed route +0.039 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-16, 433bbda, and release-12, 49df122 (`make margins-BLOCK`) | closed |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed (release-16); top: 3,579, 3,579, 3,579 and 3,667 flushed (release-12) | `make scan-flush-BLOCK` in release-16, 433bbda, and release-12, 49df122 | closed |
+| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-16, 433bbda | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks; 30 with `--release`, part-signoff-19); top **SIGNOFF FAIL** on hold (-0.015 ns) and port skew (0.579 ns against 0.5), 27 checks passed; the project's checks 13 of 16, flat timing (the same hold miss) and the top's strict antenna check (10 markers on one gate, 206.1 against 200) failing | part-signoff-18, part-signoff-19 and top-signoff-15 (release-12), 49df122 | partition closed; top open, rows in `signoff/pending` (release-10, bd311f7, passed every line on the flow before the mode switch and antenna changes) |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) and with `--release` (29 checks); its strict antenna check **fails** (10 markers on one gate inside an SRAM, 221.1 against 200) and its wire-capacitance correlation **fails** (Metal5 -5.1%); the top's release-16 sign-off had not run when this was written; release-12's top: **SIGNOFF FAIL** on hold (-0.015 ns) and port skew (0.579 ns against 0.5); release-12's routed top with the ECOs of ea9d42e (a trial): SIGNOFF PASS, 30 checks, port skew 0.239 ns | release-16 (433bbda); top-signoff-15 (release-12, 49df122); top-signoff-17 (eco-trial-4) | partition closed at sign-off, open on the project's two checks; top open |
 
 ## Documents
 
@@ -364,7 +366,12 @@ Two steps run at a time: the flow and the top's sign-off in one slot, and
 the partition's sign-off and the project checks in the other, each step as
 soon as the steps that it needs are done, so that the partition is judged
 while the top is built. Both sign-off runs record their figures in
-`runs/signoff.csv` (`--record`). A failed step does not stop the run. A step whose inputs a failed step should
+`runs/signoff.csv` (`--record`). With `SIGNOFF_RELEASE=1` each level is
+then signed off again with the release bars (`--release`), which compare
+its figures with that record, in a run of its own, since sign-off refuses
+the two options in one run: the partition's in the second slot while the
+top is built, and the top's after flat timing (23 steps, 20 summary
+lines). `SIGNOFF_THREADS` sets each sign-off run's threads (8). A failed step does not stop the run. A step whose inputs a failed step should
 have made is not run and counts as failed, as does a check that exits without
 its own PASS line. Each step logs to `build/signoff_all/STEP.log`. The run ends
 with a summary, kept in `build/signoff_all/summary.txt`, of one line per level
@@ -477,13 +484,27 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   below (106 outputs); the 33 stated without it have at most 68.7 um of
   Metal3 joined to the pin, which the top's checks do not count. The strict
   check fails on any marker over the rule's ratio (bb90aee; it let a ratio
-  up to 1.1 times the rule stand before). In release-12 it passes at the
-  partition and fails at the top on one gate behind a partition input,
+  up to 1.1 times the rule stand before). In release-12 it passed at the
+  partition and failed at the top on one gate behind a partition input,
   `u_part0`'s `hold9076/A` on `swp_weight[71]` (206.1 against 200 from
-  Metal3 up): the partition's own wire from its input pin meets the top's
-  Metal3 run, and no diode stands beside the partitions' inputs at either
-  level. A diode at each partition input is the next change (a miss in
-  `signoff/pending`).
+  Metal3 up): the partition's own wire from its input pin met the top's
+  Metal3 run with no diode joined. From e80c5c7 every signal port of the
+  partition, input and output, has a diode in the row beside it, fixed
+  before placement and joined to the port's net after the global route
+  stage's last repair (`flow/cov_partition/port_diodes.tcl`); in
+  release-16 the abstract states diffusion joined on the pin's layer or
+  below on 140 of the 141 non-clock inputs (`swp_exponent[0]` not) and 135
+  of the 139 outputs. Release-16's partition fails the strict check on a
+  gate of another kind: inside `u_ram_i1`'s SRAM, behind its `A_ADDR[6]`
+  pin, 221.1 against 200 from Metal3 up (a miss in `signoff/pending`). The
+  partition's net to that pin runs about 450 um with no diode, and
+  OpenROAD's checker reads the pin at 148.24 on Metal3 (antenna-probe-3),
+  under its 10% margin; the SRAM's LEF states the pin's inner cumulative
+  ratio, 72.51, which the checker does not add and the strict check on the
+  GDS sees (148.24 + 72.51 = 220.75). Every SRAM input pin, at both levels,
+  has that exposure; a diode beside the SRAM input pins whose nets run long,
+  or a repair margin for them of the inner ratio, is the next change. The
+  top's strict check on release-16 had not run when this was written.
 - Flat timing agrees with the views in both modes at both corners from
   bd311f7: it passed in release-10 (flat-15, each figure within 0.040 ns),
   and in release-12 (flat-16) every figure is within 0.025 ns and it fails
@@ -574,6 +595,22 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   file's gated clocks, which reach their flops 0.79 ns before the tracking
   loop's flops at the fast corner; the tree does not balance those branches
   against the registers' tree.
+- The clock ECO pads a clock gate until its port registers' mean latency
+  sits at the clock's mean (ea9d42e). The snapshot inputs' hold budget is
+  0.0 ns against that mean, so centring the slots takes their inputs' hold
+  margin: in release-16 the hold ECO after it planned delay cells on 882
+  endpoints under its 0.03 ns margin, most of them slot inputs (eco-trial-4
+  on release-12's top: 104, and sign-off then read hold +0.021 ns on
+  `snap_data[280]`). Padding only until the earliest port register stands
+  about 0.3 ns before the mean would keep most of that margin; it was not
+  tried.
+- The partition's wire capacitance before routing on Metal5 (0.1444 fF/um,
+  `flow/tech/setRC.tcl`) lies 5.1% under OpenRCX on release-16's partition
+  (limit 5%; release-12: 4.4%), so `make rc-correlation` fails (a miss in
+  `signoff/pending`). 0.1517 fF/um, the mean of three extractions, read
+  -0.6% on a partition built at 4 threads (rc-trial-1). It is not in the
+  tree, since it changes the estimates of every stage of both levels and
+  needs a release of its own.
 - The flow's own final report (`6_report`) still reads the nominal
   extraction at every corner, so its slow-corner slack is kinder than
   sign-off's (+0.082 against -0.338 ns on release-5c); the stage-margin
