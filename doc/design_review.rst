@@ -250,7 +250,7 @@ Each row names the run or test that shows the fix holding.
      - medium
      - The strict antenna check let a ratio up to 1.1 times the rule stand, and release-10 left gates at 200.3 (top) and 201.8 (partition) against 200. OpenROAD's checker leaves out the Metal1 of input pins that state no partial metal area (197.95 where the strict check read 201.8), and ``repair_antennas -ratio_margin`` does not reach the cumulative ratio (release-11, antenna-probe-2).
      - The strict check fails on any marker (commit bb90aee), and the detailed route stage and the ECOs check and repair with each routing layer's antenna area factor at 1 / 0.9, set back to 1 before the database is written (``flow/tech/antenna_margin.tcl``, commit 49df122). The gate behind a partition input that release-12 left (206.1) has a diode beside its port: every signal port of the partition gets one, fixed in the row beside it before placement and joined to the port's net after the global route stage's last repair (``flow/cov_partition/port_diodes.tcl``, commits 8e02b62 and e80c5c7).
-     - ``make strict-antenna-bad`` (CI) fails gate C at 202.7 and passes gate D at 196.7, where the earlier script let gate C stand; release-12 (49df122): the partition's strict check passes with 0 markers (base-1 and release-11: 6 on one gate, 201.8); the top fails it on one gate behind a partition input, 206.1 against 200, which no diode protects; release-15 (e80c5c7): the abstract states diffusion joined on the pin's layer or below on 140 of the 141 non-clock inputs and 135 of the 139 outputs; release-16 (433bbda): the abstract the same (140 and 135); the partition's strict check fails on a gate inside an SRAM behind its ``A_ADDR[6]`` pin, 221.1 against 200, where the flow's checker does not add the pin's inner ratio that the SRAM's LEF states (a miss in ``signoff/pending``); the top's check had not run when this was written
+     - ``make strict-antenna-bad`` (CI) fails gate C at 202.7 and passes gate D at 196.7, where the earlier script let gate C stand; release-12 (49df122): the partition's strict check passes with 0 markers (base-1 and release-11: 6 on one gate, 201.8); the top fails it on one gate behind a partition input, 206.1 against 200, which no diode protects; release-15 (e80c5c7): the abstract states diffusion joined on the pin's layer or below on 140 of the 141 non-clock inputs and 135 of the 139 outputs; release-16 (433bbda): the abstract the same (140 and 135); the partition's strict check fails on a gate inside an SRAM behind its ``A_ADDR[6]`` pin, 221.1 against 200, where the flow's checker does not add the pin's inner ratio that the SRAM's LEF states (a miss in ``signoff/pending``); the top's strict check reads only that gate, and no marker of the top's own is left
    * - C24
      - low
      - Two written reasons of the top's functional SDC said that the raw core reset sets the core's reset flag, which the synchronized reset sets in the RTL.
@@ -260,7 +260,7 @@ Each row names the run or test that shows the fix holding.
      - high
      - Sign-off read ``u_snapshot_buffer.slot_1[498]`` 0.579 ns before clk_core's mean arrival at the slow corner against the port-skew bound of 0.5 (release-12). The snapshot buffer's two slot gates clock 1,024 of the 1,110 port registers; the tree builder balanced them within 0.03 ns of the mean on its placement estimate, but their feed's long wires route faster than the estimate, and on the extraction they came 0.45 ns early.
      - The clock ECO pads each clock gate whose port registers' mean latency lies more than 0.10 ns before the clock's mean, on the routed wires, with buffers of the tree's master ahead of the gate's clock pin (``flow/tech/port_registers.tcl``, ``flow/tech/eco_clock.tcl``, commit ea9d42e).
-     - eco-trial-4 on release-12's routed top: 0.580 to 0.242 ns with eleven buffers at three gates, and its sign-off (top-signoff-17, a trial) passed at 0.239 ns; release-16 (433bbda): 0.414 to 0.168 ns with nine buffers at the same three gates; its sign-off had not run when this was written
+     - eco-trial-4 on release-12's routed top: 0.580 to 0.242 ns with eleven buffers at three gates, and its sign-off (top-signoff-17, a trial) passed at 0.239 ns; release-16 (433bbda): 0.414 to 0.168 ns with nine buffers at the same three gates; top-signoff-18 passed at 0.227 ns
    * - C26
      - medium
      - The ECOs timed the functional mode on the SDC that the route stage wrote, whose port budgets name the register nearest the mean on that stage's estimate, and judged their results by it: in eco-trial-4 that register came 0.27 ns before the mean on the extraction, and the snapshot inputs' hold read -0.01 ns where sign-off's reading of the committed file gave +0.017 ns or more.

@@ -454,24 +454,46 @@ written: global route at setup -0.07 ns and hold -0.02 ns with no overflow
 
 The ECOs' functional figures are read from the committed file on each
 session's parasitics from this release on (89f0aaa). The padding took the
-functional setup from +0.134 to +0.081 ns (the path was not read), and the hold
-ECO's 882 endpoints are mostly the padded slots' inputs, whose hold budget
-is 0.0 ns against the mean. The hold ECO, the top's sign-off, flat timing,
-the top's strict antenna check and the release bars had not run when this
-record was written.
+functional setup from +0.134 to +0.081 ns (the path was not read), and the
+hold ECO's 882 endpoints are mostly the padded slots' inputs, whose hold
+budget is 0.0 ns against the mean:
 
+.. code-block:: text
+
+   eco_hold: 0 router markers after the ECO; hold -0.040 ns before, 0.022 after; setup 0.000 before, 0.000 after
+
+The top's flow took 164 minutes. Its sign-off (top-signoff-18, 14 threads):
+
+.. code-block:: text
+
+   port_skew/func/slow_1p08V_125C/clk_core: 0.22717 ns (at most 0.5), u_result_fifo.write_pointer[3]$_DFFE_PN0P_/CLK at 4.23, mean 4.003; 0 of 1110 port registers over
+   setup/func/slow_1p08V_125C: 0.075743 ns (at least 0), scan_in[0] to u_part0/scan_in[0]
+   hold/func/fast_1p32V_m40C: 0.014174 ns (at least 0), snap_data[426] to u_snapshot_buffer.slot_0[426]$_DFF_P_/D
+   SIGNOFF PASS chlorite_btp: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+60,639 placed cells, IR drop 0.308%, clock-pin slew 93.4 ps. Scan flush,
+stage margins (global route -0.070, detailed route +0.166 ns), the layout
+measures, the top-pin check and the scan-out proof passed. The top's
+strict antenna check read 10 markers, the partition's gate inside
+``u_ram_i1`` (221.1, in the partition's cell), and no marker of the
+top's own: the gate behind ``swp_weight[71]`` that release-12 left is
+gone. The top's wire-capacitance correlation failed: its own Metal5
+value, fitted on release-5c, is 0.1563 fF/um against OpenRCX's 0.1481
+(+5.5%, 5.6% of the wire). Flat timing and the top's release bars had not
+finished when this record was written.
 
 Still open
 ----------
 
-- Release-16's top: its hold ECO, sign-off, flat timing, strict antenna
-  check and release bars.
+- Release-16's flat timing and the top's release bars (not finished when
+  this record was written).
 - A diode, or a repair margin of the pin's inner ratio, for SRAM input
   pins whose nets run long, at both levels: the flow's antenna checker does
   not add the inner cumulative ratio that an SRAM's LEF states on each
   input pin (release-16's partition: 148.24 + 72.51 against 200).
 - The partition's Metal5 capacitance before routing (0.1444 fF/um, 5.1%
-  under the extraction; 0.1517 read -0.6% in rc-trial-1).
+  under the extraction; 0.1517 read -0.6% in rc-trial-1), and the top's own
+  Metal5 value (+5.5%), fitted again on a routed layout.
 - The clock ECO's target: padding the slot gates only until the earliest
   port register stands about 0.3 ns before the mean would keep most of the
   snapshot inputs' hold margin.

@@ -224,4 +224,6 @@ antenna-probe-3    433bbda   antenna        -        -          -         -     
 rc-trial-1         work tree final          -        -          -         -        -   see record modes_antenna.rst
 top-route-22       433bbda   global route   -0.07    -          -0.02     0        -   -          modes_antenna.rst
 top-route-22       433bbda   detailed route -        -          -         -        0   -          modes_antenna.rst
+top-route-22       433bbda   route ECO      +0.081   -          +0.022    -        0   -          modes_antenna.rst
+top-signoff-18     433bbda   sign-off        0.000   0.00       +0.014    -        -   1,058,396  modes_antenna.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

@@ -8,8 +8,8 @@ source by power iteration, reporting its angle error. It is built in IHP SG13G2
 at 135 MHz as a top level, `chlorite_btp`, with four identical hardened
 covariance partitions, `cov_partition`, and 20 SRAM macros.
 
-**Current state: the partition signs off at the current flow; the top's
-release run was still in its hold ECO when this was written.** Release-16 (`make signoff
+**Current state: both levels give SIGNOFF PASS on release-16, the layout
+of the current flow; three of the project's own checks fail on it.** Release-16 (`make signoff
 SIGNOFF_RELEASE=1` from a clean clone of 433bbda with an empty `build/`,
 the flow at 8 threads; [runs/modes_antenna.rst](runs/modes_antenna.rst)) is the
 first layout with all of the current flow's mends, among them the two that
@@ -27,19 +27,23 @@ markers, the setup ECO from +0.077 to +0.134 ns, and the clock ECO, which
 padded the snapshot buffer's two slot gates and the result FIFO's output
 gate with 9 buffers and took the port registers from 0.414 to 0.168 ns
 off clk_core's mean at the slow corner (hold -0.013 to -0.040 ns, setup
-+0.081 ns). The hold ECO then planned delay cells on 882 endpoints under
-its 0.03 ns margin, most of them the padded slots' inputs; the top's
-sign-off, flat timing, strict antenna check and release bars had not run
-when this was written. Two of the project's own checks fail on the
-partition, and they are misses in `signoff/pending`: the strict antenna
++0.081 ns). The hold ECO put delay cells on 882 endpoints under its 0.03 ns
+margin, most of them the padded slots' inputs (hold -0.040 to +0.022 ns,
+0 markers). `chlorite_btp` then gave SIGNOFF PASS (top-signoff-18, 29
+checks): functional setup +0.076 ns, hold +0.014 ns at the fast corner,
+port skew 0.227 ns, IR drop 0.308%, 60,639 placed cells. Its strict
+antenna check finds no marker of the top's own, the one behind a partition
+input is gone, and reads only the partition's marker below; its release
+bars (`--release`) had not finished when this was written. Three of the
+project's own checks fail, and they are misses in `signoff/pending`: the
+top's wire-capacitance correlation (Metal5 +5.5% against 5%), and two on the
+partition: the strict antenna
 check (10 markers on one gate inside an SRAM, 221.1 against 200, behind
 an address pin whose net has no diode; the SRAM's abstract states an inner
 ratio of 72.5 on that pin, which the flow's antenna checker does not add)
 and the wire-capacitance correlation (Metal5 5.1% under the extraction,
-against 5%). So release-16 does not pass every line of `make signoff`
-whatever its top gives, and the next steps are in the list of known
-weaknesses. The partition's rows in `runs/signoff.csv` are release-16's;
-the top's are still release-12's. The earlier layouts, release-12 (49df122)
+against 5%). So release-16 does not pass every line of `make signoff`,
+and the next steps are in the list of known weaknesses. Both levels' rows in `runs/signoff.csv` are release-16's. The earlier layouts, release-12 (49df122)
 and release-10 (bd311f7, the last with every line of `make signoff`
 passed), are recorded in [runs/](runs/), and the history below leads to
 them.
@@ -250,12 +254,11 @@ figures, are in `signoff/pending`, and the closure runs in
 
 ![Routed chlorite_btp](runs/chlorite_btp_final.png)
 
-The routed top of release-10 (top-route-20, after the route ECO stages of
-bd311f7; signed off as top-signoff-14), drawn from its `6_final.odb` by
-`scripts/placement_picture.py` in the same colours, with the fill cells in
-grey over the rows: the register file and register port sit in the strip
-by the notch's inner corner, whose south and west edges carry the `res_`
-and `reg_` pins.
+The routed top of release-16 (top-route-22, after the route ECO stages of
+433bbda), drawn from its `6_final.odb` by `scripts/placement_picture.py` in
+the same colours, with the fill cells in grey over the rows: the register
+file and register port sit in the strip by the notch's inner corner, whose
+south and west edges carry the `res_` and `reg_` pins.
 
 ## Targets and measured results
 
@@ -265,7 +268,7 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.278 ns, hold +0.052 ns; top, last signed off in a release: release-12, functional setup +0.039 ns, hold **-0.015 ns** at the fast corner (11 endpoints); on release-12's routed top with the route ECOs of ea9d42e (a trial), setup +0.039 ns and hold +0.021 ns; shift-mode setup 0.000 ns, latch time borrowing at scan chain 3's crossing latch (listed below); release-16's top not yet judged | release-16 (433bbda) for the partition; top-signoff-15 (release-12, 49df122) and top-signoff-17 (eco-trial-4) for the top | partition closed; top open |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.278 ns, hold +0.052 ns; top: functional setup +0.076 ns, hold +0.014 ns at the fast corner (`snap_data[426]` into a padded slot register); shift-mode setup 0.000 ns, latch time borrowing at scan chain 3's crossing latch (listed below) | part-signoff-20 and top-signoff-18 (release-16), 433bbda | closed |
 | Register-port clock | 20 ns | top on the views: setup +6.341 ns in the functional mode (+3.474 ns in the shift mode, after the crossing latch's borrow), hold +0.081 ns (fast); flat timing the same within 0.025 ns | flat-16 and top-signoff-15 (release-12), 49df122 | closed |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
@@ -274,18 +277,18 @@ named run where sign-off does not measure the target.
 | `BEAMS` | 2 to 6 accepted, nearest 19,000 partition cells | 3 (19,879 logic cells) | beams-3, 969274a | closed |
 | Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-9, f7ea483 | closed |
 | Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters; plan corrected in doc/plan.rst) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
-| Block size | about 90,000 placed cells and 20 SRAM macros | 164,114 placed cells: 59,318 in the top's final database and 4 x 26,199 in the partitions' (fill and decap not counted); 20 macros, 4 at the top and 4 in each partition | top-signoff-15 and part-signoff-18 (`placed_cells`), 49df122 | measured on the final databases |
+| Block size | about 90,000 placed cells and 20 SRAM macros | 166,059 placed cells: 60,639 in the top's final database and 4 x 26,355 in the partitions' (fill and decap not counted); 20 macros, 4 at the top and 4 in each partition | top-signoff-18 and part-signoff-20 (`placed_cells`), 433bbda | measured on the final databases |
 | Partition utilization | 53% | 53.11% after routing | release-16 (`make measure-cov_partition`), 433bbda | closed |
 | Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | release-12 (`make measure-chlorite_btp` on the routed top), 49df122 | closed |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.099%; top 0.399% | release-16 (433bbda) for the partition, top-signoff-15 (release-12, 49df122) for the top | closed |
-| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: **Metal5 C -5.1%** (0.1444 against 0.1522 fF/um), signal nets C -0.9%; top (release-12), with its own wire values fitted on release-5c: worst +2.2% (Metal5 C), signal nets C +0.8% | release-16 (433bbda, `make rc-correlation`); release-12 (49df122, `make rc-correlation-chlorite_btp`); [doc/correlation.rst](doc/correlation.rst) | partition open (a miss in `signoff/pending`); top closed at release-12 |
-| Setup margin of each stage | table in doc/plan.rst | partition (release-16): synthesis +1.468, floorplan +1.325, placement +0.448, tree +0.060, global route -0.100 (margin -0.20), detailed route +0.278 ns; top (release-12): synthesis +0.942, floorplan +0.942, placement +0.341, tree +0.000, global route -0.170, detailed route +0.039 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-16, 433bbda, and release-12, 49df122 (`make margins-BLOCK`) | closed |
-| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed (release-16); top: 3,579, 3,579, 3,579 and 3,667 flushed (release-12) | `make scan-flush-BLOCK` in release-16, 433bbda, and release-12, 49df122 | closed |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.099%; top 0.308% | part-signoff-20 and top-signoff-18 (release-16), 433bbda | closed |
+| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: **Metal5 C -5.1%** (0.1444 against 0.1522 fF/um), signal nets C -0.9%; top, with its own wire values fitted on release-5c: **Metal5 C +5.5%** (0.1563 against 0.1481 fF/um, 5.6% of the wire), signal nets C +1.1% | release-16, 433bbda (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | open at both levels (misses in `signoff/pending`) |
+| Setup margin of each stage | table in doc/plan.rst | partition: synthesis +1.468, floorplan +1.325, placement +0.448, tree +0.060, global route -0.100 (margin -0.20), detailed route +0.278 ns; top: synthesis +0.932, floorplan +0.932, placement +0.327, tree +0.050, global route -0.070, detailed route +0.166 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-16, 433bbda (`make margins-BLOCK`) | closed |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-16, 433bbda | closed |
 | Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-16, 433bbda | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) and with `--release` (29 checks); its strict antenna check **fails** (10 markers on one gate inside an SRAM, 221.1 against 200) and its wire-capacitance correlation **fails** (Metal5 -5.1%); the top's release-16 sign-off had not run when this was written; release-12's top: **SIGNOFF FAIL** on hold (-0.015 ns) and port skew (0.579 ns against 0.5); release-12's routed top with the ECOs of ea9d42e (a trial): SIGNOFF PASS, 30 checks, port skew 0.239 ns | release-16 (433bbda); top-signoff-15 (release-12, 49df122); top-signoff-17 (eco-trial-4) | partition closed at sign-off, open on the project's two checks; top open |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) and with `--release` (29 checks); top SIGNOFF PASS (29 checks), its `--release` run not finished when this was written; the project's checks: the strict antenna check **fails** at both levels on one gate inside the partition's SRAM (221.1 against 200), and the wire-capacitance correlation **fails** at both levels (Metal5 -5.1% and +5.5%) | part-signoff-20, part-signoff-21 and top-signoff-18 (release-16), 433bbda | sign-off closed at both levels; three project checks open |
 
 ## Documents
 
@@ -504,7 +507,8 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   GDS sees (148.24 + 72.51 = 220.75). Every SRAM input pin, at both levels,
   has that exposure; a diode beside the SRAM input pins whose nets run long,
   or a repair margin for them of the inner ratio, is the next change. The
-  top's strict check on release-16 had not run when this was written.
+  top's strict check on release-16 reads only that gate (10 markers, in
+  the partition's cell); no marker of the top's own is left.
 - Flat timing agrees with the views in both modes at both corners from
   bd311f7: it passed in release-10 (flat-15, each figure within 0.040 ns),
   and in release-12 (flat-16) every figure is within 0.025 ns and it fails
