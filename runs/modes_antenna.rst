@@ -479,14 +479,24 @@ strict antenna check read 10 markers, the partition's gate inside
 top's own: the gate behind ``swp_weight[71]`` that release-12 left is
 gone. The top's wire-capacitance correlation failed: its own Metal5
 value, fitted on release-5c, is 0.1563 fF/um against OpenRCX's 0.1481
-(+5.5%, 5.6% of the wire). Flat timing and the top's release bars had not
-finished when this record was written.
+(+5.5%, 5.6% of the wire). Flat timing passed (flat-17):
+
+.. code-block:: text
+
+   flat_timing: func slow, worst slack in ns by capture clock
+   flat_timing: clock      flat setup  flat hold view setup  view hold
+   flat_timing: clk_core        0.159      0.052      0.077      0.103
+   flat_timing: func fast, worst slack in ns by capture clock
+   flat_timing: clk_core        1.385      0.002      1.368      0.014
+   flat-timing: passed in every mode and corner
+
+The top's release bars had not finished when this record was written.
 
 Still open
 ----------
 
-- Release-16's flat timing and the top's release bars (not finished when
-  this record was written).
+- Release-16's top release bars (not finished when this record was
+  written).
 - A diode, or a repair margin of the pin's inner ratio, for SRAM input
   pins whose nets run long, at both levels: the flow's antenna checker does
   not add the inner cumulative ratio that an SRAM's LEF states on each

@@ -34,7 +34,9 @@ checks): functional setup +0.076 ns, hold +0.014 ns at the fast corner,
 port skew 0.227 ns, IR drop 0.308%, 60,639 placed cells. Its strict
 antenna check finds no marker of the top's own, the one behind a partition
 input is gone, and reads only the partition's marker below; its release
-bars (`--release`) had not finished when this was written. Three of the
+bars (`--release`) had not finished when this was written. Flat timing
+passed in both modes at both corners (flat-17; flat hold +0.002 ns at the
+fast corner, where the views read +0.014). Three of the
 project's own checks fail, and they are misses in `signoff/pending`: the
 top's wire-capacitance correlation (Metal5 +5.5% against 5%), and two on the
 partition: the strict antenna
@@ -511,8 +513,11 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   the partition's cell); no marker of the top's own is left.
 - Flat timing agrees with the views in both modes at both corners from
   bd311f7: it passed in release-10 (flat-15, each figure within 0.040 ns),
-  and in release-12 (flat-16) every figure is within 0.025 ns and it fails
-  only on the top's hold miss, which the views show as well. The views' input constraints
+  in release-12 (flat-16) every figure was within 0.025 ns and it failed
+  only on the top's hold miss, which the views showed as well, and in
+  release-16 (flat-17) it passes with the largest gap 0.082 ns (functional
+  setup at the slow corner, +0.159 flat against +0.077 on the views) and
+  flat hold +0.002 ns at the fast corner against +0.014 on the views. The views' input constraints
   are tables over input slew with the partition's derates (22dce6c), the
   top's clock feed balances the partitions against the registers (hold
   agrees since flat-4), and the chain's crossing into clk_reg starts at a
