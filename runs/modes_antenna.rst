@@ -490,13 +490,23 @@ value, fitted on release-5c, is 0.1563 fF/um against OpenRCX's 0.1481
    flat_timing: clk_core        1.385      0.002      1.368      0.014
    flat-timing: passed in every mode and corner
 
-The top's release bars had not finished when this record was written.
+The top's release bars passed (top-signoff-19):
+
+.. code-block:: text
+
+   release-chlorite_btp: 18.7 min, SIGNOFF PASS chlorite_btp: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   signoff_all: all steps done in 4.43 h
+   rc-correlation                FAIL, exit 2
+   rc-correlation-chlorite_btp   FAIL, exit 2
+   strict-antenna-cov_partition  FAIL, exit 2
+   strict-antenna-chlorite_btp   FAIL, exit 2
+   16 of 20 passed
+
+Every other line passed.
 
 Still open
 ----------
 
-- Release-16's top release bars (not finished when this record was
-  written).
 - A diode, or a repair margin of the pin's inner ratio, for SRAM input
   pins whose nets run long, at both levels: the flow's antenna checker does
   not add the inner cumulative ratio that an SRAM's LEF states on each

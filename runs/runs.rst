@@ -227,4 +227,5 @@ top-route-22       433bbda   detailed route -        -          -         -     
 top-route-22       433bbda   route ECO      +0.081   -          +0.022    -        0   -          modes_antenna.rst
 top-signoff-18     433bbda   sign-off        0.000   0.00       +0.014    -        -   1,058,396  modes_antenna.rst
 flat-17            433bbda   flat timing     0.000   -          +0.002    -        -   -          modes_antenna.rst
+top-signoff-19     433bbda   sign-off        0.000   0.00       +0.014    -        -   1,058,396  modes_antenna.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

@@ -33,8 +33,8 @@ margin, most of them the padded slots' inputs (hold -0.040 to +0.022 ns,
 checks): functional setup +0.076 ns, hold +0.014 ns at the fast corner,
 port skew 0.227 ns, IR drop 0.308%, 60,639 placed cells. Its strict
 antenna check finds no marker of the top's own, the one behind a partition
-input is gone, and reads only the partition's marker below; its release
-bars (`--release`) had not finished when this was written. Flat timing
+input is gone, and reads only the partition's marker below. With the
+release bars it gave SIGNOFF PASS too (top-signoff-19, 30 checks). Flat timing
 passed in both modes at both corners (flat-17; flat hold +0.002 ns at the
 fast corner, where the views read +0.014). Three of the
 project's own checks fail, and they are misses in `signoff/pending`: the
@@ -44,8 +44,10 @@ check (10 markers on one gate inside an SRAM, 221.1 against 200, behind
 an address pin whose net has no diode; the SRAM's abstract states an inner
 ratio of 72.5 on that pin, which the flow's antenna checker does not add)
 and the wire-capacitance correlation (Metal5 5.1% under the extraction,
-against 5%). So release-16 does not pass every line of `make signoff`,
-and the next steps are in the list of known weaknesses. Both levels' rows in `runs/signoff.csv` are release-16's. The earlier layouts, release-12 (49df122)
+against 5%). The run took 4.43 hours, and 16 of the 20 lines of its
+summary passed: both levels' sign-off and release bars, flat timing and
+every other project check. So release-16 does not pass every line of
+`make signoff`, and the next steps are in the list of known weaknesses. Both levels' rows in `runs/signoff.csv` are release-16's. The earlier layouts, release-12 (49df122)
 and release-10 (bd311f7, the last with every line of `make signoff`
 passed), are recorded in [runs/](runs/), and the history below leads to
 them.
@@ -290,7 +292,7 @@ named run where sign-off does not measure the target.
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) and with `--release` (29 checks); top SIGNOFF PASS (29 checks), its `--release` run not finished when this was written; the project's checks: the strict antenna check **fails** at both levels on one gate inside the partition's SRAM (221.1 against 200), and the wire-capacitance correlation **fails** at both levels (Metal5 -5.1% and +5.5%) | part-signoff-20, part-signoff-21 and top-signoff-18 (release-16), 433bbda | sign-off closed at both levels; three project checks open |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) and with `--release` (29 checks); top SIGNOFF PASS (29 checks) and with `--release` (30 checks); the project's checks 12 of 16: the strict antenna check **fails** at both levels on one gate inside the partition's SRAM (221.1 against 200), and the wire-capacitance correlation **fails** at both levels (Metal5 -5.1% and +5.5%) | part-signoff-20, part-signoff-21, top-signoff-18 and top-signoff-19 (release-16), 433bbda | sign-off closed at both levels with the release bars; three project checks open (misses in `signoff/pending`) |
 
 ## Documents
 
