@@ -92,7 +92,7 @@ $(chlorite_btp_STAMPS)/synth.hash: $(TOP_PARTITION_VIEWS) $(TOP_SRAM_LIBS) $(FLO
 $(chlorite_btp_STAMPS)/floorplan.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, util.tcl spine.tcl pdn_done.tcl)
 $(chlorite_btp_STAMPS)/place.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, resize.tcl scan.tcl) $(FLOW_DIR)/tech/repair.tcl
 $(chlorite_btp_STAMPS)/grt.hash: $(addprefix $(FLOW_DIR)/chlorite_btp/, partition_diodes.tcl ties.tcl sram_edges.tcl) \
-  $(addprefix $(FLOW_DIR)/tech/, repair.tcl block_diodes.tcl)
+  $(addprefix $(FLOW_DIR)/tech/, repair.tcl block_diodes.tcl sram_diodes.tcl)
 $(chlorite_btp_STAMPS)/route.hash: $(FLOW_DIR)/tech/eco_drc.tcl $(FLOW_DIR)/chlorite_btp/detail_route.tcl $(FLOW_DIR)/chlorite_btp.mk
 $(chlorite_btp_STAMPS)/final.hash: $(TOP_MERGED_GDS)
 

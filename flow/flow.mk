@@ -54,7 +54,8 @@ $$($(1)_STAMPS)/place.hash: $$($(1)_STAMPS)/floorplan $(wildcard $(FLOW_DIR)/$(1
 $$($(1)_STAMPS)/cts.hash: $$($(1)_STAMPS)/place $(wildcard $(FLOW_DIR)/$(1)/clock.tcl \
     $(FLOW_DIR)/$(1)/hold.tcl) $(FLOW_DIR)/tech/modes.tcl $(PROJECT_DIR)/constraints/$(1).shift.sdc FORCE
 	$$(hash_inputs)
-$$($(1)_STAMPS)/grt.hash: $$($(1)_STAMPS)/cts $(wildcard $(FLOW_DIR)/$(1)/route.tcl $(FLOW_DIR)/$(1)/port_diodes.tcl) FORCE
+$$($(1)_STAMPS)/grt.hash: $$($(1)_STAMPS)/cts $(wildcard $(FLOW_DIR)/$(1)/route.tcl $(FLOW_DIR)/$(1)/port_diodes.tcl) \
+    $(FLOW_DIR)/tech/sram_diodes.tcl FORCE
 	$$(hash_inputs)
 $$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/grt $(addprefix $(FLOW_DIR)/tech/, antenna_margin.tcl \
     antenna_margin_on.tcl antenna_margin_off.tcl) FORCE

@@ -214,6 +214,11 @@ report_route_slack "diodes beside repair's gates"
 # routing: without it, run top-route-2 found 107 after its first detailed
 # route and still 5 after the third round of repair, each round 8 minutes.
 repair_antennas -iterations 5 -ratio_margin 30
+
+# Add diodes at SRAM inputs where the checker's ratio and the ratio inside
+# the macro together come within 20% of the limit (flow/tech/sram_diodes.tcl)
+source [file dirname [info script]]/../tech/sram_diodes.tcl
+place_sram_pin_diodes sram_pin_diode 20 $::env(ADDITIONAL_LEFS) $sram_input_offset
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

@@ -65,6 +65,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Add diodes where the global routes break the antenna rules
 repair_antennas -iterations 5
+
+# Add diodes at SRAM inputs where the checker's ratio and the ratio inside
+# the macro together come within 20% of the limit (flow/tech/sram_diodes.tcl)
+source [file dirname [info script]]/../tech/sram_diodes.tcl
+place_sram_pin_diodes sram_pin_diode 20 $::env(ADDITIONAL_LEFS) $sram_input_offset
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

@@ -11,7 +11,7 @@ set_layer_rc -layer Metal1 -resistance 6.875E-04 -capacitance 6.878E-05
 set_layer_rc -layer Metal2 -resistance 4.600E-04 -capacitance 1.372E-04
 set_layer_rc -layer Metal3 -resistance 4.400E-04 -capacitance 1.655E-04
 set_layer_rc -layer Metal4 -resistance 4.400E-04 -capacitance 1.223E-04
-set_layer_rc -layer Metal5 -resistance 4.400E-04 -capacitance 1.444E-04
+set_layer_rc -layer Metal5 -resistance 4.400E-04 -capacitance 1.517E-04
 set_layer_rc -layer TopMetal1 -resistance 1.098E-05 -capacitance 1.109E-04
 
 # Placement estimates, the layers weighted by their share of the routed wire
