@@ -423,9 +423,14 @@ Core reset (``rst_core_n``)
   ``clk_reg`` edge after ``clk_core`` edge 10, because the core holds a reset
   flag for 8 cycles after it leaves reset and the flag crosses a two-flop
   synchronizer. A request that you raise while the core is in reset and no
-  access is in progress is taken at that edge, and its ``reg_ack`` rises at
-  ``clk_reg`` edge 9, 10 or 11 after the release, depending on the phase
-  between the two clocks.
+  access is in progress is taken at that edge. The flag reaches the port at
+  the second ``clk_reg`` edge after ``rst_core_n`` falls, so a request that
+  the port takes at the first or second edge after the fall is withdrawn
+  and taken again no earlier than the eighth ``clk_reg`` edge after the
+  fall. The ``reg_ack`` of a request raised during a core reset, or just
+  after a short one, rises at ``clk_reg`` edge 9 to 12 after the release,
+  depending on the phase between the two clocks and on when the request was
+  taken (12 only for a withdrawn request).
 
   A register access that the core has not performed when the reset asserts is
   issued again after the reset and performed on the reset register file. An
@@ -451,7 +456,8 @@ Register-port reset (``rst_reg_n``)
 
   Otherwise a request is taken at the first ``clk_reg`` rising edge at which
   ``reg_req`` is high, but no earlier than the previous access allows (see
-  `Register port`_). In both cases ``reg_ack`` rises 3 or 4 cycles after the
+  `Register port`_) or a core reset allows (see the rule for a request
+  taken just after ``rst_core_n`` falls, above). In both cases ``reg_ack`` rises 3 or 4 cycles after the
   edge that took the request, because the request and the acknowledge each
   cross a two-flop synchronizer. With ideal clocks the count depends only on the
   time from that edge to the next ``clk_core`` rising edge, so two requests
