@@ -40,7 +40,11 @@ The partition holds 1,057,888 um of signal and clock wire. Every via is 20
 ohm in both, the tech LEF's value. Metal1 carries only pin patches and
 TopMetal1 carries no signal in the partition, so neither is correlated there.
 Metal5 capacitance is the row nearest the limit, so check it again whenever
-the partition's floorplan or grid changes.
+the partition's floorplan or grid changes. It drifted to -4.4% on
+release-12 and -5.1% on release-16, and from commit 5f86a31 it is 0.1517
+fF/um, the mean of the extractions of part-route-7 (0.1518), release-12
+(0.1511) and release-16 (0.1522). On release-17 (5f86a31) it reads +0.1%
+(0.1515 extracted), every layer within 2.6%.
 
 Corners against sign-off
 ------------------------
@@ -124,13 +128,19 @@ own values in the same way: route it once, run the correlation script on
 the routed database, and point ``LEVEL_WIRE_RC`` at the file it writes.
 
 On release-5c's routed top (top-route-15, commit 0d98c16), after the
-floorplan and flow changes of issue 8, ``make rc-correlation-chlorite_btp``
+floorplan and flow changes before it, ``make rc-correlation-chlorite_btp``
 found Metal5 off by +6.3% in capacitance on 5.26% of the wire, every other
 layer within 2.0% (runs/closure.rst, release-5c sign-off after landing).
 From commit 59048be ``flow/chlorite_btp/wire_rc_routed.tcl`` is that
 extraction as the script wrote it (Metal5 0.1563 fF/um, from 0.1661;
 Metal2 to Metal4 1 to 2% higher), and the top rebuilds from synthesis with
 it. Its own correlation on the next routed top is in runs/runs.rst.
+On release-16's top those values read Metal5 +5.5% (0.1563 against
+0.1481 fF/um), and from commit 5f86a31 the file is release-16's extraction
+(top-route-22), which reads Metal5 -4.98% on release-17's top (0.1481
+against 0.1559 fF/um, 5.6% of the wire), every other layer within 2.7%.
+The top's Metal5 thus moves by about 5% between routed layouts of one
+floorplan; a mean of several would leave more room.
 
 Setup margin of each stage
 --------------------------
@@ -162,8 +172,8 @@ after detailed routing.
 
 The flow's final report reads its nominal extraction once for every corner,
 so its slow-corner slack has no capacitance scaling: on release-5c's top it
-read +0.082 ns where sign-off read -0.338 ns (top-signoff-7). From this
-issue's margin change on, ``scripts/stage_margins.py`` times the
+read +0.082 ns where sign-off read -0.338 ns (top-signoff-7). From commit
+1cb5d92 on, ``scripts/stage_margins.py`` times the
 detailed-route stage itself, on ``6_final.odb`` and ``6_final.spef`` with the
 slow corner alone loaded and the capacitance unit scaled by 1.12, as
 sign-off reads it. On release-5c's top it gave -0.338 ns (MISSED, the same

@@ -249,8 +249,8 @@ Each row names the run or test that shows the fix holding.
    * - C23
      - medium
      - The strict antenna check let a ratio up to 1.1 times the rule stand, and release-10 left gates at 200.3 (top) and 201.8 (partition) against 200. OpenROAD's checker leaves out the Metal1 of input pins that state no partial metal area (197.95 where the strict check read 201.8), and ``repair_antennas -ratio_margin`` does not reach the cumulative ratio (release-11, antenna-probe-2).
-     - The strict check fails on any marker (commit bb90aee), and the detailed route stage and the ECOs check and repair with each routing layer's antenna area factor at 1 / 0.9, set back to 1 before the database is written (``flow/tech/antenna_margin.tcl``, commit 49df122). The gate behind a partition input that release-12 left (206.1) has a diode beside its port: every signal port of the partition gets one, fixed in the row beside it before placement and joined to the port's net after the global route stage's last repair (``flow/cov_partition/port_diodes.tcl``, commits 8e02b62 and e80c5c7).
-     - ``make strict-antenna-bad`` (CI) fails gate C at 202.7 and passes gate D at 196.7, where the earlier script let gate C stand; release-12 (49df122): the partition's strict check passes with 0 markers (base-1 and release-11: 6 on one gate, 201.8); the top fails it on one gate behind a partition input, 206.1 against 200, which no diode protects; release-15 (e80c5c7): the abstract states diffusion joined on the pin's layer or below on 140 of the 141 non-clock inputs and 135 of the 139 outputs; release-16 (433bbda): the abstract the same (140 and 135); the partition's strict check fails on a gate inside an SRAM behind its ``A_ADDR[6]`` pin, 221.1 against 200, where the flow's checker does not add the pin's inner ratio that the SRAM's LEF states (a miss in ``signoff/pending``); the top's strict check reads only that gate, and no marker of the top's own is left
+     - The strict check fails on any marker (commit bb90aee), and the detailed route stage and the ECOs check and repair with each routing layer's antenna area factor at 1 / 0.9, set back to 1 before the database is written (``flow/tech/antenna_margin.tcl``, commit 49df122). The gate behind a partition input that release-12 left (206.1) has a diode beside its port: every signal port of the partition gets one, fixed in the row beside it before placement and joined to the port's net after the global route stage's last repair (``flow/cov_partition/port_diodes.tcl``, commits 8e02b62 and e80c5c7). The checker does not add the inner cumulative ratio that an SRAM's LEF states on each input pin, so after the global route stage's antenna repair, at both levels, each SRAM input where the checker's ratio on a layer and the pin's inner ratio together pass 80% of the layer's required ratio gets a diode in front of the pin (``flow/tech/sram_diodes.tcl``, commit 5f86a31).
+     - ``make strict-antenna-bad`` (CI) fails gate C at 202.7 and passes gate D at 196.7, where the earlier script let gate C stand; release-12 (49df122): the partition's strict check passes with 0 markers (base-1 and release-11: 6 on one gate, 201.8); the top fails it on one gate behind a partition input, 206.1 against 200, which no diode protects; release-15 (e80c5c7): the abstract states diffusion joined on the pin's layer or below on 140 of the 141 non-clock inputs and 135 of the 139 outputs; release-16 (433bbda): the abstract the same (140 and 135); the partition's strict check failed on a gate inside an SRAM behind its ``A_ADDR[6]`` pin, 221.1 against 200, where the flow's checker does not add the pin's inner ratio that the SRAM's LEF states; the top's strict check read only that gate, and no marker of the top's own was left; rc-trial-2 (5f86a31): 2 SRAM diodes at the partition (``A_ADDR[6]`` and ``B_ADDR[5]`` of ``u_ram_i1``), strict check PASS with 0 markers; release-17 (5f86a31): the same 2 diodes at the partition and 5 at the top's weight store, and the strict check passes at both levels with 0 markers
    * - C24
      - low
      - Two written reasons of the top's functional SDC said that the raw core reset sets the core's reset flag, which the synchronized reset sets in the RTL.

@@ -504,17 +504,197 @@ The top's release bars passed (top-signoff-19):
 
 Every other line passed.
 
+SRAM inputs and the ratio inside the macro (antenna-probe-4, rc-trial-2)
+------------------------------------------------------------------------
+
+The SRAMs' LEF states, on each input pin, the cumulative antenna ratio of
+the macro's own wire behind it (``ANTENNAMAXAREACAR``): 44.6 to 82.4 on the
+address pins of ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 15 to 22 on most data
+and control pins, and 39.7 to 70.2 on the address pins of the weight
+store's ``RM_IHPSG13_1P_64x64_c2_bm_bist``. OpenROAD's checker does not add
+it (antenna-probe-3). From 5f86a31, ``flow/tech/sram_diodes.tcl`` runs
+after the global route stage's antenna repair at both levels: it reads one
+verbose ``check_antennas`` report of every net, adds each SRAM input's
+inner ratio to the checker's cumulative ratio on each layer, and puts a
+diode in front of each pin where the sum passes 80% of the layer's required
+ratio (the required ratio is the checker's own, so a layer where the
+driver's diffusion is joined is not flagged). Each diode is legalized
+alone, every other cell locked.
+
+Two first forms did not serve, on release-16's partition (``6_final.odb``):
+
+- Scaling every routing layer's rule for each net, as
+  ``flow/tech/antenna_margin.tcl`` does for a whole session, flagged no
+  net: the checker keeps the factor of its first call in a session
+  (``check_antennas -net net8417 -verbose`` read 148.24 on Metal3 at
+  factors of 1, 1.86 and 5).
+- A check of one net at a time read the right nets, but on global routes
+  each check took 0.3 s, 6.5 minutes for the partition's 1,232 inputs; the
+  one check of every net takes 10 s, and its verbose report goes only to a
+  file.
+
+antenna-probe-4 (the procedure on release-16's databases, 5f86a31's form):
+
+.. code-block:: text
+
+   partition, final layout:
+   sram_pin_diodes: probe_diode_1 on u_ram_i1.u_macro/B_ADDR[5] (net8293), inner ratio 66.97
+   sram_pin_diodes: probe_diode_2 on u_ram_i1.u_macro/A_ADDR[6] (net8417), inner ratio 72.51
+   sram_pin_diodes: 1232 SRAM inputs checked with their inner ratios, 2 diodes; the highest sum before them 110.4% of its limit (margin 20%)
+   partition, 5_1_grt.odb with a global route of the probe's own:
+   sram_pin_diodes: 1232 SRAM inputs checked with their inner ratios, 2 diodes; the highest sum before them 187.8% of its limit (margin 20%)
+   place_sram_pin_diodes: 2 diodes, the farthest 20.2 um from an SRAM pin on its net
+   top, 5_1_grt.odb with a global route of the probe's own (not the flow's layer adjustments):
+   sram_pin_diodes: 1112 SRAM inputs checked with their inner ratios, 14 diodes; the highest sum before them 189.2% of its limit (margin 20%)
+   place_sram_pin_diodes: 14 diodes, the farthest 19.0 um from an SRAM pin on its net
+
+110.4% is A_ADDR[6]'s 148.24 + 72.51 over 200, against the strict check's
+221.1. The top's 14 are weight-store data pins and one ``A_CLK``, on the
+probe's own global route; the flow's figure is release-17's.
+
+rc-trial-2 built the partition at 8 threads from a copy of release-16's
+build with 5f86a31's flow (every stage again, since the platform's wire
+values changed):
+
+.. code-block:: text
+
+   sram_pin_diodes: sram_pin_diode_1 on u_ram_i1.u_macro/B_ADDR[5] (net8293), inner ratio 66.97
+   sram_pin_diodes: sram_pin_diode_2 on u_ram_i1.u_macro/A_ADDR[6] (net8417), inner ratio 72.51
+   sram_pin_diodes: 1232 SRAM inputs checked with their inner ratios, 2 diodes; the highest sum before them 116.5% of its limit (margin 20%)
+   place_sram_pin_diodes: 2 diodes, the farthest 20.8 um from an SRAM pin on its net
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max 0.60                                    (6_finish.rpt)
+   Metal5,15.824,0.44,0.441018,-0.23,0.1517,0.151526,0.11,yes  (rc_correlation.csv)
+   rc_correlation: PASS
+   strict_antenna: PASS 0 markers over the rule's ratio
+
+So both of the partition's misses of release-16 pass on that layout. The
+top's own wire values (``flow/chlorite_btp/wire_rc_routed.tcl``) were
+written again by ``scripts/rc_correlation.tcl`` from release-16's routed
+top, whose correlation had read Metal5 at +5.5% and Metal4 at +3.4% on the
+values fitted on release-5c; they are judged on release-17's top.
+
+Sign-off's antenna check and a partition pin's own metal, in a fresh session (partial-probe-3)
+-----------------------------------------------------------------------------------------------
+
+Since the checker keeps what it read at its first call, partial-probe-1
+and partial-probe-2, which added the partial metal area after a first
+check, were tried again with the area added before any check
+(release-16's top, ``6_final.odb``, OpenROAD 26Q2, signoff 1.6d): one
+session with an ``ANTENNAPARTIALMETALAREA`` of 50 um2 on Metal3 on
+``cov_partition``'s ``row_data[35]`` pin (``dbMTerm.addPartialMetalAreaEntry``)
+and one without. ``check_antennas -net row_data\[95\] -verbose`` (the
+top's net on ``u_part1``'s pin) wrote the same 35 lines in both; the gate
+on it reads 84.15 on Metal3 either way. The checker does not count a
+macro pin's partial metal, so the ``tool:`` row stays, with the strict
+check as its stand-in.
+
+Release-17
+----------
+
+``make signoff SIGNOFF_RELEASE=1 SIGNOFF_THREADS=14`` from a clean clone of
+5f86a31 with an empty ``build/``, the flow at 8 threads, from 21:11 UTC.
+
+The partition (part-signoff-22, part-signoff-23): the global route stage
+put the same 2 diodes as rc-trial-2 in front of ``u_ram_i1``'s
+``A_ADDR[6]`` and ``B_ADDR[5]`` (at most 20.8 um from their pins), and the
+flow took 22.3 minutes.
+
+.. code-block:: text
+
+   signoff_all: [4/23] signoff-cov_partition: 12.6 min, SIGNOFF PASS cov_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   signoff_all: [16/23] rc-correlation: 0.3 min, PASS
+   signoff_all: [20/23] strict-antenna-cov_partition: 6.1 min, PASS
+   signoff_all: [22/23] release-cov_partition: 4.8 min, SIGNOFF PASS cov_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup +0.405 ns, hold +0.053 ns, 26,349 placed cells, utilization 53.11%,
+IR drop 0.099%. The correlation reads Metal5 at 0.1517 against 0.1515
+fF/um (+0.1%), every layer within 2.6%; the strict check finds 0 markers
+(release-16: 10, at 221.1). Scan flush (463, 463, 463, 464 flops),
+four-state, stage margins (global route -0.110 against -0.20 ns) and the
+layout measures passed.
+
+The top (top-route-23, top-signoff-20): the flow took 110 minutes.
+
+- Global route: setup -0.036 ns, hold +0.016 ns after legalization, no
+  second repair round, no overflow; 131 diodes beside gates that repair put
+  on partition outputs; 5 SRAM diodes, all on data inputs of the weight
+  store (``u_ram0_high`` ``A_DIN[4]`` and ``A_DIN[1]``, ``u_ram0_low``
+  ``A_DIN[13]``, ``A_DIN[12]`` and ``A_DIN[8]``), the highest sum before
+  them 99.5% of its limit.
+- Detailed route: 0 markers.
+- Setup ECO: +0.204 ns before, nothing to repair.
+- Clock ECO: 9 padding buffers ahead of the snapshot buffer's two slot
+  gates and the result FIFO's output gate; port registers 0.383 ns from
+  the mean before, 0.129 ns after (slow corner); hold -0.013 to -0.043 ns.
+- Hold ECO: 263 delay cells on 263 endpoints (release-16: 882), 6 buffers
+  in front of macro pins; hold -0.043 to +0.022 ns, setup +0.162 ns, 0
+  router markers.
+
+.. code-block:: text
+
+   signoff_all: [5/23] signoff-chlorite_btp: 54.5 min, SIGNOFF PASS chlorite_btp: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   signoff_all: [17/23] rc-correlation-chlorite_btp: 0.9 min, PASS
+   signoff_all: [21/23] strict-antenna-chlorite_btp: 28.6 min, PASS
+
+top-signoff-20 read functional setup +0.148 ns at the slow corner
+(``scan_in[0]`` to ``u_part0/scan_in[0]``), hold +0.014 ns at the fast
+corner (``snap_data[221]`` into ``u_snapshot_buffer.slot_0[221]``), port
+skew 0.1685 ns on clk_core and 0.041 ns on clk_reg (slow), clock-pin slew
+100.5 ps (typical), 58,959 placed cells, 220.9 mW. Its IR drop is 0.882%
+against the top's 1.0% (10.6 mV on VSS at ``place20175``, (2240.61,
+1787.73) um; VDD 0.389%), where release-16 read 0.308%: the VSS rail of
+the arm's top row, along the notch's south edge at y 1,787.6 um, reads
+over 8 mV from x 1,889 to 3,217 um, and the
+clock tree's first buffers of ``clk_core_regs`` (``clkbuf_1_1_3``,
+``clkbuf_2_2_0`` among them) stand on it. The top's correlation on its own
+values, written from release-16's top: Metal5 C 0.1481 against 0.1559
+fF/um (-4.98%, 5.6% of the wire), Metal4 -2.7%, the rest within 0.6%; so
+the top's Metal5 moved by 5% between two layouts of the same floorplan.
+
+Flat timing (flat-18, 7.3 minutes) passed in every mode and corner:
+
+.. code-block:: text
+
+   flat_timing: func slow, worst slack in ns by capture clock
+   flat_timing: clock      flat setup  flat hold view setup  view hold
+   flat_timing: clk_core        0.206      0.035      0.150      0.061
+   flat_timing: clk_reg         6.439      0.306      6.439      0.306
+   flat_timing: func fast, worst slack in ns by capture clock
+   flat_timing: clock      flat setup  flat hold view setup  view hold
+   flat_timing: clk_core        1.411      0.014      1.407      0.014
+   flat_timing: clk_reg         7.022      0.082      7.022      0.082
+   flat_timing: shift slow, worst slack in ns by capture clock
+   flat_timing: clock      flat setup  flat hold view setup  view hold
+   flat_timing: clk_core        0.000      0.035      0.000      0.061
+   flat_timing: clk_reg         3.474      0.306      3.498      0.306
+   flat_timing: shift fast, worst slack in ns by capture clock
+   flat_timing: clock      flat setup  flat hold view setup  view hold
+   flat_timing: clk_core        0.000      0.014      0.000      0.014
+   flat_timing: clk_reg         6.884      0.082      6.891      0.082
+
+Summary: 20 of 20 lines passed in 3.69 hours; the top's release run
+(top-signoff-21) gave SIGNOFF PASS with 30 checks:
+
+.. code-block:: text
+
+   signoff_all: [23/23] release-chlorite_btp: 20.2 min, SIGNOFF PASS chlorite_btp: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   signoff_all: all steps done in 3.69 h
+   20 of 20 passed
+
+Sign-off's ``lock`` check is not applicable in the clone, which has no
+locked limits beside it; ``signoff lock`` in the working folder gave LOCK
+PASS (0 of 2 locked files missing or changed).
+
 Still open
 ----------
 
-- A diode, or a repair margin of the pin's inner ratio, for SRAM input
-  pins whose nets run long, at both levels: the flow's antenna checker does
-  not add the inner cumulative ratio that an SRAM's LEF states on each
-  input pin (release-16's partition: 148.24 + 72.51 against 200).
-- The partition's Metal5 capacitance before routing (0.1444 fF/um, 5.1%
-  under the extraction; 0.1517 read -0.6% in rc-trial-1), and the top's own
-  Metal5 value (+5.5%), fitted again on a routed layout.
 - The clock ECO's target: padding the slot gates only until the earliest
   port register stands about 0.3 ns before the mean would keep most of the
-  snapshot inputs' hold margin.
-- Then one ``make signoff SIGNOFF_RELEASE=1`` from a clean clone.
+  snapshot inputs' hold margin (release-17: 263 delay cells, hold +0.014
+  ns on a slot input).
+- The top's Metal5 capacitance before routing read -4.98% on release-17,
+  within the 5% limit by 0.02 points; a mean over several routed tops
+  would leave room.
+- The top's IR drop, 0.882% against 1.0%, on the VSS rail of the arm's top
+  row along the notch's south edge.

@@ -228,4 +228,16 @@ top-route-22       433bbda   route ECO      +0.081   -          +0.022    -     
 top-signoff-18     433bbda   sign-off        0.000   0.00       +0.014    -        -   1,058,396  modes_antenna.rst
 flat-17            433bbda   flat timing     0.000   -          +0.002    -        -   -          modes_antenna.rst
 top-signoff-19     433bbda   sign-off        0.000   0.00       +0.014    -        -   1,058,396  modes_antenna.rst
+antenna-probe-4    5f86a31   antenna        -        -          -         -        -   -          modes_antenna.rst
+rc-trial-2         5f86a31   final          +0.60    0.00       -         -        0   -          modes_antenna.rst
+partial-probe-3    433bbda   antenna        -        -          -         -        -   -          modes_antenna.rst
+release-17         5f86a31   make signoff   -        -          -         -        -   see record modes_antenna.rst
+part-signoff-22    5f86a31   sign-off       +0.405   0.00       +0.053    -        -   357,379    modes_antenna.rst
+part-signoff-23    5f86a31   sign-off       +0.405   0.00       +0.053    -        -   357,379    modes_antenna.rst
+top-route-23       5f86a31   global route   -0.036   -          +0.016    0        -   -          modes_antenna.rst
+top-route-23       5f86a31   detailed route -        -          -         -        0   -          modes_antenna.rst
+top-route-23       5f86a31   route ECO      +0.162   -          +0.022    -        0   -          modes_antenna.rst
+top-signoff-20     5f86a31   sign-off        0.000   0.00       +0.014    -        -   1,029,260  modes_antenna.rst
+flat-18            5f86a31   flat timing     0.000   -          +0.014    -        -   -          modes_antenna.rst
+top-signoff-21     5f86a31   sign-off        0.000   0.00       +0.014    -        -   1,029,260  modes_antenna.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

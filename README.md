@@ -8,49 +8,32 @@ source by power iteration, reporting its angle error. It is built in IHP SG13G2
 at 135 MHz as a top level, `chlorite_btp`, with four identical hardened
 covariance partitions, `cov_partition`, and 20 SRAM macros.
 
-**Current state: both levels give SIGNOFF PASS on release-16, the layout
-of the current flow; three of the project's own checks fail on it.** Release-16 (`make signoff
-SIGNOFF_RELEASE=1` from a clean clone of 433bbda with an empty `build/`,
-the flow at 8 threads; [runs/modes_antenna.rst](runs/modes_antenna.rst)) is the
-first layout with all of the current flow's mends, among them the two that
-release-12 still needed: a diode beside every signal port of the partition,
-and padding buffers ahead of the clock gates whose port registers the
-routed tree clocks early (the clock ECO). Every switch between the functional and the
-shift constraints in the flow restores the functional constraints, with a
-check; the ECOs read the functional constraints again as sign-off does;
-the strict antenna check fails on any marker over the rule's ratio; and
-the top's reset exceptions carry true reasons. `cov_partition` gave SIGNOFF
-PASS (setup +0.278 ns, hold +0.052 ns) and SIGNOFF PASS with `--release`
-(29 checks). The top's flow reached the route ECOs: global route at
-setup -0.07 ns and hold -0.02 ns with no overflow, detailed route to 0
-markers, the setup ECO from +0.077 to +0.134 ns, and the clock ECO, which
-padded the snapshot buffer's two slot gates and the result FIFO's output
-gate with 9 buffers and took the port registers from 0.414 to 0.168 ns
-off clk_core's mean at the slow corner (hold -0.013 to -0.040 ns, setup
-+0.081 ns). The hold ECO put delay cells on 882 endpoints under its 0.03 ns
-margin, most of them the padded slots' inputs (hold -0.040 to +0.022 ns,
-0 markers). `chlorite_btp` then gave SIGNOFF PASS (top-signoff-18, 29
-checks): functional setup +0.076 ns, hold +0.014 ns at the fast corner,
-port skew 0.227 ns, IR drop 0.308%, 60,639 placed cells. Its strict
-antenna check finds no marker of the top's own, the one behind a partition
-input is gone, and reads only the partition's marker below. With the
-release bars it gave SIGNOFF PASS too (top-signoff-19, 30 checks). Flat timing
-passed in both modes at both corners (flat-17; flat hold +0.002 ns at the
-fast corner, where the views read +0.014). Three of the
-project's own checks fail, and they are misses in `signoff/pending`: the
-top's wire-capacitance correlation (Metal5 +5.5% against 5%), and two on the
-partition: the strict antenna
-check (10 markers on one gate inside an SRAM, 221.1 against 200, behind
-an address pin whose net has no diode; the SRAM's abstract states an inner
-ratio of 72.5 on that pin, which the flow's antenna checker does not add)
-and the wire-capacitance correlation (Metal5 5.1% under the extraction,
-against 5%). The run took 4.43 hours, and 16 of the 20 lines of its
-summary passed: both levels' sign-off and release bars, flat timing and
-every other project check. So release-16 does not pass every line of
-`make signoff`, and the next steps are in the list of known weaknesses. Both levels' rows in `runs/signoff.csv` are release-16's. The earlier layouts, release-12 (49df122)
-and release-10 (bd311f7, the last with every line of `make signoff`
-passed), are recorded in [runs/](runs/), and the history below leads to
-them.
+**Current state: release-17 (`make signoff SIGNOFF_RELEASE=1` from a clean
+clone of 5f86a31 with an empty `build/`, the flow at 8 threads;
+[runs/modes_antenna.rst](runs/modes_antenna.rst)) passed all 20 lines of its summary.**
+Both levels give SIGNOFF PASS, and SIGNOFF PASS with `--release`. It is the
+first layout on which the strict antenna check and the wire-capacitance
+correlation pass at both levels, with two mends of 5f86a31: after the
+global route stage's antenna repair, each SRAM input where the antenna
+checker's ratio and the inner ratio that the SRAM's LEF states on the pin
+together pass 80% of the limit gets a diode in front of the pin (2 at the
+partition, on `u_ram_i1`'s `A_ADDR[6]` and `B_ADDR[5]`, and 5 on the
+weight store's data inputs at the top), and the wire values before routing
+were fitted again (the partition's Metal5, the top's own values from
+release-16's routed top). `cov_partition`: setup +0.405 ns, hold +0.053 ns,
+utilization 53.11%, IR drop 0.099%, 28 checks, and 29 with `--release`.
+`chlorite_btp` (top-signoff-20, 29 checks): functional setup +0.148 ns,
+hold +0.014 ns at the fast corner, port skew 0.169 ns, clock-pin slew
+100.5 ps, IR drop 0.882% against 1.0% (a row's VSS rail under the clock
+tree's first buffers, listed below), 58,959 placed cells; with the release bars it gave SIGNOFF PASS too (top-signoff-21, 30 checks).
+Flat timing passed in both modes at both corners (flat-18; flat hold
++0.014 ns at the fast corner, as on the views). The strict antenna check
+finds 0 markers at both levels; it stands in for sign-off's antenna check,
+which cannot read a partition's own wire behind a pin (a `tool:` row in
+`signoff/pending`). The run took 3.69 hours. Both levels' rows in
+`runs/signoff.csv` are release-17's. Earlier layouts, release-16 (433bbda,
+16 of 20 lines), release-12 (49df122) and release-10 (bd311f7), are
+recorded in [runs/](runs/), and the history below leads to them.
 
 **Release 1.0 is commit f7ea483 (tag `v1.0`).** Its release run, release-1,
 was `make signoff` from a clean clone of that commit with an empty `build/`
@@ -258,8 +241,8 @@ figures, are in `signoff/pending`, and the closure runs in
 
 ![Routed chlorite_btp](runs/chlorite_btp_final.png)
 
-The routed top of release-16 (top-route-22, after the route ECO stages of
-433bbda), drawn from its `6_final.odb` by `scripts/placement_picture.py` in
+The routed top of release-17 (top-route-23, after the route ECO stages of
+5f86a31), drawn from its `6_final.odb` by `scripts/placement_picture.py` in
 the same colours, with the fill cells in grey over the rows: the register
 file and register port sit in the strip by the notch's inner corner, whose
 south and west edges carry the `res_` and `reg_` pins.
@@ -272,8 +255,8 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.278 ns, hold +0.052 ns; top: functional setup +0.076 ns, hold +0.014 ns at the fast corner (`snap_data[426]` into a padded slot register); shift-mode setup 0.000 ns, latch time borrowing at scan chain 3's crossing latch (listed below) | part-signoff-20 and top-signoff-18 (release-16), 433bbda | closed |
-| Register-port clock | 20 ns | top on the views: setup +6.341 ns in the functional mode (+3.474 ns in the shift mode, after the crossing latch's borrow), hold +0.081 ns (fast); flat timing the same within 0.025 ns | flat-16 and top-signoff-15 (release-12), 49df122 | closed |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.405 ns, hold +0.053 ns; top: functional setup +0.148 ns, hold +0.014 ns at the fast corner (`snap_data[221]` into a padded slot register); shift-mode setup 0.000 ns, latch time borrowing at scan chain 3's crossing latch (listed below) | part-signoff-22 and top-signoff-20 (release-17), 5f86a31 | closed |
+| Register-port clock | 20 ns | top on the views: setup +6.439 ns in the functional mode (+3.498 ns in the shift mode, after the crossing latch's borrow), hold +0.082 ns (fast); flat timing the same within 0.024 ns | flat-18 (release-17), 5f86a31 | closed |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
 | Full-rate grid (`grid_rate`) | at most 66,560 | 66,048 | CI bench, df6e027 | closed |
@@ -281,18 +264,18 @@ named run where sign-off does not measure the target.
 | `BEAMS` | 2 to 6 accepted, nearest 19,000 partition cells | 3 (19,879 logic cells) | beams-3, 969274a | closed |
 | Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-9, f7ea483 | closed |
 | Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters; plan corrected in doc/plan.rst) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
-| Block size | about 90,000 placed cells and 20 SRAM macros | 166,059 placed cells: 60,639 in the top's final database and 4 x 26,355 in the partitions' (fill and decap not counted); 20 macros, 4 at the top and 4 in each partition | top-signoff-18 and part-signoff-20 (`placed_cells`), 433bbda | measured on the final databases |
-| Partition utilization | 53% | 53.11% after routing | release-16 (`make measure-cov_partition`), 433bbda | closed |
-| Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | release-12 (`make measure-chlorite_btp` on the routed top), 49df122 | closed |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.099%; top 0.308% | part-signoff-20 and top-signoff-18 (release-16), 433bbda | closed |
-| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: **Metal5 C -5.1%** (0.1444 against 0.1522 fF/um), signal nets C -0.9%; top, with its own wire values fitted on release-5c: **Metal5 C +5.5%** (0.1563 against 0.1481 fF/um, 5.6% of the wire), signal nets C +1.1% | release-16, 433bbda (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | open at both levels (misses in `signoff/pending`) |
-| Setup margin of each stage | table in doc/plan.rst | partition: synthesis +1.468, floorplan +1.325, placement +0.448, tree +0.060, global route -0.100 (margin -0.20), detailed route +0.278 ns; top: synthesis +0.932, floorplan +0.932, placement +0.327, tree +0.050, global route -0.070, detailed route +0.166 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-16, 433bbda (`make margins-BLOCK`) | closed |
-| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-16, 433bbda | closed |
-| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-16, 433bbda | closed |
+| Block size | about 90,000 placed cells and 20 SRAM macros | 164,355 placed cells: 58,959 in the top's final database and 4 x 26,349 in the partitions' (fill and decap not counted); 20 macros, 4 at the top and 4 in each partition | top-signoff-20 and part-signoff-22 (`placed_cells`), 5f86a31 | measured on the final databases |
+| Partition utilization | 53% | 53.11% after routing | release-17 (`make measure-cov_partition`), 5f86a31 | closed |
+| Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | release-17 (`make measure-chlorite_btp` on the routed top), 5f86a31 | closed |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.099%; top 0.882% (VSS; VDD 0.389%), where release-16 read 0.308% (listed below) | part-signoff-22 and top-signoff-20 (release-17), 5f86a31 | closed |
+| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: every layer within 2.6% (Metal5 C +0.1%, 0.1517 against 0.1515 fF/um), signal nets C -0.8%; top, with its own wire values fitted on release-16's routed top: Metal5 C -4.98% (0.1481 against 0.1559 fF/um, 5.6% of the wire), Metal4 C -2.7%, the rest within 0.6% | release-17, 5f86a31 (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | closed; the top's Metal5 within 0.02 points of the limit (listed below) |
+| Setup margin of each stage | table in doc/plan.rst | partition: synthesis +1.468, floorplan +1.325, placement +0.448, tree +0.060, global route -0.110 (margin -0.20), detailed route +0.405 ns; top: synthesis +0.955, floorplan +0.955, placement +0.358, tree +0.050, global route -0.040, detailed route +0.217 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-17, 5f86a31 (`make margins-BLOCK`) | closed |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-17, 5f86a31 | closed |
+| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-17, 5f86a31 | closed |
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) and with `--release` (29 checks); top SIGNOFF PASS (29 checks) and with `--release` (30 checks); the project's checks 12 of 16: the strict antenna check **fails** at both levels on one gate inside the partition's SRAM (221.1 against 200), and the wire-capacitance correlation **fails** at both levels (Metal5 -5.1% and +5.5%) | part-signoff-20, part-signoff-21, top-signoff-18 and top-signoff-19 (release-16), 433bbda | sign-off closed at both levels with the release bars; three project checks open (misses in `signoff/pending`) |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) and with `--release` (29 checks); top SIGNOFF PASS (29 checks) and with `--release` (30 checks); the project's checks 16 of 16, the strict antenna check with 0 markers at both levels | part-signoff-22, part-signoff-23, top-signoff-20 and top-signoff-21 (release-17), 5f86a31 | closed at both levels with the release bars, every line of `make signoff SIGNOFF_RELEASE=1` passed |
 
 ## Documents
 
@@ -477,7 +460,9 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   describes, so it cannot count a partition's own wire behind a pin: an
   `ANTENNAPARTIALMETALAREA` of 50 um2 on Metal3 written on the pin of
   `row_data[35]` left its report for `row_data[215]` unchanged (Metal3
-  cumulative ratio 160.82, run partial-probe-1), where the strict copy of
+  cumulative ratio 160.82, run partial-probe-1; the same in a session of
+  its own with the area added before the first check, on release-16's top,
+  partial-probe-3), where the strict copy of
   the kit's deck on the flat GDS, which also counts the partition's 54 um
   Metal3 run joined to the pin, read 265.2 against 200. The strict check
   (`make strict-antenna-BLOCK`) stands in for it. Up to release-7 it failed
@@ -501,18 +486,17 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   stage's last repair (`flow/cov_partition/port_diodes.tcl`); in
   release-16 the abstract states diffusion joined on the pin's layer or
   below on 140 of the 141 non-clock inputs (`swp_exponent[0]` not) and 135
-  of the 139 outputs. Release-16's partition fails the strict check on a
+  of the 139 outputs. Release-16's partition failed the strict check on a
   gate of another kind: inside `u_ram_i1`'s SRAM, behind its `A_ADDR[6]`
-  pin, 221.1 against 200 from Metal3 up (a miss in `signoff/pending`). The
-  partition's net to that pin runs about 450 um with no diode, and
-  OpenROAD's checker reads the pin at 148.24 on Metal3 (antenna-probe-3),
-  under its 10% margin; the SRAM's LEF states the pin's inner cumulative
-  ratio, 72.51, which the checker does not add and the strict check on the
-  GDS sees (148.24 + 72.51 = 220.75). Every SRAM input pin, at both levels,
-  has that exposure; a diode beside the SRAM input pins whose nets run long,
-  or a repair margin for them of the inner ratio, is the next change. The
-  top's strict check on release-16 reads only that gate (10 markers, in
-  the partition's cell); no marker of the top's own is left.
+  pin, 221.1 against 200 from Metal3 up. OpenROAD's checker read the pin
+  at 148.24 on Metal3 (antenna-probe-3) and does not add the pin's inner
+  cumulative ratio, 72.51, that the SRAM's LEF states. From 5f86a31
+  (`flow/tech/sram_diodes.tcl`) both levels read the checker's ratio at
+  every SRAM input after the global route stage's antenna repair, add the
+  pin's inner ratio, and put a diode in front of each pin where the sum
+  passes 80% of the limit; the margin of 20% is for the detailed routes,
+  whose antenna repair does not add the inner ratio. In release-17 the
+  strict check finds 0 markers at both levels.
 - Flat timing agrees with the views in both modes at both corners from
   bd311f7: it passed in release-10 (flat-15, each figure within 0.040 ns),
   in release-12 (flat-16) every figure was within 0.025 ns and it failed
@@ -609,19 +593,11 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
 - The clock ECO pads a clock gate until its port registers' mean latency
   sits at the clock's mean (ea9d42e). The snapshot inputs' hold budget is
   0.0 ns against that mean, so centring the slots takes their inputs' hold
-  margin: in release-16 the hold ECO after it planned delay cells on 882
-  endpoints under its 0.03 ns margin, most of them slot inputs (eco-trial-4
-  on release-12's top: 104, and sign-off then read hold +0.021 ns on
-  `snap_data[280]`). Padding only until the earliest port register stands
-  about 0.3 ns before the mean would keep most of that margin; it was not
-  tried.
-- The partition's wire capacitance before routing on Metal5 (0.1444 fF/um,
-  `flow/tech/setRC.tcl`) lies 5.1% under OpenRCX on release-16's partition
-  (limit 5%; release-12: 4.4%), so `make rc-correlation` fails (a miss in
-  `signoff/pending`). 0.1517 fF/um, the mean of three extractions, read
-  -0.6% on a partition built at 4 threads (rc-trial-1). It is not in the
-  tree, since it changes the estimates of every stage of both levels and
-  needs a release of its own.
+  margin: the hold ECO after it put delay cells on 882 endpoints in
+  release-16 and on 263 in release-17, most of them slot inputs, and
+  sign-off read hold +0.014 ns on a slot input both times. Padding only
+  until the earliest port register stands about 0.3 ns before the mean
+  would keep most of that margin; it was not tried.
 - The flow's own final report (`6_report`) still reads the nominal
   extraction at every corner, so its slow-corner slack is kinder than
   sign-off's (+0.082 against -0.338 ns on release-5c); the stage-margin
@@ -634,11 +610,21 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   views built.
   The views are in `build/handoff`, not in the repository.
 - The top's own wire values (`flow/chlorite_btp/wire_rc_routed.tcl`) are
-  fitted to one routed layout at a time: top-route-9's held within 3.2% on
-  top-route-10, but Metal5 was +6.3% off on release-5c's layout, and from
-  59048be they are release-5c's extraction. A floorplan or bus change of
-  the top needs them regenerated from the new routed layout
+  fitted to one routed layout at a time, and the top's Metal5, 5.6% of its
+  wire, moves by about 5% between layouts of the same floorplan: the
+  values of release-5c read +5.5% on release-16, and those written from
+  release-16 (5f86a31) read -4.98% on release-17 (0.1481 against 0.1559
+  fF/um), within the 5% limit by 0.02 points. A mean of several routed
+  layouts, as the partition's Metal5 is (0.1517 fF/um, +0.1% on
+  release-17), would leave more room; a floorplan or bus change of the top
+  needs them regenerated from the new routed layout
   (`scripts/rc_correlation.tcl`).
+- The top's IR drop is 0.882% against its 1.0% in release-17 (VSS, 10.6 mV
+  at `place20175`, (2240.61, 1787.73) um; release-16: 0.308%). The VSS
+  rail of the arm's top row, along the notch's south edge at y 1,787.6 um,
+  reads over 8 mV from x 1,889 to 3,217 um, and the clock tree's first
+  buffers of `clk_core_regs` stand on it in this layout. The grid was not
+  changed, and how that rail joins the grid was not looked into.
 - The placer put the result FIFO at the arm's east end, about 650 um west
   of the `res_` pins, where the plan puts it at the notch's inner corner
   (the register port and register file do sit there). No region holds it,
