@@ -697,4 +697,13 @@ Still open
   within the 5% limit by 0.02 points; a mean over several routed tops
   would leave room.
 - The top's IR drop, 0.882% against 1.0%, on the VSS rail of the arm's top
-  row along the notch's south edge.
+  row along the notch's south edge. ir-probe-1 (release-17's
+  ``6_final.odb``, the special wires of VDD and VSS and the rows at y 1,772
+  to 1,800 um): ``ROW_471_2`` (y 1,784.16 to 1,787.94 um) and ``ROW_470_2``
+  run from x 1,425.12 to 3,218.40 um, but the grid's VSS rail at the top
+  edge of ``ROW_471_2`` (Metal1, y 1,787.72 to 1,788.16 um) runs only from
+  x 1,425.12 to 1,742.98 um, to the notch's west edge; the VDD rail at y
+  1,783.94 and the VSS rail at y 1,780.16 run across the whole arm. East of
+  the notch's corner that row's cells join VSS only through their own
+  abutting rails. The grid script needs a rail along that edge (or no row
+  there) in the next layout.

@@ -240,4 +240,5 @@ top-route-23       5f86a31   route ECO      +0.162   -          +0.022    -     
 top-signoff-20     5f86a31   sign-off        0.000   0.00       +0.014    -        -   1,029,260  modes_antenna.rst
 flat-18            5f86a31   flat timing     0.000   -          +0.014    -        -   -          modes_antenna.rst
 top-signoff-21     5f86a31   sign-off        0.000   0.00       +0.014    -        -   1,029,260  modes_antenna.rst
+ir-probe-1         5f86a31   grid           -        -          -         -        -   -          modes_antenna.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

@@ -623,8 +623,16 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   at `place20175`, (2240.61, 1787.73) um; release-16: 0.308%). The VSS
   rail of the arm's top row, along the notch's south edge at y 1,787.6 um,
   reads over 8 mV from x 1,889 to 3,217 um, and the clock tree's first
-  buffers of `clk_core_regs` stand on it in this layout. The grid was not
-  changed, and how that rail joins the grid was not looked into.
+  buffers of `clk_core_regs` stand on it in this layout. That row,
+  `ROW_471_2` (y 1,784.16 to 1,787.94 um, x 1,425.12 to 3,218.40 um), has
+  no VSS rail of the grid east of the notch's corner: the grid's Metal1
+  rail at its top edge (y 1,787.72 to 1,788.16 um) stops at x 1,742.98 um,
+  where the notch's west edge meets it, so the row's cells east of it join
+  VSS only through their own abutting Metal1 rails, about 1,475 um of them
+  (ir-probe-1 on release-17's `6_final.odb`); the rails just below it, at
+  y 1,780.16 (VSS) and 1,783.94 um (VDD), run across the whole arm. The grid script (`flow/chlorite_btp/pdn.tcl`)
+  was not changed; a rail along that edge, or no row there, is the mend for
+  the next layout.
 - The placer put the result FIFO at the arm's east end, about 650 um west
   of the `res_` pins, where the plan puts it at the notch's inner corner
   (the register port and register file do sit there). No region holds it,
