@@ -45,6 +45,7 @@ step scan-flush-check-fails make scan-flush-bad
 step margins-check-fails make margins-bad
 step measure-check-fails make measure-bad
 step antenna-check-fails make strict-antenna-bad
+step notch-check-fails make notch-clear-bad
 step handoff-check-fails make handoff-bad
 
 echo "ci: failed steps: ${failures[*]:-none}"

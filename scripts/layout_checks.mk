@@ -145,3 +145,37 @@ strict-antenna-bad:
 	@if grep -q 'polygon: (260.25,0;' $(ANTENNA_OUT)/bad/strict_antenna.txt; then \
 	  echo "strict-antenna-bad: the check flagged gate D, at 196.7 against 200"; exit 1; fi
 	@echo "strict-antenna-bad: the check failed on gate B at Metal2 and on gate C at 202.7, and passed gate D, as it must"
+
+# Nothing of the top in the notch
+# The notch belongs to the beam-steering controller. The check takes the
+# notch from the top's final database (the placement blockage at the die's
+# northeast corner) and fails on any shape of the merged GDS inside it, the
+# cells' own shapes included; the boundary layer (189/4) is allowed.
+NOTCH_OUT := $(PROJECT_DIR)/build/notch
+.PHONY: notch-clear notch-clear-bad
+notch-clear:
+	@mkdir -p $(NOTCH_OUT)
+	NOTCH_ODB=$(chlorite_btp_RESULTS)/6_final.odb openroad -no_init -no_splash -exit \
+	  $(PROJECT_DIR)/scripts/notch_box.tcl > $(NOTCH_OUT)/box.log 2>&1 || { cat $(NOTCH_OUT)/box.log; exit 1; }
+	@grep -q '^notch_box: [0-9.]* [0-9.]* [0-9.]* [0-9.]*$$' $(NOTCH_OUT)/box.log || \
+	  { cat $(NOTCH_OUT)/box.log; echo "notch_clear: FAIL no notch box read from the database"; exit 1; }
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/notch_clear.py --gds $(chlorite_btp_RESULTS)/6_final.gds --top chlorite_btp \
+	  --box $$(sed -n 's/^notch_box: //p' $(NOTCH_OUT)/box.log) --allow 189/4
+
+# The check must fail on a rail that reaches 0.22 um into the notch and on a
+# shape that a subcell puts there, and must pass a plate that only touches it
+notch-clear-bad:
+	@echo "notch-clear-bad: checking tests/cases/notch_bad, which must fail on 8/0 and 1/0 and pass 10/0"
+	@mkdir -p $(NOTCH_OUT)/bad
+	@rm -f $(NOTCH_OUT)/bad/passed
+	$(PYTHON_EXE) $(PROJECT_DIR)/tests/cases/notch_bad/make_gds.py $(NOTCH_OUT)/bad/notch_bad.gds
+	@{ $(PYTHON_EXE) $(PROJECT_DIR)/scripts/notch_clear.py --gds $(NOTCH_OUT)/bad/notch_bad.gds --top NOTCH_BAD \
+	  --box 100 100 200 200 --allow 189/4 && touch $(NOTCH_OUT)/bad/passed; } 2>&1 | tee $(NOTCH_OUT)/bad/check.log
+	@if [ -e $(NOTCH_OUT)/bad/passed ]; then echo "notch-clear-bad: the check passed a bad layout"; exit 1; fi
+	@grep -q '^notch_clear: FAIL layer 8/0: 1 shapes inside, 11.000 um2' $(NOTCH_OUT)/bad/check.log || \
+	  { echo "notch-clear-bad: the check failed, but not on the Metal1 rail"; exit 1; }
+	@grep -q '^notch_clear: FAIL layer 1/0: 1 shapes inside, 4.000 um2' $(NOTCH_OUT)/bad/check.log || \
+	  { echo "notch-clear-bad: the check did not find the subcell's Activ"; exit 1; }
+	@if grep -q 'layer 10/0' $(NOTCH_OUT)/bad/check.log; then \
+	  echo "notch-clear-bad: the check flagged the Metal2 plate that only touches the notch"; exit 1; fi
+	@echo "notch-clear-bad: the check failed on the Metal1 rail and the subcell's Activ, and passed the touching plate, as it must"

@@ -98,6 +98,9 @@ def plan(threads, release=False):
         # Strict antenna check of each level's GDS
         check("strict-antenna-cov_partition", partition, r"^strict_antenna: PASS\b"),
         check("strict-antenna-chlorite_btp", top, r"^strict_antenna: PASS\b"),
+
+        # Nothing of the top inside the notch, on any layer of the merged GDS
+        check("notch-clear", top, r"^notch_clear: PASS\b"),
     ] + ([
         # Release bars on each level. A run empties its level's folder first,
         # so the top's comes after the flat timing, which reads its parasitics.

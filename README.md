@@ -322,6 +322,7 @@ Other targets:
 | `make rc-correlation-chlorite_btp` | The same on the routed top, with the top's own wire values over the platform's |
 | `make flat-timing` | Flat timing of the top with the partitions' netlists and parasitics |
 | `make prove-scan-out` | Structural proof of the partition's false path to `scan_out` and of the top's functional false path through the partitions' `scan_out` pins |
+| `make notch-clear` | The top's merged GDS read layer by layer by KLayout: any shape inside the notch (the placement blockage at the die's northeast corner in the final database), the cells' own shapes included, fails it; the boundary layer 189/4 is allowed |
 | `make strict-antenna-BLOCK` | A copy of the kit's antenna deck, made at run time, that counts a diode only from the layer that joins it, on the level's GDS; any marker over the rule's ratio fails it |
 | `make mode-switch` | The flow's switch to the shift constraints and back (`flow/tech/modes.tcl`) on `tests/cases/mode_switch`: the scan path is timed in shift, and afterwards the functional constraints and the crossing's functional bound are back |
 | `make signoff` | Both levels rebuilt to the GDS, a whole sign-off run of each and every check of the project's own, with a summary (see below) |
@@ -349,8 +350,8 @@ is signed off. It runs these steps in order:
    `scan-flush-chlorite_btp`, `four-state-rtl`, `four-state-cov_partition`,
    `margins-BLOCK` and `measure-BLOCK` (on the final database) of both levels,
    `rc-correlation`, `prove-scan-out` on both final databases, `flat-timing`
-   on the parasitics of the two sign-off runs, and `strict-antenna-BLOCK` of
-   both levels.
+   on the parasitics of the two sign-off runs, `strict-antenna-BLOCK` of
+   both levels, and `notch-clear` on the top's merged GDS.
 
 Two steps run at a time: the flow and the top's sign-off in one slot, and
 the partition's sign-off and the project checks in the other, each step as
@@ -360,8 +361,9 @@ while the top is built. Both sign-off runs record their figures in
 then signed off again with the release bars (`--release`), which compare
 its figures with that record, in a run of its own, since sign-off refuses
 the two options in one run: the partition's in the second slot while the
-top is built, and the top's after flat timing (23 steps, 20 summary
-lines). `SIGNOFF_THREADS` sets each sign-off run's threads (8). A failed step does not stop the run. A step whose inputs a failed step should
+top is built, and the top's after flat timing (24 steps, 21 summary
+lines; release-17 and release-18 ran 23 steps and 20 lines, before
+`notch-clear` was added). `SIGNOFF_THREADS` sets each sign-off run's threads (8). A failed step does not stop the run. A step whose inputs a failed step should
 have made is not run and counts as failed, as does a check that exits without
 its own PASS line. Each step logs to `build/signoff_all/STEP.log`. The run ends
 with a summary, kept in `build/signoff_all/summary.txt`, of one line per level
