@@ -241,4 +241,8 @@ top-signoff-20     5f86a31   sign-off        0.000   0.00       +0.014    -     
 flat-18            5f86a31   flat timing     0.000   -          +0.014    -        -   -          modes_antenna.rst
 top-signoff-21     5f86a31   sign-off        0.000   0.00       +0.014    -        -   1,029,260  modes_antenna.rst
 ir-probe-1         5f86a31   grid           -        -          -         -        -   -          modes_antenna.rst
+handoff-9          5f86a31   hand-off views +0.148   -          +0.014    -        -   -          release18.rst
+partial-probe-4    5f86a31   antenna        -        -          -         -        -   -          release18.rst
+notch-probe-1      5f86a31   notch          -        -          -         -        -   -          release18.rst
+trial-18           5280fe4   floorplan      -        -          -         -        -   -          release18.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

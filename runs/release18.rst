@@ -1,0 +1,108 @@
+Release-17's hand-off views, the notch's edge and release-18
+=============================================================
+
+Hand-off views of release-17 (handoff-9)
+----------------------------------------
+
+``make handoff HANDOFF_THREADS=4`` in release-17's clone (5f86a31), on its
+final databases and its last sign-off runs (part-signoff-23 and
+top-signoff-21, the release runs), from 02:13 to 03:04 UTC beside
+release-18's first hour. Every view of both levels was written, both view
+checks passed, and each level timed from its views alone gave sign-off's
+figures exactly:
+
+.. code-block:: text
+
+   Worst slack of cov_partition in ns, from the hand-off views and at sign-off (build/signoff/cov_partition)
+   mode   corner    setup  sign-off     hold  sign-off
+   func   slow     +0.405    +0.405   +0.220    +0.220
+   func   typ      +1.505    +1.505   +0.120    +0.120
+   func   fast     +1.964    +1.964   +0.053    +0.053
+   shift  slow     +3.300    +3.300   +0.220    +0.220
+   shift  typ      +3.739    +3.739   +0.120    +0.120
+   shift  fast     +3.993    +3.993   +0.053    +0.053
+   Worst slack of chlorite_btp in ns, from the hand-off views and at sign-off (build/signoff/chlorite_btp)
+   mode   corner    setup  sign-off     hold  sign-off
+   func   slow     +0.148    +0.148   +0.064    +0.064
+   func   typ      +0.966    +0.966   +0.034    +0.034
+   func   fast     +1.407    +1.407   +0.014    +0.014
+   shift  slow     +0.000    +0.000   +0.064    +0.064
+   shift  typ      +0.000    +0.000   +0.034    +0.034
+   shift  fast     +0.000    +0.000   +0.014    +0.014
+   handoff: PASS every view of chlorite_btp in build/handoff/chlorite_btp
+
+The partition's abstract states diffusion on 140 of its 141 non-clock
+inputs (not ``swp_exponent[0]``) and on 135 of its 139 outputs (not
+``diag_max[13]``, ``diag_max[17]``, ``row_data[19]``, ``row_data[29]``);
+the top's abstract states none on 45 of its 103 outputs (``res_valid``,
+40 ``res_data`` bits, ``reg_ack``, ``reg_rdata[2]``, ``[12]``, ``[16]``),
+counted from the ``PIN`` blocks of the two LEF files.
+
+Sign-off's antenna check and a partition pin's own metal, again (partial-probe-4)
+---------------------------------------------------------------------------------
+
+partial-probe-3's two sessions were run again on release-17's top
+(``6_final.odb`` of 5f86a31; OpenROAD 26Q2 and signoff 1.6d, the versions
+of partial-probe-3): one with an ``ANTENNAPARTIALMETALAREA`` of 50 um2 on
+Metal3 written on ``cov_partition``'s ``row_data[35]`` pin before the first
+check, one without. ``check_antennas -net row_data\[95\] -verbose`` wrote
+the same 35 lines in both, the gate reading 83.26 (partial) and 83.91
+(cumulative) on Metal3 either way. The checker still does not count a
+macro pin's partial metal, and the ``tool:`` row stays.
+
+The notch on release-17's GDS (notch-probe-1)
+---------------------------------------------
+
+The integration notes said that the block puts no shape in the notch. A
+KLayout script that clips every layer of release-17's merged
+``6_final.gds`` to the notch, (1,743.20, 1,787.94) to (3,223.20,
+3,821.58) um, found five layers inside it besides the boundary layer
+(189/4), all along the notch's south edge from ``x`` 1,743.20 to 3,218.40:
+
+.. code-block:: text
+
+   notch_clear: FAIL layer 8/0: 1 shapes inside, 324.544 um2, from (1743.200, 1787.940) to (3218.400, 1788.160)
+   notch_clear: FAIL layer 6/0: 3073 shapes inside, 39.334 um2, from (1743.520, 1787.940) to (3218.240, 1788.020)
+   notch_clear: FAIL layer 1/0: 1 shapes inside, 221.280 um2, from (1743.200, 1787.940) to (3218.400, 1788.090)
+   notch_clear: FAIL layer 14/0: 1 shapes inside, 265.549 um2, from (1743.200, 1787.940) to (3218.470, 1788.120)
+   notch_clear: FAIL layer 8/2: 1 shapes inside, 324.544 um2, from (1743.200, 1787.940) to (3218.400, 1788.160)
+   notch_clear: allowed layer 189/4: 1 shapes inside, 3009787.200 um2, from (1743.200, 1787.940) to (3223.200, 3821.580)
+   notch_clear: FAILED, 5 layers with shapes inside the notch
+
+These are the edge shapes of the 419 cells of ``ROW_471_2``, the row under
+the notch's south edge, which ran on east of the notch's corner: the cells'
+``VSS`` rail reaches 0.22 um past the cell outline (``RECT 0 -0.22 ... 0.22``
+in the library's LEF), and their Activ, pSD and contacts less. The same row
+is the one whose grid rail pdngen left out east of the corner (ir-probe-1),
+since the notch's routing obstruction covers the rail's upper half. The
+script became ``make notch-clear`` (d1246d7), with ``make notch-clear-bad``
+failing on ``tests/cases/notch_bad`` as it must, and it runs in ``make
+signoff`` from that commit.
+
+Floorplan and wire values for the next layout
+---------------------------------------------
+
+5280fe4 cuts that row east of the notch's corner as the notch itself is cut.
+In a copy of release-17's build, ``make floorplan-chlorite_btp`` (trial-18,
+2 minutes) gave rows up to ``ROW_470_2`` (``y`` 1,780.38 to 1,784.16 um)
+east of the corner, and the grid's ``VDD`` rail on its top edge (Metal1,
+``y`` 1,783.94 to 1,784.38 um) runs from ``x`` 1,425.12 to 3,218.40 um;
+west of the corner the row under the notch's level stays, with its rails
+up to ``x`` 1,742.88 um.
+
+7422e2b sets the top's own wire values to the mean of the extractions of
+three routed tops, release-12 (top-route-21), release-16 (top-route-22) and
+release-17 (top-route-23), written by the new ``scripts/mean_wire_rc.py``
+from the ``setRC_extracted.tcl`` that ``make rc-correlation-chlorite_btp``
+wrote for each. Metal5 capacitance (fF/um):
+
+============ ========= ==========================
+Layout       Extracted Mean (0.1523) against it
+============ ========= ==========================
+release-12   0.1529    -0.4%
+release-16   0.1481    +2.8%
+release-17   0.1559    -2.3%
+============ ========= ==========================
+
+The script failed, as it must, on an input with an unparsed line
+(``set_layer_rc -layer Metal6 -res 1``).

@@ -604,12 +604,12 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   extraction at every corner, so its slow-corner slack is kinder than
   sign-off's (+0.082 against -0.338 ns on release-5c); the stage-margin
   check no longer uses it.
-- `make handoff` on crossing-trial-2's build (handoff-8) built every view of both
-  levels, and each level timed from its views alone gave sign-off's worst
-  slack within 0.01 ns in both modes at every corner (top: func slow setup
-  +0.095 ns, func fast hold +0.034 ns against top-signoff-13; partition:
-  +0.135 and +0.065 ns). Release-10's top, a layout of its own, has no
-  views built.
+- `make handoff` on release-17's final databases (handoff-9, in the release
+  clone) built every view of both levels, and each level timed from its
+  views alone gave sign-off's worst slack exactly in both modes at every
+  corner (top: func slow setup +0.148 ns, func fast hold +0.014 ns against
+  top-signoff-21; partition: +0.405 and +0.053 ns against part-signoff-23;
+  [doc/integration.rst](doc/integration.rst)).
   The views are in `build/handoff`, not in the repository.
 - The top's own wire values (`flow/chlorite_btp/wire_rc_routed.tcl`) are
   fitted to one routed layout at a time, and the top's Metal5, 5.6% of its
@@ -632,9 +632,18 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   where the notch's west edge meets it, so the row's cells east of it join
   VSS only through their own abutting Metal1 rails, about 1,475 um of them
   (ir-probe-1 on release-17's `6_final.odb`); the rails just below it, at
-  y 1,780.16 (VSS) and 1,783.94 um (VDD), run across the whole arm. The grid script (`flow/chlorite_btp/pdn.tcl`)
-  was not changed; a rail along that edge, or no row there, is the mend for
-  the next layout.
+  y 1,780.16 (VSS) and 1,783.94 um (VDD), run across the whole arm. The
+  notch's routing obstruction covers that rail's upper half, so the grid
+  builder leaves it out. From 5280fe4 the floorplan cuts that row east of
+  the notch's corner, as it cuts the notch, and the top edge there is the
+  row below's VDD rail, which the grid builds in full (trial-18, at the
+  floorplan); release-18 is the first layout with it.
+- Release-17's GDS is not free of the block along the notch's south edge:
+  the same row's cells draw their VSS rail, Activ, pSD and contacts up to
+  0.22 um past their outline, into the notch, from x 1,743.20 to 3,218.40
+  um (notch-probe-1; the integration notes say so). The abstract shows the
+  notch free. `make notch-clear` (d1246d7) fails on that layout, and the
+  row cut of 5280fe4 is meant to clear it.
 - The placer put the result FIFO at the arm's east end, about 650 um west
   of the `res_` pins, where the plan puts it at the notch's inner corner
   (the register port and register file do sit there). No region holds it,
