@@ -8,26 +8,19 @@ notes give what you need to place, power, connect and time the block in the
 terminal ASIC. The ports, registers and result words are in the interface
 document, and the structure behind the floorplan and clocks is in the plan.
 
-The partition is signed off at the current flow, and the top is not:
-release-12 (``make signoff`` from a clean clone of 49df122) gave SIGNOFF
-PASS for the partition (part-signoff-18) and SIGNOFF FAIL for the top
-(top-signoff-15), on a hold miss of 0.015 ns and the port skew of one
-snapshot register (0.579 ns against 0.5). The last top with SIGNOFF PASS
-is release-10's (bd311f7, top-signoff-14). ``make handoff`` was last run on
-crossing-trial-2's build (run handoff-8, commit bd311f7; the same partition
-flow, a top routed from the same inputs as release-10, see Hand-off views),
-and built every view of both levels; its timing figures are in the table
-under Hand-off views. No views were built from release-12. The other
-figures of the sections below (pins, grid, power) come from the layouts
-named where they are given; the pins and the outline are fixed at the
-floorplan and did not change.
+The delivered layout is release-17's: ``make signoff SIGNOFF_RELEASE=1``
+from a clean clone of commit 5f86a31. Both levels gave SIGNOFF PASS, and
+SIGNOFF PASS again with the release bars: the partition in part-signoff-22
+and part-signoff-23, the top in top-signoff-20 and top-signoff-21. Every
+figure below is release-17's unless it names another run, and the hand-off
+views and their timing table come from that layout (run handoff-9, under
+Hand-off views).
 
 Outline and notch
 -----------------
 
-All coordinates are in um, from the block's lower-left corner, and come from
-the top's floorplan database built from commit 12b829d. Pins and outline are
-fixed at the floorplan, so the final database keeps them.
+All coordinates are in um, from the block's lower-left corner, and were
+read from release-17's final database of the top.
 
 =========================== ======================================================
 Item                        Value
@@ -39,11 +32,22 @@ block area (the L)          9,307,929 um2
 row height, site width      3.78, 0.48
 =========================== ======================================================
 
-The block puts no cell, wire or grid shape in the notch. The floorplan blocks
-it for placement and on every routing layer from Metal1 to TopMetal2, and the
-abstract leaves it free on every layer. The notch's south edge (``y`` =
-1,787.94) and west edge (``x`` = 1,743.20) are the block's inner edges, where
-the result and register pins sit.
+The floorplan blocks the notch for placement and on every routing layer
+from Metal1 to TopMetal2, and the abstract leaves it free on every layer.
+The notch's south edge (``y`` = 1,787.94) and west edge (``x`` = 1,743.20)
+are the block's inner edges, where the result and register pins sit.
+
+Release-17's GDS is not quite free along the notch's south edge. The row
+under that edge runs on east of the notch's corner, and its cells' edge
+shapes, drawn past the cell outline as the library draws them for abutment,
+reach into the notch from ``x`` 1,743.20 to 3,218.40: the ``VSS`` rail on
+Metal1 up to ``y`` 1,788.16 (0.22 um into the notch), pSD up to 1,788.12,
+Activ up to 1,788.09 and contacts up to 1,788.02. The abstract does not
+show them. Keep the controller's shapes on those layers their spacing away
+from that strip. No other shape of the block lies in the notch, apart from
+the boundary layer (``prBoundary``, 189/4), whose one rectangle covers the
+whole bounding box. ``make notch-clear``, which reads the merged GDS layer
+by layer, lists these shapes and fails on release-17's layout.
 
 Inside the block, the partitions are placed as follows:
 
@@ -111,11 +115,26 @@ Each partition joins the top's TopMetal2 straps through its own TopMetal1
 supply pins (2.2 um vertical straps, 18 ``VDD`` and 19 ``VSS``). The static
 drop limit of 2.5% is shared as 1.0% at the top and 1.5% inside each
 partition, so the chip grid's own drop must be counted on top of these.
-Sign-off measured 0.399% (``VDD``, at a clock buffer of the top's
-register tree) and 0.327% (``VSS``) at the top (top-signoff-14, release-10) and 0.109%
-and 0.074% in the partition (part-signoff-17). The top's workload power was 221.1 mW
-(top-signoff-14's ``power_mw``), and one partition's own run gives 35.8 mW on the
-same workload (part-signoff-17).
+Sign-off's static drop, with ideal supplies on the supply pins:
+
+============== ================================ ================================
+Level          ``VDD``                          ``VSS``
+============== ================================ ================================
+chlorite_btp   0.389% (4.66 mV, ``hold31297``)  0.882% (10.6 mV, ``place20175``)
+cov_partition  0.099% (1.18 mV, ``clkload1``)   0.091% (1.09 mV, a clock buffer)
+============== ================================ ================================
+
+The top's ``VSS`` figure is 88% of its share. It sits at (2,240.61, 1,787.73),
+on the row under the notch's south edge named under Outline and notch: the
+grid has no ``VSS`` rail along that row's top edge east of the notch's
+corner, so its cells reach ``VSS`` through their own abutting rails. Budget
+the chip's drop against 0.882% at the top.
+
+The block's workload power is 220.9 mW at the typical corner (``power_mw``
+of top-signoff-20). Sign-off counts each partition with its own run's
+figure, 35.8 mW on the same workload (part-signoff-22), so the four
+partitions take 143.0 mW of it and the top's own cells and weight-store
+SRAMs the other 77.9 mW.
 
 Keep-outs
 ---------
@@ -141,9 +160,11 @@ Port           Period      Pin                         Notes
 
 ``clk_core`` runs down the spine to the top's registers, and each partition
 gets its own buffer chain that places its flops at the top registers' mean
-arrival. In top-route-5 that mean was 3.85 ns at the slow corner and 1.66 ns
-at the fast one after the tree stage. These are estimates on the partitions'
-timing views. The two clocks need no phase or frequency relation, and the two
+arrival. On release-17's layout the ``clk_core`` register nearest that mean
+is reached 3.82 ns (early) to 4.22 ns (late) after the pin at the slow
+corner and 1.67 to 1.85 ns at the fast one, as the hand-off SDC states
+(handoff-9); they rest on the partitions' timing views, as sign-off's
+figures do. The two clocks need no phase or frequency relation, and the two
 resets need no sequencing. While the core is in reset, ``snap_ready``
 and ``res_valid`` are low and a register request waits without ``reg_ack``.
 
@@ -173,14 +194,14 @@ The hand-off SDC writes each budget as a plain number for one corner. It is
 the budget plus the clock arrival at the register nearest the mean, late
 arrival for ``-max`` and early for ``-min``, added on inputs and subtracted on
 outputs. The first lines of each file name that register and give its
-arrivals. For the partition, for example:
+arrivals. For release-17's partition (handoff-9), for example:
 
 ======== =========================================== ========= =========
 Corner   Reference register                          Early     Late
 ======== =========================================== ========= =========
-slow     ``u_scan.rows[61]$_DFF_P_``                 1.7425 ns 1.9259 ns
-typical  ``u_accumulation.write_data_i[1]$_DFF_P_``  1.1010 ns 1.2169 ns
-fast     ``u_power.captured[22]$_DFFE_PP_``          0.7410 ns 0.8191 ns
+slow     ``u_power.weights[38]$_DFF_P_``             1.7270 ns 1.9088 ns
+typical  ``u_accumulation.increment_i[16]$_DFF_P_``  1.0911 ns 1.2059 ns
+fast     ``u_power.captured[24]$_DFFE_PP_``          0.7351 ns 0.8125 ns
 ======== =========================================== ========= =========
 
 Scan and test mode
@@ -204,8 +225,8 @@ Chain     Partition chains    Length (flops)     ``scan_out``
 3         4 x 464             3,667              notch west edge
 ========= =================== ================== ===========
 
-The lengths were measured by ``make scan-flush-chlorite_btp`` on the final
-netlists of top-route-3 and top-route-4.
+The lengths were measured by ``make scan-flush-chlorite_btp`` on release-17's
+final netlist, which shifted a pattern through every chain.
 
 ========== =========== ============= ==========================================
 Mode       ``scan_en`` ``test_mode`` Clocks
@@ -276,32 +297,27 @@ prints the worst setup and hold slack beside sign-off's figures into
 sign-off's by more than 0.01 ns. The second fails when a view is missing or
 empty. ``make handoff-bad`` shows it failing on an empty folder.
 
-On crossing-trial-2's final databases (``make signoff`` with bd311f7 in a
-copy of release-8's build, the top built again from synthesis), ``make
-handoff`` in the same folder (run handoff-8) built every view of both
-levels, and the views gave exactly sign-off's figures (ns) against
-part-signoff-16 and top-signoff-13, both SIGNOFF PASS. The release run
-release-10 (the same commit from a clean clone) mirrored one cell
-differently at detailed placement and so routed a layout of its own, whose figures are in the
-README; its views were not built. Earlier releases passed the same check:
-release-1 (f7ea483), top-signoff-5's layout (ba072a9), release-6
-(handoff-6) and release-8 (handoff-7).
+On release-17's final databases, ``make handoff`` in the release clone (run
+handoff-9, about 50 minutes beside another run) built every view of both
+levels, and each level timed from its views alone gave exactly sign-off's
+figures (ns), against part-signoff-23 and top-signoff-21, the release runs
+on the same databases:
 
 ============= ===== ====== ============ =============== =========== ==============
 Level         Mode  Corner Setup, views Setup, sign-off Hold, views Hold, sign-off
 ============= ===== ====== ============ =============== =========== ==============
-cov_partition func  slow   +0.135       +0.135          +0.231      +0.231
-cov_partition func  typ    +1.617       +1.617          +0.129      +0.129
-cov_partition func  fast   +2.028       +2.028          +0.065      +0.065
-cov_partition shift slow   +3.362       +3.362          +0.231      +0.231
-cov_partition shift typ    +3.771       +3.771          +0.129      +0.129
-cov_partition shift fast   +4.006       +4.006          +0.065      +0.065
-chlorite_btp  func  slow   +0.095       +0.095          +0.195      +0.195
-chlorite_btp  func  typ    +0.964       +0.964          +0.100      +0.100
-chlorite_btp  func  fast   +1.408       +1.408          +0.034      +0.034
-chlorite_btp  shift slow   +0.000       +0.000          +0.195      +0.195
-chlorite_btp  shift typ    +0.000       +0.000          +0.100      +0.100
-chlorite_btp  shift fast   +0.000       +0.000          +0.034      +0.034
+cov_partition func  slow   +0.405       +0.405          +0.220      +0.220
+cov_partition func  typ    +1.505       +1.505          +0.120      +0.120
+cov_partition func  fast   +1.964       +1.964          +0.053      +0.053
+cov_partition shift slow   +3.300       +3.300          +0.220      +0.220
+cov_partition shift typ    +3.739       +3.739          +0.120      +0.120
+cov_partition shift fast   +3.993       +3.993          +0.053      +0.053
+chlorite_btp  func  slow   +0.148       +0.148          +0.064      +0.064
+chlorite_btp  func  typ    +0.966       +0.966          +0.034      +0.034
+chlorite_btp  func  fast   +1.407       +1.407          +0.014      +0.014
+chlorite_btp  shift slow   +0.000       +0.000          +0.064      +0.064
+chlorite_btp  shift typ    +0.000       +0.000          +0.034      +0.034
+chlorite_btp  shift fast   +0.000       +0.000          +0.014      +0.014
 ============= ===== ====== ============ =============== =========== ==============
 
 The top's shift-mode setup of 0.000 ns is latch time borrowing between
@@ -313,15 +329,12 @@ The top's figures rest on the partition's timing views, as sign-off's do.
 Limits
 ------
 
-- At release 1.0 (commit f7ea483) the top is not signed off: one clock pin
-  reached 158.35 ps against 150 ps at the typical corner (top-signoff-4).
-  The route ECO stages of commit ba072a9 mend it, and the top's views above
-  come from that database (top-signoff-5, SIGNOFF PASS), made in the
-  working build rather than from a clean checkout.
 - Sign-off times the top with the partitions as their timing views, not
   flat, so every top figure on a path that enters a partition is an estimate.
   ``make flat-timing`` times the top flat and holds it to the views within
-  0.10 ns; it passes from bd311f7 (flat-15, every figure within 0.040 ns).
+  0.10 ns. On release-17 it passed (flat-18): every figure lies within
+  0.056 ns of the views', and the worst hold, +0.014 ns at the fast corner,
+  is the same both ways.
   A path under ``set_max_delay -ignore_clock_latency`` that starts inside
   a partition cannot be timed alike on the views, whose output arcs from
   the clock pin hold the partition's inner clock insertion; the design has
@@ -329,32 +342,31 @@ Limits
   latch, and flat timing would show a new one.
 - The partition's timing views are written from the flow's own extraction
   with its capacitance scaled as sign-off scales it (1.12 at the slow
-  corner, 0.88 at the fast one), one corner to a session. The views of the
-  runs up to top-route-5 read nominal capacitance at every corner, and so
-  clocked the partition's flops up to 0.02 ns early at the slow corner.
+  corner, 0.88 at the fast one), one corner to a session.
 - The resolved SDC numbers hold for this layout and one corner each. A new
   clock tree or new parasitics moves the reference register's arrival, so
   make them again with the layout.
 - The timing views hold timing only, with no power data.
-- The abstracts state the gate area behind each input pin and, on an
-  output pin, only the diffusion that the block's own wire joins to the pin
-  on the pin's layer or below: from d9a5f7f each partition output has a
-  diode at its port, and 106 of its 139 outputs carry diffusion in the
-  abstract. The other 33 are stated without it, and their Metal3 run
-  joined to the pin (at most 68.7 um, ``diag_max[21]``) is in no abstract,
-  since OpenROAD's antenna check does not read a pin's metal area: a gate
-  in the chip on such a net sees that wire too. The strict antenna check
-  (``project:strict-antenna``, a ``tool:`` row) passes on release-12's
-  partition and fails on its top at one gate behind a partition input,
-  where the partition's own wire from the pin meets the top's Metal3 run
-  (206.1 against 200).
-- The top's own abstract (handoff-8) states no diffusion on 43 of its
-  outputs (handoff-7: 42; among them ``reg_ack``, ``reg_rdata[3]`` and
-  ``reg_rdata[10]``), whose drivers the top joins to the pin only above the
-  pin's layer. The chip's antenna repair sees those nets as driven without
-  diffusion, which is the safe side; a gate of the beam-steering controller
-  on such a net still sees the top's own wire on the pin's layer, which no
-  abstract states.
+- The partition's abstract states the gate area behind each input pin and,
+  on each pin, only the diffusion that the partition's own wire joins to
+  the pin on the pin's layer or below. Every signal port of the partition
+  has a diode beside it. In release-17's abstract, 140 of the 141 non-clock
+  inputs carry diffusion (not ``swp_exponent[0]``), and 135 of the 139
+  outputs (not ``diag_max[13]``, ``diag_max[17]``, ``row_data[19]`` and
+  ``row_data[29]``). A partition's own wire joined to a pin is in no
+  abstract, since OpenROAD's antenna check does not read a pin's metal
+  area. The strict antenna check, a copy of the kit's deck that counts a
+  diode only from the layer that joins it, run on each level's GDS, finds
+  0 markers on release-17 at both levels; it stands in for sign-off's
+  antenna check, which reads each partition through its abstract
+  (``project:strict-antenna``, a ``tool:`` row).
+- The top's own abstract (handoff-9) states no diffusion on 45 of its 103
+  outputs: ``res_valid``, 40 of the ``res_data`` bits, ``reg_ack`` and
+  ``reg_rdata[2]``, ``[12]`` and ``[16]``. The top joins their drivers to
+  the pin only above the pin's layer. The chip's antenna repair sees those
+  nets as driven without diffusion, which is the safe side; a gate of the
+  beam-steering controller on such a net still sees the top's own wire on
+  the pin's layer, which no abstract states.
 - The SRAM timing comes from the kit's slow, typical and fast Liberty files,
   as the generated platform holds them. The platform's copy of the
   single-port SRAM gives its output load limit as ``"6.4e-14"`` against a
