@@ -103,15 +103,8 @@ proc cut_row_span { left right bottom top } {
   }
 }
 
-# Cut the notch out of the rows, and the row under its south edge
-# A row's rail on its top edge is half in the row above: under the notch,
-# that half would reach 0.22 um into the notch, where the cells' own rails
-# would stand and the grid can put none. Release-17 (ir-probe-1) had cells
-# on that row east of the notch's corner, joined to VSS only through their
-# abutting rails, for 0.882% of drop. Without the row, the top edge under the
-# notch is the rail of the row below, which the grid reaches in full.
+# Cut the notch out of the rows
 cut_row_span $notch_left $die_width $notch_bottom $die_height
-cut_row_span $notch_left $die_width [expr { $notch_bottom - $row_height }] $notch_bottom
 
 # Block placement and every routing layer over the notch
 # The notch belongs to the beam-steering controller, so the top puts neither
