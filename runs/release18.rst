@@ -106,3 +106,55 @@ release-17   0.1559    -2.3%
 
 The script failed, as it must, on an input with an unparsed line
 (``set_layer_rc -layer Metal6 -res 1``).
+
+Release-18
+----------
+
+``make signoff SIGNOFF_RELEASE=1 SIGNOFF_THREADS=14`` from a clean clone of
+7422e2b (the row cut of 5280fe4 and the mean wire values) with an empty
+``build/``, the flow at 8 threads, from 02:20 UTC.
+
+The partition's flow and inputs are release-17's, and it came out the same:
+part-signoff-24 SIGNOFF PASS (28 checks) and part-signoff-25 with the
+release bars (29 checks), setup +0.405 ns, hold +0.053 ns, 26,349 cells,
+IR drop 0.099%.
+
+The top (top-route-24):
+
+- Floorplan: rows east of the notch's corner end at ``ROW_470_2``, as in
+  trial-18.
+- Stage margins (``make margins-chlorite_btp``), against release-17's:
+
+  ================ ======= ========== ==========
+  Stage            Margin  release-17 release-18
+  ================ ======= ========== ==========
+  placement        -0.37   +0.358     +0.351
+  clock tree       0.00    +0.050     +0.070
+  global route     -0.20   -0.040     -0.140
+  detailed route   0.00    +0.217     -0.540 (MISSED)
+  ================ ======= ========== ==========
+
+- Global route had no overflow after four extra iterations; the SRAM pin
+  check put 9 diodes (release-17: 5), the highest sum before them at 99.6%
+  of the limit. Detailed route ended with 0 markers.
+- Route ECOs: setup before them -0.624 ns on the extraction at the slow
+  corner's capacitance, on ``u_track.u_angle.term_q_held[7]`` and 15 other
+  endpoints of that unit. The setup ECO's repair reached +0.108 ns in its
+  first round, but the upsized cells found no room in their rows and got
+  their old masters back, round after round; it kept 22 changed cells and
+  ended at -0.540 ns. The clock ECO would have brought the port registers
+  from 0.510 ns to 0.074 ns off the clock's mean, but cost 0.175 ns of hold
+  (+0.030 to -0.145 ns) and was left out. The hold ECO found nothing to
+  mend.
+- The worst path, ``u_track.u_angle.previous_q[5]`` to ``term_q_held[7]``,
+  is 21 cells deep with 7.15 ns of data delay; four ``sg13g2_buf_1``
+  placement buffers on it take 0.37 to 0.42 ns each, and launch and
+  capture clocks differ by 0.175 ns after pessimism removal. Its cells lie
+  within about 150 um of each other at (1,495 to 1,650, 2,268 to 2,415) um,
+  in the spine west of the notch, with net half-perimeters of 4 to 146 um:
+  a deep, densely placed path, not a detour.
+- ``make rc-correlation-chlorite_btp`` passed, Metal5 -4.2% (the mean's
+  0.1523 against 0.1589 fF/um extracted); every other layer within 2.5%.
+- ``make notch-clear`` (d1246d7's scripts, run by hand on this GDS, since
+  the clone predates it) passed: no shape inside the notch except the
+  boundary layer.

@@ -245,4 +245,11 @@ handoff-9          5f86a31   hand-off views +0.148   -          +0.014    -     
 partial-probe-4    5f86a31   antenna        -        -          -         -        -   -          release18.rst
 notch-probe-1      5f86a31   notch          -        -          -         -        -   -          release18.rst
 trial-18           5280fe4   floorplan      -        -          -         -        -   -          release18.rst
+release-18         7422e2b   make signoff   -        -          -         -        -   see record release18.rst
+part-signoff-24    7422e2b   sign-off       +0.405   0.00       +0.053    -        -   357,379    release18.rst
+part-signoff-25    7422e2b   sign-off       +0.405   0.00       +0.053    -        -   357,379    release18.rst
+top-route-24       7422e2b   global route   -0.140   -          +0.020    0        -   -          release18.rst
+top-route-24       7422e2b   detailed route -        -          -         -        0   -          release18.rst
+top-route-24       7422e2b   route ECO      -0.540   -          +0.030    -        0   -          release18.rst
+top-signoff-22     7422e2b   sign-off       -0.540   -2.93      +0.030    -        -   see record release18.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

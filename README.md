@@ -31,7 +31,14 @@ Flat timing passed in both modes at both corners (flat-18; flat hold
 finds 0 markers at both levels; it stands in for sign-off's antenna check,
 which cannot read a partition's own wire behind a pin (a `tool:` row in
 `signoff/pending`). The run took 3.69 hours. Both levels' rows in
-`runs/signoff.csv` are release-17's. Earlier layouts, release-16 (433bbda,
+`runs/signoff.csv` are release-17's. The project's `notch-clear` check,
+added after release-17, fails on its layout: the cells of the row under the
+notch's south edge draw their edge shapes up to 0.22 um into the notch
+(listed below and in `signoff/pending`), so `make signoff` at the present
+commit, whose flow is release-17's, passes 20 of its 21 lines. Release-18
+(7422e2b), with that row cut and the top's wire values refitted, cleared
+the notch but missed the top's setup by 0.540 ns, and both changes were
+reverted ([runs/release18.rst](runs/release18.rst)). Earlier layouts, release-16 (433bbda,
 16 of 20 lines), release-12 (49df122) and release-10 (bd311f7), are
 recorded in [runs/](runs/), and the history below leads to them.
 
@@ -275,7 +282,7 @@ named run where sign-off does not measure the target.
 | Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) and with `--release` (29 checks); top SIGNOFF PASS (29 checks) and with `--release` (30 checks); the project's checks 16 of 16, the strict antenna check with 0 markers at both levels | part-signoff-22, part-signoff-23, top-signoff-20 and top-signoff-21 (release-17), 5f86a31 | closed at both levels with the release bars, every line of `make signoff SIGNOFF_RELEASE=1` passed |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) and with `--release` (29 checks); top SIGNOFF PASS (29 checks) and with `--release` (30 checks); the project's checks 16 of 16, the strict antenna check with 0 markers at both levels; `notch-clear`, added after release-17, fails on its layout (five layers up to 0.22 um into the notch, notch-probe-1) | part-signoff-22, part-signoff-23, top-signoff-20 and top-signoff-21 (release-17), 5f86a31; notch-probe-1, d1246d7 | closed at both levels with the release bars, every line of release-17's `make signoff SIGNOFF_RELEASE=1` passed; `notch-clear` open (listed below) |
 
 ## Documents
 
@@ -637,13 +644,27 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   builder leaves it out. From 5280fe4 the floorplan cuts that row east of
   the notch's corner, as it cuts the notch, and the top edge there is the
   row below's VDD rail, which the grid builds in full (trial-18, at the
-  floorplan); release-18 is the first layout with it.
+  floorplan). Release-18 was built with it and missed the top's setup
+  (below), so e95700d reverted it and the row is back in the flow.
 - Release-17's GDS is not free of the block along the notch's south edge:
   the same row's cells draw their VSS rail, Activ, pSD and contacts up to
   0.22 um past their outline, into the notch, from x 1,743.20 to 3,218.40
   um (notch-probe-1; the integration notes say so). The abstract shows the
-  notch free. `make notch-clear` (d1246d7) fails on that layout, and the
-  row cut of 5280fe4 is meant to clear it.
+  notch free. `make notch-clear` (d1246d7) fails on that layout, so `make
+  signoff` passes 20 of 21 lines at the present commit (`project:notch-clear`
+  in `signoff/pending`). Release-18's layout, with the row cut, passed it.
+- Release-18 (7422e2b: the row cut of 5280fe4 and the top's wire values as
+  the mean of three routed tops) missed the top's setup: -0.540 ns after
+  the route ECOs on `u_track.u_angle.previous_q[5]` to `term_q_held[7]`, a
+  21-cell path through the tracking arithmetic that carries four
+  `sg13g2_buf_1` placement buffers (0.37 to 0.42 ns each); the setup ECO's
+  upsized cells found no room beside them, and the clock ECO was left out
+  because it cost 0.175 ns of hold. At global route the top read -0.14 ns
+  against release-17's -0.036. The angle unit's 869 cells spread over
+  about 1.1 x 1.2 mm in both layouts; a placement region or a
+  pipeline-aware floorplan for it, not tried, would make the top's setup
+  less dependent on each placement. Both changes were reverted
+  (5642718, e95700d).
 - The placer put the result FIFO at the arm's east end, about 650 um west
   of the `res_` pins, where the plan puts it at the notch's inner corner
   (the register port and register file do sit there). No region holds it,
