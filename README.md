@@ -34,8 +34,10 @@ which cannot read a partition's own wire behind a pin (a `tool:` row in
 `runs/signoff.csv` are release-17's. The project's `notch-clear` check,
 added after release-17, fails on its layout: the cells of the row under the
 notch's south edge draw their edge shapes up to 0.22 um into the notch
-(listed below and in `signoff/pending`), so `make signoff` at the present
-commit, whose flow is release-17's, passes 20 of its 21 lines. Release-18
+(listed below and in `signoff/pending`). The present commit's flow files
+are the same as 5f86a31's, so its `make signoff` should rebuild
+release-17's layout and fail that one of its 21 lines; that run was not
+made. Release-18
 (7422e2b), with that row cut and the top's wire values refitted, cleared
 the notch but missed the top's setup by 0.540 ns, and both changes were
 reverted ([runs/release18.rst](runs/release18.rst)). Earlier layouts, release-16 (433bbda,
@@ -650,9 +652,9 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   the same row's cells draw their VSS rail, Activ, pSD and contacts up to
   0.22 um past their outline, into the notch, from x 1,743.20 to 3,218.40
   um (notch-probe-1; the integration notes say so). The abstract shows the
-  notch free. `make notch-clear` (d1246d7) fails on that layout, so `make
-  signoff` passes 20 of 21 lines at the present commit (`project:notch-clear`
-  in `signoff/pending`). Release-18's layout, with the row cut, passed it.
+  notch free. `make notch-clear` (d1246d7) fails on that layout
+  (`project:notch-clear` in `signoff/pending`), and `make signoff` runs it
+  as one of its 21 lines. Release-18's layout, with the row cut, passed it.
 - Release-18 (7422e2b: the row cut of 5280fe4 and the top's wire values as
   the mean of three routed tops) missed the top's setup: -0.540 ns after
   the route ECOs on `u_track.u_angle.previous_q[5]` to `term_q_held[7]`, a
