@@ -158,3 +158,28 @@ The top (top-route-24):
 - ``make notch-clear`` (d1246d7's scripts, run by hand on this GDS, since
   the clone predates it) passed: no shape inside the notch except the
   boundary layer.
+- Sign-off (top-signoff-22): SIGNOFF FAIL, 27 checks passed, two failed:
+
+  .. code-block:: text
+
+     fail setup/func/slow_1p08V_125C: -0.53979 ns (at least 0), u_track.u_angle.previous_q[5]$_DFFE_PP_/Q to u_track.u_angle.term_q_held[7]$_DFF_P_/D; 12 of 14792 endpoints miss, by 2.934 ns in all
+     fail port_skew/func/slow_1p08V_125C/clk_core: 0.51047 ns (at most 0.5), u_result_fifo.res_data[51]$_DFF_P_/CLK at 3.401, mean 3.911; 32 of 1110 port registers over
+     drop/VDD: 0.3035 % (at most 1), 3.64 mV at clock_feed_u_part3_3 (1438.32, 3235.17)
+     drop/VSS: 0.22142 % (at most 1), 2.66 mV at wire32117 (1477.32, 2331.88)
+     SIGNOFF FAIL chlorite_btp (not signed off): 27 passed; failed: slack, clocks; not applicable: lock, frozen, rebuilt, faults, record
+
+  Hold +0.030 ns, 59,303 placed cells, 220.6 mW. The static drop fell from
+  release-17's 0.882% (``VSS``, on the row under the notch) to 0.304%
+  (``VDD``) and 0.221% (``VSS``): with the row cut, the top edge along the
+  notch is the grid's ``VDD`` rail, fed in full.
+- The strict antenna check passed on the top with 0 markers (33.1
+  minutes), as did the partition's.
+- The run was stopped at 06:58 UTC, 4.6 hours in, during flat timing (step
+  19); flat timing and the top's release run (step 23) were not run. Its
+  ``runs/signoff.csv`` rows stay in the clone and are not committed.
+
+Both flow changes were reverted (5642718, e95700d), and the delivered
+layout stays release-17's. The row cut cleared the notch and the drop; the
+setup miss lies in the angle unit's placement, which no change here
+targeted, and it and the port skew have to be closed on a layout with the
+cut before it can stand.

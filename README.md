@@ -625,10 +625,14 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   wire, moves by about 5% between layouts of the same floorplan: the
   values of release-5c read +5.5% on release-16, and those written from
   release-16 (5f86a31) read -4.98% on release-17 (0.1481 against 0.1559
-  fF/um), within the 5% limit by 0.02 points. A mean of several routed
-  layouts, as the partition's Metal5 is (0.1517 fF/um, +0.1% on
-  release-17), would leave more room; a floorplan or bus change of the top
-  needs them regenerated from the new routed layout
+  fF/um), within the 5% limit by 0.02 points. Five routed tops have
+  extracted 0.1563 (release-5c), 0.1529 (release-12), 0.1481 (release-16),
+  0.1559 (release-17) and 0.1589 fF/um (release-18). Release-18 was built
+  with the mean of release-12's, release-16's and release-17's (0.1523,
+  7422e2b) and read -4.2%; that change was reverted with the row cut. A
+  value at the middle of the range, about 0.1535, would lie within 3.7% of
+  each of the five, against the limit's 5%; a floorplan or bus change of
+  the top needs the values regenerated from the new routed layout
   (`scripts/rc_correlation.tcl`).
 - The top's IR drop is 0.882% against its 1.0% in release-17 (VSS, 10.6 mV
   at `place20175`, (2240.61, 1787.73) um; release-16: 0.308%). The VSS
@@ -665,8 +669,12 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   against release-17's -0.036. The angle unit's 869 cells spread over
   about 1.1 x 1.2 mm in both layouts; a placement region or a
   pipeline-aware floorplan for it, not tried, would make the top's setup
-  less dependent on each placement. Both changes were reverted
-  (5642718, e95700d).
+  less dependent on each placement. Sign-off (top-signoff-22) failed on
+  that setup and on the port skew, 0.510 ns against 0.5; its static drop
+  was 0.304% (VDD) and 0.221% (VSS), against release-17's 0.882%, and the
+  strict antenna check found 0 markers. Both changes were reverted
+  (5642718, e95700d); the run was stopped before flat timing and the
+  top's release run.
 - The placer put the result FIFO at the arm's east end, about 650 um west
   of the `res_` pins, where the plan puts it at the notch's inner corner
   (the register port and register file do sit there). No region holds it,
