@@ -371,8 +371,8 @@ then signed off again with the release bars (`--release`), which compare
 its figures with that record, in a run of its own, since sign-off refuses
 the two options in one run: the partition's in the second slot while the
 top is built, and the top's after flat timing (24 steps, 21 summary
-lines; release-17 and release-18 ran 23 steps and 20 lines, before
-`notch-clear` was added). `SIGNOFF_THREADS` sets each sign-off run's threads (8). A failed step does not stop the run. A step whose inputs a failed step should
+lines; release-17 and the stopped release-18 had 23 steps and 20 lines,
+from before `notch-clear` was added). `SIGNOFF_THREADS` sets each sign-off run's threads (8). A failed step does not stop the run. A step whose inputs a failed step should
 have made is not run and counts as failed, as does a check that exits without
 its own PASS line. Each step logs to `build/signoff_all/STEP.log`. The run ends
 with a summary, kept in `build/signoff_all/summary.txt`, of one line per level
