@@ -85,6 +85,7 @@
       "+test=fullscale",
       "+test=span",
       "+test=norms",
+      "+test=last_diagonal",
       "+test=drain",
       "+test=core_reset",
       "+test=reg_reset",

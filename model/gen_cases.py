@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import chlorite_model as model
 
 CONTINUOUS_CASES = {"workload", "span"}
-CASE_ORDER = ["workload", "short", "calibration", "zero", "fullscale", "span", "reset", "norms"]
+CASE_ORDER = ["workload", "short", "calibration", "zero", "fullscale", "span", "reset", "norms", "last_diagonal"]
 
 
 def round_half_up(value):
@@ -250,6 +250,33 @@ def case_norms(beams):
             "sources": sources}
 
 
+# Elements whose diagonal entry a partition writes last in a snapshot: element
+# 8p + 7 of partition p is written at address 7 * 32 + 8p + 7, so element 31
+# (partition 3) at address 255 and element 23 (partition 2) at address 247
+LATE_DIAGONALS = [(31, (127, 127), 5), (23, (60, 60), 3), (31, (40, 40), 2)]
+
+
+def case_last_diagonal(beams):
+    rng = random.Random(115)
+    calibration = [0] * model.ELEMENTS
+    # Each two-snapshot dwell puts its largest diagonal entry, an exponent
+    # step above every other one, on an element whose entry is among the last
+    # that the partitions write, over weak noise on the other elements; the
+    # exponents differ from dwell to dwell. The grid of each dwell starts as
+    # soon as its exponent is known, so a group scaled by an exponent taken
+    # before the last entries of the dwell gives wrong powers.
+    snapshots = []
+    sources = []
+    for element, sample, e in LATE_DIAGONALS:
+        dwell = mixed_snapshots(rng, 2, [], 3)
+        for snapshot in dwell:
+            snapshot[element] = sample
+        snapshots += dwell
+        sources.append(("late", (element, e)))
+    return {"config": register_writes(0x1, 2, 4, 0, 1, calibration), "snapshots": snapshots,
+            "sources": sources}
+
+
 CASES = {name: globals()["case_" + name] for name in CASE_ORDER}
 
 
@@ -259,6 +286,9 @@ def check_case(name, case, result):
     faults = []
     complete = [d for d in result["dwells"] if d["complete"]]
     for dwell, (kind, beam) in zip(complete, case["sources"]):
+        if kind == "late":
+            faults += check_late_diagonal(case, complete.index(dwell), dwell, *beam)
+            continue
         if kind == "step" and dwell["e"] != beam:
             faults.append(f"diagonal maximum {dwell['D']} gives exponent {dwell['e']}, not {beam}")
         if kind not in ("on", "between"):
@@ -289,6 +319,22 @@ def check_case(name, case, result):
             faults.append(f"span status {[hex(w) for w in result['status']]} is not the dropped run of dwell 0")
     if name == "norms":
         faults += check_norm_spread(result)
+    return faults
+
+
+def check_late_diagonal(case, number, dwell, element, e):
+    # The dwell's exponent is the stated one, and the largest diagonal entry
+    # of every other element gives a lower one
+    faults = []
+    chunk = case["snapshots"][2 * number:2 * number + 2]
+    diagonals = [sum(x[j][0] ** 2 + x[j][1] ** 2 for x in chunk) for j in range(model.ELEMENTS)]
+    others = max(d for j, d in enumerate(diagonals) if j != element)
+    if dwell["e"] != e or dwell["D"] != diagonals[element]:
+        faults.append(f"late dwell {number}: D {dwell['D']} and exponent {dwell['e']}, "
+                      f"not element {element}'s {diagonals[element]} and {e}")
+    if model.block_exponent(others) >= e:
+        faults.append(f"late dwell {number}: the other elements' largest diagonal {others} "
+                      f"gives exponent {model.block_exponent(others)}, not below {e}")
     return faults
 
 

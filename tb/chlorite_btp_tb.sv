@@ -628,6 +628,15 @@ module chlorite_btp_tb;
     run_case("norms", 1'b0, READY_TOGGLE);
   endtask
 
+  // Two-snapshot grid dwells whose largest diagonal entry is among the last that the partitions
+  // write (elements 31 and 23, at addresses 255 and 247), with a different exponent in each dwell:
+  // the grid starts as soon as the exponent is known, so its first group shows an exponent that was
+  // taken before those entries were written
+  task automatic test_last_diagonal();
+    watchdog_cycles = 150000;
+    run_case("last_diagonal", 1'b0, READY_HIGH);
+  endtask
+
   // Drain run
   localparam int FIFO_DEPTH = 16;
   localparam int SETTLE_CYCLES = 600;
@@ -1463,6 +1472,7 @@ module chlorite_btp_tb;
       "fullscale": test_fullscale();
       "span": test_span();
       "norms": test_norms();
+      "last_diagonal": test_last_diagonal();
       "drain": test_drain();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
