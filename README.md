@@ -281,9 +281,9 @@ named run where sign-off does not measure the target.
 | Setup margin of each stage | table in doc/plan.rst | partition: synthesis +1.468, floorplan +1.325, placement +0.448, tree +0.060, global route -0.110 (margin -0.20), detailed route +0.405 ns; top: synthesis +0.955, floorplan +0.955, placement +0.358, tree +0.050, global route -0.040, detailed route +0.217 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-17, 5f86a31 (`make margins-BLOCK`) | closed |
 | Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-17, 5f86a31 | closed |
 | Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-17, 5f86a31 | closed |
-| Testbench on the RTL | every run passes | 11 of 11 runs | CI bench, df6e027 | closed |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, df6e027 | closed |
-| Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, df6e027; part-signoff-4 | closed |
+| Testbench on the RTL | every run passes | 12 of 12 runs | CI bench, 7635e3e | closed |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, 7635e3e | closed |
+| Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, 7635e3e; part-signoff-4 | closed |
 | Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) and with `--release` (29 checks); top SIGNOFF PASS (29 checks) and with `--release` (30 checks); the project's checks 16 of 16, the strict antenna check with 0 markers at both levels; `notch-clear`, added after release-17, fails on its layout (five layers up to 0.22 um into the notch, notch-probe-1) | part-signoff-22, part-signoff-23, top-signoff-20 and top-signoff-21 (release-17), 5f86a31; notch-probe-1, d1246d7 | closed at both levels with the release bars, every line of release-17's `make signoff SIGNOFF_RELEASE=1` passed; `notch-clear` open (listed below) |
 
 ## Documents
@@ -456,6 +456,16 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   under legal inputs (runs/part_signoff.rst). The block scaler's saturation
   constants, among them, are unreachable, since no covariance component can
   exceed the diagonal maximum that sets the exponent.
+- The bench reads the exponent field of `STATUS` (bits 21 to 17) only
+  after a core reset and a first snapshot, where it must be 0, and never
+  after a swap, so it does not check the field's value or the time of its
+  update, 14 cycles after the swap. A fault that sets the exponent
+  before the dwell's last diagonal entry is in shows in the result words
+  only where a group or sweep starts with that exponent, as the grid's
+  first group does in the `last_diagonal` run (largest entries on
+  elements 31 and 23, the last that the partitions write); a fault that
+  moves the field's update without changing any started group's or
+  sweep's exponent would not be seen.
 - The top's die is 3,223 x 3,822 um against about 3,240 x 3,520 planned: the
   top's logic is three times its estimate, and the spine is 320 um wide for
   the buses that run up it. It lies within the outline goal of 12,450,000 um2.
