@@ -142,7 +142,8 @@ Keep-outs
 The abstract obstructs the whole L on Metal1 to TopMetal2, so the chip can
 route neither signals nor its grid over the block. Reach the supply pins at
 the strap ends and the signal pins from outside the L. The notch is free on
-every layer for the beam-steering controller, which meets the result and
+every layer for the beam-steering controller, except for the strip along its
+south edge given under Outline and notch. The controller meets the result and
 register pins at the notch's inner edges, on Metal4 along the south edge and
 Metal3 along the west edge.
 
