@@ -49,7 +49,12 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # the supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 75.6 -offset 13.6
+# The Metal5 straps stand halfway between a VDD rail and the VSS rail above
+# it (centres 1.89 um from each), so that they keep 0.58 um from the 0.62 um
+# Metal5 pads of the rails' stacked vias to TopMetal1. The kit asks 0.24 um
+# beside a line wider than 0.39 um over a run of more than 1.0 um (rule
+# M5.e), and the TopMetal1 straps' offset would leave only 0.21 um.
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 75.6 -offset 13.23
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
