@@ -46,6 +46,7 @@ step margins-check-fails make margins-bad
 step measure-check-fails make measure-bad
 step antenna-check-fails make strict-antenna-bad
 step notch-check-fails make notch-clear-bad
+step wide-space-check-fails make wide-space-bad
 step handoff-check-fails make handoff-bad
 
 echo "ci: failed steps: ${failures[*]:-none}"

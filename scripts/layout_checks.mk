@@ -179,3 +179,37 @@ notch-clear-bad:
 	@if grep -q 'layer 10/0' $(NOTCH_OUT)/bad/check.log; then \
 	  echo "notch-clear-bad: the check flagged the Metal2 plate that only touches the notch"; exit 1; fi
 	@echo "notch-clear-bad: the check failed on the Metal1 rail and the subcell's Activ, and passed the touching plate, as it must"
+
+# Wide-line space rules of a level's GDS
+# Rules M1.e, M1.f, Mn.e and Mn.f on Metal1 to Metal5, whole and untiled,
+# where the sign-off command's DRC reported no M5.e marker on a layout that
+# had 1099 (scripts/wide_space.py).
+WIDE_OUT := $(PROJECT_DIR)/build/wide_space
+WIDE_THREADS := 4
+.PHONY: wide-space-cov_partition wide-space-chlorite_btp wide-space-bad
+wide-space-cov_partition wide-space-chlorite_btp: wide-space-%:
+	python3 $(PROJECT_DIR)/scripts/wide_space.py --gds $($*_RESULTS)/6_final.gds --top $* \
+	  --out $(WIDE_OUT)/$* --threads $(WIDE_THREADS)
+
+# The check must fail on a Metal5 pad 0.22 um from a strap, on two wide
+# Metal3 lines 0.22 um apart in a subcell and on two Metal1 rails 0.20 um
+# apart, and must pass a pad 0.24 um away, a run of exactly 1.0 um and two
+# thin Metal4 lines
+wide-space-bad:
+	@echo "wide-space-bad: checking tests/cases/wide_space_bad, which must fail on M5.e, M3.e and M1.e and pass D, E and F"
+	@mkdir -p $(WIDE_OUT)/bad
+	@rm -f $(WIDE_OUT)/bad/passed
+	$(PYTHON_EXE) $(PROJECT_DIR)/tests/cases/wide_space_bad/make_gds.py $(WIDE_OUT)/bad/wide_space_bad.gds
+	@{ python3 $(PROJECT_DIR)/scripts/wide_space.py --gds $(WIDE_OUT)/bad/wide_space_bad.gds \
+	  --top WIDE_BAD --out $(WIDE_OUT)/bad --threads 2 && touch $(WIDE_OUT)/bad/passed; } \
+	  2>&1 | tee $(WIDE_OUT)/bad/check.log
+	@if [ -e $(WIDE_OUT)/bad/passed ]; then echo "wide-space-bad: the check passed a bad layout"; exit 1; fi
+	@grep -q '^wide_space: FAIL M5.e: 1 markers at (6.00, 2.11) in WIDE_BAD$$' $(WIDE_OUT)/bad/check.log || \
+	  { echo "wide-space-bad: the check did not fail the Metal5 pad 0.22 um from the strap (A), and it alone"; exit 1; }
+	@grep -q '^wide_space: FAIL M3.e: 1 markers at (1.50, 0.61) in INNER$$' $(WIDE_OUT)/bad/check.log || \
+	  { echo "wide-space-bad: the check did not fail the Metal3 lines in the subcell (B)"; exit 1; }
+	@grep -q '^wide_space: FAIL M1.e: 1 markers at (2.50, 20.54) in WIDE_BAD$$' $(WIDE_OUT)/bad/check.log || \
+	  { echo "wide-space-bad: the check did not fail the Metal1 rails (C)"; exit 1; }
+	@grep -q '^wide_space: FAIL 3 markers of ' $(WIDE_OUT)/bad/check.log || \
+	  { echo "wide-space-bad: the check flagged more than faults A, B and C"; exit 1; }
+	@echo "wide-space-bad: the check failed on faults A, B and C and passed D, E and F, as it must"

@@ -101,6 +101,10 @@ def plan(threads, release=False):
 
         # Nothing of the top inside the notch, on any layer of the merged GDS
         check("notch-clear", top, r"^notch_clear: PASS\b"),
+
+        # Wide-line space rules of each level's GDS, which the sign-off command's DRC missed once
+        check("wide-space-cov_partition", partition, r"^wide_space: PASS\b"),
+        check("wide-space-chlorite_btp", top, r"^wide_space: PASS\b"),
     ] + ([
         # Release bars on each level. A run empties its level's folder first,
         # so the top's comes after the flat timing, which reads its parasitics.

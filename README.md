@@ -333,6 +333,7 @@ Other targets:
 | `make prove-scan-out` | Structural proof of the partition's false path to `scan_out` and of the top's functional false path through the partitions' `scan_out` pins |
 | `make notch-clear` | The top's merged GDS read layer by layer by KLayout: any shape inside the notch (the placement blockage at the die's northeast corner in the final database), the cells' own shapes included, fails it; the boundary layer 189/4 is allowed |
 | `make strict-antenna-BLOCK` | A copy of the kit's antenna deck, made at run time, that counts a diode only from the layer that joins it, on the level's GDS; any marker over the rule's ratio fails it |
+| `make wide-space-BLOCK` | The kit's wide-line space rules (M1.e, M1.f, Mn.e, Mn.f) on Metal1 to Metal5 of the level's GDS, whole and untiled, with the kit's rule values (`scripts/wide_space.drc`); any marker fails it |
 | `make mode-switch` | The flow's switch to the shift constraints and back (`flow/tech/modes.tcl`) on `tests/cases/mode_switch`: the scan path is timed in shift, and afterwards the functional constraints and the crossing's functional bound are back |
 | `make signoff` | Both levels rebuilt to the GDS, a whole sign-off run of each and every check of the project's own, with a summary (see below) |
 | `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/`, from the final databases and the last sign-off runs, timed again from the views alone ([doc/integration.rst](doc/integration.rst)) |
@@ -360,7 +361,8 @@ is signed off. It runs these steps in order:
    `margins-BLOCK` and `measure-BLOCK` (on the final database) of both levels,
    `rc-correlation`, `prove-scan-out` on both final databases, `flat-timing`
    on the parasitics of the two sign-off runs, `strict-antenna-BLOCK` of
-   both levels, and `notch-clear` on the top's merged GDS.
+   both levels, `notch-clear` on the top's merged GDS, and
+   `wide-space-BLOCK` of both levels.
 
 Two steps run at a time: the flow and the top's sign-off in one slot, and
 the partition's sign-off and the project checks in the other, each step as
@@ -370,9 +372,10 @@ while the top is built. Both sign-off runs record their figures in
 then signed off again with the release bars (`--release`), which compare
 its figures with that record, in a run of its own, since sign-off refuses
 the two options in one run: the partition's in the second slot while the
-top is built, and the top's after flat timing (24 steps, 21 summary
-lines; release-17 and the stopped release-18 had 23 steps and 20 lines,
-from before `notch-clear` was added). `SIGNOFF_THREADS` sets each sign-off run's threads (8). A failed step does not stop the run. A step whose inputs a failed step should
+top is built, and the top's after flat timing (26 steps, 23 summary
+lines; release-19 had 24 steps and 21 lines, from before
+`wide-space-BLOCK` was added, and release-17 and the stopped release-18
+23 steps and 20 lines, from before `notch-clear` was added). `SIGNOFF_THREADS` sets each sign-off run's threads (8). A failed step does not stop the run. A step whose inputs a failed step should
 have made is not run and counts as failed, as does a check that exits without
 its own PASS line. Each step logs to `build/signoff_all/STEP.log`. The run ends
 with a summary, kept in `build/signoff_all/summary.txt`, of one line per level
@@ -434,7 +437,8 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`;
 - Verilator 5 and Icarus Verilog;
 - Python 3 (standard library only), and KLayout with its Python module
-  (`$PYTHON_EXE`) for the strict antenna check and its test layout;
+  (`$PYTHON_EXE`) for the strict antenna and wide-line space checks and
+  their test layouts;
 - the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Known weaknesses and tool issues
