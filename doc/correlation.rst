@@ -44,7 +44,8 @@ the partition's floorplan or grid changes. It drifted to -4.4% on
 release-12 and -5.1% on release-16, and from commit 5f86a31 it is 0.1517
 fF/um, the mean of the extractions of part-route-7 (0.1518), release-12
 (0.1511) and release-16 (0.1522). On release-17 (5f86a31) it reads +0.1%
-(0.1515 extracted), every layer within 2.6%.
+(0.1515 extracted), every layer within 2.6%, and the same on release-19
+(065ade8), whose partition is release-17's.
 
 Corners against sign-off
 ------------------------
@@ -138,7 +139,9 @@ it. Its own correlation on the next routed top is in runs/runs.rst.
 On release-16's top those values read Metal5 +5.5% (0.1563 against
 0.1481 fF/um), and from commit 5f86a31 the file is release-16's extraction
 (top-route-22), which reads Metal5 -4.98% on release-17's top (0.1481
-against 0.1559 fF/um, 5.6% of the wire), every other layer within 2.7%.
+against 0.1559 fF/um, 5.6% of the wire), every other layer within 2.7%,
+and Metal5 -3.3% on release-19's top (0.1481 against 0.1531 fF/um), whose
+only flow change is the top's Metal5 power straps, moved 0.37 um.
 The top's Metal5 thus moves by about 5% between routed layouts of one
 floorplan; a mean of several would leave more room.
 

@@ -252,4 +252,15 @@ top-route-24       7422e2b   global route   -0.140   -          +0.020    0     
 top-route-24       7422e2b   detailed route -        -          -         -        0   -          release18.rst
 top-route-24       7422e2b   route ECO      -0.540   -          +0.030    -        0   -          release18.rst
 top-signoff-22     7422e2b   sign-off       -0.540   -2.93      +0.030    -        -   see record release18.rst
+pdn-probe-1        065ade8   floorplan      -        -          -         -        -   -          release19.rst
+release-19         065ade8   make signoff   -        -          -         -        -   see record release19.rst
+part-signoff-26    065ade8   sign-off       +0.405   0.00       +0.053    -        -   357,379    release19.rst
+part-signoff-27    065ade8   sign-off       +0.405   0.00       +0.053    -        -   357,379    release19.rst
+top-route-25       065ade8   global route   -0.013   -          +0.074    0        -   -          release19.rst
+top-route-25       065ade8   detailed route -        -          -         -        0   -          release19.rst
+top-route-25       065ade8   route ECO      +0.123   -          +0.025    -        0   -          release19.rst
+top-signoff-23     065ade8   sign-off        0.000   0.00       +0.014    -        -   1,030,950  release19.rst
+flat-19            065ade8   flat timing     0.000   -          +0.012    -        -   -          release19.rst
+top-signoff-24     065ade8   sign-off        0.000   0.00       +0.014    -        -   1,030,950  release19.rst
+wide-probe-1       56d7de1   wide space     -        -          -         -        -   -          release19.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

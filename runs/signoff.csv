@@ -3,20 +3,20 @@ chlorite_btp,bench_beams,3
 chlorite_btp,bench_grid_cycles,22016
 chlorite_btp,bench_iteration_cycles,305
 chlorite_btp,bench_snapshot_cycles,256
-chlorite_btp,cell_area_um2,1.02926e+06
+chlorite_btp,cell_area_um2,1.03095e+06
 chlorite_btp,core_area_um2,1.22567e+07
 chlorite_btp,die_area_um2,1.23177e+07
-chlorite_btp,excepted_endpoints,4128
+chlorite_btp,excepted_endpoints,4130
 chlorite_btp,exceptions,21
 chlorite_btp,grid_rate,66048
-chlorite_btp,hold_slack_ns,0.014187
+chlorite_btp,hold_slack_ns,0.014202
 chlorite_btp,max_delays_ns,27.41
 chlorite_btp,period_ns,7.41
-chlorite_btp,power_mw,220.911
+chlorite_btp,power_mw,221.106
 chlorite_btp,setup_slack_ns,0
 chlorite_btp,synth_cells,51044
-chlorite_btp,timed_endpoints,31660
-chlorite_btp,wire_length_um,4.22636e+06
+chlorite_btp,timed_endpoints,31661
+chlorite_btp,wire_length_um,4.18139e+06
 cov_partition,bench_beams,3
 cov_partition,bench_grid_cycles,22016
 cov_partition,bench_iteration_cycles,305

@@ -8,41 +8,41 @@ source by power iteration, reporting its angle error. It is built in IHP SG13G2
 at 135 MHz as a top level, `chlorite_btp`, with four identical hardened
 covariance partitions, `cov_partition`, and 20 SRAM macros.
 
-**Current state: release-17 (`make signoff SIGNOFF_RELEASE=1` from a clean
-clone of 5f86a31 with an empty `build/`, the flow at 8 threads;
-[runs/modes_antenna.rst](runs/modes_antenna.rst)) passed all 20 lines of its summary.**
-Both levels give SIGNOFF PASS, and SIGNOFF PASS with `--release`. It is the
-first layout on which the strict antenna check and the wire-capacitance
-correlation pass at both levels, with two mends of 5f86a31: after the
-global route stage's antenna repair, each SRAM input where the antenna
-checker's ratio and the inner ratio that the SRAM's LEF states on the pin
-together pass 80% of the limit gets a diode in front of the pin (2 at the
-partition, on `u_ram_i1`'s `A_ADDR[6]` and `B_ADDR[5]`, and 5 on the
-weight store's data inputs at the top), and the wire values before routing
-were fitted again (the partition's Metal5, the top's own values from
-release-16's routed top). `cov_partition`: setup +0.405 ns, hold +0.053 ns,
-utilization 53.11%, IR drop 0.099%, 28 checks, and 29 with `--release`.
-`chlorite_btp` (top-signoff-20, 29 checks): functional setup +0.148 ns,
-hold +0.014 ns at the fast corner, port skew 0.169 ns, clock-pin slew
-100.5 ps, IR drop 0.882% against 1.0% (a row's VSS rail under the clock
-tree's first buffers, listed below), 58,959 placed cells; with the release bars it gave SIGNOFF PASS too (top-signoff-21, 30 checks).
-Flat timing passed in both modes at both corners (flat-18; flat hold
-+0.014 ns at the fast corner, as on the views). The strict antenna check
-finds 0 markers at both levels; it stands in for sign-off's antenna check,
-which cannot read a partition's own wire behind a pin (a `tool:` row in
-`signoff/pending`). The run took 3.69 hours. Both levels' rows in
-`runs/signoff.csv` are release-17's. The project's `notch-clear` check,
-added after release-17, fails on its layout: the cells of the row under the
-notch's south edge draw their edge shapes up to 0.22 um into the notch
-(listed below and in `signoff/pending`). The present commit's flow files
-are the same as 5f86a31's, so its `make signoff` should rebuild
-release-17's layout and fail that one of its 21 lines; that run was not
-made. Release-18
-(7422e2b), with that row cut and the top's wire values refitted, cleared
-the notch but missed the top's setup by 0.540 ns, and both changes were
-reverted ([runs/release18.rst](runs/release18.rst)). Earlier layouts, release-16 (433bbda,
-16 of 20 lines), release-12 (49df122) and release-10 (bd311f7), are
-recorded in [runs/](runs/), and the history below leads to them.
+**Current state: release-19 (`make signoff SIGNOFF_RELEASE=1` from a clean
+clone of 065ade8 with an empty `build/`, the flow at 8 threads;
+[runs/release19.rst](runs/release19.rst)) passed 20 of the 21 lines of its
+summary; `notch-clear` failed.** It is the delivered layout. Both levels
+give SIGNOFF PASS, and SIGNOFF PASS with `--release`. 065ade8 differs from
+release-17's commit (5f86a31) in the flow only by the top's Metal5 power
+straps, moved 0.37 um so that they keep the kit's wide-line space (rule
+M5.e) from the rails' via pads, where the top of b2d49e6, whose flow is
+release-17's, breaks it at 1099 places (listed below). `cov_partition` (part-signoff-26, 28 checks, and
+part-signoff-27 with `--release`, 29) is release-17's again: setup
++0.405 ns, hold +0.053 ns, utilization 53.11%, IR drop 0.099%, 26,349
+placed cells. `chlorite_btp` (top-signoff-23, 29 checks, and
+top-signoff-24 with `--release`, 30): functional setup +0.111 ns, hold
++0.014 ns at the fast corner, port skew 0.294 ns, clock-pin slew 99.4 ps,
+IR drop 0.420% (VDD; VSS 0.328%) against 1.0%, 58,934 placed cells.
+Flat timing passed in both modes at both corners (flat-19: functional
+setup +0.173 ns, hold +0.012 ns at the fast corner). The strict antenna
+check finds 0 markers at both levels; it stands in for sign-off's antenna
+check, which cannot read a partition's own wire behind a pin (a `tool:`
+row in `signoff/pending`). The run took 3.46 hours. Both levels' rows in
+`runs/signoff.csv` are release-19's. `notch-clear` fails as it does on
+release-17's layout: the cells of the row under the notch's south edge
+draw their edge shapes up to 0.22 um into the notch (listed below and in
+`signoff/pending`). The wide-line space check (`make wide-space-BLOCK`,
+56d7de1), added after release-19, gives 0 markers on both of its levels'
+GDS (wide-probe-1). The present commit's flow files are the same as
+065ade8's, so its `make signoff` should rebuild release-19's layout and
+pass 22 of its 23 lines; that run was not made. Release-18 (7422e2b),
+with the notch's row cut and the top's wire values refitted, cleared the
+notch but missed the top's setup by 0.540 ns, and both changes were
+reverted ([runs/release18.rst](runs/release18.rst)). Earlier layouts,
+release-17 (5f86a31, all 20 lines, before `notch-clear` and the wide-line
+space check), release-16 (433bbda, 16 of 20 lines), release-12 (49df122)
+and release-10 (bd311f7), are recorded in [runs/](runs/), and the history
+below leads to them.
 
 **Release 1.0 is commit f7ea483 (tag `v1.0`).** Its release run, release-1,
 was `make signoff` from a clean clone of that commit with an empty `build/`
@@ -250,8 +250,8 @@ figures, are in `signoff/pending`, and the closure runs in
 
 ![Routed chlorite_btp](runs/chlorite_btp_final.png)
 
-The routed top of release-17 (top-route-23, after the route ECO stages of
-5f86a31), drawn from its `6_final.odb` by `scripts/placement_picture.py` in
+The routed top of release-19 (top-route-25, after the route ECO stages of
+065ade8), drawn from its `6_final.odb` by `scripts/placement_picture.py` in
 the same colours, with the fill cells in grey over the rows: the register
 file and register port sit in the strip by the notch's inner corner, whose
 south and west edges carry the `res_` and `reg_` pins.
@@ -264,8 +264,8 @@ named run where sign-off does not measure the target.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.405 ns, hold +0.053 ns; top: functional setup +0.148 ns, hold +0.014 ns at the fast corner (`snap_data[221]` into a padded slot register); shift-mode setup 0.000 ns, latch time borrowing at scan chain 3's crossing latch (listed below) | part-signoff-22 and top-signoff-20 (release-17), 5f86a31 | closed |
-| Register-port clock | 20 ns | top on the views: setup +6.439 ns in the functional mode (+3.498 ns in the shift mode, after the crossing latch's borrow), hold +0.082 ns (fast); flat timing the same within 0.024 ns | flat-18 (release-17), 5f86a31 | closed |
+| Core clock, slow corner, 5% OCV, 3% setup uncertainty; hold at fast | 7.41 ns | partition: setup +0.405 ns, hold +0.053 ns; top: functional setup +0.111 ns, hold +0.014 ns at the fast corner (`snap_data[12]` into `u_snapshot_buffer.slot_1[12]`); shift-mode setup 0.000 ns, latch time borrowing at scan chain 3's crossing latch (listed below) | part-signoff-26 and top-signoff-23 (release-19), 065ade8 | closed |
+| Register-port clock | 20 ns | top on the views: setup +6.442 ns in the functional mode (+3.240 ns in the shift mode, after the crossing latch's borrow), hold +0.079 ns (fast); flat timing the same within 0.023 ns | flat-19 (release-19), 065ade8 | closed |
 | Snapshot interval (`bench_snapshot_cycles`) | at most 256 | 256 | CI bench, df6e027 | closed |
 | Grid read cycles (`bench_grid_cycles`) | at most 32,768 | 22,016 | CI bench, df6e027 | closed |
 | Full-rate grid (`grid_rate`) | at most 66,560 | 66,048 | CI bench, df6e027 | closed |
@@ -273,18 +273,18 @@ named run where sign-off does not measure the target.
 | `BEAMS` | 2 to 6 accepted, nearest 19,000 partition cells | 3 (19,879 logic cells) | beams-3, 969274a | closed |
 | Partition cells | 19,000 planned, 28,500 allowed at synthesis | 21,318 synthesized | part-signoff-9, f7ea483 | closed |
 | Top cells | 14,000 planned, 42,000 allowed at synthesis | 40,107 logic cells (tracking arithmetic about three quarters; plan corrected in doc/plan.rst) | top-place-4, e51b1c8; `size` check on top-place-7 | closed |
-| Block size | about 90,000 placed cells and 20 SRAM macros | 164,355 placed cells: 58,959 in the top's final database and 4 x 26,349 in the partitions' (fill and decap not counted); 20 macros, 4 at the top and 4 in each partition | top-signoff-20 and part-signoff-22 (`placed_cells`), 5f86a31 | measured on the final databases |
-| Partition utilization | 53% | 53.11% after routing | release-17 (`make measure-cov_partition`), 5f86a31 | closed |
-| Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | release-17 (`make measure-chlorite_btp` on the routed top), 5f86a31 | closed |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.099%; top 0.882% (VSS; VDD 0.389%), where release-16 read 0.308% (listed below) | part-signoff-22 and top-signoff-20 (release-17), 5f86a31 | closed |
-| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: every layer within 2.6% (Metal5 C +0.1%, 0.1517 against 0.1515 fF/um), signal nets C -0.8%; top, with its own wire values fitted on release-16's routed top: Metal5 C -4.98% (0.1481 against 0.1559 fF/um, 5.6% of the wire), Metal4 C -2.7%, the rest within 0.6% | release-17, 5f86a31 (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | closed; the top's Metal5 within 0.02 points of the limit (listed below) |
-| Setup margin of each stage | table in doc/plan.rst | partition: synthesis +1.468, floorplan +1.325, placement +0.448, tree +0.060, global route -0.110 (margin -0.20), detailed route +0.405 ns; top: synthesis +0.955, floorplan +0.955, placement +0.358, tree +0.050, global route -0.040, detailed route +0.217 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-17, 5f86a31 (`make margins-BLOCK`) | closed |
-| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-17, 5f86a31 | closed |
-| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-17, 5f86a31 | closed |
+| Block size | about 90,000 placed cells and 20 SRAM macros | 164,330 placed cells: 58,934 in the top's final database and 4 x 26,349 in the partitions' (fill and decap not counted); 20 macros, 4 at the top and 4 in each partition | top-signoff-23 and part-signoff-26 (`placed_cells`), 065ade8 | measured on the final databases |
+| Partition utilization | 53% | 53.11% after routing | release-19 (`make measure-cov_partition`), 065ade8 | closed |
+| Plain channels between partitions | at most 40 um | 37.80 um between u_part2 and u_part3 | release-19 (`make measure-chlorite_btp` on the routed top), 065ade8 | closed |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.099%; top 0.420% (VDD; VSS 0.328%), where release-17 read 0.882% on VSS (listed below) | part-signoff-26 and top-signoff-23 (release-19), 065ade8 | closed |
+| Wire R and C before routing within 5% of OpenRCX | every layer over 5% of the wire | partition: every layer within 2.6% (Metal5 C +0.1%, 0.1517 against 0.1515 fF/um), signal nets C -0.8%; top, with its own wire values fitted on release-16's routed top: Metal5 C -3.3% (0.1481 against 0.1531 fF/um, 5.4% of the wire), Metal4 C -2.7%, the rest within 0.6% | release-19, 065ade8 (`make rc-correlation`, `make rc-correlation-chlorite_btp`, [doc/correlation.rst](doc/correlation.rst)) | closed; the top's Metal5 read -4.98% on release-17 (listed below) |
+| Setup margin of each stage | table in doc/plan.rst | partition: synthesis +1.468, floorplan +1.325, placement +0.448, tree +0.060, global route -0.110 (margin -0.20), detailed route +0.405 ns; top: synthesis +0.955, floorplan +0.955, placement +0.355, tree +0.070, global route -0.010, detailed route +0.197 ns; all met, the detailed-route figure timed on the extraction at the slow corner's capacitance | release-19, 065ade8 (`make margins-BLOCK`) | closed |
+| Scan chains | four per partition, four at the top | partition: 463, 463, 463, 464 flops flushed; top: 3,579, 3,579, 3,579 and 3,667 flushed | `make scan-flush-BLOCK` in release-19, 065ade8 | closed |
+| Four-state simulation | no control output unknown after reset | no unknown on the top's RTL or the partition's netlist | `make four-state` in release-19, 065ade8 | closed |
 | Testbench on the RTL | every run passes | 12 of 12 runs | CI bench, 7635e3e | closed |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | CI bench, 7635e3e | closed |
 | Mutants | 85% all, 70% control | top 30 of 30 and 20 of 20; partition 26 of 30 and 17 of 20 | CI bench, 7635e3e; part-signoff-4 | closed |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) and with `--release` (29 checks); top SIGNOFF PASS (29 checks) and with `--release` (30 checks); the project's checks 16 of 16, the strict antenna check with 0 markers at both levels; `notch-clear`, added after release-17, fails on its layout (five layers up to 0.22 um into the notch, notch-probe-1) | part-signoff-22, part-signoff-23, top-signoff-20 and top-signoff-21 (release-17), 5f86a31; notch-probe-1, d1246d7 | closed at both levels with the release bars, every line of release-17's `make signoff SIGNOFF_RELEASE=1` passed; `notch-clear` open (listed below) |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS (28 checks) and with `--release` (29 checks); top SIGNOFF PASS (29 checks) and with `--release` (30 checks); the project's checks 16 of 17, the strict antenna check with 0 markers at both levels; `notch-clear` fails (five layers up to 0.22 um into the notch, as on release-17); the wide-line space check, added after release-19, 0 markers at both levels on its GDS | part-signoff-26, part-signoff-27, top-signoff-23 and top-signoff-24 (release-19), 065ade8; wide-probe-1, 56d7de1 | closed at both levels with the release bars, 20 of the 21 lines of release-19's `make signoff SIGNOFF_RELEASE=1` passed; `notch-clear` open (listed below) |
 
 ## Documents
 
@@ -520,8 +520,8 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   every SRAM input after the global route stage's antenna repair, add the
   pin's inner ratio, and put a diode in front of each pin where the sum
   passes 80% of the limit; the margin of 20% is for the detailed routes,
-  whose antenna repair does not add the inner ratio. In release-17 the
-  strict check finds 0 markers at both levels.
+  whose antenna repair does not add the inner ratio. In release-17 and
+  release-19 the strict check finds 0 markers at both levels.
 - Flat timing agrees with the views in both modes at both corners from
   bd311f7: it passed in release-10 (flat-15, each figure within 0.040 ns),
   in release-12 (flat-16) every figure was within 0.025 ns and it failed
@@ -639,20 +639,24 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   wire, moves by about 5% between layouts of the same floorplan: the
   values of release-5c read +5.5% on release-16, and those written from
   release-16 (5f86a31) read -4.98% on release-17 (0.1481 against 0.1559
-  fF/um), within the 5% limit by 0.02 points. Five routed tops have
-  extracted 0.1563 (release-5c), 0.1529 (release-12), 0.1481 (release-16),
-  0.1559 (release-17) and 0.1589 fF/um (release-18). Release-18 was built
+  fF/um), within the 5% limit by 0.02 points, and -3.3% on release-19
+  (0.1531). Six routed tops have extracted 0.1563 (release-5c), 0.1529
+  (release-12), 0.1481 (release-16), 0.1559 (release-17), 0.1589
+  (release-18) and 0.1531 fF/um (release-19). Release-18 was built
   with the mean of release-12's, release-16's and release-17's (0.1523,
   7422e2b) and read -4.2%; that change was reverted with the row cut. A
   value at the middle of the range, about 0.1535, would lie within 3.7% of
-  each of the five, against the limit's 5%; a floorplan or bus change of
+  each of the six, against the limit's 5%; a floorplan or bus change of
   the top needs the values regenerated from the new routed layout
   (`scripts/rc_correlation.tcl`).
-- The top's IR drop is 0.882% against its 1.0% in release-17 (VSS, 10.6 mV
-  at `place20175`, (2240.61, 1787.73) um; release-16: 0.308%). The VSS
+- The top's IR drop was 0.882% against its 1.0% in release-17 (VSS,
+  10.6 mV at `place20175`, (2240.61, 1787.73) um; release-16: 0.308%). In
+  release-19 the top's worst is on VDD, 0.420% (5.04 mV at `wire30790`,
+  (1445.24, 2191.95) um), and the worst VSS, 0.328% (3.93 mV at
+  `place20276`, (2254.53, 1787.73) um), lies on the same rail. The VSS
   rail of the arm's top row, along the notch's south edge at y 1,787.6 um,
   reads over 8 mV from x 1,889 to 3,217 um, and the clock tree's first
-  buffers of `clk_core_regs` stand on it in this layout. That row,
+  buffers of `clk_core_regs` stand on it in release-17's layout. That row,
   `ROW_471_2` (y 1,784.16 to 1,787.94 um, x 1,425.12 to 3,218.40 um), has
   no VSS rail of the grid east of the notch's corner: the grid's Metal1
   rail at its top edge (y 1,787.72 to 1,788.16 um) stops at x 1,742.98 um,
@@ -666,13 +670,39 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   row below's VDD rail, which the grid builds in full (trial-18, at the
   floorplan). Release-18 was built with it and missed the top's setup
   (below), so e95700d reverted it and the row is back in the flow.
-- Release-17's GDS is not free of the block along the notch's south edge:
-  the same row's cells draw their VSS rail, Activ, pSD and contacts up to
-  0.22 um past their outline, into the notch, from x 1,743.20 to 3,218.40
-  um (notch-probe-1; the integration notes say so). The abstract shows the
-  notch free. `make notch-clear` (d1246d7) fails on that layout
+- Release-17's and release-19's GDS are not free of the block along the
+  notch's south edge: the same row's cells draw their VSS rail, Activ, pSD
+  and contacts up to 0.22 um past their outline, into the notch, from x
+  1,743.20 to 3,218.40 um (notch-probe-1 on release-17; `make notch-clear`
+  in release-19 lists the same five layers to the same heights; the
+  integration notes say so). The abstract shows the notch free.
+  `make notch-clear` (d1246d7) fails on both layouts
   (`project:notch-clear` in `signoff/pending`), and `make signoff` runs it
-  as one of its 21 lines. Release-18's layout, with the row cut, passed it.
+  as one of its 23 lines. Release-18's layout, with the row cut, passed it.
+- `chlorite_btp:drc:rule/M5.e`: the top built from a clean checkout of
+  b2d49e6 breaks the kit's rule M5.e (min. space 0.24 um beside a line
+  wider than 0.39 um over a run of more than 1.0 um) at 1099 places,
+  (1606.00, 18.48), (1606.00, 56.28), (1606.00, 94.09) um and on, where
+  the sign-off command's DRC shows none; release-17's top, built from the
+  same flow files, has the same power grid.
+  The grid's Metal5 straps took the TopMetal1 straps' offset, which left
+  each 0.21 um below the 1.93 x 0.62 um Metal5 pads of the
+  Metal1-to-TopMetal1 via stacks on a VSS rail, under every VSS TopMetal1
+  strap (pdn-probe-1, [runs/release19.rst](runs/release19.rst)). From
+  065ade8 each strap stands halfway between a VDD rail and the VSS rail
+  above it, 0.58 um from the pads on either side; on the floorplan the
+  grid's Metal5 then has 0 markers, against 1099 on b2d49e6's.
+  `make wide-space-BLOCK` (56d7de1) stands in for the kit's wide-line
+  space rules, M1.e, M1.f, Mn.e and Mn.f on Metal1 to Metal5, on each
+  level's whole GDS, and `make signoff` runs it. It measures with
+  shielding off: the kit deck's expression as written flags none of the
+  faults of its bad case in KLayout 0.30.8, and the sign-off command's DRC
+  reads the kit's deck, which may be why it shows no marker; that cause
+  was not confirmed. Release-19, built from 065ade8, gives SIGNOFF PASS
+  at both levels, and the check finds 0 markers on its partition's and its
+  top's GDS (wide-probe-1: 56d7de1's check run by hand on the release
+  clone's GDS, 24 s and 2.3 minutes at 2 threads). Release-17's layout
+  keeps the markers; it is no longer the delivered layout.
 - Release-18 (7422e2b: the row cut of 5280fe4 and the top's wire values as
   the mean of three routed tops) missed the top's setup: -0.540 ns after
   the route ECOs on `u_track.u_angle.previous_q[5]` to `term_q_held[7]`, a
