@@ -8,19 +8,22 @@ notes give what you need to place, power, connect and time the block in the
 terminal ASIC. The ports, registers and result words are in the interface
 document, and the structure behind the floorplan and clocks is in the plan.
 
-The delivered layout is release-17's: ``make signoff SIGNOFF_RELEASE=1``
-from a clean clone of commit 5f86a31. Both levels gave SIGNOFF PASS, and
-SIGNOFF PASS again with the release bars: the partition in part-signoff-22
-and part-signoff-23, the top in top-signoff-20 and top-signoff-21. Every
-figure below is release-17's unless it names another run, and the hand-off
-views and their timing table come from that layout (run handoff-9, under
-Hand-off views).
+The delivered layout is release-19's: ``make signoff SIGNOFF_RELEASE=1``
+from a clean clone of commit 065ade8. Both levels gave SIGNOFF PASS, and
+SIGNOFF PASS again with the release bars: the partition in part-signoff-26
+and part-signoff-27, the top in top-signoff-23 and top-signoff-24. It
+differs from the earlier release-17 (5f86a31) only in the top's Metal5
+power straps (under Power). Every figure below is release-19's unless it
+names another run, and the hand-off views and their timing table come from
+that layout (run handoff-10, under Hand-off views).
 
 Outline and notch
 -----------------
 
 All coordinates are in um, from the block's lower-left corner, and were
-read from release-17's final database of the top.
+read from release-17's final database of the top; release-19 has the same
+floorplan (its notch, read by ``make notch-clear``, and its die and core
+areas are the same).
 
 =========================== ======================================================
 Item                        Value
@@ -37,8 +40,9 @@ from Metal1 to TopMetal2, and the abstract leaves it free on every layer.
 The notch's south edge (``y`` = 1,787.94) and west edge (``x`` = 1,743.20)
 are the block's inner edges, where the result and register pins sit.
 
-Release-17's GDS is not quite free along the notch's south edge. The row
-under that edge runs on east of the notch's corner, and its cells' edge
+Release-19's GDS, as release-17's, is not quite free along the notch's
+south edge. The row under that edge runs on east of the notch's corner,
+and its cells' edge
 shapes, drawn past the cell outline as the library draws them for abutment,
 reach into the notch from ``x`` 1,743.20 to 3,218.40: the ``VSS`` rail on
 Metal1 up to ``y`` 1,788.16 (0.22 um into the notch), pSD up to 1,788.12,
@@ -47,7 +51,7 @@ show them. Keep the controller's shapes on those layers their spacing away
 from that strip. No other shape of the block lies in the notch, apart from
 the boundary layer (``prBoundary``, 189/4), whose one rectangle covers the
 whole bounding box. ``make notch-clear``, which reads the merged GDS layer
-by layer, lists these shapes and fails on release-17's layout.
+by layer, lists these shapes and fails on release-19's layout.
 
 Inside the block, the partitions are placed as follows:
 
@@ -107,7 +111,7 @@ Layer        Use
 ============ ====================================================================
 TopMetal2    supply pins, 5.0 um straps every 37.8 um
 TopMetal1    vertical straps, 2.2 um every 75.6 um per net, and the partitions' supply pins
-Metal5       straps, 2.0 um every 75.6 um in the top's cell areas, every 11.34 um over the weight-store SRAMs
+Metal5       straps, 2.0 um every 75.6 um in the top's cell areas, each halfway between a VDD rail and the VSS rail above it; every 11.34 um over the weight-store SRAMs
 Metal1       standard-cell rails
 ============ ====================================================================
 
@@ -120,21 +124,24 @@ Sign-off's static drop, with ideal supplies on the supply pins:
 ============== ================================ ================================
 Level          ``VDD``                          ``VSS``
 ============== ================================ ================================
-chlorite_btp   0.389% (4.66 mV, ``hold31297``)  0.882% (10.6 mV, ``place20175``)
+chlorite_btp   0.420% (5.04 mV, ``wire30790``)  0.328% (3.93 mV, ``place20276``)
 cov_partition  0.099% (1.18 mV, ``clkload1``)   0.091% (1.09 mV, a clock buffer)
 ============== ================================ ================================
 
-The top's ``VSS`` figure is 88% of its share. It sits at (2,240.61, 1,787.73),
-on the row under the notch's south edge named under Outline and notch: the
-grid has no ``VSS`` rail along that row's top edge east of the notch's
-corner, so its cells reach ``VSS`` through their own abutting rails. Budget
-the chip's drop against 0.882% at the top.
+The top's worst figure, on ``VDD``, is 42% of its share. The worst ``VSS``
+figure sits at (2,254.53, 1,787.73), on the row under the notch's south edge
+named under Outline and notch: the grid has no ``VSS`` rail along that
+row's top edge east of the notch's corner, so its cells reach ``VSS``
+through their own abutting rails. That row read 0.882% in release-17, where
+the clock tree's first buffers stood on it, so the figure depends on the
+placement. Budget the chip's drop against 0.420% at the top for this
+layout.
 
-The block's workload power is 220.9 mW at the typical corner (``power_mw``
-of top-signoff-20). Sign-off counts each partition with its own run's
-figure, 35.8 mW on the same workload (part-signoff-22), so the four
+The block's workload power is 221.1 mW at the typical corner (``power_mw``
+of top-signoff-23). Sign-off counts each partition with its own run's
+figure, 35.8 mW on the same workload (part-signoff-26), so the four
 partitions take 143.0 mW of it and the top's own cells and weight-store
-SRAMs the other 77.9 mW.
+SRAMs the other 78.1 mW.
 
 Keep-outs
 ---------
@@ -161,10 +168,10 @@ Port           Period      Pin                         Notes
 
 ``clk_core`` runs down the spine to the top's registers, and each partition
 gets its own buffer chain that places its flops at the top registers' mean
-arrival. On release-17's layout the ``clk_core`` register nearest that mean
+arrival. On release-19's layout the ``clk_core`` register nearest that mean
 is reached 3.82 ns (early) to 4.22 ns (late) after the pin at the slow
 corner and 1.67 to 1.85 ns at the fast one, as the hand-off SDC states
-(handoff-9); they rest on the partitions' timing views, as sign-off's
+(handoff-10); they rest on the partitions' timing views, as sign-off's
 figures do. The two clocks need no phase or frequency relation, and the two
 resets need no sequencing. While the core is in reset, ``snap_ready``
 and ``res_valid`` are low and a register request waits without ``reg_ack``.
@@ -195,7 +202,7 @@ The hand-off SDC writes each budget as a plain number for one corner. It is
 the budget plus the clock arrival at the register nearest the mean, late
 arrival for ``-max`` and early for ``-min``, added on inputs and subtracted on
 outputs. The first lines of each file name that register and give its
-arrivals. For release-17's partition (handoff-9), for example:
+arrivals. For release-19's partition (handoff-10), for example:
 
 ======== =========================================== ========= =========
 Corner   Reference register                          Early     Late
@@ -226,7 +233,7 @@ Chain     Partition chains    Length (flops)     ``scan_out``
 3         4 x 464             3,667              notch west edge
 ========= =================== ================== ===========
 
-The lengths were measured by ``make scan-flush-chlorite_btp`` on release-17's
+The lengths were measured by ``make scan-flush-chlorite_btp`` on release-19's
 final netlist, which shifted a pattern through every chain.
 
 ========== =========== ============= ==========================================
@@ -298,10 +305,10 @@ prints the worst setup and hold slack beside sign-off's figures into
 sign-off's by more than 0.01 ns. The second fails when a view is missing or
 empty. ``make handoff-bad`` shows it failing on an empty folder.
 
-On release-17's final databases, ``make handoff`` in the release clone (run
-handoff-9, about 50 minutes beside another run) built every view of both
+On release-19's final databases, ``make handoff HANDOFF_THREADS=8`` in the
+release clone (run handoff-10, 37 minutes) built every view of both
 levels, and each level timed from its views alone gave exactly sign-off's
-figures (ns), against part-signoff-23 and top-signoff-21, the release runs
+figures (ns), against part-signoff-27 and top-signoff-24, the release runs
 on the same databases:
 
 ============= ===== ====== ============ =============== =========== ==============
@@ -313,11 +320,11 @@ cov_partition func  fast   +1.964       +1.964          +0.053      +0.053
 cov_partition shift slow   +3.300       +3.300          +0.220      +0.220
 cov_partition shift typ    +3.739       +3.739          +0.120      +0.120
 cov_partition shift fast   +3.993       +3.993          +0.053      +0.053
-chlorite_btp  func  slow   +0.148       +0.148          +0.064      +0.064
-chlorite_btp  func  typ    +0.966       +0.966          +0.034      +0.034
-chlorite_btp  func  fast   +1.407       +1.407          +0.014      +0.014
-chlorite_btp  shift slow   +0.000       +0.000          +0.064      +0.064
-chlorite_btp  shift typ    +0.000       +0.000          +0.034      +0.034
+chlorite_btp  func  slow   +0.111       +0.111          +0.089      +0.089
+chlorite_btp  func  typ    +0.919       +0.919          +0.043      +0.043
+chlorite_btp  func  fast   +1.364       +1.364          +0.014      +0.014
+chlorite_btp  shift slow   +0.000       +0.000          +0.089      +0.089
+chlorite_btp  shift typ    +0.000       +0.000          +0.043      +0.043
 chlorite_btp  shift fast   +0.000       +0.000          +0.014      +0.014
 ============= ===== ====== ============ =============== =========== ==============
 
@@ -333,9 +340,9 @@ Limits
 - Sign-off times the top with the partitions as their timing views, not
   flat, so every top figure on a path that enters a partition is an estimate.
   ``make flat-timing`` times the top flat and holds it to the views within
-  0.10 ns. On release-17 it passed (flat-18): every figure lies within
-  0.056 ns of the views', and the worst hold, +0.014 ns at the fast corner,
-  is the same both ways.
+  0.10 ns. On release-19 it passed (flat-19): every figure lies within
+  0.061 ns of the views', and the worst hold is +0.012 ns flat and
+  +0.013 ns on the views at the fast corner.
   A path under ``set_max_delay -ignore_clock_latency`` that starts inside
   a partition cannot be timed alike on the views, whose output arcs from
   the clock pin hold the partition's inner clock insertion; the design has
@@ -351,20 +358,20 @@ Limits
 - The partition's abstract states the gate area behind each input pin and,
   on each pin, only the diffusion that the partition's own wire joins to
   the pin on the pin's layer or below. Every signal port of the partition
-  has a diode beside it. In release-17's abstract, 140 of the 141 non-clock
-  inputs carry diffusion (not ``swp_exponent[0]``), and 135 of the 139
-  outputs (not ``diag_max[13]``, ``diag_max[17]``, ``row_data[19]`` and
+  has a diode beside it. In release-19's abstract (handoff-10), as in
+  release-17's, 140 of the 141 non-clock inputs carry diffusion (not
+  ``swp_exponent[0]``), and 135 of the 139 outputs (not ``diag_max[13]``, ``diag_max[17]``, ``row_data[19]`` and
   ``row_data[29]``). A partition's own wire joined to a pin is in no
   abstract, since OpenROAD's antenna check does not read a pin's metal
   area. The strict antenna check, a copy of the kit's deck that counts a
   diode only from the layer that joins it, run on each level's GDS, finds
-  0 markers on release-17 at both levels; it stands in for sign-off's
+  0 markers on release-19 at both levels; it stands in for sign-off's
   antenna check, which reads each partition through its abstract
   (``project:strict-antenna``, a ``tool:`` row).
-- The top's own abstract (handoff-9) states no diffusion on 45 of its 103
-  outputs: ``res_valid``, 40 of the ``res_data`` bits, ``reg_ack`` and
-  ``reg_rdata[2]``, ``[12]`` and ``[16]``. The top joins their drivers to
-  the pin only above the pin's layer. The chip's antenna repair sees those
+- The top's own abstract (handoff-10) states no diffusion on 43 of its 103
+  outputs: ``res_valid``, 39 of the ``res_data`` bits, ``reg_ack`` and
+  ``reg_rdata[11]`` and ``[13]`` (release-17's, handoff-9: 45). The top
+  joins their drivers to the pin only above the pin's layer. The chip's antenna repair sees those
   nets as driven without diffusion, which is the safe side; a gate of the
   beam-steering controller on such a net still sees the top's own wire on
   the pin's layer, which no abstract states.

@@ -171,3 +171,34 @@ release clone's two GDS files after the flow had written them:
 
 The top's GDS is the merged one, with the partitions' and the SRAMs'
 shapes. Release-19 is the delivered layout from here on.
+
+Hand-off views of release-19 (handoff-10)
+-----------------------------------------
+
+``make handoff HANDOFF_THREADS=8`` in release-19's clone (065ade8), on its
+final databases and its last sign-off runs (part-signoff-27 and
+top-signoff-24, the release runs), from 18:54 to 19:31 UTC. Every view of
+both levels was written, both view checks passed, and each level timed
+from its views alone gave sign-off's figures exactly (the partition's
+table is release-17's, line for line):
+
+.. code-block:: text
+
+   Worst slack of chlorite_btp in ns, from the hand-off views and at sign-off (build/signoff/chlorite_btp)
+   mode   corner    setup  sign-off     hold  sign-off
+   func   slow     +0.111    +0.111   +0.089    +0.089
+   func   typ      +0.919    +0.919   +0.043    +0.043
+   func   fast     +1.364    +1.364   +0.014    +0.014
+   shift  slow     +0.000    +0.000   +0.089    +0.089
+   shift  typ      +0.000    +0.000   +0.043    +0.043
+   shift  fast     +0.000    +0.000   +0.014    +0.014
+   handoff: PASS every view of chlorite_btp in build/handoff/chlorite_btp
+
+The SDC files name the partition's reference registers and arrivals of
+release-17, and the top's ``clk_core`` reference arrives 3.8180 (early)
+to 4.2199 ns (late) at the slow corner and 1.6736 to 1.8498 ns at the
+fast one. Counted from the ``PIN`` blocks of the two LEF files: the
+partition's abstract states diffusion on 140 of 141 non-clock inputs and
+135 of 139 outputs, as release-17's; the top's states none on 43 of its
+103 outputs (``res_valid``, 39 ``res_data`` bits, ``reg_ack``,
+``reg_rdata[11]`` and ``[13]``), where release-17's had 45.

@@ -263,4 +263,5 @@ top-signoff-23     065ade8   sign-off        0.000   0.00       +0.014    -     
 flat-19            065ade8   flat timing     0.000   -          +0.012    -        -   -          release19.rst
 top-signoff-24     065ade8   sign-off        0.000   0.00       +0.014    -        -   1,030,950  release19.rst
 wide-probe-1       56d7de1   wide space     -        -          -         -        -   -          release19.rst
+handoff-10         065ade8   hand-off views +0.111   -          +0.014    -        -   -          release19.rst
 ================== ========= ============== ======== ========== ========= ======== === ========== =================

@@ -627,12 +627,14 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   extraction at every corner, so its slow-corner slack is kinder than
   sign-off's (+0.082 against -0.338 ns on release-5c); the stage-margin
   check no longer uses it.
-- `make handoff` on release-17's final databases (handoff-9, in the release
-  clone) built every view of both levels, and each level timed from its
-  views alone gave sign-off's worst slack exactly in both modes at every
-  corner (top: func slow setup +0.148 ns, func fast hold +0.014 ns against
-  top-signoff-21; partition: +0.405 and +0.053 ns against part-signoff-23;
-  [doc/integration.rst](doc/integration.rst)).
+- `make handoff` on release-19's final databases (handoff-10, in the
+  release clone, 37 minutes at 8 threads) built every view of both levels,
+  and each level timed from its views alone gave sign-off's worst slack
+  exactly in both modes at every corner (top: func slow setup +0.111 ns,
+  func fast hold +0.014 ns against top-signoff-24; partition: +0.405 and
+  +0.053 ns against part-signoff-27;
+  [doc/integration.rst](doc/integration.rst)); so did release-17's
+  (handoff-9).
   The views are in `build/handoff`, not in the repository.
 - The top's own wire values (`flow/chlorite_btp/wire_rc_routed.tcl`) are
   fitted to one routed layout at a time, and the top's Metal5, 5.6% of its
