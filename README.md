@@ -703,8 +703,11 @@ The project needs these tools, as installed on the IHP SG13G2 machine:
   was not confirmed. Release-19, built from 065ade8, gives SIGNOFF PASS
   at both levels, and the check finds 0 markers on its partition's and its
   top's GDS (wide-probe-1: 56d7de1's check run by hand on the release
-  clone's GDS, 24 s and 2.3 minutes at 2 threads). Release-17's layout
-  keeps the markers; it is no longer the delivered layout.
+  clone's GDS, 24 s and 2.3 minutes at 2 threads); no `make signoff` has
+  run it yet. Release-17's layout keeps the markers; it is no longer the
+  delivered layout. The check covers these four rules only: whether the
+  sign-off command's DRC misses other rules of the kit's deck the same way
+  has not been checked.
 - Release-18 (7422e2b: the row cut of 5280fe4 and the top's wire values as
   the mean of three routed tops) missed the top's setup: -0.540 ns after
   the route ECOs on `u_track.u_angle.previous_q[5]` to `term_q_held[7]`, a
